@@ -1,0 +1,434 @@
+Blesbok-ITR interface
+=====================
+
+Blesbok-ITR has three groups of ports on three asynchronous clocks and a test group. This page gives what you see at each port and register, so that you can write a testbench or driver from it alone. The datapath arithmetic that produces the LLRs is in the specification (:doc:`specification`), and the reference model implements it bit for bit.
+
+Ports
+-----
+
+All ports are on the west edge, north to south in the order of this table, and each bus in ascending bit order from north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - ``clk_fe``
+     - in
+     - 
+     - Sample clock, forwarded with the sample bus, at most 250 MHz
+   * - ``rst_fe_n``
+     - in
+     - async
+     - Front-end reset, active low
+   * - ``fe_valid``
+     - in
+     - clk_fe
+     - ``fe_data`` holds a sample word in this cycle
+   * - ``fe_sector_start``
+     - in
+     - clk_fe
+     - This word is the first word of a sector
+   * - ``fe_dropout``
+     - in
+     - clk_fe
+     - The front end flags this word as a media dropout
+   * - ``fe_data[127:0]``
+     - in
+     - clk_fe
+     - 16 samples, sample i in bits 8i+7..8i, two's complement, sample 0 earliest
+   * - ``clk_dsp``
+     - in
+     - 
+     - Core clock, 1.125 GHz
+   * - ``rst_dsp_n``
+     - in
+     - async
+     - Engine reset, active low
+   * - ``llr_valid``
+     - out
+     - clk_dsp
+     - ``llr_data`` and ``llr_last`` hold a word
+   * - ``llr_ready``
+     - in
+     - clk_dsp
+     - The decoder takes the word in this cycle if ``llr_valid`` is high
+   * - ``llr_last``
+     - out
+     - clk_dsp
+     - This word is the last word of the sector
+   * - ``llr_data[127:0]``
+     - out
+     - clk_dsp
+     - 32 LLRs, LLR j in bits 4j+3..4j, two's complement
+   * - ``clk_fab``
+     - in
+     - 
+     - Fabric clock, 300 MHz
+   * - ``rst_fab_n``
+     - in
+     - async
+     - Fabric reset, active low
+   * - ``ahb_hsel`` ... ``ahb_hready``
+     - in
+     - clk_fab
+     - AHB-Lite slave inputs (``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``)
+   * - ``ahb_hreadyout``
+     - out
+     - clk_fab
+     - AHB-Lite ready
+   * - ``ahb_hresp``
+     - out
+     - clk_fab
+     - AHB-Lite response, 1 for ERROR
+   * - ``ahb_hrdata[31:0]``
+     - out
+     - clk_fab
+     - AHB-Lite read data
+   * - ``irq``
+     - out
+     - clk_fab
+     - Interrupt, active high, level
+   * - ``scan_en``
+     - in
+     - test
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_mode``
+     - in
+     - test
+     - Scan mode, 0 in functional mode
+   * - ``scan_in[7:0]``
+     - in
+     - test
+     - Scan chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - test
+     - Scan chain outputs, low in the RTL and until the chains are stitched
+
+The bench and the SoC hold ``scan_en`` and ``scan_mode`` low in functional mode.
+
+LLR format
+----------
+
+An LLR is a 4-bit two's complement number from -7 to +7. A positive LLR favours a written bit 0, a negative one a written bit 1, and 0 carries no information. The written bit b maps to the channel symbol a = 2b - 1, so bit 1 is the positive symbol. LLR j of word w belongs to the detected symbol 32w + j, counting from the first symbol of the replay. The last word of a sector is padded with LLRs of 0 above the last symbol. An LLR is 0 for every symbol that falls in a dropout.
+
+Sample bus
+----------
+
+A word is taken on a rising edge of ``clk_fe`` when ``fe_valid`` is high and the engine is armed for capture (see Capture). The bus has no back-pressure. The first word of a capture is the first armed word with ``fe_sector_start`` high. Words with ``fe_valid`` low are ignored and do not count. ``fe_sector_start`` and ``fe_dropout`` are read only with ``fe_valid``.
+
+LLR stream
+----------
+
+A word moves when ``llr_valid`` and ``llr_ready`` are both high on a rising edge of ``clk_dsp``. Once ``llr_valid`` is high, the word and ``llr_last`` stay unchanged until it moves. Words leave in order, word 0 first, and each word leaves exactly once. The stream can start while the replay is still writing later words. ``llr_ready`` may be held low for any time, and the replay is never stalled by it.
+
+AHB-Lite slave
+--------------
+
+The slave decodes 12 address bits. It takes word transfers only (``ahb_hsize`` = 2, address aligned). A transfer with another size, an unaligned address or an unmapped address gets an ERROR response. IDLE and BUSY transfers get an OKAY response with no wait state. ``ahb_hburst`` and ``ahb_hprot`` are ignored. A read has no wait state. An ERROR response takes two cycles, as AHB-Lite requires: ``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high.
+
+Writes wait in some cases, always with ``ahb_hreadyout`` low and ``ahb_hresp`` low:
+
+- A write to COMMAND waits until the engine has accepted or refused the command, then ends OKAY (accepted) or ERROR (refused). The wait is at most 12 ``clk_fab`` cycles with the clocks at their nominal frequencies.
+- A write to COMMAND or to a setting register waits while the previous command's handshake is still returning to idle, at most 8 ``clk_fab`` cycles. Settings therefore never change while the engine copies them.
+- Any transfer that the slave saw while the fabric logic was in reset waits until the logic is out of reset, and then completes as if it had been seen then.
+
+Register map
+------------
+
+Offsets are byte addresses. Reserved bits read 0 and ignore writes. Setting registers hold values for the next command. The engine copies them, once, when it accepts a command (see Commands), so a write during a replay changes only the next replay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 16 48
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4254_0001
+     - Block identifier and version
+   * - 0x004
+     - COMMAND
+     - WO
+     - 
+     - [0] ARM, [1] START, [2] ABORT, [3] CLEAR. Exactly one bit set, else ERROR. Reads 0
+   * - 0x008
+     - STATUS
+     - RO
+     - 0
+     - Engine state as last reported (see Status)
+   * - 0x00C
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - Sticky events (see Interrupts)
+   * - 0x010
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - One enable per IRQ_STATUS bit
+   * - 0x014
+     - SECTOR_WORDS
+     - RW
+     - 2560
+     - [11:0] words per sector, 1 to 2560. Other values are taken as 2560
+   * - 0x018
+     - CAPTURE_WORDS
+     - RO
+     - 0
+     - [11:0] words in the captured sector
+   * - 0x01C
+     - SYMBOL_COUNT
+     - RO
+     - 0
+     - [15:0] symbols detected in the last replay
+   * - 0x020
+     - LLR_WORDS
+     - RO
+     - 0
+     - [10:0] LLR words written by the last replay
+   * - 0x024
+     - DROPOUT_MAP
+     - RO
+     - 0
+     - [4:0] intervals in the dropout map, [8] map overflow
+   * - 0x028
+     - FREQ_STATUS
+     - RO
+     - 0
+     - [23:0] frequency integrator at the end of the last replay, two's complement
+   * - 0x040 + 4k
+     - EQ_COEF0..9
+     - RW
+     - k = 2: 0x100, else 0
+     - [9:0] equalizer tap k, two's complement, 8 fraction bits
+   * - 0x068
+     - LMS_CTRL
+     - RW
+     - 0
+     - [7:0] step, [8] enable
+   * - 0x06C
+     - TARGET
+     - RW
+     - 0x0020_4040
+     - Target taps g1 [7:0], g2 [15:8], g3 [23:16], g4 [31:24], two's complement, 5 fraction bits (g0 is 1)
+   * - 0x070
+     - NCO_PERIOD
+     - RW
+     - 0x10_CCCD
+     - [23:0] nominal samples per symbol, 20 fraction bits (1.05)
+   * - 0x074
+     - NCO_PHASE
+     - RW
+     - 0x08_0000
+     - [23:0] position of the first symbol, samples, 20 fraction bits, two's complement (0.5)
+   * - 0x078
+     - FREQ_PRELOAD
+     - RW
+     - 0
+     - [23:0] start value of the frequency integrator, two's complement
+   * - 0x07C
+     - LOOP_ACQ
+     - RW
+     - model default
+     - Acquisition gains: Kp [7:0], Ki [15:8], Kg [23:16]
+   * - 0x080
+     - LOOP_TRK
+     - RW
+     - model default
+     - Tracking gains: Kp [7:0], Ki [15:8], Kg [23:16]
+   * - 0x084
+     - ACQ_LEN
+     - RW
+     - model default
+     - [15:0] acquisition symbols after START, [31:16] symbols after a dropout
+   * - 0x088
+     - GAIN_INIT
+     - RW
+     - 0x100
+     - [11:0] start gain, 8 fraction bits
+   * - 0x08C
+     - DROPOUT_CTRL
+     - RW
+     - 0
+     - [9:0] envelope threshold, [16] envelope detection enable
+   * - 0x090
+     - DETECTOR
+     - RW
+     - 0x4
+     - [2:0] LLR shift
+   * - 0x400 + 8p
+     - COEF_LO(p)
+     - WO
+     - 
+     - Interpolator taps 0..3 of phase p (byte i = tap i), p = 0..63. Reads 0
+   * - 0x404 + 8p
+     - COEF_HI(p)
+     - WO
+     - 
+     - Interpolator taps 4..7 of phase p. Reads 0
+
+Offsets not in the table are unmapped. The values marked "model default" are those that the reference model derives for the implemented loop latency, and are given in the specification.
+
+Commands
+--------
+
+A write to COMMAND hands one command to the engine over a four-phase handshake. The engine decides at once, so the write ends with OKAY when the command is taken and ERROR when it is refused. A refused command changes nothing and also sets IRQ_STATUS.REFUSED.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Command
+     - Accepted when
+     - Effect
+   * - ARM
+     - No replay is running
+     - Copies SECTOR_WORDS, drops any captured sector, and arms capture. A capture in progress restarts from its next sector start
+   * - START
+     - A sector is captured, no capture is armed, no replay is running, and no LLR word is unread
+     - Copies every setting register and replays the captured sector
+   * - ABORT
+     - Always
+     - Ends an armed capture (CAPTURE_ABORTED) or a running replay (REPLAY_ABORTED), and discards unread LLR words of that replay
+   * - CLEAR
+     - No replay is running
+     - Discards unread LLR words, so that ``llr_valid`` falls
+
+A COMMAND write while the engine is in reset gets ERROR (see Resets).
+
+Capture
+-------
+
+Once armed, the engine takes the first valid word with ``fe_sector_start`` high as word 0, and then every valid word, until it holds SECTOR_WORDS words. It then disarms, sets STATUS.CAPTURED and IRQ_STATUS.CAPTURE_DONE. Words that reach the engine after that are dropped. The captured samples stay until the next ARM or an engine reset, so a sector can be replayed again.
+
+Requests that meet during capture:
+
+- A valid word with ``fe_sector_start`` high while a capture is in progress restarts the capture at that word. The earlier words and the dropout map are discarded, and IRQ_STATUS.CAPTURE_RESTART is set.
+- ARM during a capture restarts it in the same way, but waits for the next sector start.
+- START during capture or while armed is refused.
+
+Dropout map
+~~~~~~~~~~~
+
+The engine records up to 16 intervals of consecutive captured words with ``fe_dropout`` high, each as its first and last word. When a flagged word arrives and all 16 entries are in use, the last interval is extended to that word, and DROPOUT_MAP.OVERFLOW is set. The map therefore always covers every flagged word, and may also cover unflagged words between the sixteenth interval and a later flagged word. Every sample of a word in the map is a flagged sample.
+
+Replay
+------
+
+START replays all CAPTURE_WORDS words at one sample per ``clk_dsp`` cycle. The detector produces one symbol for each interpolated sample, writes the symbols' LLRs 32 to a word into the output buffer, and after the last sample flushes the soft-output path so that the last word is written with ``llr_last``. It then sets IRQ_STATUS.REPLAY_DONE, and updates SYMBOL_COUNT, LLR_WORDS and FREQ_STATUS. The full sector of 2,560 words is replayed in at most 41,128 cycles from the cycle in which the replay starts to the cycle in which the last LLR word is written.
+
+A replay whose symbols exceed the buffer of 1,280 words keeps the first 40,960 LLRs, marks word 1,279 as last and sets IRQ_STATUS.OUTPUT_OVERFLOW. A replay in which two symbols fall behind the interpolator's window drops the later one and sets IRQ_STATUS.PHASE_ERROR.
+
+Requests that meet during a replay:
+
+- A coefficient write (COEF_LO or COEF_HI) gets ERROR from the cycle in which START is accepted until the clk_fab side learns that the replay has ended or been aborted. At other times it is written at once.
+- ARM, START and CLEAR are refused, and ABORT is accepted.
+- Setting writes are taken and apply to the next START.
+- START while LLR words of the previous replay are unread is refused. Read the words or send CLEAR first.
+
+Status
+------
+
+The engine sends its state to the clk_fab side over a second four-phase handshake, so STATUS and the read-only count registers follow the engine within about 16 ``clk_fab`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - ARMED
+     - Capture is armed
+   * - 1
+     - CAPTURING
+     - At least one word of the current capture has been taken
+   * - 2
+     - CAPTURED
+     - A sector is held and can be replayed
+   * - 3
+     - REPLAYING
+     - A replay is running
+   * - 4
+     - OUTPUT_PENDING
+     - LLR words are unread
+   * - 5
+     - ENGINE_RESET
+     - The clk_fab side sees the engine in reset
+   * - 6
+     - BUSY
+     - A command handshake is in progress
+
+Interrupts
+----------
+
+IRQ_STATUS bits are set by events and cleared by writing 1. ``irq`` is high while any bit is set in both IRQ_STATUS and IRQ_ENABLE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 66
+
+   * - Bit
+     - Name
+     - Set when
+   * - 0
+     - CAPTURE_DONE
+     - A capture has taken SECTOR_WORDS words
+   * - 1
+     - REPLAY_DONE
+     - The last LLR word of a replay is written
+   * - 2
+     - CAPTURE_ABORTED
+     - An armed capture ends by ABORT, ``rst_fe_n`` or a sample FIFO overflow
+   * - 3
+     - CAPTURE_RESTART
+     - A sector start arrives during a capture
+   * - 4
+     - DROPOUT_OVERFLOW
+     - The dropout map needed a seventeenth interval
+   * - 5
+     - REFUSED
+     - A command was refused
+   * - 6
+     - PHASE_ERROR
+     - The interpolator dropped a symbol
+   * - 7
+     - OUTPUT_OVERFLOW
+     - A replay had more LLRs than the output buffer holds
+   * - 8
+     - REPLAY_ABORTED
+     - A replay ends by ABORT
+   * - 9
+     - ENGINE_RESET
+     - The clk_fab side saw the engine enter reset
+
+Resets
+------
+
+Each reset port is active low and asynchronous at the pin. It is synchronized in its own domain, and the logic sees it two clock edges after the pin rises. A domain's port takes no transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset alone
+     - What you see
+   * - ``rst_fe_n``
+     - Words presented while it is low, and until the third rising edge of ``clk_fe`` after it rises, are dropped. An armed capture ends with IRQ_STATUS.CAPTURE_ABORTED and disarms, and no sector is held. A replay goes on unaffected.
+   * - ``rst_dsp_n``
+     - Capture and replay stop, the captured sector and every unread LLR word are lost, and ``llr_valid`` is low from the first ``clk_dsp`` edge of the reset. Registers keep their values. IRQ_STATUS.ENGINE_RESET is set, and a COMMAND write gets ERROR from then until the clk_fab side sees the engine out of reset, at most 8 ``clk_fab`` cycles after ``rst_dsp_n`` rises. STATUS.ENGINE_RESET shows that window.
+   * - ``rst_fab_n``
+     - All registers return to their reset values and a command that has not been accepted is dropped. A capture or replay in progress finishes with the settings that it copied. Its LLRs stream out as usual, and once the fabric logic is out of reset the status registers show its results. ``ahb_hreadyout`` is low while the fabric logic is in reset. A transfer whose address phase comes in the first cycle after ``rst_fab_n`` rises waits, and then completes normally.
+
+In scan mode (``scan_mode`` high) every synchronized reset is held inactive and every SRAM is disabled.

@@ -1,0 +1,295 @@
+Blesbok-ITR specification
+=========================
+
+Blesbok-ITR is the sector-retry detector of the read-channel SoC. When a sector fails, the SoC replays its buffered ADC samples through this block, which has its own equalizer, interpolated timing recovery, gain loop and soft-output trellis detector, and rides through media dropouts. The block captures one 4-KB sector of 8-bit samples (up to 40,960 samples at 5% oversampling) and replays it at one sample per ``clk_dsp`` cycle. The 4-bit LLRs go to an output buffer that the LDPC decoder reads over a 128-bit stream. The ports and registers are in :doc:`interface`. The interpolation filter and the timing loop follow "Performance of Interpolated Timing Recovery in Perpendicular Magnetic Recording Channel" (Sections 2 and 3).
+
+Notation
+--------
+
+``sat_N(v)`` clamps v to the N-bit two's complement range. ``v >>> s`` is an arithmetic shift right, which rounds toward minus infinity. ``sgn(v)`` is +1 for v >= 0 and -1 otherwise. Qm.f is a two's complement number with f fraction bits. The constants in capitals are in ``rtl/blesbok_pkg.sv`` and ``model/params.py``, which must agree.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Unit
+     - Region
+     - Function
+   * - Sample port and FIFO write side
+     - fe
+     - Port registers and eight 130-bit FIFO words on ``clk_fe``
+   * - Capture writer and dropout map
+     - capture
+     - FIFO read side, writes to ten 256x128 SRAMs, up to 16 dropout intervals
+   * - Replay reader
+     - capture
+     - One SRAM word every 16 cycles, one sample a cycle with its dropout flag
+   * - LMS equalizer
+     - filters
+     - 10-tap FIR at the sample rate, sign-sign LMS during acquisition
+   * - NCO and MMSE interpolator
+     - filters
+     - 8 taps at one of 64 phases, one-symbol backlog
+   * - Gain
+     - filters
+     - Multiplies each symbol by the gain loop's gain
+   * - Branch metrics, ACS, soft output
+     - detector
+     - 16-state trellis, register-exchange soft output of depth D
+   * - Timing loop, gain loop, dropout detector
+     - detector
+     - Mueller and Mueller error, second-order loop filter, gain error, envelope
+   * - LLR packer, output buffer, stream
+     - output
+     - 32 LLRs a word into five 256x128 SRAMs, valid/ready stream
+   * - Replay controller
+     - control
+     - Commands, shadow registers, counters, regional clock enables
+   * - AHB slave and register file
+     - fab
+     - Registers, coefficient window, status, interrupt
+
+Every stage after the replay reader carries a valid bit. Within a replay the reader issues exactly one sample in every cycle, so sample n enters the equalizer in cycle n of the replay and all latencies below are fixed numbers of cycles.
+
+Capture
+-------
+
+The fe side registers the sample bus at the pins. It writes a word into the FIFO when the word is valid, the synchronized ARMED level is high, the fe logic is out of reset, and the word either has ``fe_sector_start`` or follows one in the same armed period. The FIFO word holds the 128 data bits, the sector-start bit and the dropout bit. The pointers are 4-bit Gray counts, each passed through a two-stage synchronizer. The dsp side reads a word in every cycle in which the synchronized write pointer differs from its read pointer, so the eight words never fill at 250 MHz against 1.125 GHz. A full FIFO on a write ends the capture with CAPTURE_ABORTED.
+
+The capture writer takes each word in order. A word with the sector-start bit makes it word 0 (and, during a capture, sets CAPTURE_RESTART and clears the dropout map). Word w goes to capture SRAM w >> 8 at address w & 255. When SECTOR_WORDS words are in, the writer drops ARMED and reports CAPTURE_DONE. Words that arrive after that are read and dropped.
+
+The dropout map holds up to 16 intervals (first word, last word). A flagged word that follows a flagged word extends the open interval, and one that follows an unflagged word opens a new interval. With 16 intervals in use, a flagged word extends the sixteenth interval to itself and sets the overflow flag.
+
+The replay reader reads word w from its SRAM once every 16 cycles and issues its samples 0 to 15 in order, one a cycle, with no gap between words. Each sample carries the dropout flag of its word (set when the word lies in a map interval) and the last sample of the sector carries the last flag.
+
+Equalizer
+---------
+
+Sample x[n] is Q8.0. The taps are held as 18-bit accumulators ``w_k``, k = 0..9, and the FIR uses ``c_k = w_k >>> 8``, which is Q2.8 in 10 bits. START loads ``w_k = EQ_COEFk << 8``.
+
+In the cycle in which x[n] is in the equalizer's input register, the products ``c_k * x[n-k]`` are formed with the tap values of that cycle. The output, three cycles later, is::
+
+    z[n] = sat_10((sum_k c_k * x[n-k] + 32) >>> 6)
+
+z is Q8.2 in 10 bits, four steps per ADC step.
+
+The LMS update keeps the sign bits of the input samples in a delay line, ``s[j] = sgn(x[n-j])`` in the cycle in which x[n] is in the input register. When the loops request an update with error sign ``sgn(eps)`` (see Loops), in that same cycle every tap is changed::
+
+    w_k = sat_18(w_k - LMS_STEP * sgn(eps) * s[LMS_DELAY + k])
+
+and the new taps are used from the next cycle. LMS_STEP is LMS_CTRL.step.
+
+NCO and interpolator
+--------------------
+
+The interpolator keeps a window of the nine latest equalizer outputs, ``W[0]`` the newest and ``W[8]`` the oldest. ``W[0]`` holds z[n] in cycle n + 4. The NCO is active in every cycle in which the window holds nine samples of the replay, from the cycle in which ``W[8]`` holds z[0] to the cycle in which ``W[0]`` holds the last sample.
+
+The NCO register ``tau`` (Q4.20, 24 bits) is the position of the next symbol in samples after ``W[4]``. START loads ``tau = NCO_PHASE``. In each active cycle:
+
+- If ``tau >= 1.0``, no symbol is due (a skip), and ``tau = tau - 1.0``.
+- If ``0 <= tau < 1.0``, a symbol is emitted between ``W[4]`` and ``W[3]`` with offset ``o = 0`` and ``mu = tau``.
+- If ``-1.0 <= tau < 0``, the symbol is a backlog symbol, emitted between ``W[5]`` and ``W[4]`` with ``o = 1`` and ``mu = tau + 1.0``.
+- If ``tau < -1.0``, the symbol has fallen out of the window. It is dropped, and PHASE_ERROR is set.
+- After an emitted or dropped symbol, ``tau = tau + P - 1.0``.
+
+P is the period register of the loop filter. The phase index is ``p = mu[19:14]``, the six top fraction bits. The symbol's dropout flag is the flag of the sample in ``W[4 + o]``. In the cycle after the last active cycle the NCO sends an end marker down the pipeline, with no symbol.
+
+The coefficient SRAM holds, for each phase p, taps ``h_0(p)`` to ``h_7(p)`` as Q2.6 bytes (tap i in bits 8i+7..8i of the 64-bit word). The NCO presents p to the SRAM's read port in the cycle of the emission (c0), the taps are registered at the end of c1, and the sum is formed over c2 to c4::
+
+    acc = sum_i h_i(p) * W[o + i]        (W as it stood in c0)
+    y_int = sat_12((acc + 32) >>> 6)
+
+``W[o + 4]`` is the sample at time 0 and ``W[o + i]`` is at time 4 - i samples, so the table approximates the signal at time ``(p + 0.5) / 64``. The reference model computes the MMSE table.
+
+Gain
+----
+
+In c5 the symbol is scaled by the gain ``G`` (Q4.8, 12 bits unsigned)::
+
+    y = sat_11((y_int * G + 128) >>> 8)
+
+At this stage the symbol's dropout flag is ORed with the envelope flag as it stands in that cycle.
+
+Detector
+--------
+
+The target is monic with five taps, g0 = 32 and g1 to g4 from TARGET, all in units of 1/32. The bit b maps to the symbol a = 2b - 1. The ideal value of the five bits (b_m, b_m-1, ..., b_m-4) is::
+
+    ideal = 32 * a_m + g1 * a_m-1 + g2 * a_m-2 + g3 * a_m-3 + g4 * a_m-4
+
+The 16 states are ``s = {b_m-1, b_m-2, b_m-3, b_m-4}`` (b_m-1 in bit 3). A step on bit b goes from s to ``s' = {b, s[3:1]}``, so the predecessors of s' are ``s_x = {s'[2:0], x}`` for x = 0, 1, and the branch from s_x has the ideal of ``{b, s_x}``.
+
+Branch metrics (c6), for each of the 32 branches::
+
+    d  = y - ideal
+    bm = min((min(|d|, 255))^2 >> BM_SHIFT, 255)
+
+ACS (c7, one step a cycle). Path metrics are 12-bit and wrap modulo 4096. A comparison of two metrics takes their difference modulo 4096 as a 12-bit signed number. For each state s'::
+
+    cand_x = PM[s_x] + bm(s_x -> s')      (mod 4096)
+    x*     = 1 if cand_0 - cand_1 > 0 else 0   (a tie keeps x = 0)
+    PM[s'] = cand_x*
+    delta  = (cand_(1-x*) - cand_x*) mod 4096
+    rho    = min(delta >> LLR_SHIFT, 7)
+
+Soft output (register exchange). Each state has a hard path ``H[s][0..D-1]`` and a reliability path ``R[s][0..D-1]`` of 3-bit values, position j holding bit b_m-j. On each step, with winner ``w = s_x*`` and loser ``l = s_(1-x*)``::
+
+    H'[s'][0] = s'[3],   R'[s'][0] = 7
+    H'[s'][j] = H[w][j-1]
+    R'[s'][j] = min(R[w][j-1], rho)   if H[w][j-1] != H[l][j-1]
+                R[w][j-1]             otherwise,            j = 1..D-1
+
+START clears every PM, H and R. Beside the paths, the detector keeps for each step the symbol's y, dropout flag and a flag that marks a real symbol, in shift registers that move with the steps.
+
+Best state (c12, in the cycle after each step). The search finds the state with the least path metric (modulo comparison, a tie to the lower index) from the registers as they stand after the step. It registers:
+
+- the early decision for symbol m = (step - 4): bits ``H[best][4..9]`` (b_m to b_m-5), y_m and y_m-1, and the flag of symbol m. It is valid when the step index is at least 9 and symbol m is real.
+- the LLR of symbol (step - D + 1): ``b = H[best][D-1]``, ``r = R[best][D-1]``, LLR = 0 for a dropout symbol, else +r for b = 0 and -r for b = 1. It is valid when that symbol is real.
+
+Flush. On the end marker the detector runs D - 1 flush steps, one a cycle, with every branch metric 0, y = 0, and no real flag. The LLR of the last real symbol leaves after the last flush step and is marked last.
+
+Loops
+-----
+
+In c13 the loops take the early decision of symbol m. With ``r_m`` the ideal of (b_m .. b_m-4) and ``r_m-1`` the ideal of (b_m-1 .. b_m-5), and ``hold`` the symbol's dropout flag::
+
+    e   = hold ? 0 : sat_16((y_m * r_m-1 - y_m-1 * r_m) >>> MM_SHIFT)
+    eps = y_m - r_m
+    ge  = hold ? 0 : sgn(r_m) * eps
+
+Acquisition. START loads the counter with ACQ_LEN[15:0]. For each valid early decision that is not held, the counter is first reloaded with ACQ_LEN[31:16] if the previous valid early decision was held. The symbol is in acquisition if the counter is then above 0, and the counter then counts down by one, stopping at 0. A held symbol leaves the counter alone. The gains (Kp, Ki, Kg) are LOOP_ACQ for a symbol in acquisition and LOOP_TRK otherwise. An LMS update with the sign of eps is requested for a symbol in acquisition when LMS_CTRL.enable is set, the symbol is not held and eps is not 0. The equalizer applies it in c14.
+
+Loop filter (c14 and c15). In c14 the products ``mp = e * Kp``, ``mi = e * Ki`` and ``mg = ge * Kg`` are registered. In c15::
+
+    f = hold ? f : sat_24(f + (mi >>> KI_SHIFT))
+    P = P0 - (mp >>> KP_SHIFT) - (f >>> F_SHIFT)
+    g = hold ? g : clamp(g - (mg >>> KG_SHIFT), 0, 2^20 - 1)
+    G = g[19:8]
+
+P0 is NCO_PERIOD. f starts at FREQ_PRELOAD and g at ``GAIN_INIT << 8``, and P at ``P0 - (f >>> F_SHIFT)``. The new P and G are used from c16, so the loop from an emitted symbol to the NCO cycle that uses its correction is 16 cycles, or 17 with a skip among the four later steps.
+
+Dropout detector. In c6 the envelope of each symbol is updated from its gain output, ``env = env + ((|y| - env) >>> ENV_SHIFT)`` (11 bits, START loads 1024), and the envelope flag is registered as DROPOUT_CTRL.enable and ``env < DROPOUT_CTRL.threshold``. A symbol that is flagged by the map or the envelope has an LLR of 0, and holds the loop filter, the gain loop and the LMS update while it passes c13. The first unheld symbol after held ones restarts acquisition for ACQ_LEN[31:16] symbols.
+
+Timing loop latency
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 28
+
+   * - Cycle
+     - Stage
+     - Cycles
+   * - c0
+     - NCO phase, skip and coefficient address
+     - 1
+   * - c1
+     - Coefficient read
+     - 1
+   * - c2-c4
+     - Interpolator multiply and sum
+     - 3
+   * - c5
+     - Gain multiply
+     - 1
+   * - c6
+     - Branch metrics
+     - 1
+   * - c7
+     - ACS step of the symbol
+     - 1
+   * - c8-c11
+     - Four more ACS steps (decision depth 4)
+     - 4, or 5 with a skip
+   * - c12
+     - Best state and depth-4 decision
+     - 1
+   * - c13
+     - Ideal sample and Mueller and Mueller error
+     - 1
+   * - c14-c15
+     - Loop filter
+     - 2
+   * - 
+     - Total, to the NCO cycle that uses the new period
+     - 16, or 17 with a skip
+
+The requirement is at most 18 cycles.
+
+Output buffer and stream
+------------------------
+
+The packer places LLR j of each group of 32 in bits 4j+3..4j and writes the word when it holds 32 LLRs or the last one. Word w goes to output SRAM w >> 8 at address w & 255. A write has priority over a stream read of the same SRAM. The stream reads words in order while the read pointer is behind the write pointer, through a two-word skid buffer, so ``llr_valid`` stays high at full rate when ``llr_ready`` is high.
+
+Clocks, resets and crossings
+----------------------------
+
+The three clocks are asynchronous to each other. Each reset port is synchronized in its own domain by a two-stage synchronizer with asynchronous assertion, built from the kit's flop with asynchronous set and reset. The logic uses the synchronized reset synchronously. In scan mode every synchronized reset is held inactive.
+
+Each domain also takes the other domains' resets. The other domain's reset is caught by a flop with asynchronous set, and that flop's output passes through two ordinary synchronizer flops in the receiving domain. Synchronous logic uses only the synchronizer's output, for assertion and release alike, so no asynchronous event reaches the D input of a running register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Crossing
+     - Scheme
+   * - fe to dsp sample words
+     - FIFO of 8 words of 130 bits, Gray pointers through two-stage synchronizers. The dsp side reads a word only when the synchronized write pointer shows it written
+   * - dsp to fe ARMED
+     - Two-stage synchronizer
+   * - fab to dsp commands and settings
+     - Four-phase handshake (request, acknowledge). The dsp side copies the command and every setting once, in the cycle in which it first sees the request, and acts four cycles later unless it has seen ``rst_fab_n`` in between, in which case it drops the command. The acknowledge carries accepted or refused, held until the request falls
+   * - dsp to fab status
+     - Four-phase handshake on a held status word, with event bits that are cleared once sent
+   * - fab writes and dsp reads of coefficients
+     - The two-clock coefficient SRAM. Writes are refused during a replay
+
+The settings are quasi-static for the copy because the fab side holds every setting and COMMAND write with wait states while the handshake is not idle. A reset of either side returns both ends of each handshake and of the FIFO to idle. A synchronized reset forces open the clock gates of the regions that it resets for as long as it lasts.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Macro
+     - Count
+     - Use
+   * - ``fakeram_256x128``
+     - 10
+     - Capture, 2,560 words of 16 samples
+   * - ``fakeram_256x128``
+     - 5
+     - Output, 1,280 words of 32 LLRs
+   * - ``fakeregfile_64x64``
+     - 1
+     - Interpolator coefficients, 64 phases of 8 taps, written on ``clk_fab`` and read on ``clk_dsp``
+
+Each memory stands behind a wrapper (``sram_256x128``, ``coef_ram_64x64``) with its own behavioural model, in which a write replaces the word. In scan mode every chip enable is held low. The macro views are typical-only, so every timing figure that involves them is an estimate.
+
+Clock gating
+------------
+
+clk_dsp is gated by five regional gates: capture, filters, detector, output and control. The replay controller computes each region's enable one cycle ahead, and a flop beside the gate registers it. The gate of a region is open while its reset is active and while scan_en is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Region
+     - Open while
+   * - capture
+     - Capture armed, or a replay reading samples
+   * - filters
+     - A replay until the end marker has left the gain stage
+   * - detector
+     - A replay until the last LLR has left the detector
+   * - output
+     - A replay, or LLR words unread
+   * - control
+     - Any command, status transfer or activity of another region
