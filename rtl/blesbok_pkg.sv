@@ -15,29 +15,33 @@ package blesbok_pkg;
 
   // equalizer
   localparam int EQ_TAPS = 10;
-  localparam int LMS_DELAY = 20;
+  localparam int LMS_DELAY = 22;
 
   // detector
   localparam int BM_SHIFT = 4;
 
   // loops
-  localparam int MM_SHIFT = 4;
+  localparam int MM_SHIFT = 2;
   localparam int KP_SHIFT = 2;
   localparam int KI_SHIFT = 2;
-  localparam int F_SHIFT = 4;
+  localparam int F_SHIFT = 6;
   localparam int KG_SHIFT = 2;
   localparam int ENV_SHIFT = 4;
 
   // register reset values
   localparam logic [31:0] ID_VALUE = 32'h4254_0001;
   localparam logic [11:0] SECTOR_WORDS_RESET = 12'd2560;
-  localparam logic [31:0] TARGET_RESET = 32'h0020_4040;
+  localparam logic [99:0] EQ_COEF_RESET = {
+    10'h01C, 10'h06A, 10'h032, 10'h3C3, 10'h025,
+    10'h3EF, 10'h006, 10'h3FF, 10'h000, 10'h000
+  };
+  localparam logic [31:0] TARGET_RESET = 32'h0106_1930;
   localparam logic [23:0] NCO_PERIOD_RESET = 24'h10_CCCD;
   localparam logic [23:0] NCO_PHASE_RESET = 24'h08_0000;
-  localparam logic [23:0] LOOP_ACQ_RESET = 24'h19_1470;
-  localparam logic [23:0] LOOP_TRK_RESET = 24'h06_0420;
-  localparam logic [31:0] ACQ_LEN_RESET = 32'h0100_0200;
-  localparam logic [11:0] GAIN_INIT_RESET = 12'h100;
+  localparam logic [23:0] LOOP_ACQ_RESET = 24'h20_8C9A;
+  localparam logic [23:0] LOOP_TRK_RESET = 24'h04_0A1E;
+  localparam logic [31:0] ACQ_LEN_RESET = 32'h0080_0200;
+  localparam logic [11:0] GAIN_INIT_RESET = 12'h080;
   localparam logic [2:0] LLR_SHIFT_RESET = 3'd4;
 
 endpackage
