@@ -10,11 +10,9 @@ module gain_loop
 
   input  logic        error_valid,
   input  logic        error_hold,
-  input  logic        error_acquisition,
   input  logic [11:0] amplitude_error,
+  input  logic [7:0]  kg,
 
-  input  logic [7:0]  cfg_kg_acq,
-  input  logic [7:0]  cfg_kg_trk,
   input  logic [11:0] cfg_gain_init,
 
   output logic [11:0] gain
@@ -23,11 +21,6 @@ module gain_loop
   localparam int PRODUCT_WIDTH = 20;
   localparam int ACCUMULATOR_WIDTH = 20;
   localparam logic [ACCUMULATOR_WIDTH-1:0] ACCUMULATOR_MAX = '1;
-
-  // pick the gain of the symbol's mode
-  logic [7:0] kg;
-
-  assign kg = error_acquisition ? cfg_kg_acq : cfg_kg_trk;
 
   // multiply by the gain in c14
   logic product_valid;

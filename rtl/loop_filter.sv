@@ -10,13 +10,12 @@ module loop_filter
 
   input  logic        error_valid,
   input  logic        error_hold,
-  input  logic        error_acquisition,
   input  logic [15:0] timing_error,
+  input  logic [7:0]  kp,
+  input  logic [7:0]  ki,
 
   input  logic [23:0] cfg_nco_period,
   input  logic [23:0] cfg_freq_preload,
-  input  logic [15:0] cfg_gains_acq,
-  input  logic [15:0] cfg_gains_trk,
 
   output logic [23:0] period,
   output logic        period_update,
@@ -24,13 +23,6 @@ module loop_filter
 );
 
   localparam int PRODUCT_WIDTH = 24;
-
-  // pick the gains of the symbol's mode
-  logic [7:0] kp;
-  logic [7:0] ki;
-
-  assign kp = error_acquisition ? cfg_gains_acq[7:0] : cfg_gains_trk[7:0];
-  assign ki = error_acquisition ? cfg_gains_acq[15:8] : cfg_gains_trk[15:8];
 
   // multiply by the gains in c14
   logic product_valid;

@@ -44,14 +44,15 @@ module timing_loop
 
   // compute the ideal of five bits, newest in bit 4
   function automatic logic signed [10:0] ideal_of(input logic [4:0] bits, input logic [31:0] target);
-    logic signed [10:0] sum;
-    logic signed [10:0] tap;
-    sum = bits[4] ? 11'sd32 : -11'sd32;
+    logic signed [10:0] term [5];
+    term[0] = bits[4] ? 11'sd32 : -11'sd32;
     for (int k = 1; k <= 4; k++) begin
-      tap = 11'(signed'(target[8 * k - 8 +: 8]));
-      sum = bits[4 - k] ? sum + tap : sum - tap;
+      term[k] = 11'(signed'(target[8 * k - 8 +: 8]));
+      if (!bits[4 - k]) begin
+        term[k] = -term[k];
+      end
     end
-    return sum;
+    return term[0] + term[1] + term[2] + term[3] + term[4];
   endfunction
 
   // Keep all 32 ideal values in flops so that c13 only selects them. The
@@ -150,12 +151,13 @@ module timing_loop
     end
   end
 
-  // register the errors for c14
+  // Register the gains of the symbol's mode with its errors, so that c14
+  // holds only the multiplies.
   logic error_valid;
   logic error_hold;
-  logic error_acquisition;
   logic signed [ERROR_WIDTH-1:0] timing_error;
   logic signed [11:0] amplitude_error;
+  logic [23:0] error_gains;
 
   always_ff @(posedge clk) begin
     if (rst || replay_start) begin
@@ -168,7 +170,7 @@ module timing_loop
   always_ff @(posedge clk) begin
     if (decision_taken) begin
       error_hold <= early_hold;
-      error_acquisition <= in_acquisition;
+      error_gains <= in_acquisition ? cfg_loop_acq : cfg_loop_trk;
       timing_error <= early_hold ? '0 : mm_error;
       amplitude_error <= early_hold ? '0 : gain_error;
     end
@@ -182,12 +184,11 @@ module timing_loop
     .replay_abort      (replay_abort),
     .error_valid       (error_valid),
     .error_hold        (error_hold),
-    .error_acquisition (error_acquisition),
     .timing_error      (timing_error),
+    .kp                (error_gains[7:0]),
+    .ki                (error_gains[15:8]),
     .cfg_nco_period    (cfg_nco_period),
     .cfg_freq_preload  (cfg_freq_preload),
-    .cfg_gains_acq     (cfg_loop_acq[15:0]),
-    .cfg_gains_trk     (cfg_loop_trk[15:0]),
     .period            (period),
     .period_update     (period_update),
     .frequency         (frequency)
@@ -201,10 +202,8 @@ module timing_loop
     .replay_abort      (replay_abort),
     .error_valid       (error_valid),
     .error_hold        (error_hold),
-    .error_acquisition (error_acquisition),
     .amplitude_error   (amplitude_error),
-    .cfg_kg_acq        (cfg_loop_acq[23:16]),
-    .cfg_kg_trk        (cfg_loop_trk[23:16]),
+    .kg                (error_gains[23:16]),
     .cfg_gain_init     (cfg_gain_init),
     .gain              (gain)
   );
