@@ -64,12 +64,13 @@ module loop_filter
     end
   end
 
-  // c15: form the period from the new frequency
+  // Add both corrections to the nominal period. With the opposite sign the
+  // timing loop diverges.
   logic [23:0] proportional_step;
   logic [23:0] period_next;
 
   assign proportional_step = 24'(proportional_product >>> KP_SHIFT);
-  assign period_next = cfg_nco_period - proportional_step - 24'(frequency_next >>> F_SHIFT);
+  assign period_next = cfg_nco_period + proportional_step + 24'(frequency_next >>> F_SHIFT);
 
   // write f and P at the end of c15
   logic update;
@@ -83,7 +84,7 @@ module loop_filter
       period_update <= 1'b0;
     end else if (replay_start) begin
       frequency <= cfg_freq_preload;
-      period <= cfg_nco_period - 24'($signed(cfg_freq_preload) >>> F_SHIFT);
+      period <= cfg_nco_period + 24'($signed(cfg_freq_preload) >>> F_SHIFT);
       period_update <= 1'b0;
     end else begin
       period_update <= update;
