@@ -24,4 +24,7 @@ verilator --binary --timing -j 2 -Wno-fatal --top-module tb_timing_loop --Mdir "
 # run it
 echo "run with seed $seed"
 "$work/obj/Vtb_timing_loop" +verilator+seed+"$seed" | tee "$work/run.log"
-grep -q '^[0-9]* passed, 0 failed$' "$work/run.log"
+grep -q '^[0-9]* passed, 0 failed$' "$work/run.log" || {
+  echo "loops unit test failed"
+  exit 1
+}

@@ -157,7 +157,7 @@ module tb_timing_loop;
     lms_queue.delete();
     envelope_queue.delete();
     tick();
-    expect_equal("start period", longint'(period), (longint'(cfg_nco_period) - (model_frequency >>> F_SHIFT)) & 24'hFF_FFFF);
+    expect_equal("start period", longint'(period), (longint'(cfg_nco_period) + (model_frequency >>> F_SHIFT)) & 24'hFF_FFFF);
     expect_equal("start gain", longint'(gain), longint'(cfg_gain_init));
     expect_equal("start frequency", longint'($signed(frequency)), model_frequency);
   endtask
@@ -200,7 +200,7 @@ module tb_timing_loop;
       if (model_accumulator < 0) model_accumulator = 0;
       if (model_accumulator > 20'hF_FFFF) model_accumulator = 20'hF_FFFF;
     end
-    next_period = longint'(cfg_nco_period) - ((error * kp) >>> KP_SHIFT) - (model_frequency >>> F_SHIFT);
+    next_period = longint'(cfg_nco_period) + ((error * kp) >>> KP_SHIFT) + (model_frequency >>> F_SHIFT);
 
     loop_item.due = cycle + 3;
     loop_item.period = next_period[23:0];
@@ -286,42 +286,53 @@ module tb_timing_loop;
 
   // Target 0x0020_4040 (g1 = g2 = 64, g3 = 32, g4 = 0) gives an ideal of
   // 192 for six ones. The period, gain and frequency below were worked by
-  // hand from the loop equations, starting at f = 0 and g = 0x100 << 8.
+  // hand from the loop equations with the shifts checked first, starting at
+  // f = 0 and g = 0x100 << 8.
   task automatic test_directed();
     int errors_at_start = errors;
     int first;
     $display("test directed: hand-computed e, P and G, hold and reload");
+    expect_equal("MM_SHIFT", MM_SHIFT, 2);
+    expect_equal("KP_SHIFT", KP_SHIFT, 2);
+    expect_equal("KI_SHIFT", KI_SHIFT, 2);
+    expect_equal("F_SHIFT", F_SHIFT, 6);
+    expect_equal("KG_SHIFT", KG_SHIFT, 2);
     default_settings();
+    cfg_target = 32'h0020_4040;
+    cfg_nco_period = 24'h10_CCCD;
+    cfg_loop_acq = 24'h19_1470;
+    cfg_loop_trk = 24'h06_0420;
+    cfg_gain_init = 12'h100;
     cfg_acq_len = {16'd2, 16'd3};
     start_replay();
     first = cycle;
 
-    // e = 240, f = 1200, P = 0x10_CCCD - 6720 - 75
+    // e = 960, f = 4800, P = 0x10_CCCD + 26880 + 75
     send_decision(6'b111111, 200, 180, 1'b0);
-    expect_update(first + 3, 1094210, 255, 1200);
+    expect_update(first + 3, 1127960, 255, 4800);
     tick();
 
-    // e = -2720, f = -12400, g = 66911
+    // e = -10880, f = -49600, g = 66911
     send_decision(6'b011111, -100, 190, 1'b0);
-    expect_update(first + 4, 1177940, 261, -12400);
+    expect_update(first + 4, 795590, 261, -49600);
     tick();
 
     // held, so f and g stay and only the proportional term drops out
     send_decision(6'b111111, 200, 180, 1'b1);
-    expect_update(first + 5, 1101780, 261, -12400);
+    expect_update(first + 5, 1100230, 261, -49600);
     tick();
 
     // reload to 2 after the hold, so two more symbols use LOOP_ACQ
     send_decision(6'b111111, 195, 192, 1'b0);
-    expect_update(first + 6, 1100761, 261, -12220);
+    expect_update(first + 6, 1104273, 261, -48880);
     tick();
     send_decision(6'b111111, 195, 192, 1'b0);
-    expect_update(first + 7, 1100750, 261, -12040);
+    expect_update(first + 7, 1104284, 261, -48160);
     tick();
 
     // counter at 0, LOOP_TRK from here on
     send_decision(6'b111111, 195, 192, 1'b0);
-    expect_update(first + 8, 1101468, 261, -12004);
+    expect_update(first + 8, 1101406, 261, -48016);
     tick();
 
     finish_test("directed", errors_at_start);
