@@ -1,0 +1,54 @@
+# Blesbok-ITR layout settings
+
+# Kit
+set platform_dir $::env(PLATFORM_DIR)
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set flavors {R L SL}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# Floorplan
+# The core is sized from the scan netlist, so each flop counts at the area of its scan twin.
+set utilization 0.53
+set aspect 1.4
+set core_margin 2.16
+set macro_height 84.0
+set macro_row_gap 5.0
+
+# Macros
+# Five columns of 256x128 SRAMs on the east edge, in three rows: capture 0-4 north,
+# output 0-4 in the middle opposite the LLR pins, capture 5-9 south.
+set capture_macro_regexp {capture.*?(\d+)[^\d]*$}
+set output_macro_regexp {output.*?(\d+)[^\d]*$}
+set coef_macro_master fakeregfile_64x64
+set macro_channel 10.0
+set macro_halo 4.0
+set narrow_gap 14.0
+
+# Pins
+set pin_layer M4
+set pin_depth 0.6
+set pin_edge_margin 6.0
+
+# Power grid
+set rail_pitch 0.54
+set m5_strap {0.12 0.072 5.4 0.300}
+set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap {0.544 0.256 10.8 1.0}
+set m8_strap {1.6 1.0 21.6 2.0}
+set m9_strap {1.6 1.0 21.6 4.0}
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Scan
+set scan_flop_map {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R}
+set scan_chains 8
+set scan_buffer BUFx4_ASAP7_75t_R
+set scan_fanout 24
+
+# Placement
+set place_density 0.60
+set routing_layers M2-M7
+set clock_routing_layers M4-M7
