@@ -1,0 +1,11 @@
+# Blesbok-ITR tool commands
+
+# Synthesis, layout, simulation and equivalence
+SYNTH_CMD ?= gatesyn tools/synth.tcl
+PNR_CMD ?= laypnr -exit
+SIM_CMD ?= poppy sim
+EQUIV_CMD ?= eqcheck --config
+
+# Layout hooks run at the end of a stage of the same name
+FLOW_HOOKS ?= $(CURDIR)/tools/hooks
+export FLOW_HOOKS
