@@ -21,9 +21,13 @@ verilator --binary --timing -j 2 -Wno-fatal --top-module tb_timing_loop --Mdir "
   exit 1
 }
 
+# write the reference model trace
+echo "model trace in $work/trace"
+python3 "$root/tests/unit/loops/make_trace.py" "$work/trace"
+
 # run it
 echo "run with seed $seed"
-"$work/obj/Vtb_timing_loop" +verilator+seed+"$seed" | tee "$work/run.log"
+"$work/obj/Vtb_timing_loop" +verilator+seed+"$seed" +trace="$work/trace" | tee "$work/run.log"
 grep -q '^[0-9]* passed, 0 failed$' "$work/run.log" || {
   echo "loops unit test failed"
   exit 1

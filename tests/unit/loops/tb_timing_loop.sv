@@ -64,6 +64,7 @@ module tb_timing_loop;
   int checks = 0;
   int tests_passed = 0;
   int tests_failed = 0;
+  string trace_directory;
 
   // reference state, written from the arithmetic of the specification
   longint model_frequency;
@@ -445,6 +446,128 @@ module tb_timing_loop;
     finish_test("random", errors_at_start);
   endtask
 
+  // replay the reference model's trace cycle by cycle
+  task automatic test_trace(string directory);
+    int errors_at_start = errors;
+    int handle;
+    int count;
+    int base;
+    int last;
+    int values[5];
+    logic [31:0] settings[9];
+    logic [5:0] bits_at[int];
+    int y_at[int];
+    int y_previous_at[int];
+    logic hold_at[int];
+    int symbol_at[int];
+    logic lms_at[int];
+    $display("test trace: reference model trace from %s", directory);
+
+    // read the settings
+    handle = $fopen({directory, "/settings.txt"}, "r");
+    if (handle == 0) begin
+      errors++;
+      $display("  cannot open %s/settings.txt", directory);
+      finish_test("trace", errors_at_start);
+      return;
+    end
+    for (int i = 0; i < 9; i++) begin
+      count = $fscanf(handle, "%d", settings[i]);
+    end
+    $fclose(handle);
+    cfg_target = settings[0];
+    cfg_nco_period = settings[1][23:0];
+    cfg_freq_preload = settings[2][23:0];
+    cfg_loop_acq = settings[3][23:0];
+    cfg_loop_trk = settings[4][23:0];
+    cfg_acq_len = settings[5];
+    cfg_gain_init = settings[6][11:0];
+    cfg_lms_enable = settings[7][8];
+    cfg_dropout_threshold = settings[8][9:0];
+    cfg_dropout_enable = settings[8][16];
+
+    // put sample 0 in the equalizer four cycles after the start
+    start_replay();
+    base = cycle + 3;
+    last = 0;
+
+    // read the early decisions, gain outputs and LMS requests
+    handle = $fopen({directory, "/early.txt"}, "r");
+    while (handle != 0 && $fscanf(handle, "%d %d %d %d %d", values[0], values[1], values[2], values[3], values[4]) == 5) begin
+      bits_at[values[0]] = 6'(values[1]);
+      y_at[values[0]] = values[2];
+      y_previous_at[values[0]] = values[3];
+      hold_at[values[0]] = values[4] != 0;
+      last = values[0] > last ? values[0] : last;
+    end
+    if (handle != 0) $fclose(handle);
+
+    handle = $fopen({directory, "/symbols.txt"}, "r");
+    while (handle != 0 && $fscanf(handle, "%d %d %d", values[0], values[1], values[2]) == 3) begin
+      envelope_expect_t item;
+      symbol_at[values[0] + 6] = values[1];
+      item.due = base + values[0] + 5;
+      item.flag = values[2] != 0;
+      envelope_queue.push_back(item);
+    end
+    if (handle != 0) $fclose(handle);
+
+    handle = $fopen({directory, "/lms.txt"}, "r");
+    while (handle != 0 && $fscanf(handle, "%d %d", values[0], values[1]) == 2) begin
+      lms_at[values[0]] = values[1] != 0;
+    end
+    if (handle != 0) $fclose(handle);
+
+    foreach (bits_at[c13]) begin
+      lms_expect_t item;
+      item.due = base + c13 + 1;
+      item.update = lms_at.exists(c13 + 1);
+      item.negative = item.update ? lms_at[c13 + 1] : 1'b0;
+      lms_queue.push_back(item);
+    end
+
+    // read the loop updates, seen the cycle after c15
+    handle = $fopen({directory, "/loops.txt"}, "r");
+    while (handle != 0 && $fscanf(handle, "%d %d %d %d", values[0], values[1], values[2], values[3]) == 4) begin
+      loop_expect_t item;
+      item.due = base + values[0] + 1;
+      item.frequency = 24'(values[1]);
+      item.period = 24'(values[2]);
+      item.gain = 12'(values[3]);
+      loop_queue.push_back(item);
+    end
+    if (handle != 0) $fclose(handle);
+
+    if (bits_at.num() == 0 || symbol_at.num() == 0 || loop_queue.size() == 0) begin
+      errors++;
+      $display("  trace files in %s are missing or empty", directory);
+      loop_queue.delete();
+      lms_queue.delete();
+      envelope_queue.delete();
+      finish_test("trace", errors_at_start);
+      return;
+    end
+    $display("  %0d decisions, %0d symbols, %0d loop updates", bits_at.num(), symbol_at.num(), loop_queue.size());
+
+    // drive each model cycle
+    while (cycle - base <= last + 4) begin
+      int k = cycle - base;
+      if (bits_at.exists(k)) begin
+        early_valid = 1'b1;
+        early_bits = bits_at[k];
+        early_sample = 11'(y_at[k]);
+        early_sample_prev = 11'(y_previous_at[k]);
+        early_hold = hold_at[k];
+      end
+      if (symbol_at.exists(k)) begin
+        symbol_valid = 1'b1;
+        symbol_sample = 11'(symbol_at[k]);
+      end
+      tick();
+    end
+    finish_test("trace", errors_at_start);
+  endtask
+
   initial begin
     rst = 1'b0;
     replay_start = 1'b0;
@@ -464,6 +587,11 @@ module tb_timing_loop;
     test_envelope();
     test_abort();
     test_random(50, 400);
+    if ($value$plusargs("trace=%s", trace_directory)) begin
+      test_trace(trace_directory);
+    end else begin
+      $display("test trace: skipped, no +trace folder given");
+    end
 
     $display("%0d checks", checks);
     $display("%0d passed, %0d failed", tests_passed, tests_failed);
