@@ -1,0 +1,239 @@
+#!/usr/bin/env python3
+"""Generate the test cases in tests/cases"""
+
+import argparse
+import os
+import sys
+
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+
+import numpy as np
+
+import casefile
+import channel
+import mmse
+import params
+import registers as reg
+
+ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+CASES = os.path.join(ROOT, "tests", "cases")
+LMS_STEP = 8
+ENVELOPE_THRESHOLD = 16
+
+
+def preload_for(offset, error=0.0):
+    """FREQ_PRELOAD for a bit-rate offset, as estimated with a relative error."""
+    period = channel.OVERSAMPLING / (1.0 + offset) * (1.0 + error)
+    return int(round((period - channel.OVERSAMPLING) * (1 << 20) * (1 << params.F_SHIFT))) & 0xFF_FFFF
+
+
+def setting_writes(**changes):
+    """Every setting register, reset value unless changed."""
+    values = dict(reg.SETTING_RESET)
+    names = {
+        "sector_words": reg.SECTOR_WORDS,
+        "lms_ctrl": reg.LMS_CTRL,
+        "nco_phase": reg.NCO_PHASE,
+        "freq_preload": reg.FREQ_PRELOAD,
+        "loop_acq": reg.LOOP_ACQ,
+        "loop_trk": reg.LOOP_TRK,
+        "acq_len": reg.ACQ_LEN,
+        "dropout_ctrl": reg.DROPOUT_CTRL,
+        "detector": reg.DETECTOR,
+    }
+    for name, value in changes.items():
+        values[names[name]] = value
+    return sorted(values.items())
+
+
+def sector(bits, words, settings, amplitude=None):
+    adc = channel.read_sector(bits, 16 * words, settings, amplitude)
+    return channel.words_from_samples(adc)
+
+
+def data_bits(count, seed):
+    return np.concatenate([channel.preamble(128), channel.random_bits(count, seed)])
+
+
+def word_flags(words, dropout_words=(), lead=0, trail=0):
+    flags = [0] * words
+    flags[0] = casefile.FLAG_START
+    for w in dropout_words:
+        flags[w] |= casefile.FLAG_DROPOUT
+    return [0] * lead + flags + [0] * trail
+
+
+def amplitude_profile(words, low_words, level):
+    profile = np.ones(16 * words)
+    for first, last in low_words:
+        profile[16 * first:16 * (last + 1)] = level
+    return profile
+
+
+def align(llr, bits, span=128):
+    """Shift from symbol index to written bit index, after the first 16 symbols."""
+    hard = (np.asarray(llr) < 0).astype(int)
+    settled = np.arange(16, len(hard))
+    shift = min(range(span), key=lambda s: int(np.sum(hard[settled] != bits[settled + s])))
+    errors = hard != bits[np.arange(len(hard)) + shift]
+    return shift, errors
+
+
+class Builder:
+    def __init__(self, only=None):
+        coef, target, _, _ = mmse.design_equalizer()
+        self.table = mmse.interpolation_table(coef)
+        self.only = only
+        self.summary = []
+
+    def emit(self, name, writes, words, flags, notes, table=None, check=None, bits=None):
+        if self.only and name not in self.only:
+            return None
+        case = casefile.Case(name, writes, table or self.table, words, flags)
+        fields, result, captured = casefile.run(case)
+        if check:
+            check(result, fields)
+        notes = list(notes) + [
+            f"{result.symbol_count} symbols, {result.backlog_symbols} backlog symbols, {result.skips} skips",
+        ]
+        casefile.save(os.path.join(CASES, name), case, fields, result, notes)
+        line = (f"{name}: {len(captured.words)} words, {result.symbol_count} symbols, "
+                f"{len(result.llr_words)} LLR words, backlog {result.backlog_symbols}, "
+                f"IRQ 0x{fields['IRQ_STATUS']:03x}, FREQ_STATUS 0x{fields['FREQ_STATUS']:06x}")
+        print(line, flush=True)
+        if bits is not None:
+            shift, errors = align(result.llr, bits)
+            known = np.asarray(result.llr) != 0
+            print(f"  {name}: {int(np.sum(errors[600:] & known[600:]))} bit errors after symbol 600, "
+                  f"{int(np.sum(~known))} LLRs of 0", flush=True)
+        self.summary.append(line)
+        return result
+
+    def workload(self):
+        words = 2560
+        bits = data_bits(words * 17, 11)
+        ch = channel.ChannelSettings(offset=-0.01, phase=0.2, snr_db=19.0, seed=11)
+        writes = setting_writes(lms_ctrl=0x100 | LMS_STEP, dropout_ctrl=0x1_0000 | ENVELOPE_THRESHOLD)
+        self.emit("workload", writes, sector(bits, words, ch), word_flags(words),
+                  ["Full sector, bit rate 1% below nominal, SNR 19 dB, no preload, LMS and envelope on"], bits=bits)
+
+    def offset45(self):
+        words = 640
+        bits = data_bits(words * 17, 7)
+        ch = channel.ChannelSettings(offset=0.045, phase=-0.3, snr_db=20.0, seed=7)
+        writes = setting_writes(freq_preload=preload_for(0.045, -0.005))
+
+        def check(result, fields):
+            if result.backlog_symbols == 0:
+                raise AssertionError("offset45 produced no backlog symbol")
+
+        self.emit("offset45", writes, sector(bits, words, ch), word_flags(words),
+                  ["Bit rate 4.5% above nominal (1.0048 samples a symbol), -0.3 T initial phase",
+                   "FREQ_PRELOAD set for 4.0%, so the loop pulls the phase back through backlog symbols"],
+                  check=check, bits=bits)
+
+    def lock3(self):
+        words = 640
+        bits = data_bits(words * 17, 3)
+        ch = channel.ChannelSettings(offset=0.03, phase=0.3, snr_db=20.0, seed=3)
+        writes = setting_writes(freq_preload=preload_for(0.03, 0.005))
+        self.emit("lock3", writes, sector(bits, words, ch), word_flags(words),
+                  ["Bit rate 3% above nominal, 0.3 T initial phase",
+                   "FREQ_PRELOAD set from an estimate 0.5% off, as software gives it from the primary channel"],
+                  bits=bits)
+
+    def dropout(self):
+        words = 640
+        bits = data_bits(words * 17, 5)
+        ch = channel.ChannelSettings(offset=0.005, phase=0.1, snr_db=20.0, seed=5)
+        flagged = list(range(0, 2)) + list(range(300, 312)) + list(range(634, 640))
+        lead = 3
+        low = [(lead + first, lead + last) for first, last in ((0, 1), (300, 311), (634, 639), (450, 469))]
+        amplitude = amplitude_profile(words + lead, low, 0.05)
+        writes = setting_writes(dropout_ctrl=0x1_0000 | ENVELOPE_THRESHOLD)
+        self.emit("dropout", writes, sector(bits, words + lead, ch, amplitude), word_flags(words, flagged, lead=lead),
+                  ["Flagged dropouts at words 0-1, 300-311 and 634-639, and an unflagged",
+                   f"amplitude fall to 5% at words 450-469 caught by the envelope (threshold {ENVELOPE_THRESHOLD})",
+                   "Three valid words without sector start lead the sector and are not captured"], bits=bits)
+
+    def dropout_overflow(self):
+        words = 640
+        bits = data_bits(words * 17, 6)
+        ch = channel.ChannelSettings(offset=0.0, phase=0.0, snr_db=20.0, seed=6)
+        flagged = list(range(100, 140, 2)) + list(range(400, 410))
+        amplitude = amplitude_profile(words, [(400, 409)], 0.05)
+
+        def check(result, fields):
+            if not fields["IRQ_STATUS"] & reg.IRQ_DROPOUT_OVERFLOW:
+                raise AssertionError("dropout_overflow did not overflow the map")
+
+        self.emit("dropout_overflow", setting_writes(), sector(bits, words, ch, amplitude),
+                  word_flags(words, flagged),
+                  ["Flag on every even word from 100 to 138 (20 intervals), then a dropout at words 400-409",
+                   "The sixteenth interval opens at word 130 and is extended to word 409"],
+                  check=check, bits=bits)
+
+    def known_bits(self):
+        words = 32
+        pattern = np.array([(k >> 2) & 1 for k in range(600)])
+        bits = np.concatenate([channel.preamble(128), pattern])
+        ch = channel.ChannelSettings(offset=0.0, phase=0.0, jitter=0.0, snr_db=80.0, seed=2)
+        result = self.emit("known_bits", setting_writes(), sector(bits, words, ch), word_flags(words),
+                           ["Noiseless sector: a 2T preamble, then four 0 bits and four 1 bits repeated",
+                            "expected_bits.hex holds the written bit of every detected symbol"])
+        if result is None:
+            return
+        shift, errors = align(result.llr, bits)
+        checked = errors[16:]
+        if checked.any():
+            raise AssertionError(f"known_bits: {int(checked.sum())} wrong signs after symbol 16")
+        expected = bits[np.arange(len(result.llr)) + shift]
+        values = []
+        for start in range(0, len(expected), 32):
+            values.append(sum(int(b) << j for j, b in enumerate(expected[start:start + 32])))
+        casefile.write_hex(os.path.join(CASES, "known_bits", "expected_bits.hex"), values, 8,
+                           [f"Bit j of line w is the written bit of symbol 32w + j (written bit {shift} is symbol 0)",
+                            "Every LLR from symbol 16 on is positive for bit 0 and negative for bit 1"])
+        print(f"  known_bits: symbol 0 is written bit {shift}, {int(errors[:16].sum())} wrong signs before symbol 16",
+              flush=True)
+
+    def short(self):
+        for words, seed in ((16, 21), (32, 22), (64, 23)):
+            bits = data_bits(words * 17, seed)
+            ch = channel.ChannelSettings(offset=0.01, phase=0.1, snr_db=22.0, seed=seed)
+            writes = setting_writes(sector_words=words, lms_ctrl=0x100 | LMS_STEP)
+            self.emit(f"short{words}", writes, sector(bits, words + 4, ch), word_flags(words, lead=2, trail=2),
+                      [f"Short sector of {words} words for reset, back-pressure and refused-request runs",
+                       "Two valid words lead the sector start, and two words after the sector are dropped"])
+
+    def reload(self):
+        words = 48
+        bits = data_bits(words * 17, 31)
+        ch = channel.ChannelSettings(offset=0.0, phase=0.25, snr_db=22.0, seed=31)
+        writes = setting_writes(sector_words=words)
+        samples = sector(bits, words, ch)
+        # The second table interpolates a quarter sample late, as a wrong table would.
+        late = self.table[16:] + [self.table[63]] * 16
+        first = self.emit("reload_a", writes, samples, word_flags(words),
+                          ["Coefficient reload, first table (MMSE)"])
+        second = self.emit("reload_b", writes, samples, word_flags(words),
+                           ["Coefficient reload, second table (phase p takes the taps of phase p + 16)"],
+                           table=late)
+        if first is not None and second is not None and first.llr_words == second.llr_words:
+            raise AssertionError("reload_a and reload_b give the same LLR words")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the test cases from the model.")
+    parser.add_argument("--only", nargs="*", help="case names to regenerate")
+    args = parser.parse_args()
+    builder = Builder(set(args.only) if args.only else None)
+    for step in (builder.workload, builder.offset45, builder.lock3, builder.dropout,
+                 builder.dropout_overflow, builder.known_bits, builder.short, builder.reload):
+        step()
+    print(f"{len(builder.summary)} cases written to {os.path.relpath(CASES, ROOT)}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
