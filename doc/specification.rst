@@ -165,11 +165,11 @@ Acquisition. START loads the counter with ACQ_LEN[15:0]. For each valid early de
 Loop filter (c14 and c15). In c14 the products ``mp = e * Kp``, ``mi = e * Ki`` and ``mg = ge * Kg`` are registered. In c15::
 
     f = hold ? f : sat_24(f + (mi >>> KI_SHIFT))
-    P = P0 - (mp >>> KP_SHIFT) - (f >>> F_SHIFT)
+    P = P0 + (mp >>> KP_SHIFT) + (f >>> F_SHIFT)
     g = hold ? g : clamp(g - (mg >>> KG_SHIFT), 0, 2^20 - 1)
     G = g[19:8]
 
-P0 is NCO_PERIOD. f starts at FREQ_PRELOAD and g at ``GAIN_INIT << 8``, and P at ``P0 - (f >>> F_SHIFT)``. The new P and G are used from c16, so the loop from an emitted symbol to the NCO cycle that uses its correction is 16 cycles, or 17 with a skip among the four later steps.
+P0 is NCO_PERIOD, and P wraps modulo 2^24. The gains Kp, Ki and Kg are unsigned. f starts at FREQ_PRELOAD and g at ``GAIN_INIT << 8``, and P at ``P0 + (f >>> F_SHIFT)``. A positive timing error means that the symbols are taken early, so the period grows. The new P and G are used from c16, so the loop from an emitted symbol to the NCO cycle that uses its correction is 16 cycles, or 17 with a skip among the four later steps.
 
 Dropout detector. In c6 the envelope of each symbol is updated from its gain output, ``env = env + ((|y| - env) >>> ENV_SHIFT)`` (11 bits, START loads 1024), and the envelope flag is registered as DROPOUT_CTRL.enable and ``env < DROPOUT_CTRL.threshold``. A symbol that is flagged by the map or the envelope has an LLR of 0, and holds the loop filter, the gain loop and the LMS update while it passes c13. The first unheld symbol after held ones restarts acquisition for ACQ_LEN[31:16] symbols.
 
