@@ -1,0 +1,25 @@
+include = "signoff/blesbok_itr.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth/synth.v"
+def = "build/flow/final/blesbok_itr.def"
+gds = "build/flow/final/blesbok_itr.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# own behavioural models of the kit macros, in which a write replaces the word
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
