@@ -12,8 +12,8 @@ set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
-    if {[dict exists $scan_flop_map $name]} {
-        set master [$db findMaster [dict get $scan_flop_map $name]]
+    if {[regsub $scan_flop_pattern $name $scan_flop_twin twin]} {
+        set master [$db findMaster $twin]
     }
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     if {[$master isBlock]} {

@@ -11,16 +11,14 @@ set db [ord::get_db]
 set scan_enable [$block findNet scan_en]
 set swapped 0
 foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    if {![dict exists $scan_flop_map $name]} continue
+    if {![regsub $scan_flop_pattern [[$inst getMaster] getName] $scan_flop_twin twin]} continue
     set connections {}
     foreach pin {D CLK QN} {
         dict set connections $pin [[$inst findITerm $pin] getNet]
     }
     set instance_name [$inst getName]
-    set location [$inst getLocation]
     odb::dbInst_destroy $inst
-    set scan_inst [odb::dbInst_create $block [$db findMaster [dict get $scan_flop_map $name]] $instance_name]
+    set scan_inst [odb::dbInst_create $block [$db findMaster $twin] $instance_name]
     dict for {pin net} $connections {
         if {$net ne "NULL"} { [$scan_inst findITerm $pin] connect $net }
     }

@@ -43,7 +43,8 @@ set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
 # Scan
-set scan_flop_map {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R}
+set scan_flop_pattern {^DFFHQNx([123])_(ASAP7_75t_\w+)$}
+set scan_flop_twin {SDFHx\1_\2}
 set scan_chains 8
 set scan_buffer BUFx4_ASAP7_75t_R
 set scan_fanout 24
