@@ -4,6 +4,7 @@ set flow_root [file normalize [file join [file dirname [info script]] ..]]
 source [file join $flow_root flow settings.tcl]
 set out_dir [file normalize [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]]
 file mkdir $out_dir
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # Read the layers, cells and macros
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef

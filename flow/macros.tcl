@@ -108,7 +108,9 @@ foreach box $boxes {
 }
 
 # Cut the rows under the macros and place the taps
+# Rows are cut half the narrow limit above and below each macro, so that no row survives in
+# the gaps between macro rows, and pieces narrower than the limit are dropped in the channels.
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $narrow_gap
+    -halo_width_x $macro_halo -halo_width_y [expr {$narrow_gap / 2}] -row_min_width $narrow_gap
 
 save_stage 2_macros
