@@ -209,7 +209,7 @@ Offsets are byte addresses. Reserved bits read 0 and ignore writes. Setting regi
    * - 0x040 + 4k
      - EQ_COEF0..9
      - RW
-     - k = 2: 0x100, else 0
+     - see below
      - [9:0] equalizer tap k, two's complement, 8 fraction bits
    * - 0x068
      - LMS_CTRL
@@ -219,7 +219,7 @@ Offsets are byte addresses. Reserved bits read 0 and ignore writes. Setting regi
    * - 0x06C
      - TARGET
      - RW
-     - 0x0020_4040
+     - 0x0106_1930
      - Target taps g1 [7:0], g2 [15:8], g3 [23:16], g4 [31:24], two's complement, 5 fraction bits (g0 is 1)
    * - 0x070
      - NCO_PERIOD
@@ -239,22 +239,22 @@ Offsets are byte addresses. Reserved bits read 0 and ignore writes. Setting regi
    * - 0x07C
      - LOOP_ACQ
      - RW
-     - model default
-     - Acquisition gains: Kp [7:0], Ki [15:8], Kg [23:16]
+     - 0x20_8C9A
+     - Acquisition gains, unsigned: Kp [7:0], Ki [15:8], Kg [23:16]
    * - 0x080
      - LOOP_TRK
      - RW
-     - model default
-     - Tracking gains: Kp [7:0], Ki [15:8], Kg [23:16]
+     - 0x04_0A1E
+     - Tracking gains, unsigned: Kp [7:0], Ki [15:8], Kg [23:16]
    * - 0x084
      - ACQ_LEN
      - RW
-     - model default
+     - 0x0080_0200
      - [15:0] acquisition symbols after START, [31:16] symbols after a dropout
    * - 0x088
      - GAIN_INIT
      - RW
-     - 0x100
+     - 0x080
      - [11:0] start gain, 8 fraction bits
    * - 0x08C
      - DROPOUT_CTRL
@@ -277,7 +277,7 @@ Offsets are byte addresses. Reserved bits read 0 and ignore writes. Setting regi
      - 
      - Interpolator taps 4..7 of phase p. Reads 0
 
-Offsets not in the table are unmapped. The values marked "model default" are those that the reference model derives for the implemented loop latency, and are given in the specification.
+Offsets not in the table are unmapped. Writes to read-only registers end OKAY and change nothing. The reset values of EQ_COEF0 to EQ_COEF9 are 0x000, 0x000, 0x3FF, 0x006, 0x3EF, 0x025, 0x3C3, 0x032, 0x06A and 0x01C. These, the target and the loop settings are the defaults that the reference model derives for a density of ND = 2 and the implemented loop latency.
 
 Commands
 --------
@@ -304,7 +304,7 @@ A write to COMMAND hands one command to the engine over a four-phase handshake. 
      - No replay is running
      - Discards unread LLR words, so that ``llr_valid`` falls
 
-A COMMAND write while the engine is in reset gets ERROR (see Resets).
+A COMMAND write while the engine is in reset gets ERROR (see Resets). A malformed COMMAND value and a COMMAND during an engine reset do not set REFUSED. The answer to a COMMAND write also waits for a status report that is still in flight, so that STATUS is current when the write ends. STATUS.REPLAYING is set in the cycle in which the engine accepts START.
 
 Capture
 -------
@@ -373,7 +373,7 @@ The engine sends its state to the clk_fab side over a second four-phase handshak
 Interrupts
 ----------
 
-IRQ_STATUS bits are set by events and cleared by writing 1. ``irq`` is high while any bit is set in both IRQ_STATUS and IRQ_ENABLE.
+IRQ_STATUS bits are set by events and cleared by writing 1. An event in the same cycle as the write that clears its bit leaves the bit set. SYMBOL_COUNT, LLR_WORDS and FREQ_STATUS change only with REPLAY_DONE and are kept across an engine reset, while CAPTURE_WORDS and DROPOUT_MAP follow the engine. ``irq`` is high while any bit is set in both IRQ_STATUS and IRQ_ENABLE.
 
 .. list-table::
    :header-rows: 1
@@ -429,6 +429,6 @@ Each reset port is active low and asynchronous at the pin. It is synchronized in
    * - ``rst_dsp_n``
      - Capture and replay stop, the captured sector and every unread LLR word are lost, and ``llr_valid`` is low from the first ``clk_dsp`` edge of the reset. Registers keep their values. IRQ_STATUS.ENGINE_RESET is set, and a COMMAND write gets ERROR from then until the clk_fab side sees the engine out of reset, at most 8 ``clk_fab`` cycles after ``rst_dsp_n`` rises. STATUS.ENGINE_RESET shows that window.
    * - ``rst_fab_n``
-     - All registers return to their reset values and a command that has not been accepted is dropped. A capture or replay in progress finishes with the settings that it copied. Its LLRs stream out as usual, and once the fabric logic is out of reset the status registers show its results. ``ahb_hreadyout`` is low while the fabric logic is in reset. A transfer whose address phase comes in the first cycle after ``rst_fab_n`` rises waits, and then completes normally.
+     - All registers return to their reset values and a command that has not been accepted is dropped. A capture or replay in progress finishes with the settings that it copied. Its LLRs stream out as usual, and once the fabric logic is out of reset the status registers show its results. ``ahb_hreadyout`` is low while the fabric logic is in reset. A transfer in its data phase when ``rst_fab_n`` falls, or presented while it is low, ends with ERROR after the reset and has no effect, except that an ERROR response already in its first cycle completes its second cycle. A transfer whose address phase comes in the first cycle after ``rst_fab_n`` rises waits, and then completes normally. Until the first status report after the reset arrives (about 16 ``clk_fab`` cycles), a coefficient write waits. ENGINE_RESET is not set when the engine is already in reset as the fabric logic leaves its own.
 
 In scan mode (``scan_mode`` high) every synchronized reset is held inactive and every SRAM is disabled.
