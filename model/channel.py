@@ -6,7 +6,7 @@ from dataclasses import dataclass
 import numpy as np
 
 OVERSAMPLING = 1.05
-ADC_SCALE = 48.0
+ADC_SCALE = 96.0
 _erf = np.frompyfunc(math.erf, 1, 1)
 
 
@@ -19,8 +19,12 @@ def transition(t, density):
 
 
 def pulse(t, density):
-    """Response to one bit, g(t) - g(t - T), with T = 1."""
-    return transition(t, density) - transition(t - 1.0, density)
+    """Response to one bit, (g(t) - g(t - T)) / 2 with T = 1.
+
+    The half makes the isolated transition (from a = -1 to a = +1) peak at 1,
+    which is the amplitude that the SNR is defined against.
+    """
+    return 0.5 * (transition(t, density) - transition(t - 1.0, density))
 
 
 @dataclass

@@ -7,10 +7,55 @@ import sys
 
 os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
 
+import re
+
 import casefile
+import params
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 CASES = os.path.join(ROOT, "tests", "cases")
+
+
+def package_constants(path):
+    """Read the localparam values of the RTL package."""
+    with open(path) as handle:
+        text = handle.read()
+    constants = {}
+    for name, value in re.findall(r"localparam\s+[^=;]*?\b(\w+)\s*=\s*([^;]+);", text):
+        numbers = []
+        for size, base, digits, plain in re.findall(r"(\d+)'([hd])([0-9A-Fa-f_]+)|\b(\d[\d_]*)\b", value):
+            if plain:
+                numbers.append((0, int(plain.replace("_", ""))))
+            else:
+                numbers.append((int(size), int(digits.replace("_", ""), 16 if base == "h" else 10)))
+        if "{" in value:
+            packed = 0
+            for size, number in numbers:
+                packed = (packed << size) | number
+            constants[name] = packed
+        elif "*" in value:
+            constants[name] = None
+        elif len(numbers) == 1:
+            constants[name] = numbers[0][1]
+    return constants
+
+
+def check_package():
+    """Return the constants in which the RTL package and params.py differ."""
+    constants = package_constants(os.path.join(ROOT, "rtl", "blesbok_pkg.sv"))
+    problems = []
+    for name, value in vars(params).items():
+        if not name.isupper():
+            continue
+        if isinstance(value, tuple):
+            value = sum(v << (10 * k) for k, v in enumerate(value))
+        if name not in constants:
+            problems.append(f"{name} missing from blesbok_pkg.sv")
+        elif constants[name] is None:
+            continue
+        elif constants[name] != value:
+            problems.append(f"{name}: blesbok_pkg.sv {constants[name]:#x}, params.py {value:#x}")
+    return problems
 
 
 def check(directory):
@@ -52,6 +97,16 @@ def main():
         return 1
 
     passed = failed = 0
+    problems = check_package()
+    if problems:
+        failed += 1
+        print("FAIL constants")
+        for problem in problems:
+            print(f"  {problem}")
+    else:
+        passed += 1
+        print("PASS constants", flush=True)
+
     for directory in directories:
         name = os.path.basename(os.path.normpath(directory))
         try:

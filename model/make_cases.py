@@ -18,7 +18,7 @@ import registers as reg
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 CASES = os.path.join(ROOT, "tests", "cases")
 LMS_STEP = 8
-ENVELOPE_THRESHOLD = 16
+ENVELOPE_THRESHOLD = 8
 
 
 def preload_for(offset, error=0.0):
@@ -120,16 +120,16 @@ class Builder:
     def offset45(self):
         words = 640
         bits = data_bits(words * 17, 7)
-        ch = channel.ChannelSettings(offset=0.045, phase=-0.3, snr_db=20.0, seed=7)
-        writes = setting_writes(freq_preload=preload_for(0.045, -0.005))
+        ch = channel.ChannelSettings(offset=0.045, phase=0.3, snr_db=20.0, seed=7)
+        writes = setting_writes(freq_preload=preload_for(0.045, 0.005))
 
         def check(result, fields):
             if result.backlog_symbols == 0:
                 raise AssertionError("offset45 produced no backlog symbol")
 
         self.emit("offset45", writes, sector(bits, words, ch), word_flags(words),
-                  ["Bit rate 4.5% above nominal (1.0048 samples a symbol), -0.3 T initial phase",
-                   "FREQ_PRELOAD set for 4.0%, so the loop pulls the phase back through backlog symbols"],
+                  ["Bit rate 4.5% above nominal (1.0048 samples a symbol), 0.3 T initial phase",
+                   "FREQ_PRELOAD from an estimate 0.5% off, so the loop pulls the phase back through backlog symbols"],
                   check=check, bits=bits)
 
     def lock3(self):

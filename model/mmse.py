@@ -124,8 +124,10 @@ if __name__ == "__main__":
     print("equalizer", np.round(coef, 4), "delay", delay, "mse", round(float(error), 5))
     print("target", np.round(target, 4))
     taps = quantize_equalizer(coef)
-    print("EQ_COEF (Q2.8)", taps)
-    print("TARGET g1..g4 (1/32)", quantize_target(target))
+    print("EQ_COEF (Q2.8)", taps, "registers", ", ".join(f"0x{t & 0x3FF:03X}" for t in taps))
+    gains = quantize_target(target)
+    word = sum((g & 0xFF) << (8 * i) for i, g in enumerate(gains))
+    print("TARGET g1..g4 (1/32)", gains, f"register 0x{word:08X}")
     table = interpolation_table(coef)
     for phase in (0, 16, 31, 32, 48, 63):
         print("phase", phase, table[phase], "sum", sum(table[phase]))

@@ -350,10 +350,12 @@ def replay(samples, flags, settings, table, depth=params.SOVA_DEPTH, trace=False
                 g = min(max(g - (mg >> kg_shift), 0), (1 << 20) - 1)
             period = wrap(period0 + (mp >> kp_shift) + (f >> f_shift), 24)
             gain = g >> 8
-            if index in emission_cycle:
+            if index + 4 in emission_cycle:
                 used = cycle + 1 - emission_cycle[index]
+                gaps = emission_cycle[index + 4] - emission_cycle[index] - 4
                 latency[used] += 1
-                assert used <= 17, f"loop latency {used} cycles for symbol {index}"
+                assert used == 16 + gaps, f"loop latency {used} cycles for symbol {index}"
+                assert used <= 17 or dropped, f"loop latency {used} cycles for symbol {index}"
             if record:
                 trace_loops[index] += [cycle, f, period, gain]
 

@@ -32,14 +32,14 @@ package blesbok_pkg;
   localparam logic [31:0] ID_VALUE = 32'h4254_0001;
   localparam logic [11:0] SECTOR_WORDS_RESET = 12'd2560;
   localparam logic [99:0] EQ_COEF_RESET = {
-    10'h01C, 10'h06A, 10'h032, 10'h3C3, 10'h025,
-    10'h3EF, 10'h006, 10'h3FF, 10'h000, 10'h000
+    10'h017, 10'h05C, 10'h03A, 10'h3CC, 10'h015,
+    10'h3FD, 10'h3FC, 10'h004, 10'h3FE, 10'h001
   };
-  localparam logic [31:0] TARGET_RESET = 32'h0106_1930;
+  localparam logic [31:0] TARGET_RESET = 32'h0005_162B;
   localparam logic [23:0] NCO_PERIOD_RESET = 24'h10_CCCD;
   localparam logic [23:0] NCO_PHASE_RESET = 24'h08_0000;
-  localparam logic [23:0] LOOP_ACQ_RESET = 24'h20_8C9A;
-  localparam logic [23:0] LOOP_TRK_RESET = 24'h04_0A1E;
+  localparam logic [23:0] LOOP_ACQ_RESET = 24'h20_97B1;
+  localparam logic [23:0] LOOP_TRK_RESET = 24'h04_0C23;
   localparam logic [31:0] ACQ_LEN_RESET = 32'h0080_0200;
   localparam logic [11:0] GAIN_INIT_RESET = 12'h080;
   localparam logic [2:0] LLR_SHIFT_RESET = 3'd4;
