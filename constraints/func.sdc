@@ -23,10 +23,10 @@ set_input_delay {*}$fab_ports -min 0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htran
 set_output_delay {*}$fab_ports -max 1500 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] irq}]
 set_output_delay {*}$fab_ports -min 0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] irq}]
 
-# Scan chains on their own clocks
-set_input_delay {*}$fe_ports 0 [get_ports {scan_in[0]}]
-set_output_delay {*}$fe_ports 0 [get_ports {scan_out[0]}]
-set_input_delay {*}$fab_ports 0 [get_ports {scan_in[1]}]
-set_output_delay {*}$fab_ports 0 [get_ports {scan_out[1]}]
-set_input_delay {*}$dsp_ports 0 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2]}]
-set_output_delay {*}$dsp_ports 0 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2]}]
+# Scan ports
+# The chains carry no functional data, and the tester times them in shift mode only, so here
+# their paths are bounded like asynchronous ports and kept free of hold checks.
+set_max_delay -ignore_clock_latency $dsp_period -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_max_delay -ignore_clock_latency $dsp_period -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
