@@ -98,6 +98,7 @@ class Study:
             locks = []
             errors_after = 0
             slipped = 0
+            wander = 0.0
             for seed in seeds:
                 writes = setting_writes(freq_preload=0 if error is None else preload_for(offset, error))
                 bits, result = self.run(offset, 0.3, 20.0, 640, seed, writes, trace=True)
@@ -106,15 +107,20 @@ class Study:
                 spacing = channel.OVERSAMPLING / (1.0 + offset)
                 theta = position - (np.arange(len(position)) + shift) * spacing
                 theta -= theta[-2000:].mean()
-                outside = np.where(np.abs(theta) > 0.1)[0]
+                smooth = np.convolve(theta, np.ones(32) / 32, mode="same")
+                outside = np.where(np.abs(smooth) > 0.2)[0]
                 locks.append(int(outside[-1]) + 1 if len(outside) else 0)
+                wander = max(wander, float(np.max(np.abs(smooth[locks[-1]:-16]))) if locks[-1] < len(smooth) - 16 else 0.0)
                 errors_after += int(errors[600:].sum())
                 if locks[-1] > len(position) - 2000:
                     slipped += 1
             worst = max(locks)
             rows.append([f"{offset:+.1%}", preload, "no lock" if slipped else str(worst),
-                         f"{slipped} of {len(seeds)}", errors_after])
-        table(rows, ["Offset", "Preload", "Lock (symbols, worst)", "Sectors not locked", "Bit errors after 600"])
+                         f"{slipped} of {len(seeds)}", "-" if slipped else f"{wander:.2f}", errors_after])
+        table(rows, ["Offset", "Preload", "Lock (symbols, worst)", "Sectors not locked", "Largest wander (sample)",
+                     "Bit errors after 600"])
+        print("\nLock is the symbol after which the phase, averaged over 32 symbols, stays within 0.2 sample of its",
+              "final value. The wander is the largest such average after lock.")
 
     def latency(self):
         rows = []
@@ -134,21 +140,21 @@ class Study:
         for depth in (16, 20, 24, 28, 32):
             bits, result = self.run(0.01, 0.2, snr, 2560, 17, writes, depth=depth)
             rows.append([f"D = {depth}"] + self.quality_row(bits, result))
-        table(rows, ["Depth", "BER", "mean |LLR| right", "mean |LLR| wrong", "MI (bit/LLR)"])
+        table(rows, ["Depth", "BER", "mean |LLR| right", "mean |LLR| wrong", "LLR of 0", "MI (bit/LLR)"])
 
         rows = []
         for shift in (3, 4, 5, 6, 7):
             bits, result = self.run(0.01, 0.2, snr, 2560, 17, writes + [(reg.DETECTOR, shift)])
             rows.append([f"LLR_SHIFT = {shift}"] + self.quality_row(bits, result))
         print()
-        table(rows, ["D = 24", "BER", "mean |LLR| right", "mean |LLR| wrong", "MI (bit/LLR)"])
+        table(rows, ["D = 24", "BER", "mean |LLR| right", "mean |LLR| wrong", "LLR of 0", "MI (bit/LLR)"])
 
     @staticmethod
     def quality_row(bits, result):
         llr = np.asarray(result.llr)[600:]
-        shift, errors = align(result.llr, bits)
+        shift, _ = align(result.llr, bits)
         written = bits[np.arange(len(result.llr)) + shift][600:]
-        wrong = errors[600:]
+        wrong = np.asarray(result.hard)[600:] != written
 
         # mutual information between the written bit and the 4-bit LLR
         joint = np.zeros((2, 15))
@@ -159,7 +165,8 @@ class Study:
         mask = joint > 0
         information = float(np.sum(joint[mask] * np.log2(joint[mask] / product[mask])))
         return [f"{wrong.mean():.2e}", f"{np.abs(llr[~wrong]).mean():.2f}",
-                f"{np.abs(llr[wrong]).mean():.2f}" if wrong.any() else "-", f"{information:.4f}"]
+                f"{np.abs(llr[wrong]).mean():.2f}" if wrong.any() else "-", f"{np.mean(llr == 0):.2%}",
+                f"{information:.4f}"]
 
 
 def main():

@@ -122,19 +122,22 @@ class Detector:
             early = EarlyDecision(index - 4, bits, self.sample[4], self.sample[5], self.dropout[4])
 
         llr = None
+        bit = None
         last = self.depth - 1
         if self.real[last]:
             magnitude = int(self.reliability[best, last])
+            bit = int(path[last])
             if self.dropout[last]:
                 llr = 0
             else:
-                llr = magnitude if path[last] == 0 else -magnitude
-        return early, llr
+                llr = magnitude if bit == 0 else -magnitude
+        return early, llr, bit
 
 
 @dataclass
 class Result:
     llr: list
+    hard: list
     llr_words: list
     symbol_count: int
     freq_status: int
@@ -198,6 +201,7 @@ def replay(samples, flags, settings, table, depth=params.SOVA_DEPTH, trace=False
     flush_left = 0
     flush_done = False
     llrs = []
+    hard = []
     phase_error = False
     backlog = dropped = skips = 0
     latency = Counter()
@@ -280,10 +284,10 @@ def replay(samples, flags, settings, table, depth=params.SOVA_DEPTH, trace=False
         if item is END:
             flush_left = depth - 1
         elif item is not None:
-            early, llr = detector.step(item[0], item[1], True)
+            early, llr, bit = detector.step(item[0], item[1], True)
             stepped = True
         if not stepped and flush_left > 0:
-            early, llr = detector.step(0, False, False)
+            early, llr, bit = detector.step(0, False, False)
             stepped = True
             flush_left -= 1
             if flush_left == 0:
@@ -296,6 +300,7 @@ def replay(samples, flags, settings, table, depth=params.SOVA_DEPTH, trace=False
                     trace_early.append([early.step, cycle + 1, bits, early.y, early.y_previous, int(early.hold)])
             if llr is not None:
                 llrs.append(llr)
+                hard.append(bit)
                 last_llr_cycle = cycle + 1
 
         # loops: error and acquisition
@@ -366,6 +371,7 @@ def replay(samples, flags, settings, table, depth=params.SOVA_DEPTH, trace=False
     words, overflow = pack_llrs(llrs)
     result = Result(
         llr=llrs[:params.OUTPUT_WORDS_MAX * 32],
+        hard=hard[:params.OUTPUT_WORDS_MAX * 32],
         llr_words=words,
         symbol_count=symbol,
         freq_status=f & 0xFF_FFFF,

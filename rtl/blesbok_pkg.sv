@@ -42,6 +42,6 @@ package blesbok_pkg;
   localparam logic [23:0] LOOP_TRK_RESET = 24'h04_0C23;
   localparam logic [31:0] ACQ_LEN_RESET = 32'h0080_0200;
   localparam logic [11:0] GAIN_INIT_RESET = 12'h080;
-  localparam logic [2:0] LLR_SHIFT_RESET = 3'd4;
+  localparam logic [2:0] LLR_SHIFT_RESET = 3'd5;
 
 endpackage
