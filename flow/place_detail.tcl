@@ -22,7 +22,13 @@ check_placement -verbose
 estimate_parasitics -placement
 set report_dir [file join $out_dir reports]
 file mkdir $report_dir
-report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > [file join $report_dir 8_place_detail_setup.rpt]
+set endpoints [file join $report_dir 8_place_detail_endpoints.rpt]
+file delete $endpoints
+foreach clock {clk_dsp clk_fe clk_fab} {
+    report_checks -path_delay max -corner slow -path_group $clock -group_path_count 20 -format end >> $endpoints
+}
+report_checks -path_delay max -corner slow -path_group clk_dsp -group_path_count 5 -format full_clock_expanded \
+    -fields {fanout cap slew} > [file join $report_dir 8_place_detail_setup.rpt]
 report_checks -path_delay min -corner fast -group_path_count 5 > [file join $report_dir 8_place_detail_hold.rpt]
 report_tns -digits 1
 report_wns -digits 1

@@ -51,5 +51,7 @@ set scan_fanout 24
 
 # Placement
 set place_density 0.60
+set clock_gates {u_cg_capture u_cg_filters u_cg_detector u_cg_output u_cg_control u_cg_free}
+set gate_cluster_size 8.0
 set routing_layers M2-M7
 set clock_routing_layers M4-M7
