@@ -99,6 +99,7 @@ class Study:
             errors_after = 0
             slipped = 0
             wander = 0.0
+            jitter = 0.0
             for seed in seeds:
                 writes = setting_writes(freq_preload=0 if error is None else preload_for(offset, error))
                 bits, result = self.run(offset, 0.3, 20.0, 640, seed, writes, trace=True)
@@ -110,17 +111,19 @@ class Study:
                 smooth = np.convolve(theta, np.ones(32) / 32, mode="same")
                 outside = np.where(np.abs(smooth) > 0.2)[0]
                 locks.append(int(outside[-1]) + 1 if len(outside) else 0)
-                wander = max(wander, float(np.max(np.abs(smooth[locks[-1]:-16]))) if locks[-1] < len(smooth) - 16 else 0.0)
+                wander = max(wander, float(np.max(np.abs(smooth[600:-16]))))
+                jitter = max(jitter, float(np.sqrt(np.mean(theta[600:] ** 2))))
                 errors_after += int(errors[600:].sum())
                 if locks[-1] > len(position) - 2000:
                     slipped += 1
             worst = max(locks)
             rows.append([f"{offset:+.1%}", preload, "no lock" if slipped else str(worst),
-                         f"{slipped} of {len(seeds)}", "-" if slipped else f"{wander:.2f}", errors_after])
-        table(rows, ["Offset", "Preload", "Lock (symbols, worst)", "Sectors not locked", "Largest wander (sample)",
-                     "Bit errors after 600"])
+                         f"{slipped} of {len(seeds)}", "-" if slipped else f"{wander:.2f}",
+                         "-" if slipped else f"{jitter:.3f}", errors_after])
+        table(rows, ["Offset", "Preload", "Lock (symbols, worst)", "Sectors not locked", "Wander after 600",
+                     "Rms phase after 600", "Bit errors after 600"])
         print("\nLock is the symbol after which the phase, averaged over 32 symbols, stays within 0.2 sample of its",
-              "final value. The wander is the largest such average after lock.")
+              "final value. The wander is the largest such average from symbol 600 on. Phases are in samples.")
 
     def latency(self):
         rows = []
