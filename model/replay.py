@@ -10,6 +10,7 @@ import params
 ONE = 1 << 20
 STATES = 16
 END = "end"
+BRANCH_SPAN = 4096
 
 
 def sat(value, bits):
@@ -60,6 +61,11 @@ class Detector:
                 ideal[s, x] = ideal_value(target, bits)
         self.ideal = ideal
 
+        # tabulate branch metrics over every difference y - ideal
+        distance = np.minimum(np.abs(np.arange(-BRANCH_SPAN, BRANCH_SPAN)), 255)
+        self.branch_table = np.minimum((distance * distance) >> params.BM_SHIFT, 255)
+        self.no_branch = np.zeros((STATES, 2), dtype=np.int64)
+
         # clear metrics, paths and symbol registers
         self.metric = np.zeros(STATES, dtype=np.int64)
         self.hard = np.zeros((STATES, depth), dtype=np.int8)
@@ -72,19 +78,20 @@ class Detector:
     def step(self, y, dropout, real):
         """Run one trellis step, then the best-state search after it."""
         if real:
-            distance = np.minimum(np.abs(y - self.ideal), 255)
-            branch = np.minimum((distance * distance) >> params.BM_SHIFT, 255)
+            branch = self.branch_table[y - self.ideal + BRANCH_SPAN]
         else:
-            branch = np.zeros((STATES, 2), dtype=np.int64)
+            branch = self.no_branch
 
         # add, compare, select
         candidate = (self.metric[self.predecessor] + branch) & 0xFFF
-        difference = (candidate[:, 0] - candidate[:, 1]) & 0xFFF
-        choice = ((difference > 0) & (difference < 0x800)).astype(np.int64)
-        winner = self.predecessor[self.rows, choice]
-        loser = self.predecessor[self.rows, 1 - choice]
-        kept = candidate[self.rows, choice]
-        delta = (candidate[self.rows, 1 - choice] - kept) & 0xFFF
+        first = candidate[:, 0]
+        second = candidate[:, 1]
+        difference = (first - second) & 0xFFF
+        choice = (difference > 0) & (difference < 0x800)
+        winner = np.where(choice, self.predecessor[:, 1], self.predecessor[:, 0])
+        loser = np.where(choice, self.predecessor[:, 0], self.predecessor[:, 1])
+        kept = np.where(choice, second, first)
+        delta = (np.where(choice, first, second) - kept) & 0xFFF
         rho = np.minimum(delta >> self.llr_shift, 7).astype(np.int8)
 
         # exchange hard and reliability paths
