@@ -7,13 +7,13 @@ RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('des
 export PLATFORM_DIR FLOW_DIR
 
 FLOW_SCRIPTS = flow/load.tcl flow/settings.tcl constraints/common.sdc constraints/func.sdc
-PLACE_STAGES = 1_floorplan 2_macros 3_pins 4_power_grid 5_scan_replace 6_place_global 7_scan_stitch 8_place_detail
 
-.PHONY: synth floorplan place
+.PHONY: synth floorplan place cts
 
 synth: $(SYNTH_DIR)/synth.v
 floorplan: $(FLOW_DIR)/4_power_grid.odb
 place: $(FLOW_DIR)/8_place_detail.odb
+cts: $(FLOW_DIR)/9_clock_tree.odb
 
 # Synthesize at the slow corner
 $(SYNTH_DIR)/synth.v: $(RTL_FILES) $(FLOW_SCRIPTS)
@@ -39,3 +39,4 @@ $(eval $(call stage_rule,5_scan_replace,$(FLOW_DIR)/4_power_grid.odb,scan_replac
 $(eval $(call stage_rule,6_place_global,$(FLOW_DIR)/5_scan_replace.odb,place_global))
 $(eval $(call stage_rule,7_scan_stitch,$(FLOW_DIR)/6_place_global.odb,scan_stitch))
 $(eval $(call stage_rule,8_place_detail,$(FLOW_DIR)/7_scan_stitch.odb,place_detail))
+$(eval $(call stage_rule,9_clock_tree,$(FLOW_DIR)/8_place_detail.odb,clock_tree))

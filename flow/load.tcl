@@ -44,12 +44,17 @@ proc open_stage {name} {
     set_dont_use $::dont_use
 }
 
-# Write a stage's database and DEF, and run its hook if one is given
-proc save_stage {name} {
-    global out_dir
+# Run the hook of this name if the tool layer gives one
+proc run_hook {name} {
     if {[info exists ::env(FLOW_HOOKS)] && [file exists [file join $::env(FLOW_HOOKS) $name.tcl]]} {
         source [file join $::env(FLOW_HOOKS) $name.tcl]
     }
+}
+
+# Write a stage's database and DEF after its hook
+proc save_stage {name} {
+    global out_dir
+    run_hook $name
     write_db [file join $out_dir $name.odb]
     write_def [file join $out_dir $name.def]
     puts "saved $name"

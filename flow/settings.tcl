@@ -55,3 +55,11 @@ set clock_gates {u_cg_capture u_cg_filters u_cg_detector u_cg_output u_cg_contro
 set gate_cluster_size 8.0
 set routing_layers M2-M7
 set clock_routing_layers M4-M7
+
+# Clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 60
+set clock_sink_slew 60
+set hold_margin 10
