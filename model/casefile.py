@@ -75,6 +75,8 @@ def run(case, trace=False):
     settings = registers.Settings.from_writes(case.writes)
     stream = [(w, bool(f & FLAG_START), bool(f & FLAG_DROPOUT)) for w, f in zip(case.words, case.flags)]
     captured = capture.capture(stream, settings.sector_words)
+    if not captured.done:
+        raise ValueError(f"{case.name}: capture holds {len(captured.words)} of {settings.sector_words} words")
     samples, dropout = captured.samples()
     result = replay.replay(samples, dropout, settings, case.table, trace=trace)
     irq = 0

@@ -113,7 +113,7 @@ class Builder:
         words = 2560
         bits = data_bits(words * 17, 11)
         ch = channel.ChannelSettings(offset=-0.01, phase=0.2, snr_db=19.0, seed=11)
-        writes = setting_writes(lms_ctrl=0x100 | LMS_STEP, dropout_ctrl=0x1_0000 | ENVELOPE_THRESHOLD)
+        writes = setting_writes(sector_words=words, lms_ctrl=0x100 | LMS_STEP, dropout_ctrl=0x1_0000 | ENVELOPE_THRESHOLD)
         self.emit("workload", writes, sector(bits, words, ch), word_flags(words),
                   ["Full sector, bit rate 1% below nominal, SNR 19 dB, no preload, LMS and envelope on"], bits=bits)
 
@@ -121,7 +121,7 @@ class Builder:
         words = 640
         bits = data_bits(words * 17, 7)
         ch = channel.ChannelSettings(offset=0.045, phase=0.3, snr_db=20.0, seed=7)
-        writes = setting_writes(freq_preload=preload_for(0.045, 0.005))
+        writes = setting_writes(sector_words=words, freq_preload=preload_for(0.045, 0.005))
 
         def check(result, fields):
             if result.backlog_symbols == 0:
@@ -136,7 +136,7 @@ class Builder:
         words = 640
         bits = data_bits(words * 17, 3)
         ch = channel.ChannelSettings(offset=0.03, phase=0.3, snr_db=20.0, seed=3)
-        writes = setting_writes(freq_preload=preload_for(0.03, 0.005))
+        writes = setting_writes(sector_words=words, freq_preload=preload_for(0.03, 0.005))
         self.emit("lock3", writes, sector(bits, words, ch), word_flags(words),
                   ["Bit rate 3% above nominal, 0.3 T initial phase",
                    "FREQ_PRELOAD set from an estimate 0.5% off, as software gives it from the primary channel"],
@@ -150,7 +150,7 @@ class Builder:
         lead = 3
         low = [(lead + first, lead + last) for first, last in ((0, 1), (300, 311), (634, 639), (450, 469))]
         amplitude = amplitude_profile(words + lead, low, 0.05)
-        writes = setting_writes(dropout_ctrl=0x1_0000 | ENVELOPE_THRESHOLD)
+        writes = setting_writes(sector_words=words, dropout_ctrl=0x1_0000 | ENVELOPE_THRESHOLD)
         self.emit("dropout", writes, sector(bits, words + lead, ch, amplitude), word_flags(words, flagged, lead=lead),
                   ["Flagged dropouts at words 0-1, 300-311 and 634-639, and an unflagged",
                    f"amplitude fall to 5% at words 450-469 caught by the envelope (threshold {ENVELOPE_THRESHOLD})",
@@ -167,7 +167,7 @@ class Builder:
             if not fields["IRQ_STATUS"] & reg.IRQ_DROPOUT_OVERFLOW:
                 raise AssertionError("dropout_overflow did not overflow the map")
 
-        self.emit("dropout_overflow", setting_writes(), sector(bits, words, ch, amplitude),
+        self.emit("dropout_overflow", setting_writes(sector_words=words), sector(bits, words, ch, amplitude),
                   word_flags(words, flagged),
                   ["Flag on every even word from 100 to 138 (20 intervals), then a dropout at words 400-409",
                    "The sixteenth interval opens at word 130 and is extended to word 409"],
@@ -178,7 +178,7 @@ class Builder:
         pattern = np.array([(k >> 2) & 1 for k in range(600)])
         bits = np.concatenate([channel.preamble(128), pattern])
         ch = channel.ChannelSettings(offset=0.0, phase=0.0, jitter=0.0, snr_db=80.0, seed=2)
-        result = self.emit("known_bits", setting_writes(), sector(bits, words, ch), word_flags(words),
+        result = self.emit("known_bits", setting_writes(sector_words=words), sector(bits, words, ch), word_flags(words),
                            ["Noiseless sector: a 2T preamble, then four 0 bits and four 1 bits repeated",
                             "expected_bits.hex holds the written bit of every detected symbol"])
         if result is None:
