@@ -32,17 +32,17 @@ The core is sized for a starting utilization of 53%, counting the standard cells
    * - Quantity
      - Value
    * - Cells from synthesis (soft-output depth 24)
-     - 43,154, of which 7,801 registers
+     - 43,436, of which 7,801 registers
    * - Standard-cell area of the scan netlist
-     - 6,677 um2
+     - 6,700 um2
    * - Macro area (fifteen 16.72 x 84.0 um, one 8.36 x 28.0 um)
      - 21,301 um2
    * - Core area at 53%
-     - 52,797 um2
+     - 52,879 um2
    * - Core, width by height
-     - 194.18 by 271.89 um
+     - 194.29 by 272.16 um
    * - Die, with 2.16 um on each side
-     - 198.50 by 276.21 um
+     - 198.61 by 276.48 um
 
 The width is rounded up to the 0.054 um site and the height to the 0.27 um row. The core is never made lower than three macro rows and two 5 um gaps (262 um), which does not bind at this size. Placement repairs raise the utilization to 54.0%.
 
@@ -62,14 +62,14 @@ The SRAM signal pins all sit on the 84 um west edge of the macro (x = 0, M4). Th
      - Column 4
      - Column 5
      - Banks
-   * - North (190.05)
+   * - North (190.32)
      - R0
      - MY
      - R0
      - MY
      - R0
      - capture 0 to 4
-   * - Middle (96.11)
+   * - Middle (96.24)
      - R0
      - MY
      - R0
@@ -84,16 +84,16 @@ The SRAM signal pins all sit on the 84 um west edge of the macro (x = 0, M4). Th
      - R0
      - capture 5 to 9
    * - Origin x
-     - 92.744
-     - 109.464
-     - 136.184
-     - 152.904
-     - 179.624
+     - 92.852
+     - 109.572
+     - 136.292
+     - 153.012
+     - 179.732
      -
 
-Bank indices rise from west to east. The east column is flush with the core edge, the north and south rows with the core's top and bottom, and the middle row is centred, opposite the LLR pins. The coefficient SRAM stands west of the array at (74.38, 176.05) in R0, 10 um from the west column, with its pins facing the logic.
+Bank indices rise from west to east. The east column is flush with the core edge, the north and south rows with the core's top and bottom, and the middle row is centred, opposite the LLR pins. The coefficient SRAM stands west of the array at (74.49, 176.32) in R0, 10 um from the west column, with its pins facing the logic.
 
-The logic region is the 86.6 um west of the array. No cell is placed within 4 um of a macro, and every gap narrower than 14 um between macros, or between a macro and the core edge, is blocked for cells because a row that short gets no tap. The gaps between macro rows are 9.9 um, so rows are also cut 7 um above and below each macro.
+The logic region is the 86.7 um west of the array. No cell is placed within 4 um of a macro, and every gap narrower than 14 um between macros, or between a macro and the core edge, is blocked for cells because a row that short gets no tap. The gaps between macro rows are 9.9 um, so rows are also cut 7 um above and below each macro.
 
 Each macro row sends about 660 nets west over the west column: the four 128-bit read buses of the other columns, and the write data and address that the banks of a row share. They cross on M6, where a row has about 1,130 tracks free of straps, or about 58% use.
 
@@ -113,19 +113,19 @@ The pin stage writes every signal pin on M4 along the west edge, north to south 
    * - Samples
      - ``clk_fe``, ``rst_fe_n``, ``fe_valid``, ``fe_sector_start``, ``fe_dropout``, ``fe_data[0:127]``
      - 133
-     - 270.2 to 181.5
+     - 270.4 to 181.7
    * - LLR stream
      - ``clk_dsp``, ``rst_dsp_n``, ``llr_valid``, ``llr_ready``, ``llr_last``, ``llr_data[0:127]``
      - 133
-     - 180.8 to 92.1
+     - 181.1 to 92.4
    * - AHB-Lite
      - ``clk_fab``, ``rst_fab_n``, ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hwdata``, ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``, ``irq``
      - 96
-     - 91.5 to 27.6
+     - 91.7 to 27.9
    * - Test
      - ``scan_en``, ``scan_mode``, ``scan_in[0:7]``, ``scan_out[0:7]``
      - 18
-     - 26.9 to 15.5
+     - 27.2 to 15.8
 
 Each port gets a buffer beside its pin, so that the port registers see one known load.
 
@@ -259,7 +259,7 @@ These figures are from the placed design at the slow corner, with ideal clocks a
      - Placed
    * - ``clk_dsp`` worst setup slack
      - -44 ps or better
-     - +19.7 ps
+     - +20.3 ps
    * - ``clk_dsp`` total negative slack
      -
      - 0
@@ -268,9 +268,45 @@ These figures are from the placed design at the slow corner, with ideal clocks a
      - 53.0%
    * - SLVT share of cells
      - at most 25%
-     - 11.6%
+     - 10.8%
    * - Cells after placement
      -
-     - 47,377
+     - 47,639
 
-The closest ``clk_dsp`` endpoints lie within 20 to 24 ps of the period: the equalizer's and interpolator's tap products, the gain stage's output, the ACS path metrics and the branch-metric differences. The clock tree will move them by its skew.
+The closest ``clk_dsp`` endpoints lie within 20 to 25 ps of the period: the branch-metric differences, the gain stage's output, the equalizer's tap products and partial sums, and the loop filter's period.
+
+Clock tree results
+------------------
+
+The clock tree stage builds the trunk and the regional trees with LVT buffers, with the clock wires estimated on M5, and then repairs setup at the slow corner and hold at the fast corner and in shift. These figures use estimated wires, before routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Target
+     - After the tree
+   * - ``clk_dsp`` insertion delay, slow corner
+     - at most 350 ps
+     - 292 to 310 ps
+   * - ``clk_dsp`` skew
+     - at most 80 ps
+     - 18 ps
+   * - Gate cluster ahead of the registers
+     -
+     - 241 ps
+   * - Worst setup slack, slow corner
+     - 0 or better
+     - +15.4 ps
+   * - Worst hold slack, fast corner
+     - 0 or better
+     - +10.3 ps
+   * - Clock buffers (``clk_dsp``, ``clk_fe``, ``clk_fab``)
+     -
+     - 270, 37, 18
+   * - Hold buffers
+     -
+     - 333
+
+The SRAM clock pins of the columns away from the logic see up to 270 ps of slew at the slow corner, because their clock buffers can only stand west of the array and each drives up to 90 um of wire. The routing stage must give these nets wide wires on M6 and M7, and the slew must be measured again on the routed design. The latency of each region has not been measured separately yet.
