@@ -301,7 +301,9 @@ Without a preload the loop locks within 85 symbols up to 1% offset, but not reli
 
     FREQ_PRELOAD = round((1.05 / (1 + offset) - 1.05) * 2^26)
 
-With the preload, even from an estimate 0.5% off, the loop locks within 80 symbols, well inside the 512-symbol acquisition. The ``lock3`` case uses such an estimate, and ``offset45`` uses one at 4.5% offset.
+With the preload, even from an estimate 0.5% off, the loop locks within 80 symbols, well inside the 512-symbol acquisition. After a dropout the integrators have been held, so only the phase has to be found again, and 128 symbols (about 3.5 time constants of the acquisition loop) are enough.
+
+A long hold can still cost a symbol. In ``dropout_overflow`` the extended sixteenth interval holds the loops for about 4,300 symbols, right after short acquisitions between the alternating flagged words have disturbed f. The phase drifts by more than a sample in that time, and the loop locks again one symbol later, so one extra symbol is emitted. The RTL must reproduce this, since it follows from the specified behaviour. The ``lock3`` case uses such an estimate, and ``offset45`` uses one at 4.5% offset.
 
 Loop latency
 ------------
