@@ -219,7 +219,7 @@ Offsets are byte addresses. Reserved bits read 0 and ignore writes. Setting regi
    * - 0x06C
      - TARGET
      - RW
-     - 0x0106_1930
+     - 0x0005_162B
      - Target taps g1 [7:0], g2 [15:8], g3 [23:16], g4 [31:24], two's complement, 5 fraction bits (g0 is 1)
    * - 0x070
      - NCO_PERIOD
@@ -235,16 +235,16 @@ Offsets are byte addresses. Reserved bits read 0 and ignore writes. Setting regi
      - FREQ_PRELOAD
      - RW
      - 0
-     - [23:0] start value of the frequency integrator, two's complement
+     - [23:0] start value of the frequency integrator, two's complement. Write it from the primary read channel's frequency estimate (see below)
    * - 0x07C
      - LOOP_ACQ
      - RW
-     - 0x20_8C9A
+     - 0x20_97B1
      - Acquisition gains, unsigned: Kp [7:0], Ki [15:8], Kg [23:16]
    * - 0x080
      - LOOP_TRK
      - RW
-     - 0x04_0A1E
+     - 0x04_0C23
      - Tracking gains, unsigned: Kp [7:0], Ki [15:8], Kg [23:16]
    * - 0x084
      - ACQ_LEN
@@ -264,7 +264,7 @@ Offsets are byte addresses. Reserved bits read 0 and ignore writes. Setting regi
    * - 0x090
      - DETECTOR
      - RW
-     - 0x4
+     - 0x5
      - [2:0] LLR shift
    * - 0x400 + 8p
      - COEF_LO(p)
@@ -277,7 +277,7 @@ Offsets are byte addresses. Reserved bits read 0 and ignore writes. Setting regi
      - 
      - Interpolator taps 4..7 of phase p. Reads 0
 
-Offsets not in the table are unmapped. Writes to read-only registers end OKAY and change nothing. The reset values of EQ_COEF0 to EQ_COEF9 are 0x000, 0x000, 0x3FF, 0x006, 0x3EF, 0x025, 0x3C3, 0x032, 0x06A and 0x01C. These, the target and the loop settings are the defaults that the reference model derives for a density of ND = 2 and the implemented loop latency.
+Offsets not in the table are unmapped. The timing loop locks from a zero FREQ_PRELOAD only up to about 1% of frequency offset. For larger offsets, write ``FREQ_PRELOAD = round((1.05 / (1 + offset) - 1.05) * 2^26)`` from the frequency offset that the primary read channel measured on the failed sector. An estimate within 0.5% of the true offset locks within 80 symbols. Writes to read-only registers end OKAY and change nothing. The reset values of EQ_COEF0 to EQ_COEF9 are 0x001, 0x3FE, 0x004, 0x3FC, 0x3FD, 0x015, 0x3CC, 0x03A, 0x05C and 0x017. These, the target and the loop settings are the defaults that the reference model derives for a density of ND = 2 and the implemented loop latency.
 
 Commands
 --------

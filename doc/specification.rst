@@ -61,7 +61,7 @@ The fe side registers the sample bus at the pins. It writes a word into the FIFO
 
 The capture writer takes each word in order. A word with the sector-start bit makes it word 0 (and, during a capture, sets CAPTURE_RESTART and clears the dropout map). Word w goes to capture SRAM w >> 8 at address w & 255. When SECTOR_WORDS words are in, the writer drops ARMED and reports CAPTURE_DONE. Words that arrive after that are read and dropped.
 
-The dropout map holds up to 16 intervals (first word, last word). A flagged word that follows a flagged word extends the open interval, and one that follows an unflagged word opens a new interval. With 16 intervals in use, a flagged word extends the sixteenth interval to itself and sets the overflow flag.
+The dropout map holds up to 16 intervals (first word, last word). A flagged word that follows a flagged word extends the open interval, and one that follows an unflagged word opens a new interval. With 16 intervals in use, a flagged word that follows an unflagged word extends the sixteenth interval to itself and sets the overflow flag.
 
 The replay reader reads word w from its SRAM once every 16 cycles and issues its samples 0 to 15 in order, one a cycle, with no gap between words. Each sample carries the dropout flag of its word (set when the word lies in a map interval) and the last sample of the sector carries the last flag.
 
@@ -80,7 +80,7 @@ The LMS update keeps the sign bits of the input samples in a delay line, ``s[j] 
 
     w_k = sat_18(w_k - LMS_STEP * sgn(eps) * s[LMS_DELAY + k])
 
-and the new taps are used from the next cycle. LMS_STEP is LMS_CTRL.step.
+and the new taps are used from the next cycle. LMS_STEP is LMS_CTRL.step. START clears the sample and sign delay lines (a cleared sign is +1), and the delay lines shift only with a valid sample.
 
 NCO and interpolator
 --------------------
@@ -95,7 +95,7 @@ The NCO register ``tau`` (Q4.20, 24 bits) is the position of the next symbol in 
 - If ``tau < -1.0``, the symbol has fallen out of the window. It is dropped, and PHASE_ERROR is set.
 - After an emitted or dropped symbol, ``tau = tau + P - 1.0``.
 
-P is the period register of the loop filter. The phase index is ``p = mu[19:14]``, the six top fraction bits. The symbol's dropout flag is the flag of the sample in ``W[4 + o]``. In the cycle after the last active cycle the NCO sends an end marker down the pipeline, with no symbol.
+P is the period register of the loop filter. tau is 24 bits and wraps like P, and a tau of exactly -1.0 gives a backlog symbol with mu = 0. P must stay above 1.0, because once the phase falls out of the window with P below 1.0 every later symbol is dropped, and dropped symbols make no decisions. The phase index is ``p = mu[19:14]``, the six top fraction bits. The symbol's dropout flag is the flag of the sample in ``W[4 + o]``. In the cycle after the last active cycle the NCO sends an end marker down the pipeline, with no symbol.
 
 The coefficient SRAM holds, for each phase p, taps ``h_0(p)`` to ``h_7(p)`` as Q2.6 bytes (tap i in bits 8i+7..8i of the 64-bit word). The NCO presents p to the SRAM's read port in the cycle of the emission (c0), the taps are registered at the end of c1, and the sum is formed over c2 to c4::
 
@@ -169,9 +169,9 @@ Loop filter (c14 and c15). In c14 the products ``mp = e * Kp``, ``mi = e * Ki`` 
     g = hold ? g : clamp(g - (mg >>> KG_SHIFT), 0, 2^20 - 1)
     G = g[19:8]
 
-P0 is NCO_PERIOD, and P wraps modulo 2^24. The gains Kp, Ki and Kg are unsigned. f starts at FREQ_PRELOAD and g at ``GAIN_INIT << 8``, and P at ``P0 + (f >>> F_SHIFT)``. A positive timing error means that the symbols are taken early, so the period grows. The new P and G are used from c16, so the loop from an emitted symbol to the NCO cycle that uses its correction is 16 cycles, or 17 with a skip among the four later steps.
+P and G are formed from the values of f and g written in the same cycle, and c14 and c15 act on every valid early decision, held ones included. P0 is NCO_PERIOD, and P wraps modulo 2^24. The gains Kp, Ki and Kg are unsigned. f starts at FREQ_PRELOAD and g at ``GAIN_INIT << 8``, and P at ``P0 + (f >>> F_SHIFT)``. A positive timing error means that the symbols are taken early, so the period grows. The new P and G are used from c16, so the loop from an emitted symbol to the NCO cycle that uses its correction is 16 cycles, or 17 with a skip among the four later steps.
 
-Dropout detector. In c6 the envelope of each symbol is updated from its gain output, ``env = env + ((|y| - env) >>> ENV_SHIFT)`` (11 bits, START loads 1024), and the envelope flag is registered as DROPOUT_CTRL.enable and ``env < DROPOUT_CTRL.threshold``. A symbol that is flagged by the map or the envelope has an LLR of 0, and holds the loop filter, the gain loop and the LMS update while it passes c13. The first unheld symbol after held ones restarts acquisition for ACQ_LEN[31:16] symbols.
+Dropout detector. In c6 the envelope of each symbol is updated from its gain output, ``env = env + ((|y| - env) >>> ENV_SHIFT)`` (11 bits, START loads 1024), and the envelope flag is registered as DROPOUT_CTRL.enable and ``env < DROPOUT_CTRL.threshold``, from the envelope after the symbol's own update. A symbol that is flagged by the map or the envelope has an LLR of 0, and holds the loop filter, the gain loop and the LMS update while it passes c13. The first unheld symbol after held ones restarts acquisition for ACQ_LEN[31:16] symbols.
 
 Timing loop latency
 -------------------
