@@ -77,6 +77,11 @@ The plan was reviewed before design work by working concrete cases through it. E
      - Serious
      - Another domain's reset is caught by an asynchronous-set flop and passed through two ordinary synchronizer flops, and logic uses only their output
      - The reset runs, and the crossing check in sign-off
+   * - S3
+     - At 3% offset with the frequency integrator at zero, the 16-cycle loop cannot acquire. The model confirms it: no lock in 3 of 3 sectors, and about half the bits wrong
+     - Serious
+     - Partly fixed. Software writes FREQ_PRELOAD from the primary channel's estimate, which locks within 80 symbols with the estimate 0.5% off. The proposed preamble estimator is not built, so the block alone still locks only up to about 1% offset, and the item stays open
+     - The model's lock table; the lock3 and offset45 runs, which use the preload
    * - S4
      - A seventeenth dropout interval had no storage, so a later real dropout went unmarked
      - Serious
