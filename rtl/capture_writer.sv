@@ -35,7 +35,6 @@ module capture_writer
   localparam int FLUSH_CYCLES = 4;
 
   logic [11:0] sector_last;
-  logic        arm_pending;
   logic [2:0]  flush_count;
   logic        fe_reset_seen;
   logic        overflow_seen;
@@ -51,7 +50,7 @@ module capture_writer
   // detect the abort events
   assign fe_reset_rise = fe_reset_dsp & ~fe_reset_seen;
   assign overflow_rise = fifo_overflow & ~overflow_seen;
-  assign lost = (armed | arm_pending) & (fe_reset_rise | overflow_rise);
+  assign lost = armed & (fe_reset_rise | overflow_rise);
   assign stop = capture_abort | lost;
 
   always_ff @(posedge clk) begin
@@ -74,15 +73,13 @@ module capture_writer
   assign capture_write_word = word_start ? 12'd0 : capture_words;
   assign capture_write_data = word_data;
 
-  // The FIFO side clears its overflow only after it sees ARMED low, so arming waits for the
-  // synchronized overflow to fall. It then flushes the FIFO, because words written at the end of
-  // the previous capture may still wait there while the region clock was stopped.
-  assign arm_now = (capture_arm | arm_pending) & ~armed & ~fifo_overflow & ~stop;
+  // Flush the FIFO when arming from idle, because words written after the previous capture ended
+  // may still wait there from while the region clock was stopped.
+  assign arm_now = capture_arm & ~armed & ~stop;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       armed <= 1'b0;
-      arm_pending <= 1'b0;
       flush_count <= 3'd0;
       capturing <= 1'b0;
       captured <= 1'b0;
@@ -101,19 +98,16 @@ module capture_writer
         captured <= 1'b1;
       end
       if (capture_arm) begin
-        arm_pending <= ~armed;
         capturing <= 1'b0;
         captured <= 1'b0;
         capture_words <= 12'd0;
       end
       if (arm_now) begin
         armed <= 1'b1;
-        arm_pending <= 1'b0;
         flush_count <= 3'(FLUSH_CYCLES);
       end
       if (stop) begin
         armed <= 1'b0;
-        arm_pending <= 1'b0;
         capturing <= 1'b0;
       end
     end

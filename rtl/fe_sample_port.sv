@@ -27,6 +27,7 @@ module fe_sample_port (
   logic [3:0]   wr_bin;
   logic [3:0]   wr_bin_next;
   logic         full;
+  logic         empty;
   logic         in_sector;
   logic         wanted;
   logic         write;
@@ -59,6 +60,7 @@ module fe_sample_port (
   );
 
   assign full = fifo_wr_gray == {~rd_gray_fe[3:2], rd_gray_fe[1:0]};
+  assign empty = fifo_wr_gray == rd_gray_fe;
 
   // accept words of a started sector while armed
   assign wanted = pin_valid & armed_fe & (pin_start | in_sector) & ~fifo_overflow_fe;
@@ -67,14 +69,22 @@ module fe_sample_port (
   always_ff @(posedge clk) begin
     if (clear | ~armed_fe) begin
       in_sector <= 1'b0;
+    end else if (wanted & full) begin
+      in_sector <= 1'b0;
+    end else if (write & pin_start) begin
+      in_sector <= 1'b1;
+    end
+  end
+
+  // An overflow stops writes until the read side has emptied the FIFO. The flag then lasts at
+  // least two clk_fe cycles, which the read side always sees, so it needs no acknowledge.
+  always_ff @(posedge clk) begin
+    if (clear | ~armed_fe) begin
       fifo_overflow_fe <= 1'b0;
-    end else begin
-      if (write & pin_start) begin
-        in_sector <= 1'b1;
-      end
-      if (wanted & full) begin
-        fifo_overflow_fe <= 1'b1;
-      end
+    end else if (wanted & full) begin
+      fifo_overflow_fe <= 1'b1;
+    end else if (empty) begin
+      fifo_overflow_fe <= 1'b0;
     end
   end
 
