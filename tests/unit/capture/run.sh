@@ -52,7 +52,7 @@ if ! verilator --binary --timing -j 2 --build-jobs 2 -Wno-fatal --top-module tb_
 fi
 
 # run each test with two seeds
-tests=(short_capture map_overflow replay_abort backpressure output_overflow fe_reset dsp_reset full_sector)
+tests=(short_capture map_overflow replay_abort stale_words fifo_overflow backpressure output_overflow fe_reset dsp_reset full_sector)
 for name in "${tests[@]}"; do
   for seed in 1 2; do
     log=$build/$name.$seed.log

@@ -84,6 +84,19 @@ module tb_capture;
   logic       source_last = 1'b0;
   logic       llr_ready = 1'b0;
 
+  // Model the capture region's clock gate: an enable flop beside the gate and the gate's latch.
+  // The controller opens it one cycle ahead of ARM and START, and a reset forces it open.
+  logic clk_capture;
+  logic gate_request = 1'b0;
+  logic gate_block = 1'b0;
+  logic capture_enable;
+  logic capture_enable_q = 1'b1;
+  logic capture_gate = 1'b1;
+
+  always @(posedge clk_dsp) capture_enable_q <= capture_enable;
+  always @(negedge clk_dsp) capture_gate <= capture_enable_q;
+  assign clk_capture = clk_dsp & capture_gate;
+
   // units
   logic         armed;
   logic         armed_fe;
@@ -132,6 +145,8 @@ module tb_capture;
   logic         llr_last;
   logic [127:0] llr_data;
 
+  assign capture_enable = (armed | reader_busy | gate_request | rst_dsp | fe_reset_dsp) & ~gate_block;
+
   sync_2ff #(.WIDTH(1)) u_armed_sync (
     .clk (clk_fe),
     .rst (rst_fe),
@@ -156,7 +171,7 @@ module tb_capture;
   );
 
   sample_fifo_read u_sample_fifo_read (
-    .clk              (clk_dsp),
+    .clk              (clk_capture),
     .rst              (rst_dsp),
     .fe_reset_dsp     (fe_reset_dsp),
     .fifo_wr_gray     (fifo_wr_gray),
@@ -173,7 +188,7 @@ module tb_capture;
   );
 
   capture_writer u_capture_writer (
-    .clk                (clk_dsp),
+    .clk                (clk_capture),
     .rst                (rst_dsp),
     .fe_reset_dsp       (fe_reset_dsp),
     .capture_arm        (capture_arm),
@@ -203,7 +218,7 @@ module tb_capture;
   );
 
   capture_buffer u_capture_buffer (
-    .clk                (clk_dsp),
+    .clk                (clk_capture),
     .rst                (rst_dsp),
     .scan_mode          (scan_mode),
     .capture_write      (capture_write),
@@ -215,7 +230,7 @@ module tb_capture;
   );
 
   replay_reader u_replay_reader (
-    .clk               (clk_dsp),
+    .clk               (clk_capture),
     .rst               (rst_dsp),
     .replay_start      (replay_start),
     .replay_abort      (replay_abort),
@@ -503,10 +518,13 @@ module tb_capture;
   task automatic arm(input int sector_words);
     @(posedge clk_dsp);
     #1;
+    gate_request = 1'b1;
+    dsp_cycles(1);
     cfg_sector_words = 12'(sector_words);
     capture_arm = 1'b1;
     dsp_cycles(1);
     capture_arm = 1'b0;
+    gate_request = 1'b0;
   endtask
 
   task automatic start_replay();
@@ -516,9 +534,12 @@ module tb_capture;
     sample_gaps = 0;
     @(posedge clk_dsp);
     #1;
+    gate_request = 1'b1;
+    dsp_cycles(1);
     replay_start = 1'b1;
     dsp_cycles(1);
     replay_start = 1'b0;
+    gate_request = 1'b0;
   endtask
 
   task automatic pulse_abort_replay();
@@ -545,6 +566,8 @@ module tb_capture;
     expected_stream.delete();
     loopback = 1'b0;
     ready_percent = 100;
+    gate_request = 1'b0;
+    gate_block = 1'b0;
     source_valid = 1'b0;
     source_last = 1'b0;
     repeat (4) @(posedge clk_fe);
@@ -836,15 +859,17 @@ module tb_capture;
     #1;
     check(!armed && !captured && capture_words == 0, "capture state kept through the dsp reset");
     dsp_cycles(4);
-    rst_dsp_n = 1'b1;
 
-    // arm in the first cycle after the reset
-    while (rst_dsp) @(posedge clk_dsp);
+    // arm in the first cycle after the reset, with the gate requested ahead
+    gate_request = 1'b1;
+    rst_dsp_n = 1'b1;
+    @(negedge rst_dsp);
     #1;
     cfg_sector_words = 12'd64;
     capture_arm = 1'b1;
     dsp_cycles(1);
     capture_arm = 1'b0;
+    gate_request = 1'b0;
     wait_fe_idle();
     check(!captured && !capturing, "words of the old sector captured after the dsp reset");
     offered.delete();
@@ -871,7 +896,7 @@ module tb_capture;
     dsp_cycles(4);
     check(!reader_busy && !sample_valid && !output_pending && !captured, "replay state kept through the dsp reset");
     rst_dsp_n = 1'b1;
-    while (rst_dsp) @(posedge clk_dsp);
+    @(negedge rst_dsp);
     #1;
     loopback = 1'b0;
     dsp_cycles(LOOP_DELAY + 10);
@@ -910,6 +935,62 @@ module tb_capture;
     wait_stream_empty(1000);
   endtask
 
+  task automatic test_stale_words();
+    reset_all();
+
+    // the next sector follows at once and is left in the FIFO when the gate closes
+    arm(20);
+    repeat (10) @(posedge clk_fe);
+    send_sector(20, 6, 1);
+    send_sector(6, 0, 0);
+    wait_fe_idle();
+    check_capture(20, 0);
+    dsp_cycles(50);
+    check(capture_gate == 1'b0, "capture clock gate left open");
+    check(fifo_wr_gray != fifo_rd_gray, "no words left in the FIFO");
+
+    // the next capture takes only words after its ARM
+    arm(24);
+    offered.delete();
+    done_pulses = 0;
+    repeat (10) @(posedge clk_fe);
+    send_sector(24, 5, 2);
+    wait_fe_idle();
+    check_capture(24, 0);
+    replay_and_check();
+  endtask
+
+  task automatic test_fifo_overflow();
+    reset_all();
+    arm(64);
+    repeat (10) @(posedge clk_fe);
+    send_sector(40, 0, 0);
+    repeat (6) @(posedge clk_fe);
+
+    // hold the read side still so that the FIFO fills
+    gate_block = 1'b1;
+    repeat (14) @(posedge clk_fe);
+    check(fifo_overflow_fe, "FIFO did not overflow");
+    gate_block = 1'b0;
+    dsp_cycles(20);
+    check(aborted_pulses == 1, $sformatf("%0d capture_aborted pulses", aborted_pulses));
+    check(!armed && !captured, "capture still armed after the overflow");
+
+    // arm again at once, while the overflow is still being cleared
+    arm(64);
+    wait_fe_idle();
+    repeat (10) @(posedge clk_fe);
+    check(armed && !fifo_overflow_fe, "ARM after the overflow did not take");
+    offered.delete();
+    done_pulses = 0;
+    aborted_pulses = 0;
+    send_sector(64, 8, 3);
+    wait_fe_idle();
+    check_capture(64, 0);
+    check(aborted_pulses == 0, "second capture aborted");
+    replay_and_check();
+  endtask
+
   // run
   string selected;
 
@@ -926,6 +1007,8 @@ module tb_capture;
       "fe_reset": test_fe_reset();
       "dsp_reset": test_dsp_reset();
       "replay_abort": test_replay_abort();
+      "stale_words": test_stale_words();
+      "fifo_overflow": test_fifo_overflow();
       default: check(1'b0, "unknown test");
     endcase
     $display("tb_capture: %s %s", name, test_errors == 0 ? "PASS" : "FAIL");
@@ -936,6 +1019,8 @@ module tb_capture;
     run("short_capture");
     run("map_overflow");
     run("replay_abort");
+    run("stale_words");
+    run("fifo_overflow");
     run("backpressure");
     run("output_overflow");
     run("fe_reset");
