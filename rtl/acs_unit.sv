@@ -5,7 +5,6 @@ module acs_unit (
   input  logic                start,
   input  logic                step,
   input  logic [31:0][7:0]    branch_metric,
-  input  logic [15:0][8:0]    metric_difference,
   input  logic [2:0]          cfg_llr_shift,
   output logic [15:0][11:0]   path_metric,
   output logic [15:0]         decision,
@@ -30,10 +29,10 @@ module acs_unit (
     assign candidate_0 = path_metric[PREDECESSOR_0] + 12'(branch_metric[2 * state]);
     assign candidate_1 = path_metric[PREDECESSOR_1] + 12'(branch_metric[2 * state + 1]);
 
-    // Compare as candidate_1 - candidate_0, built beside the two adders from
-    // the metric difference of the branch stage so the select does not wait
-    // for either sum.
-    assign candidate_gap = path_metric[PREDECESSOR_1] - path_metric[PREDECESSOR_0] + 12'(signed'(metric_difference[state]));
+    // Compare as candidate_1 - candidate_0, formed from all four terms in one
+    // carry-save sum beside the two adders, so the select waits for one
+    // carry chain instead of two.
+    assign candidate_gap = path_metric[PREDECESSOR_1] - path_metric[PREDECESSOR_0] + 12'(branch_metric[2 * state + 1]) - 12'(branch_metric[2 * state]);
 
     // Take predecessor 1 only when it is strictly smaller. A gap of exactly
     // 2048 reads as negative both ways and keeps predecessor 0.

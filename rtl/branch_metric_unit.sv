@@ -8,8 +8,7 @@ module branch_metric_unit
   input  logic                symbol_end,
   input  logic signed [10:0]  symbol_sample,
   input  logic [31:0]         cfg_target,
-  output logic [31:0][7:0]    branch_metric,
-  output logic [15:0][8:0]    metric_difference
+  output logic [31:0][7:0]    branch_metric
 );
 
   // Smallest |d| whose scaled square no longer fits in 8 bits. Below it the
@@ -73,16 +72,12 @@ module branch_metric_unit
     assign metric_next[branch] = in_range ? 8'(error_square >>> BM_SHIFT) : 8'd255;
   end
 
-  // Register metrics and difference per state
+  // Register metrics
   // A flush step needs zero metrics, so the end marker loads zeros and they
   // are held through the flush.
   always_ff @(posedge clk) begin
     if (symbol_valid || symbol_end) begin
-      for (int state = 0; state < 16; state++) begin
-        branch_metric[2 * state] <= symbol_valid ? metric_next[2 * state] : 8'd0;
-        branch_metric[2 * state + 1] <= symbol_valid ? metric_next[2 * state + 1] : 8'd0;
-        metric_difference[state] <= symbol_valid ? 9'(metric_next[2 * state + 1]) - 9'(metric_next[2 * state]) : 9'd0;
-      end
+      branch_metric <= symbol_valid ? metric_next : '0;
     end
   end
 

@@ -31,7 +31,6 @@ module trellis_detector
 
   // Metric stage (c6)
   logic [31:0][7:0] branch_metric;
-  logic [15:0][8:0] metric_difference;
   logic metric_valid;
   logic metric_end;
   logic [10:0] metric_sample;
@@ -43,8 +42,7 @@ module trellis_detector
     .symbol_end        (symbol_end),
     .symbol_sample     (symbol_sample),
     .cfg_target        (cfg_target),
-    .branch_metric     (branch_metric),
-    .metric_difference (metric_difference)
+    .branch_metric     (branch_metric)
   );
 
   always_ff @(posedge clk) begin
@@ -89,7 +87,6 @@ module trellis_detector
     .start             (replay_start),
     .step              (step),
     .branch_metric     (branch_metric),
-    .metric_difference (metric_difference),
     .cfg_llr_shift     (cfg_llr_shift),
     .path_metric       (path_metric),
     .decision          (decision),
