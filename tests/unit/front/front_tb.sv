@@ -95,6 +95,25 @@ module front_tb;
   longint interp_end_expect [$];
   longint symbol_end_expect [$];
 
+  // Model stimulus
+  localparam int MODEL_LIMIT = 65536;
+  bit     model_mode = 1'b0;
+  string  model_dir;
+  int     model_count;
+  int     model_dropped;
+  int     model_cycles;
+  int     model_symbols;
+  int     model_sample [MODEL_LIMIT];
+  bit     model_sample_dropout [MODEL_LIMIT];
+  int     model_z [MODEL_LIMIT];
+  int     model_period [MODEL_LIMIT];
+  int     model_gain [MODEL_LIMIT];
+  bit     model_envelope [MODEL_LIMIT];
+  bit     model_update [MODEL_LIMIT];
+  bit     model_negative [MODEL_LIMIT];
+  longint read_expect_cycle [$];
+  int     read_expect_phase [$];
+
   // Observations for the directed checks
   int     eq_seen [$];
   longint interp_cycles [$];
@@ -133,19 +152,19 @@ module front_tb;
     return wrap(longint'((word >> lsb) & ((64'(1) << bits) - 1)), bits);
   endfunction
 
-  task automatic fail(string what);
+  function automatic void fail(string what);
     errors++;
     if (errors <= 20) begin
       $display("  FAIL cycle %0d: %s", cycle, what);
     end
-  endtask
+  endfunction
 
-  task automatic check(bit ok, string what);
+  function automatic void check(bit ok, string what);
     checks++;
     if (!ok) begin
       fail(what);
     end
-  endtask
+  endfunction
 
   // Fill the coefficient table
   task automatic load_table(bit random_taps);
@@ -288,7 +307,7 @@ module front_tb;
         check(item.cycle == cycle, $sformatf("interpolator output in cycle %0d, expected %0d", cycle, item.cycle));
         check(wrap(longint'(interp_sample), 12) == item.value, $sformatf("interp_sample %0d, expected %0d", wrap(longint'(interp_sample), 12), item.value));
         check(interp_dropout == item.dropout, "interpolator dropout flag");
-        gain_pending = 1'b1;
+        gain_pending = !model_mode;
         gain_item = item;
       end
     end else if (interp_expect.size() > 0) begin
@@ -308,7 +327,20 @@ module front_tb;
       check(symbol_expect[0].cycle > cycle, "missing gain output");
     end
 
-    if (phase_error) begin
+    if (model_mode) begin
+      if (coef_read_enable) begin
+        check(read_expect_cycle.size() > 0 && read_expect_cycle[0] == cycle, "unexpected coefficient read");
+        check(read_expect_phase.size() > 0 && read_expect_phase[0] == int'(coef_read_address),
+              $sformatf("phase %0d against the model", coef_read_address));
+        void'(read_expect_cycle.pop_front());
+        void'(read_expect_phase.pop_front());
+      end else begin
+        check(read_expect_cycle.size() == 0 || read_expect_cycle[0] > cycle, "missing coefficient read");
+      end
+      if (phase_error) begin
+        phase_error_count++;
+      end
+    end else if (phase_error) begin
       phase_error_count++;
       check(phase_error_expect.size() > 0 && phase_error_expect[0] == cycle, "unexpected phase_error");
     end
@@ -460,6 +492,151 @@ module front_tb;
     symbol_end_count = 0;
   endtask
 
+  // Open a stimulus file and skip its header line
+  function automatic int open_model_file(string name);
+    string header;
+    int handle = $fopen({model_dir, "/", name}, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot open %s/%s", model_dir, name));
+      return 0;
+    end
+    void'($fgets(header, handle));
+    return handle;
+  endfunction
+
+  // Read the model stimulus and queue its expected outputs from a base cycle
+  task automatic load_model(longint base);
+    int handle;
+    int values [6];
+    int coef_low;
+    int coef_high;
+    int lms_step;
+    int phase;
+    int coef [EQ_TAPS];
+
+    handle = open_model_file("settings.txt");
+    if (handle == 0) begin
+      return;
+    end
+    void'($fscanf(handle, "%d %d %d %d", model_count, model_dropped, lms_step, phase));
+    for (int k = 0; k < EQ_TAPS; k++) begin
+      void'($fscanf(handle, "%d", coef[k]));
+      cfg_eq_coef[10*k +: 10] = 10'(coef[k]);
+    end
+    $fclose(handle);
+    cfg_lms_step = 8'(lms_step);
+    cfg_nco_phase = 24'(phase);
+    check(model_count > 0 && model_count < MODEL_LIMIT - 32, $sformatf("model sample count %0d", model_count));
+
+    handle = open_model_file("coef.txt");
+    for (int p = 0; p < 64 && handle != 0; p++) begin
+      check($fscanf(handle, "%d %d", coef_low, coef_high) == 2, "coefficient table line");
+      coef_table[p] = {32'(coef_high), 32'(coef_low)};
+    end
+    if (handle != 0) begin
+      $fclose(handle);
+    end
+
+    handle = open_model_file("samples.txt");
+    for (int n = 0; n < model_count && handle != 0; n++) begin
+      check($fscanf(handle, "%d %d %d", values[0], values[1], values[2]) == 3, "sample line");
+      model_sample[n] = wrap(longint'(values[0]), 8);
+      model_sample_dropout[n] = values[1] != 0;
+      model_z[n] = wrap(longint'(values[2]), 10);
+      eq_expect.push_back('{model_z[n], model_sample_dropout[n], n == model_count - 1, base + n + 3});
+    end
+    if (handle != 0) begin
+      $fclose(handle);
+    end
+
+    model_cycles = 0;
+    handle = open_model_file("drive.txt");
+    while (handle != 0 && $fscanf(handle, "%d %d %d %d %d", values[0], values[1], values[2], values[3], values[4]) == 5) begin
+      model_period[model_cycles] = values[0];
+      model_gain[model_cycles] = values[1];
+      model_envelope[model_cycles] = values[2] != 0;
+      model_update[model_cycles] = values[3] != 0;
+      model_negative[model_cycles] = values[4] != 0;
+      model_cycles++;
+    end
+    if (handle != 0) begin
+      $fclose(handle);
+    end
+    check(model_cycles == model_count + 20, $sformatf("%0d drive cycles for %0d samples", model_cycles, model_count));
+
+    model_symbols = 0;
+    handle = open_model_file("symbols.txt");
+    while (handle != 0 && $fscanf(handle, "%d %d %d %d %d %d", values[0], values[1], values[2], values[3], values[4], values[5]) == 6) begin
+      read_expect_cycle.push_back(base + values[0]);
+      read_expect_phase.push_back(values[1]);
+      interp_expect.push_back('{wrap(longint'(values[2]), 12), values[3] != 0, 1'b0, base + values[0] + 5});
+      symbol_expect.push_back('{wrap(longint'(values[4]), 11), values[5] != 0, 1'b0, base + values[0] + 6});
+      model_symbols++;
+    end
+    if (handle != 0) begin
+      $fclose(handle);
+    end
+    check(model_symbols > 0, "model symbols read");
+    interp_end_expect.push_back(base + model_count + 4 + 5);
+  endtask
+
+  // Replay the model stimulus, with the loop inputs of each model cycle
+  task automatic run_model();
+    longint base;
+    int issued = 0;
+
+    model_mode = 1'b1;
+    @(negedge clk);
+    check_outputs();
+    base = cycle + 8;
+    load_model(base);
+    if (errors != 0) begin
+      return;
+    end
+    period = 24'(model_period[0]);
+    gain = 12'(model_gain[0]);
+    @(negedge clk);
+    replay_start = 1'b1;
+    @(negedge clk);
+    replay_start = 1'b0;
+    repeat (4) begin
+      @(negedge clk);
+      check_outputs();
+    end
+
+    while (cycle < base + model_cycles) begin
+      longint m;
+      @(negedge clk);
+      check_outputs();
+      m = cycle - base;
+      sample_valid = issued < model_count;
+      if (sample_valid) begin
+        sample_data = 8'(model_sample[issued]);
+        sample_dropout = model_sample_dropout[issued];
+        sample_last = issued == model_count - 1;
+        issued++;
+      end
+      if (m >= 0) begin
+        period = 24'(model_period[int'(m)]);
+        gain = 12'(model_gain[int'(m)]);
+        envelope_dropout = model_envelope[int'(m)];
+        lms_update = model_update[int'(m)];
+        lms_error_negative = model_negative[int'(m)];
+      end
+    end
+    sample_valid = 1'b0;
+    lms_update = 1'b0;
+    repeat (4) begin
+      @(negedge clk);
+      check_outputs();
+    end
+    check(eq_expect.size() == 0 && interp_expect.size() == 0 && symbol_expect.size() == 0, "model outputs left over");
+    check(read_expect_cycle.size() == 0 && interp_end_expect.size() == 0 && symbol_end_expect.size() == 0, "model reads or end markers left over");
+    check(interp_end_count == 1 && symbol_end_count == 1, "one end marker");
+    check(phase_error_count == model_dropped, $sformatf("%0d phase errors, model %0d", phase_error_count, model_dropped));
+    $display("  model %s: %0d samples, %0d symbols, %0d phase errors", model_dir, model_count, model_symbols, phase_error_count);
+  endtask
+
   // Directed and random tests
   task automatic test_impulse();
     for (int k = 0; k < EQ_TAPS; k++) begin
@@ -567,6 +744,13 @@ module front_tb;
       "period_skip": test_period_skip();
       "backlog": test_backlog();
       "random": test_random(3000);
+      "model": begin
+        if (!$value$plusargs("model=%s", model_dir)) begin
+          fail("model test needs +model=DIR");
+        end else begin
+          run_model();
+        end
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
