@@ -9,14 +9,7 @@ mkdir -p "$build"
 passed=0
 failed=0
 
-# Use the shared synchronizer once it exists, else the bench's own two-flop copy.
-sync=$root/rtl/sync_2ff.sv
-if [ ! -f "$sync" ]; then
-  sync=$here/stand_in/sync_2ff.sv
-fi
-echo "synchronizer from $sync"
-
-common=("$root/rtl/blesbok_pkg.sv" "$sync" "$root/tb/models/fakeram_256x128.sv" "$root/rtl/sram_256x128.sv")
+common=("$root/rtl/blesbok_pkg.sv" "$root/rtl/sync_2ff.sv" "$root/tb/models/fakeram_256x128.sv" "$root/rtl/sram_256x128.sv")
 units=(fe_sample_port sample_fifo_read dropout_map capture_writer capture_buffer replay_reader llr_packer output_buffer)
 
 # lint each unit

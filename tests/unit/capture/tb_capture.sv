@@ -436,6 +436,7 @@ module tb_capture;
   int  stream_last_cycle = -1;
   bit  held_valid = 1'b0;
   bit  discarding = 1'b0;
+  bit  fe_reset_held = 1'b0;
   logic [127:0] held_data;
   bit  held_last;
 
@@ -450,6 +451,10 @@ module tb_capture;
     end
     if (replay_start) start_cycle = cycle;
     if (llr_valid_in && llr_last_in) last_llr_cycle = cycle;
+
+    // read no word while the write side is in reset
+    if (fe_reset_held && fe_reset_dsp) check(!word_valid, "FIFO word read while the fe side is in reset");
+    fe_reset_held = fe_reset_dsp;
 
     // collect samples and gaps
     if (sample_valid) begin
@@ -816,6 +821,7 @@ module tb_capture;
     rst_fe_n = 1'b0;
     repeat (3) @(posedge clk_fe);
     check(aborted_pulses == 1, $sformatf("%0d capture_aborted pulses", aborted_pulses));
+    check(fifo_wr_gray == 4'd0 && fifo_rd_gray == 4'd0, "FIFO pointers not cleared by the fe reset");
     check(!armed && !captured, "capture still armed after the fe reset");
 
     // arm again during the reset, then offer a sector start in the first cycle after it
@@ -858,7 +864,8 @@ module tb_capture;
     @(posedge clk_dsp);
     #1;
     check(!armed && !captured && capture_words == 0, "capture state kept through the dsp reset");
-    dsp_cycles(4);
+    repeat (5) @(posedge clk_fe);
+    check(fifo_wr_gray == 4'd0 && fifo_rd_gray == 4'd0, "FIFO pointers not cleared by the dsp reset");
 
     // arm in the first cycle after the reset, with the gate requested ahead
     gate_request = 1'b1;
