@@ -40,10 +40,6 @@ All ports are on the west edge, north to south in the order of this table, and e
      - in
      - clk_fe
      - 16 samples, sample i in bits 8i+7..8i, two's complement, sample 0 earliest
-   * - ``clk_dsp``
-     - in
-     - 
-     - Core clock, 1.125 GHz
    * - ``rst_dsp_n``
      - in
      - async
@@ -60,10 +56,18 @@ All ports are on the west edge, north to south in the order of this table, and e
      - out
      - clk_dsp
      - This word is the last word of the sector
-   * - ``llr_data[127:0]``
+   * - ``llr_data[63:0]``
      - out
      - clk_dsp
-     - 32 LLRs, LLR j in bits 4j+3..4j, two's complement
+     - LLRs 0 to 15 of the word
+   * - ``clk_dsp``
+     - in
+     - 
+     - Core clock, 1.125 GHz, at the middle of the LLR group so that the trunk runs straight east
+   * - ``llr_data[127:64]``
+     - out
+     - clk_dsp
+     - LLRs 16 to 31 of the word. LLR j is in bits 4j+3..4j, two's complement
    * - ``clk_fab``
      - in
      - 
@@ -314,13 +318,14 @@ Once armed, the engine takes the first valid word with ``fe_sector_start`` high 
 Requests that meet during capture:
 
 - A valid word with ``fe_sector_start`` high while a capture is in progress restarts the capture at that word. The earlier words and the dropout map are discarded, and IRQ_STATUS.CAPTURE_RESTART is set.
-- ARM during a capture restarts it in the same way, but waits for the next sector start.
+- ARM during a capture discards the words taken so far and the dropout map, and waits for the next sector start. It does not set CAPTURE_RESTART.
+- ARM from idle first drops any words left in the sample FIFO, over 4 ``clk_dsp`` cycles.
 - START during capture or while armed is refused.
 
 Dropout map
 ~~~~~~~~~~~
 
-The engine records up to 16 intervals of consecutive captured words with ``fe_dropout`` high, each as its first and last word. When a flagged word arrives and all 16 entries are in use, the last interval is extended to that word, and DROPOUT_MAP.OVERFLOW is set. The map therefore always covers every flagged word, and may also cover unflagged words between the sixteenth interval and a later flagged word. Every sample of a word in the map is a flagged sample.
+The engine records up to 16 intervals of consecutive captured words with ``fe_dropout`` high, each as its first and last word. When a flagged word would open a seventeenth interval, the sixteenth interval is extended to that word instead, and DROPOUT_MAP.OVERFLOW is set. The map therefore always covers every flagged word, and may also cover unflagged words between the sixteenth interval and a later flagged word. Every sample of a word in the map is a flagged sample.
 
 Replay
 ------
@@ -425,7 +430,7 @@ Each reset port is active low and asynchronous at the pin. It is synchronized in
    * - Reset alone
      - What you see
    * - ``rst_fe_n``
-     - Words presented while it is low, and until the third rising edge of ``clk_fe`` after it rises, are dropped. An armed capture ends with IRQ_STATUS.CAPTURE_ABORTED and disarms, and no sector is held. A replay goes on unaffected.
+     - Words presented while it is low, and up to the fifth rising edge of ``clk_fe`` after it rises, are dropped, because the ARMED synchronizer restarts with the fe logic. An armed capture ends with IRQ_STATUS.CAPTURE_ABORTED and disarms, and no sector is held. A replay goes on unaffected.
    * - ``rst_dsp_n``
      - Capture and replay stop, the captured sector and every unread LLR word are lost, and ``llr_valid`` is low from the first ``clk_dsp`` edge of the reset. Registers keep their values. IRQ_STATUS.ENGINE_RESET is set, and a COMMAND write gets ERROR from then until the clk_fab side sees the engine out of reset, at most 8 ``clk_fab`` cycles after ``rst_dsp_n`` rises. STATUS.ENGINE_RESET shows that window.
    * - ``rst_fab_n``
