@@ -1,6 +1,6 @@
 """Blesbok-ITR constants, kept equal to rtl/blesbok_pkg.sv."""
 
-SOVA_DEPTH = 24
+SOVA_DEPTH = 32
 
 CAPTURE_BANKS = 10
 OUTPUT_BANKS = 5

@@ -3,7 +3,7 @@
 package blesbok_pkg;
 
   // soft-output path depth, set from the first synthesis
-  localparam int SOVA_DEPTH = 24;
+  localparam int SOVA_DEPTH = 32;
 
   // capture and output buffer geometry
   localparam int CAPTURE_BANKS = 10;
