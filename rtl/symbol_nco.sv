@@ -37,8 +37,9 @@ module symbol_nco (
   // Step the phase
   assign tau_advance = tau + period - ONE;
 
+  // Load tau on reset as well, so that the coefficient address is known from reset on
   always_ff @(posedge clk) begin
-    if (replay_start) begin
+    if (rst || replay_start) begin
       tau <= cfg_nco_phase;
     end else if (window_active) begin
       tau <= tau_skip ? tau - ONE : tau_advance;
