@@ -149,7 +149,7 @@ Best state (c12, in the cycle after each step). The search finds the state with 
 - the early decision for symbol m = (step - 4): bits ``H[best][4..9]`` (b_m to b_m-5), y_m and y_m-1, and the flag of symbol m. It is valid when the step index is at least 9 and symbol m is real.
 - the LLR of symbol (step - D + 1): ``b = H[best][D-1]``, ``r = R[best][D-1]``, LLR = 0 for a dropout symbol, else +r for b = 0 and -r for b = 1. It is valid when that symbol is real.
 
-Flush. On the end marker the detector runs D - 1 flush steps, one a cycle, with every branch metric 0, y = 0, and no real flag. The LLR of the last real symbol leaves after the last flush step and is marked last.
+Flush. On the end marker the detector runs D - 1 flush steps, one a cycle, with every branch metric 0, y = 0, and no real flag. The LLR of the last real symbol leaves after the last flush step and is marked last. A sector of one word (16 samples) already gives seven symbols, so a replay always has real symbols unless the NCO drops them all (PHASE_ERROR). Such a replay writes no last word, and you end it with ABORT.
 
 Loops
 -----
