@@ -6,7 +6,6 @@ module ahb_lite_master #(
   parameter int QUEUE_DEPTH = 8
 ) (
   input  logic        clk,
-  input  logic        reset,
   output logic        hsel,
   output logic [11:0] haddr,
   output logic [1:0]  htrans,
@@ -38,7 +37,6 @@ module ahb_lite_master #(
 
   // protocol faults seen by the master, read by the testbench
   int          protocol_errors = 0;
-  int          transfers_dropped = 0;
   int          wait_limit = 64;
   real         drive_skew = 0.1;
 
@@ -76,9 +74,30 @@ module ahb_lite_master #(
     op_count++;
   endtask
 
+  // Hand the queue to the bus process and wait until it has been issued.
+  // One process drives the bus, so the simulator builds its code once
+  // rather than at every call site.
+  int request_count = 0;
+  int done_count = 0;
+
+  task automatic run();
+    int ticket;
+    request_count++;
+    ticket = request_count;
+    wait (done_count == ticket);
+  endtask
+
+  initial begin
+    forever begin
+      wait (request_count > done_count);
+      execute();
+      done_count++;
+    end
+  end
+
   // Issue every queued transfer back to back: the address phase of transfer
   // i+1 overlaps the data phase of transfer i, as a pipelined master does.
-  task automatic run();
+  task automatic execute();
     int address_index;
     int data_index;
     int waits;
@@ -98,17 +117,6 @@ module ahb_lite_master #(
     while (address_index < op_count || data_active) begin
       @(negedge clk);
 
-      // A fabric reset ends every transfer in flight, as it would reset a
-      // real master. The dropped transfers report ERROR.
-      if (reset) begin
-        for (int i = data_active ? data_index : address_index; i < op_count; i++) begin
-          op_error[i] = 1'b1;
-        end
-        transfers_dropped++;
-        drive_idle();
-        return;
-      end
-
       // sample the data phase in progress
       if (data_active && op_trans[data_index] != NONSEQ) begin
         if (!hready || hresp) begin
@@ -120,6 +128,10 @@ module ahb_lite_master #(
       end else if (data_active) begin
         if (!hready) begin
           waits++;
+          if (error_first) begin
+            $display("[ahb] CHECK FAILED: ERROR at 0x%03h held ahb_hreadyout low twice", op_address[data_index]);
+            protocol_errors++;
+          end
           if (hresp) begin
             error_first = 1'b1;
           end
