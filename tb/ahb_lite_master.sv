@@ -175,6 +175,17 @@ module ahb_lite_master #(
           drive_idle();
         end
       end else begin
+        if (!data_active && address_index < op_count) begin
+          waits++;
+          if (waits > wait_limit) begin
+            $display("[ahb] CHECK FAILED: address phase at 0x%03h waited more than %0d cycles",
+                     op_address[address_index], wait_limit);
+            protocol_errors++;
+            op_error[address_index] = 1'b1;
+            address_index++;
+            waits = 0;
+          end
+        end
         @(posedge clk);
         #(drive_skew);
       end

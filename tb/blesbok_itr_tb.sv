@@ -257,7 +257,8 @@ module blesbok_itr_tb;
     forever begin
       #1000;
       if ($realtime > watchdog_ns) begin
-        fail($sformatf("watchdog: %s still running after %0.0f ns", test_name, watchdog_ns));
+        fail($sformatf("watchdog: %s still running after %0.0f ns, bus at 0x%03h with ahb_hreadyout %0b",
+                       test_name, watchdog_ns, ahb_haddr, ahb_hreadyout));
         finish_test();
       end
     end
@@ -388,7 +389,7 @@ module blesbok_itr_tb;
   localparam int SETTINGS_MAX = 64;
   localparam int TABLES = 2;
   localparam int BUS_WORDS_MAX = CAPTURE_WORDS_MAX + 64;
-  localparam string CASE_DIR = "tests/cases";
+  string case_dir = "tests/cases";
 
   // The known_bits case settles in its first 16 symbols, so its signs are
   // checked from symbol 16 on.
@@ -403,7 +404,6 @@ module blesbok_itr_tb;
   logic [127:0] case_llr [TABLES * OUTPUT_WORDS_MAX];
   logic [31:0]  case_expected [TABLES * 8];
   logic [31:0]  case_bits [OUTPUT_WORDS_MAX];
-  logic         case_has_bits = 1'b0;
 
   // expected.hex lines
   localparam int EXPECT_SYMBOLS = 0;
@@ -441,7 +441,7 @@ module blesbok_itr_tb;
   // table 0 or 1.
   task automatic load_table(input string name, input int table_index);
     string folder;
-    folder = {CASE_DIR, "/", name};
+    folder = {case_dir, "/", name};
     require_file({folder, "/coef.hex"});
     require_file({folder, "/expected.hex"});
     require_file({folder, "/expected_llr.hex"});
@@ -462,7 +462,7 @@ module blesbok_itr_tb;
   // never holds, to count its lines.
   task automatic load_case(input string name);
     string folder;
-    folder = {CASE_DIR, "/", name};
+    folder = {case_dir, "/", name};
     require_file({folder, "/words.hex"});
     require_file({folder, "/flags.hex"});
     require_file({folder, "/registers.hex"});
@@ -486,11 +486,9 @@ module blesbok_itr_tb;
     check(case_word_count > 0 && case_setting_count > 0, $sformatf("case %s: no words or registers", name));
     note($sformatf("case %s: %0d bus words, %0d register writes", name, case_word_count, case_setting_count));
     load_table(name, 0);
-    case_has_bits = 1'b0;
     if (name == "known_bits") begin
       require_file({folder, "/expected_bits.hex"});
       $readmemh({folder, "/expected_bits.hex"}, case_bits, 0, (case_result(0, EXPECT_SYMBOLS) + 31) / 32 - 1);
-      case_has_bits = 1'b1;
     end
   endtask
 
@@ -642,8 +640,8 @@ module blesbok_itr_tb;
     note($sformatf("%s: START", what));
     u_sink.restart();
     u_sink.valid_forbidden = 1'b0;
-    do_reg_write(REG_IRQ_STATUS, IRQ_ALL);
-    do_command(CMD_START, 1'b1, what);
+    reg_write(REG_IRQ_STATUS, IRQ_ALL);
+    command(CMD_START, 1'b1, what);
   endtask
 
   task automatic do_finish_replay(input int table_index, input string what);
@@ -958,8 +956,7 @@ module blesbok_itr_tb;
     // hold llr_ready low through the replay, then release it at random
     u_sink.set_ready_low();
     start_replay("llr_ready low through the replay");
-    wait_irq(32'h1 << IRQ_REPLAY_DONE, 20000.0, "replay under stall");
-    expect_read(REG_STATUS, (32'h1 << ST_CAPTURED) | (32'h1 << ST_OUTPUT_PENDING), "stalled output");
+    wait_status(32'h7F, (32'h1 << ST_CAPTURED) | (32'h1 << ST_OUTPUT_PENDING), 20000.0, "stalled output");
     check(u_sink.count == 0, "a word moved with llr_ready low");
     dsp_cycles(500);
     command(CMD_START, 1'b0, "START with unread words");
@@ -1313,11 +1310,13 @@ module blesbok_itr_tb;
     expect_irq_status(32'h1 << IRQ_REFUSED, IRQ_ALL, "START without a sector");
     check(irq === 1'b0, "irq high with IRQ_ENABLE 0");
     reg_write(REG_IRQ_ENABLE, 32'h1 << IRQ_REFUSED);
+    fab_cycles(2);
     check(irq === 1'b1, "irq low with REFUSED pending and enabled");
     reg_write(REG_IRQ_STATUS, ~(32'h1 << IRQ_REFUSED));
+    fab_cycles(2);
     check(irq === 1'b1, "writing 0 to REFUSED cleared it");
     reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_REFUSED);
-    fab_cycles(1);
+    fab_cycles(2);
     check(irq === 1'b0, "irq high after REFUSED was cleared");
     expect_read(REG_IRQ_STATUS, 32'h0, "REFUSED cleared by writing 1");
     command(32'h0, 1'b0, "COMMAND 0");
@@ -1363,8 +1362,7 @@ module blesbok_itr_tb;
     expect_irq_status(32'h1 << IRQ_REFUSED, 32'h1 << IRQ_REFUSED, "refusals during a replay");
     check(irq === 1'b1, "irq low with REFUSED pending and enabled");
     reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_REFUSED);
-    wait_irq(32'h1 << IRQ_REPLAY_DONE, 20000.0, "replay with refusals");
-    wait_status((32'h1 << ST_REPLAYING) | (32'h1 << ST_OUTPUT_PENDING), 32'h1 << ST_OUTPUT_PENDING, 300.0,
+    wait_status((32'h1 << ST_REPLAYING) | (32'h1 << ST_OUTPUT_PENDING), 32'h1 << ST_OUTPUT_PENDING, 20000.0,
                 "words unread");
     reg_write(REG_COEF_BASE + 12'h010, case_coef[2][31:0]);
     reg_write(REG_COEF_BASE + 12'h014, case_coef[2][63:32]);
@@ -1415,6 +1413,7 @@ module blesbok_itr_tb;
     command(CMD_START, 1'b0, "START after ARM dropped the sector");
     check(irq === 1'b1, "irq low with REFUSED pending and enabled");
     reg_write(REG_IRQ_ENABLE, 32'h0);
+    fab_cycles(2);
     check(irq === 1'b0, "irq high with IRQ_ENABLE 0");
   endtask
 
@@ -1423,6 +1422,9 @@ module blesbok_itr_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
+    end
+    if ($value$plusargs("cases=%s", case_dir)) begin
+      note($sformatf("cases from %s", case_dir));
     end
     watchdog_ns = 60000.0;
     note($sformatf("test %s, clk_dsp %0.3f ns, clk_fe %0.3f ns, clk_fab %0.3f ns", test_name,

@@ -37,7 +37,6 @@ module llr_stream_sink #(
   int           count = 0;
   int           last_count = 0;
   longint       last_cycle = 0;
-  longint       first_cycle = 0;
   int           protocol_errors = 0;
   int           longest_stall = 0;
 
@@ -67,7 +66,6 @@ module llr_stream_sink #(
     count = 0;
     last_count = 0;
     last_cycle = 0;
-    first_cycle = 0;
     held = 1'b0;
   endtask
 
@@ -126,9 +124,6 @@ module llr_stream_sink #(
         if (count < CAPACITY) begin
           words[count] = data;
           last_flags[count] = last;
-        end
-        if (count == 0) begin
-          first_cycle = cycle;
         end
         if (last) begin
           last_count++;

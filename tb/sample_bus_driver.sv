@@ -13,7 +13,6 @@ module sample_bus_driver (
   // chance in percent of an idle cycle before each word, and its longest run
   int  gap_percent = 0;
   int  gap_max = 3;
-  int  words_sent = 0;
   real drive_skew = 0.1;
 
   initial begin
@@ -46,7 +45,6 @@ module sample_bus_driver (
     sector_start = start;
     dropout = flagged;
     data = word;
-    words_sent++;
   endtask
 
   // end the last word

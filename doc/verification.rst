@@ -1,0 +1,109 @@
+Verification
+============
+
+The top-level testbench ``blesbok_itr_tb`` drives the block only through its ports and checks what the specification (:doc:`interface`, :doc:`specification`) says you see there. It was written from those pages, not from the RTL. Every expected LLR word and result register comes from the reference model's cases in ``tests/cases``, which the bench reads with ``$readmemh``.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Contents
+   * - ``tb/blesbok_itr_tb.sv``
+     - Clocks, resets, the design as ``dut``, case loading, result checks and the twelve runs
+   * - ``tb/ahb_lite_master.sv``
+     - AHB-Lite master. Issues single or back-to-back transfers, waits on ``ahb_hreadyout``, checks the two-cycle ERROR response and that IDLE and BUSY transfers get OKAY with no wait state
+   * - ``tb/sample_bus_driver.sv``
+     - Sample bus driver with random idle cycles between words, which carry garbage on the other pins
+   * - ``tb/llr_stream_sink.sv``
+     - LLR stream sink. Drives ``llr_ready`` high, low or at random with long stalls, records each word that moves and checks that a presented word stays unchanged until it moves
+
+The three clocks run at their nominal periods in every run (``clk_dsp`` 0.888 ns, ``clk_fe`` 4.0 ns, ``clk_fab`` 3.333 ns) at unrelated phases. ``+period_ns`` sets the ``clk_dsp`` period, so ``clk_dsp`` must stay the first clock in ``design.json``. Inputs change 0.1 ns after a rising edge and outputs are sampled at the falling edge. All three resets are asserted from time 0, and ``rst_fab_n`` is released last, so that the fabric never sees the engine in reset at power-up. No output is judged before that.
+
+Every register access and result check runs in one service process, and the AHB master drives the bus from one process. The simulator copies a task body into each call site, and without this the generated C++ took about 26 minutes to compile.
+
+Running
+-------
+
+Build once from the project's root with Verilator and run each test by name::
+
+    verilator --binary --timing --timescale 1ns/1ps --top-module blesbok_itr_tb \
+        <files of design.json> tb/models/*.sv tb/*.sv -Mdir build/bench/obj -o tb_sim
+    build/bench/obj/tb_sim +test=workload +period_ns=0.888
+
+The run prints its progress, each failed check as ``CHECK FAILED``, and ends with ``BENCH PASS`` or ``BENCH FAIL``. ``+cases=DIR`` reads the cases from another folder, which is how you can see a check fail on a corrupted expected file. The same sources run in the four-state simulator (see the tool notes in ``tools/``). A run stops with ``BENCH FAIL`` when its watchdog expires (60 us of simulated time, 150 us for workload), and a missing case file also fails the run.
+
+Runs
+----
+
+Every run ends with the engine idle. A replay is checked against the model word for word, together with ``llr_last`` on the last word only, SYMBOL_COUNT, LLR_WORDS, FREQ_STATUS and the PHASE_ERROR and OUTPUT_OVERFLOW bits. A capture is checked for CAPTURE_DONE, STATUS, CAPTURE_WORDS, DROPOUT_MAP and DROPOUT_OVERFLOW. Independently of the model, every replay must give one ``llr_last``, no LLR code -8, zero padding above the last symbol and LLR_WORDS equal to the words streamed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 52 20
+
+   * - Run
+     - Case
+     - What it checks
+     - Covers
+   * - workload
+     - workload
+     - A full 2,560-word sector with ``llr_ready`` high, and the replay cycle figure (below) against 41,128. Gives the activity for power
+     - Throughput, R10
+   * - offset45
+     - offset45
+     - 4.5% frequency offset, every LLR and the symbol count
+     - R7
+   * - lock3
+     - lock3
+     - 3% offset and 0.3 T initial phase with the frequency preload, every LLR
+     - R2
+   * - dropout
+     - dropout
+     - Flagged dropouts at the start, middle and end, and an envelope dropout
+     - Dropout map and detector
+   * - dropout_overflow
+     - dropout_overflow
+     - Twenty flagged intervals, DROPOUT_MAP.OVERFLOW and the extended sixteenth interval
+     - S4
+   * - known_bits
+     - known_bits
+     - Literal LLR signs from symbol 16 on: positive for a written 0, negative for a 1, never 0
+     - S5
+   * - reset_fe
+     - short64
+     - ``rst_fe_n`` during a capture (CAPTURE_ABORTED, no sector, START refused), while idle, and during a replay (replay unaffected, no CAPTURE_ABORTED). Each time a word with ``fe_sector_start`` comes in the first cycle after the reset, and must be dropped. A later full capture is checked word for word
+     - R5
+   * - reset_dsp
+     - short64
+     - ``rst_dsp_n`` during a capture, during an ARM handshake, while idle and during a replay. ENGINE_RESET in STATUS and IRQ_STATUS, COMMAND refused without REFUSED while the engine is in reset, an ARM in the first cycle after the reset refused, ``llr_valid`` low from the first edge of the reset, the sector and unread words lost, the result registers kept, no command run again. A later full capture is checked word for word
+     - R4, R5, S2
+   * - reset_fab
+     - short64
+     - ``rst_fab_n`` during a capture and during a replay, each followed by a write in the first cycle after the reset that must land. Registers return to reset values while the capture and replay finish with their copied settings and match the model. A START cut by ``rst_fab_n`` in its data phase ends with ERROR and no replay runs. A later full capture is checked word for word
+     - R4, R6, S1
+   * - backpressure
+     - short64
+     - A capture restarted by a second sector start, ``llr_ready`` low through a whole replay (START refused with unread words), then random ``llr_ready`` with stalls of up to 400 cycles, and random ``llr_ready`` while the replay writes
+     - Stream rules
+   * - refused
+     - short64
+     - Reset values and writable bits of every RW register, read-only and write-only registers, ERROR for unmapped, byte, halfword and unaligned transfers, IDLE, BUSY and deselected transfers, back-to-back transfers, every refusal in the Commands table, malformed COMMAND values, coefficient writes during a replay, settings written right after START, CLEAR and ABORT, and ``irq`` against IRQ_STATUS and IRQ_ENABLE
+     - Commands, S1
+   * - coef_reload
+     - reload_a, reload_b
+     - One capture replayed with the first table, the second table and the first again, each against the model
+     - Coefficient reload
+
+Replay cycle figure
+-------------------
+
+The workload run prints ``FIGURE replay_cycles N``. N counts ``clk_dsp`` rising edges from the ``clk_fab`` edge that takes the address phase of the START write to the edge after which the last LLR word, with ``llr_last``, moves on the stream. The true figure counts from the cycle in which the engine starts the replay to the cycle in which the last word is written. N is larger than the true figure by the START request's crossing into ``clk_dsp`` and the engine's four cycles of decision, and by the stream's read of the last word, about 15 cycles in all. A pass of N against 41,128 therefore implies a pass of the true figure.
+
+Limits
+------
+
+The bench cannot see inside the design, so the timing loop latency of 16 or 17 cycles (R1) is covered only through the cycle-exact model comparison. The reset outcomes that the specification leaves to timing, such as an ARM that meets ``rst_dsp_n`` in its handshake, are checked only for a consistent end state. SECTOR_WORDS values outside 1 to 2,560 and a sample FIFO overflow are not exercised. ``scan_out`` is not checked, because it carries the chains once they are stitched.
