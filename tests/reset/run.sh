@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Four-state reset simulation
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+here=$root/tests/reset
+build=${BUILD_DIR:-$root/build/checks/reset}
+seeds=${SEEDS:-"1 2"}
+mkdir -p "$build"
+
+[ -n "${SIM_CMD:-}" ] || { echo "FAIL reset: SIM_CMD is not set (run through make)"; echo "0 passed, 1 failed"; exit 1; }
+
+# List the RTL, taking a replacement for any file named in RTL_OVERRIDE
+{
+  for file in $(python3 -c "import json; print(' '.join(json.load(open('$root/design.json'))['files']))"); do
+    replacement=""
+    for override in ${RTL_OVERRIDE:-}; do
+      [ "$(basename "$override")" = "$(basename "$file")" ] && replacement=$override
+    done
+    if [ -n "$replacement" ]; then
+      echo "reset: taking $replacement for $file" >&2
+      echo "$replacement"
+    else
+      echo "$root/$file"
+    fi
+  done
+  for model in DFFASRHQNx1_ASAP7_75t_R ICGx2_ASAP7_75t_R fakeram_256x128 fakeregfile_64x64; do
+    echo "$root/tb/models/$model.sv"
+  done
+  echo "$here/reset_x_tb.sv"
+} > "$build/files.f"
+
+# Run each seed from an unknown start
+passed=0
+failed=0
+for seed in $seeds; do
+  echo "reset: seed $seed"
+  if $SIM_CMD -f "$build/files.f" --top reset_x_tb +seed=$seed > "$build/run_$seed.log" 2>&1 \
+      && grep -q "^reset: no unknown output" "$build/run_$seed.log"; then
+    grep -E "^reset:" "$build/run_$seed.log"
+    passed=$((passed + 1))
+  else
+    grep -E "^reset:|FAIL|note:|rror" "$build/run_$seed.log" | head -n 30
+    echo "FAIL seed $seed"
+    failed=$((failed + 1))
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
