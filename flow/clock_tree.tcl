@@ -7,11 +7,79 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
+# Give each SRAM clock pin a driver of its own at the west face of the array
+# The pins of the far columns lie up to 90 um east of the nearest cell row, and the channels
+# hold no rows. A strong buffer at the pin's height drives the whole run on a wide wire above
+# the macros, so that the macro sees a sharp edge.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set array_west [[$block getCoreArea] xMax]
+foreach iterm [sram_clock_pins] {
+    set array_west [expr {min($array_west, [[[$iterm getInst] getBBox] xMin])}]
+}
+set buffer_width [expr {[[[ord::get_db] findMaster $sram_clock_buffer] getWidth] / double($dbu)}]
+set buffer_x [expr {$array_west / double($dbu) - $macro_halo - $buffer_width - 0.5}]
+set sram_clock_drivers {}
+foreach iterm [sram_clock_pins] {
+    set name [[$iterm getInst] getName]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $name/clk] \
+        -location [list $buffer_x [expr {$pin_y / double($dbu)}]] \
+        -buffer_name ${name}_clock_driver -net_name ${name}_clock]
+    dict set sram_clock_drivers $name [get_full_name $buffer]
+}
+create_ndr -name sram_clock -width $sram_clock_width -spacing $sram_clock_spacing
+foreach net [sram_clock_nets] {
+    assign_ndr -ndr sram_clock -net $net
+}
+run_hook sram_clock_nets
+detailed_placement
+set_dont_touch [get_nets [sram_clock_nets]]
+set_dont_touch [get_cells [dict values $sram_clock_drivers]]
+puts "drove [dict size $sram_clock_drivers] SRAM clock pins from $sram_clock_buffer at x [format %.2f $buffer_x]"
+
 # Build the trunk to the gate cluster and a balanced tree below each gate
 set tree_options {}
 run_hook clock_tree_options
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_options
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Delay each SRAM driver to the mean latency of the registers
+# The tree builder prices the wide SRAM clock wires as narrow ones and so clocks the macros
+# about 50 ps early. A small buffer ahead of the driver, added round by round, brings each
+# macro back to within half a buffer's delay of the registers.
+set register_latencies {}
+foreach gate $clock_gates {
+    foreach iterm [clock_sinks [[[$block findInst $gate.u_icg] findITerm GCLK] getNet]] {
+        if {![[$iterm getInst] isBlock]} {
+            lappend register_latencies [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]
+        }
+    }
+}
+set target [expr {[tcl::mathop::+ {*}$register_latencies] / [llength $register_latencies]}]
+unset_dont_touch [get_cells [dict values $sram_clock_drivers]]
+for {set round 0} {$round < $sram_delay_rounds} {incr round} {
+    set added 0
+    dict for {macro driver} $sram_clock_drivers {
+        set latency [get_property [get_pins $macro/clk] arrival_max_rise]
+        if {$target - $latency < $sram_delay_step / 2} continue
+        set delay [insert_buffer -buffer_cell $sram_delay_buffer -load_pins [get_pins $driver/A] \
+            -buffer_name ${macro}_clock_delay -net_name ${macro}_clock_delayed]
+        set_dont_touch $delay
+        incr added
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts [format "SRAM clock round %d: %d delay buffers added, register mean %.1f ps" $round $added $target]
+    if {!$added} break
+}
+set_dont_touch [get_cells [dict values $sram_clock_drivers]]
+
+# Report each region's latency before any repair
+set report_dir [file join $out_dir reports]
+file mkdir $report_dir
+report_clock_regions [file join $report_dir 9_clock_tree_regions.tsv]
 
 # Read the constraints again, so that port budgets count from the built tree
 set ::clock_tree_built 1
@@ -30,8 +98,7 @@ check_placement -verbose
 
 # Report the clock and the timing at both corners
 estimate_parasitics -placement
-set report_dir [file join $out_dir reports]
-file mkdir $report_dir
+report_clock_regions [file join $report_dir 9_clock_tree_regions.tsv]
 report_clock_skew -setup -corner slow > [file join $report_dir 9_clock_tree_skew.rpt]
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
     > [file join $report_dir 9_clock_tree_setup.rpt]
@@ -43,4 +110,4 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_design_area
 
-save_stage 9_clock_tree
+save_stage 9_clock_tree 1

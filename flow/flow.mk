@@ -3,20 +3,35 @@
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_DIR ?= build/flow
 SYNTH_DIR ?= $(FLOW_DIR)/synth
+STAMP_DIR = $(FLOW_DIR)/stamps
+FINAL_DIR = $(FLOW_DIR)/final
+VIEWS_DIR ?= build/views
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 export PLATFORM_DIR FLOW_DIR
 
-FLOW_SCRIPTS = flow/load.tcl flow/settings.tcl constraints/common.sdc constraints/func.sdc
+FLOW_SCRIPTS = flow/load.tcl flow/settings.tcl constraints/common.sdc constraints/func.sdc constraints/shift.sdc \
+    $(wildcard $(FLOW_HOOKS)/*.tcl)
 
-.PHONY: synth floorplan place cts
+.PHONY: synth floorplan place cts route final gds image views FORCE
 
 synth: $(SYNTH_DIR)/synth.v
 floorplan: $(FLOW_DIR)/4_power_grid.odb
 place: $(FLOW_DIR)/8_place_detail.odb
 cts: $(FLOW_DIR)/9_clock_tree.odb
+route: $(FLOW_DIR)/11_detailed_route.odb
+final: $(FINAL_DIR)/blesbok_itr.def
+gds: $(FINAL_DIR)/blesbok_itr.gds
+image: doc/layout.png
+views: $(VIEWS_DIR)/blesbok_itr.lef
+
+# Rewrite a stamp only when the checksums of its inputs change, so that a stage
+# reruns on new content and not on new dates
+$(STAMP_DIR)/%.inputs: FORCE
+	@scripts/fingerprint $@ $(INPUTS_$*)
 
 # Synthesize at the slow corner
-$(SYNTH_DIR)/synth.v: $(RTL_FILES) $(FLOW_SCRIPTS)
+INPUTS_synth = $(RTL_FILES) tools/synth.tcl constraints/common.sdc constraints/func.sdc
+$(SYNTH_DIR)/synth.v: $(STAMP_DIR)/synth.inputs
 	mkdir -p $(SYNTH_DIR)
 	env SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/func.sdc \
 	    $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
@@ -24,10 +39,13 @@ $(SYNTH_DIR)/synth.v: $(RTL_FILES) $(FLOW_SCRIPTS)
 
 # Run one layout stage from the one before
 define stage_rule
-$(FLOW_DIR)/$(1).odb: $(2) flow/$(3).tcl $(FLOW_SCRIPTS)
+INPUTS_$(1) = $(2) flow/$(3).tcl $(FLOW_SCRIPTS)
+$(FLOW_DIR)/$(1).odb: $(STAMP_DIR)/$(1).inputs
 	mkdir -p $(FLOW_DIR)/logs
+	@echo "stage $(1) from $(2)"
 	env SYNTH_NETLIST=$(SYNTH_DIR)/synth.v $(PNR_CMD) flow/$(3).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
 	    || (tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1)
+	@grep -h "^stage summary" $(FLOW_DIR)/logs/$(1).log || true
 	@echo "stage $(1) done"
 endef
 
@@ -40,3 +58,38 @@ $(eval $(call stage_rule,6_place_global,$(FLOW_DIR)/5_scan_replace.odb,place_glo
 $(eval $(call stage_rule,7_scan_stitch,$(FLOW_DIR)/6_place_global.odb,scan_stitch))
 $(eval $(call stage_rule,8_place_detail,$(FLOW_DIR)/7_scan_stitch.odb,place_detail))
 $(eval $(call stage_rule,9_clock_tree,$(FLOW_DIR)/8_place_detail.odb,clock_tree))
+$(eval $(call stage_rule,10_global_route,$(FLOW_DIR)/9_clock_tree.odb,global_route))
+$(eval $(call stage_rule,11_detailed_route,$(FLOW_DIR)/10_global_route.odb,detailed_route))
+$(eval $(call stage_rule,12_eco,$(FLOW_DIR)/11_detailed_route.odb,eco))
+$(eval $(call stage_rule,13_final,$(FLOW_DIR)/12_eco.odb,final))
+
+# The final stage writes the hand-off database, DEF and netlist together
+$(FINAL_DIR)/blesbok_itr.def: $(FLOW_DIR)/13_final.odb
+	test -f $@ && touch $@
+
+# Merge the cell layouts into the final DEF
+INPUTS_gds = $(FINAL_DIR)/blesbok_itr.def flow/gds_merge.py
+$(FINAL_DIR)/blesbok_itr.gds: $(STAMP_DIR)/gds.inputs
+	klayout -zz -rd def=$(FINAL_DIR)/blesbok_itr.def -rd gds=$@ -rd platform=$(PLATFORM_DIR) \
+	    -r flow/gds_merge.py > $(FLOW_DIR)/logs/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/gds.log; exit 1)
+	tail -3 $(FLOW_DIR)/logs/gds.log
+
+# Draw the routed layout
+INPUTS_image = $(FINAL_DIR)/blesbok_itr.def flow/layout_image.tcl
+doc/layout.png: $(STAMP_DIR)/image.inputs
+	env QT_QPA_PLATFORM=offscreen FINAL_DEF=$(FINAL_DIR)/blesbok_itr.def IMAGE=$@ \
+	    openroad -exit -no_init flow/layout_image.tcl > $(FLOW_DIR)/logs/image.log 2>&1 \
+	    || (tail -20 $(FLOW_DIR)/logs/image.log; exit 1)
+	@echo "wrote $@"
+
+# Write the hand-off views: abstract, netlist, constraints, and a timing model and
+# parasitics for each corner, every corner in a session of its own
+INPUTS_views = $(FLOW_DIR)/13_final.odb flow/views.tcl $(FLOW_SCRIPTS)
+$(VIEWS_DIR)/blesbok_itr.lef: $(STAMP_DIR)/views.inputs
+	mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs
+	for corner in slow fast; do \
+	    echo "views at the $$corner corner"; \
+	    env VIEWS_DIR=$(VIEWS_DIR) FLOW_CORNERS=$$corner $(PNR_CMD) flow/views.tcl \
+	        > $(FLOW_DIR)/logs/views_$$corner.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/views_$$corner.log; exit 1; }; \
+	done
+	ls -l $(VIEWS_DIR)

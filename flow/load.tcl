@@ -14,9 +14,11 @@ foreach flavor $flavors {
 read_lef $platform_dir/lef/fakeram_256x128.lef
 read_lef $platform_dir/lef/fakeregfile_64x64.lef
 
-# Read the slow and fast corners
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
+# Read the slow and fast corners, or only those that FLOW_CORNERS names
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow fast"}]
+define_corners {*}$corners
+foreach corner $corners {
+    set tag [dict get {slow SS fast FF} $corner]
     foreach flavor $flavors {
         set vt [string map {SL SLVT L LVT R RVT} $flavor]
         foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
@@ -51,11 +53,106 @@ proc run_hook {name} {
     }
 }
 
+# Print the cell count and area for the run table, and the worst slacks once placed
+proc stage_summary {name {timing 0}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cells 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE"} continue
+        incr cells
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    set line [format "stage summary %s: %d cells, %.0f um2" $name $cells $area]
+    if {$timing} {
+        foreach corner $::corners {
+            append line [format ", %s setup %.1f ps (total %.1f) hold %.1f ps" $corner \
+                [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+                [sta::worst_slack -min -corner $corner]]
+        }
+    }
+    puts $line
+}
+
 # Write a stage's database and DEF after its hook
-proc save_stage {name} {
+proc save_stage {name {timing 0}} {
     global out_dir
     run_hook $name
     write_db [file join $out_dir $name.odb]
     write_def [file join $out_dir $name.def]
-    puts "saved $name"
+    stage_summary $name $timing
+}
+
+# Find the SRAM clock pins and the nets on them
+proc sram_clock_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isBlock] && [[$inst getMaster] getName] eq $::sram_master} {
+            lappend pins [$inst findITerm clk]
+        }
+    }
+    return $pins
+}
+proc sram_clock_nets {} {
+    lmap iterm [sram_clock_pins] { [$iterm getNet] getName }
+}
+
+# Collect the register and macro clock pins below a clock net, through buffers and inverters
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend sinks {*}[clock_sinks [$output getNet]]
+                }
+            }
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# Report the latency and slew of each clk_dsp region at the slow corner, and write them per pin
+proc report_clock_regions {file_name} {
+    set block [ord::get_db_block]
+    set record [open $file_name w]
+    puts $record "region\tpin\tlatency_ps\tslew_ps"
+    set all {}
+    foreach gate $::clock_gates {
+        set inst [$block findInst $gate.u_icg]
+        set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
+        set latencies {}
+        set slews {}
+        foreach iterm $sinks {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set latency [get_property $pin arrival_max_rise]
+            set slew [get_property $pin slew_max]
+            if {$latency eq "" || $latency eq "INF" || $latency eq "-INF"} {
+                puts "no clock arrival at [get_full_name $pin]"
+                continue
+            }
+            lappend latencies $latency
+            lappend slews $slew
+            puts $record [format "%s\t%s\t%.1f\t%.1f" $gate [get_full_name $pin] $latency $slew]
+        }
+        lappend all {*}$latencies
+        if {$latencies eq ""} {
+            puts "$gate: no clocked pins"
+            continue
+        }
+        set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+        puts [format "clock region %-13s %5d pins, latency %.1f to %.1f ps, mean %.1f ps, slew up to %.1f ps" \
+            $gate [llength $latencies] [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] \
+            $mean [tcl::mathfunc::max {*}$slews]]
+    }
+    close $record
+    puts [format "clock clk_dsp %d pins, insertion %.1f to %.1f ps, skew %.1f ps" [llength $all] \
+        [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] \
+        [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
 }

@@ -3,18 +3,19 @@
 source [file join [file dirname [info script]] load.tcl]
 open_stage 2_macros
 
-proc bus {name width} {
+proc bus {name width {first 0}} {
     set bits {}
-    for {set bit 0} {$bit < $width} {incr bit} {
+    for {set bit $first} {$bit < $first + $width} {incr bit} {
         lappend bits [format "%s\[%d\]" $name $bit]
     }
     return $bits
 }
 
 # List the ports in the spine's order, north to south, each bus from bit 0
+# clk_dsp sits between llr_data[63] and llr_data[64], so that its trunk runs straight east.
 set order [concat \
     clk_fe rst_fe_n fe_valid fe_sector_start fe_dropout [bus fe_data 128] \
-    clk_dsp rst_dsp_n llr_valid llr_ready llr_last [bus llr_data 128] \
+    rst_dsp_n llr_valid llr_ready llr_last [bus llr_data 64] clk_dsp [bus llr_data 64 64] \
     clk_fab rst_fab_n ahb_hsel [bus ahb_haddr 12] [bus ahb_htrans 2] ahb_hwrite [bus ahb_hsize 3] \
     [bus ahb_hburst 3] [bus ahb_hprot 4] [bus ahb_hwdata 32] ahb_hready ahb_hreadyout ahb_hresp \
     [bus ahb_hrdata 32] irq \

@@ -35,4 +35,4 @@ report_wns -digits 1
 report_worst_slack -max -digits 1
 report_design_area
 
-save_stage 8_place_detail
+save_stage 8_place_detail 1
