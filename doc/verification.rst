@@ -101,7 +101,7 @@ Every run ends with the engine idle. A replay is checked against the model word 
 Replay cycle figure
 -------------------
 
-The workload run prints ``FIGURE replay_cycles N``. N counts ``clk_dsp`` rising edges from the ``clk_fab`` edge that takes the address phase of the START write to the edge after which the last LLR word, with ``llr_last``, moves on the stream. The true figure counts from the cycle in which the engine starts the replay to the cycle in which the last word is written. N is larger than the true figure by the START request's crossing into ``clk_dsp`` and the engine's four cycles of decision, and by the stream's read of the last word, about 15 cycles in all. A pass of N against 41,128 therefore implies a pass of the true figure.
+The workload run prints ``FIGURE replay_cycles N``. N counts ``clk_dsp`` rising edges from the ``clk_fab`` edge that takes the address phase of the START write to the edge after which the last LLR word, with ``llr_last``, is presented on the stream. ``llr_ready`` is held high, so the word moves at the next edge. The true figure counts from the cycle in which the engine starts the replay to the cycle in which the last word is written. N is larger than the true figure by the START request's crossing into ``clk_dsp`` and the engine's four cycles of decision, and by the stream's read of the last word, about 15 cycles in all. A pass of N against 41,128 therefore implies a pass of the true figure. The workload run gives N = 41,025 in Verilator and 41,024 in the four-state simulator.
 
 Limits
 ------
