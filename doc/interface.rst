@@ -137,7 +137,7 @@ The slave decodes 12 address bits. It takes word transfers only (``ahb_hsize`` =
 
 Writes wait in some cases, always with ``ahb_hreadyout`` low and ``ahb_hresp`` low:
 
-- A write to COMMAND waits until the engine has accepted or refused the command, then ends OKAY (accepted) or ERROR (refused). The wait is at most 12 ``clk_fab`` cycles with the clocks at their nominal frequencies.
+- A write to COMMAND waits until the engine has accepted or refused the command, then ends OKAY (accepted) or ERROR (refused). With the clocks at their nominal frequencies the wait is at most 24 ``clk_fab`` cycles, including a status report that is still in flight, and about 8 cycles without one.
 - A write to COMMAND or to a setting register waits while the previous command's handshake is still returning to idle, at most 8 ``clk_fab`` cycles. Settings therefore never change while the engine copies them.
 - Any transfer that the slave saw while the fabric logic was in reset waits until the logic is out of reset, and then completes as if it had been seen then.
 
@@ -164,7 +164,7 @@ Offsets are byte addresses. Reserved bits read 0 and ignore writes. Setting regi
      - COMMAND
      - WO
      - 
-     - [0] ARM, [1] START, [2] ABORT, [3] CLEAR. Exactly one bit set, else ERROR. Reads 0
+     - [0] ARM, [1] START, [2] ABORT, [3] CLEAR. Exactly one of bits [3:0] set, else ERROR. Bits [31:4] are ignored. Reads 0
    * - 0x008
      - STATUS
      - RO
@@ -184,7 +184,7 @@ Offsets are byte addresses. Reserved bits read 0 and ignore writes. Setting regi
      - SECTOR_WORDS
      - RW
      - 2560
-     - [11:0] words per sector, 1 to 2560. Other values are taken as 2560
+     - [11:0] words per sector, 1 to 2560. A read returns the value written, and ARM takes 0 or a value above 2560 as 2560
    * - 0x018
      - CAPTURE_WORDS
      - RO
@@ -432,7 +432,7 @@ Each reset port is active low and asynchronous at the pin. It is synchronized in
    * - ``rst_fe_n``
      - Words presented while it is low, and up to the fifth rising edge of ``clk_fe`` after it rises, are dropped, because the ARMED synchronizer restarts with the fe logic. An armed capture ends with IRQ_STATUS.CAPTURE_ABORTED and disarms, and no sector is held. A replay goes on unaffected.
    * - ``rst_dsp_n``
-     - Capture and replay stop, the captured sector and every unread LLR word are lost, and ``llr_valid`` is low from the first ``clk_dsp`` edge of the reset. Registers keep their values. IRQ_STATUS.ENGINE_RESET is set, and a COMMAND write gets ERROR from then until the clk_fab side sees the engine out of reset, at most 8 ``clk_fab`` cycles after ``rst_dsp_n`` rises. STATUS.ENGINE_RESET shows that window.
+     - Capture and replay stop, the captured sector and every unread LLR word are lost, and ``llr_valid`` is low from the first ``clk_dsp`` edge of the reset. Registers keep their values. IRQ_STATUS.ENGINE_RESET is set, and a COMMAND write gets ERROR from then until the clk_fab side sees the engine out of reset, at most 8 ``clk_fab`` cycles after ``rst_dsp_n`` rises. A COMMAND write in the first ``clk_fab`` cycle after ``rst_dsp_n`` rises therefore gets ERROR. STATUS.ENGINE_RESET shows that window.
    * - ``rst_fab_n``
      - All registers return to their reset values and a command that has not been accepted is dropped. A capture or replay in progress finishes with the settings that it copied. Its LLRs stream out as usual, and once the fabric logic is out of reset the status registers show its results. ``ahb_hreadyout`` is low while the fabric logic is in reset. A transfer in its data phase when ``rst_fab_n`` falls, or presented while it is low, ends with ERROR after the reset and has no effect, except that an ERROR response already in its first cycle completes its second cycle. A transfer whose address phase comes in the first cycle after ``rst_fab_n`` rises waits, and then completes normally. Until the first status report after the reset arrives (about 16 ``clk_fab`` cycles), a coefficient write waits. ENGINE_RESET is not set when the engine is already in reset as the fabric logic leaves its own.
 
