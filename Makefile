@@ -25,9 +25,9 @@ cases:
 check-model:
 	OPENBLAS_NUM_THREADS=1 python3 model/check_model.py
 
-# Run the top-level testbench under sign-off
+# Run the top-level testbench and its mutants under sign-off
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/bench
 
 # Hold the placed design to its constraints before routing
 early: place
