@@ -19,12 +19,17 @@ foreach iterm [sram_clock_pins] {
 }
 set buffer_width [expr {[[[ord::get_db] findMaster $sram_clock_buffer] getWidth] / double($dbu)}]
 set buffer_x [expr {$array_west / double($dbu) - $macro_halo - $buffer_width - 0.5}]
+set columns [lsort -unique -integer [lmap iterm [sram_clock_pins] { [[$iterm getInst] getBBox] xMin }]]
 set sram_clock_drivers {}
 foreach iterm [sram_clock_pins] {
     set name [[$iterm getInst] getName]
     lassign [$iterm getAvgXY] found pin_x pin_y
+
+    # Stagger the five drivers of a macro row, so that their wide wires leave on separate tracks
+    set column [lsearch $columns [[[$iterm getInst] getBBox] xMin]]
+    set buffer_y [expr {$pin_y / double($dbu) - $column * $sram_driver_stagger}]
     set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $name/clk] \
-        -location [list $buffer_x [expr {$pin_y / double($dbu)}]] \
+        -location [list $buffer_x $buffer_y] \
         -buffer_name ${name}_clock_driver -net_name ${name}_clock]
     dict set sram_clock_drivers $name [get_full_name $buffer]
 }

@@ -40,6 +40,7 @@ $(SYNTH_DIR)/synth.v: $(STAMP_DIR)/synth.inputs
 # Run one layout stage from the one before
 define stage_rule
 INPUTS_$(1) = $(2) flow/$(3).tcl $(FLOW_SCRIPTS)
+$(STAMP_DIR)/$(1).inputs: | $(2)
 $(FLOW_DIR)/$(1).odb: $(STAMP_DIR)/$(1).inputs
 	mkdir -p $(FLOW_DIR)/logs
 	@echo "stage $(1) from $(2)"
@@ -69,6 +70,7 @@ $(FINAL_DIR)/blesbok_itr.def: $(FLOW_DIR)/13_final.odb
 
 # Merge the cell layouts into the final DEF
 INPUTS_gds = $(FINAL_DIR)/blesbok_itr.def flow/gds_merge.py
+$(STAMP_DIR)/gds.inputs: | $(FINAL_DIR)/blesbok_itr.def
 $(FINAL_DIR)/blesbok_itr.gds: $(STAMP_DIR)/gds.inputs
 	klayout -zz -rd def=$(FINAL_DIR)/blesbok_itr.def -rd gds=$@ -rd platform=$(PLATFORM_DIR) \
 	    -r flow/gds_merge.py > $(FLOW_DIR)/logs/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/gds.log; exit 1)
@@ -76,6 +78,7 @@ $(FINAL_DIR)/blesbok_itr.gds: $(STAMP_DIR)/gds.inputs
 
 # Draw the routed layout
 INPUTS_image = $(FINAL_DIR)/blesbok_itr.def flow/layout_image.tcl
+$(STAMP_DIR)/image.inputs: | $(FINAL_DIR)/blesbok_itr.def
 doc/layout.png: $(STAMP_DIR)/image.inputs
 	env QT_QPA_PLATFORM=offscreen FINAL_DEF=$(FINAL_DIR)/blesbok_itr.def IMAGE=$@ \
 	    openroad -exit -no_init flow/layout_image.tcl > $(FLOW_DIR)/logs/image.log 2>&1 \
@@ -85,6 +88,7 @@ doc/layout.png: $(STAMP_DIR)/image.inputs
 # Write the hand-off views: abstract, netlist, constraints, and a timing model and
 # parasitics for each corner, every corner in a session of its own
 INPUTS_views = $(FLOW_DIR)/13_final.odb flow/views.tcl $(FLOW_SCRIPTS)
+$(STAMP_DIR)/views.inputs: | $(FLOW_DIR)/13_final.odb
 $(VIEWS_DIR)/blesbok_itr.lef: $(STAMP_DIR)/views.inputs
 	mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs
 	for corner in slow fast; do \

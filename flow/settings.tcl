@@ -57,12 +57,13 @@ set routing_layers M2-M7
 set clock_routing_layers M4-M7
 
 # Clock tree
-# Each SRAM clock pin gets its own driver and a wire five times the usual width on M4 to M7.
+# Each SRAM clock pin gets its own driver and a wire five times the usual width on M5 to M7.
 set clock_wire_layer M5
 set sram_master fakeram_256x128
 set sram_clock_buffer BUFx24_ASAP7_75t_L
-set sram_clock_width {M4:M7 *5}
-set sram_clock_spacing {M4:M7 *2}
+set sram_clock_width {M5:M7 *5}
+set sram_clock_spacing {M5:M7 *2}
+set sram_driver_stagger 1.08
 set sram_delay_buffer BUFx2_ASAP7_75t_R
 set sram_delay_step 20
 set sram_delay_rounds 4
@@ -71,3 +72,12 @@ set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 60
 set clock_sink_slew 60
 set hold_margin 10
+
+# Routing
+set routing_adjustment 0.25
+
+set filler_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+                  DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# Final
+set physical_cells {TAPCELL* FILLER* DECAP*}

@@ -1,0 +1,57 @@
+# Blesbok-ITR routed repair
+
+source [file join [file dirname [info script]] load.tcl]
+set ::clock_tree_built 1
+open_stage 11_detailed_route
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+run_hook sram_clock_nets
+
+# Extract the routed wires and list what fails
+set rules [file join $platform_dir rcx_patterns.rules]
+extract_parasitics -ext_model_file $rules -for_timing
+set report_dir [file join $out_dir reports]
+file mkdir $report_dir
+proc routed_failures {} {
+    set failures 0
+    foreach corner $::corners {
+        foreach kind {max min} {
+            if {[sta::worst_slack -$kind -corner $corner] < 0} { incr failures }
+        }
+    }
+    incr failures [sta::max_slew_violation_count]
+    incr failures [sta::max_capacitance_violation_count]
+    return $failures
+}
+set failures [routed_failures]
+puts "routed design: $failures kinds of failure"
+
+# Repair on the extracted wires and route the changes
+# Only cells that the repair adds or resizes move, and only their nets are routed again.
+if {$failures} {
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup
+    repair_timing -hold -hold_margin $hold_margin
+    set_case_analysis 1 [get_ports {scan_en scan_mode}]
+    repair_timing -hold -hold_margin $hold_margin
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    detailed_placement
+    filler_placement $filler_cells
+    global_connect
+    global_route -end_incremental
+    detailed_route -output_drc [file join $report_dir 12_eco_drc.rpt] -verbose 1
+    extract_parasitics -ext_model_file $rules -for_timing
+    puts "after repair: [routed_failures] kinds of failure"
+}
+
+# Report the routed timing at both corners
+report_clock_regions [file join $report_dir 12_eco_regions.tsv]
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+    > [file join $report_dir 12_eco_setup.rpt]
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
+    > [file join $report_dir 12_eco_hold.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+save_stage 12_eco 1

@@ -1,0 +1,19 @@
+# Blesbok-ITR final database
+
+source [file join [file dirname [info script]] load.tcl]
+set ::clock_tree_built 1
+open_stage 12_eco
+
+# Join every supply pin and check the placement
+global_connect
+check_placement -verbose
+
+# Write the hand-off database, DEF and netlist before any extraction
+set final_dir [file join $out_dir final]
+file mkdir $final_dir
+write_db [file join $final_dir blesbok_itr.odb]
+write_def [file join $final_dir blesbok_itr.def]
+write_verilog -remove_cells $physical_cells [file join $final_dir blesbok_itr.v]
+puts "wrote [file join $final_dir blesbok_itr.def]"
+
+save_stage 13_final
