@@ -16,7 +16,11 @@ set_case_analysis $scan_value [get_ports scan_en]
 set_case_analysis $scan_value [get_ports scan_mode]
 
 # Port drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views leave the driving cell out, because the model would count its delay into
+# every arc and the SoC top adds its own driver.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # On-chip variation
