@@ -13,13 +13,24 @@ set regions {capture u_cg_capture filters u_cg_filters detector u_cg_detector
              output u_cg_output control u_cg_control free u_cg_free}
 
 if {![info exists ::env(CLOCK_DB)] || ![file exists $::env(CLOCK_DB)]} {
-    puts "clock figures: no database (set CLOCK_DB to a post-CTS or routed .odb)"
+    puts "clock figures: no database (set CLOCK_DB to a post-CTS or routed .odb or .def)"
     exit 2
 }
 
-# Read the database and the slow corner
+# Read the layout and the slow corner
+# A DEF needs the layers and cells first. It serves a tool that cannot read the router's database.
 puts "clock figures: reading $::env(CLOCK_DB)"
-read_db $::env(CLOCK_DB)
+if {[file extension $::env(CLOCK_DB)] eq ".def"} {
+    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+    foreach flavor $flavors {
+        read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+    }
+    read_lef $platform_dir/lef/fakeram_256x128.lef
+    read_lef $platform_dir/lef/fakeregfile_64x64.lef
+    read_def $::env(CLOCK_DB)
+} else {
+    read_db $::env(CLOCK_DB)
+}
 foreach flavor $flavors {
     set vt [string map {SL SLVT L LVT R RVT} $flavor]
     foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz

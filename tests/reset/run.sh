@@ -35,7 +35,7 @@ passed=0
 failed=0
 for seed in $seeds; do
   echo "reset: seed $seed"
-  if $SIM_CMD -f "$build/files.f" --top reset_x_tb +seed=$seed > "$build/run_$seed.log" 2>&1 \
+  if $SIM_CMD -f "$build/files.f" --top reset_x_tb --threads "${THREADS:-4}" +seed=$seed > "$build/run_$seed.log" 2>&1 \
       && grep -q "^reset: no unknown output" "$build/run_$seed.log"; then
     grep -E "^reset:" "$build/run_$seed.log"
     passed=$((passed + 1))

@@ -53,7 +53,7 @@ done
 # Shift a pattern through all eight chains
 echo "scan shift: simulating $netlist"
 lengths=$(awk '{printf "+flops_%d=%d +inversions_%d=%d ", $1, $2, $1, $3}' "$build/chains.txt")
-$SIM_CMD -f "$build/files.f" --top scan_shift_tb +nospecify --timescale 1ns/1ps +seed=$seed $lengths \
+$SIM_CMD -f "$build/files.f" --top scan_shift_tb --threads "${THREADS:-4}" +nospecify --timescale 1ns/1ps +seed=$seed $lengths \
   > "$build/sim.log" 2>&1
 status=$?
 grep -E "^(PASS|FAIL) chain|^chain [0-9]+ cycle|scan shift:" "$build/sim.log"
