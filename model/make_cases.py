@@ -19,6 +19,10 @@ ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)),
 CASES = os.path.join(ROOT, "tests", "cases")
 LMS_STEP = 8
 ENVELOPE_THRESHOLD = 8
+LOW_SNR_DB = 11.0
+LOW_LLR_SHIFT = 6
+ALTERNATING_BITS = 36
+TARGET_G3 = -6
 
 
 def preload_for(offset, error=0.0):
@@ -33,6 +37,7 @@ def setting_writes(**changes):
     names = {
         "sector_words": reg.SECTOR_WORDS,
         "lms_ctrl": reg.LMS_CTRL,
+        "target": reg.TARGET,
         "nco_phase": reg.NCO_PHASE,
         "freq_preload": reg.FREQ_PRELOAD,
         "loop_acq": reg.LOOP_ACQ,
@@ -44,6 +49,11 @@ def setting_writes(**changes):
     for name, value in changes.items():
         values[names[name]] = value
     return sorted(values.items())
+
+
+def target_with(g3):
+    """TARGET register with g3 replaced and the other taps at reset."""
+    return (params.TARGET_RESET & ~0xFF_0000) | ((g3 & 0xFF) << 16)
 
 
 def sector(bits, words, settings, amplitude=None):
@@ -206,6 +216,69 @@ class Builder:
                       [f"Short sector of {words} words for reset, back-pressure and refused-request runs",
                        "Two valid words lead the sector start, and two words after the sector are dropped"])
 
+    def low_snr(self):
+        words = 320
+        bits = data_bits(words * 17, 41)
+        ch = channel.ChannelSettings(offset=0.005, phase=0.15, snr_db=LOW_SNR_DB, seed=41)
+        writes = setting_writes(sector_words=words, lms_ctrl=LMS_STEP, detector=LOW_LLR_SHIFT)
+        samples = sector(bits, words, ch)
+
+        # Require reliabilities below the saturated 7, and an LMS step that would change the
+        # LLRs if the disabled adaptation ran.
+        def check(result, fields):
+            magnitudes = np.abs(np.asarray(result.llr))
+            below = float(np.mean((magnitudes > 0) & (magnitudes < 7)))
+            print(f"  low_snr: {100 * below:.0f}% of LLRs between 1 and 6", flush=True)
+            if below < 0.5:
+                raise AssertionError("low_snr: most reliabilities saturate")
+            adapting = setting_writes(sector_words=words, lms_ctrl=0x100 | LMS_STEP, detector=LOW_LLR_SHIFT)
+            case = casefile.Case("low_snr", adapting, self.table, samples, word_flags(words))
+            _, other, _ = casefile.run(case)
+            if other.llr_words == result.llr_words:
+                raise AssertionError("low_snr: enabling LMS does not change the LLRs")
+
+        self.emit("low_snr", writes, samples, word_flags(words),
+                  [f"SNR {LOW_SNR_DB:.0f} dB with LLR shift {LOW_LLR_SHIFT}, so that most reliabilities stay below 7",
+                   "The timing loop slips at this SNR, and path metrics often lie within a few units of each other",
+                   f"LMS step {LMS_STEP} with LMS disabled: the equalizer must keep its start taps"],
+                  check=check, bits=bits)
+
+    def alternating(self):
+        words = 128
+        block = [k & 1 for k in range(ALTERNATING_BITS)] + [0, 0, 0, 0] + [1, 0, 1, 1, 0, 1]
+        pattern = np.array((block * (words * 17 // len(block) + 1))[:words * 17])
+        bits = np.concatenate([channel.preamble(128), pattern])
+        ch = channel.ChannelSettings(offset=0.0, phase=0.0, snr_db=25.0, seed=47)
+        writes = setting_writes(sector_words=words, detector=LOW_LLR_SHIFT)
+
+        def check(result, fields):
+            magnitudes = np.abs(np.asarray(result.llr))
+            below = float(np.mean((magnitudes > 0) & (magnitudes < 7)))
+            print(f"  alternating: {100 * below:.0f}% of LLRs between 1 and 6", flush=True)
+            if below < 0.5:
+                raise AssertionError("alternating: most reliabilities saturate")
+
+        self.emit("alternating", writes, sector(bits, words, ch), word_flags(words),
+                  [f"Blocks of {ALTERNATING_BITS} alternating bits, four 0 bits and 101101, at SNR 25 dB with LLR shift {LOW_LLR_SHIFT}",
+                   "The target nearly nulls the alternating pattern, so some survivors stay apart for more than 28 steps"],
+                  check=check, bits=bits)
+
+    def target_g3(self):
+        words = 160
+        bits = data_bits(words * 17, 43)
+        ch = channel.ChannelSettings(offset=-0.005, phase=0.35, snr_db=20.0, seed=43)
+        target = target_with(TARGET_G3)
+        writes = setting_writes(sector_words=words, target=target)
+
+        def check(result, fields):
+            if not target >> 22 & 1:
+                raise AssertionError("target_g3: bit 6 of g3 is clear")
+
+        self.emit("target_g3", writes, sector(bits, words, ch), word_flags(words),
+                  [f"Default target with g3 = {TARGET_G3} (TARGET 0x{target:08X}), which sets the upper bits of g3",
+                   "The equalizer stays at its defaults, so the target does not fit the channel exactly"],
+                  check=check, bits=bits)
+
     def reload(self):
         words = 48
         bits = data_bits(words * 17, 31)
@@ -229,7 +302,8 @@ def main():
     args = parser.parse_args()
     builder = Builder(set(args.only) if args.only else None)
     for step in (builder.workload, builder.offset45, builder.lock3, builder.dropout,
-                 builder.dropout_overflow, builder.known_bits, builder.short, builder.reload):
+                 builder.dropout_overflow, builder.known_bits, builder.low_snr, builder.alternating,
+                 builder.target_g3, builder.short, builder.reload):
         step()
     print(f"{len(builder.summary)} cases written to {os.path.relpath(CASES, ROOT)}")
     return 0
