@@ -128,16 +128,24 @@ dict for {name region} $region_of {
 }
 set unreached [dict keys $register_pins]
 
-# Read the late rising arrival of each sink
+# Read the late rising arrival of each sink, keeping the latest and earliest pins
+set latest_pin {}
+set earliest_pin {}
 proc arrivals {pins} {
-    global untimed
+    global untimed latest_pin earliest_pin
     set values {}
     foreach pin $pins {
         set arrival [get_property $pin arrival_max_rise]
         if {![string is double -strict $arrival] || [string match *INF* $arrival]} {
             lappend untimed [get_full_name $pin]
-        } else {
-            lappend values $arrival
+            continue
+        }
+        lappend values $arrival
+        if {![llength $latest_pin] || $arrival > [lindex $latest_pin 1]} {
+            set latest_pin [list [get_full_name $pin] $arrival]
+        }
+        if {![llength $earliest_pin] || $arrival < [lindex $earliest_pin 1]} {
+            set earliest_pin [list [get_full_name $pin] $arrival]
         }
     }
     return $values
@@ -169,6 +177,8 @@ set late [dict create]
 dict for {region pins} $sinks_by_region {
     dict set late $region [arrivals $pins]
 }
+
+set late_extremes [list $latest_pin $earliest_pin]
 
 # Take the regional latencies without derate, as the tree was planned
 # The derate scales every branch alike, so it moves each region by about 15 ps and leaves the
@@ -220,10 +230,12 @@ puts ""
 if {[llength $all_late]} {
     set latest [tcl::mathfunc::max {*}$all_late]
     set earliest [tcl::mathfunc::min {*}$all_late]
+    lassign $late_extremes latest_pin earliest_pin
     judge insertion [expr {$latest <= $insertion_limit}] \
-        [format "%.1f ps at the latest sink, limit %.0f ps" $latest $insertion_limit]
+        [format "%.1f ps at %s, limit %.0f ps" $latest [lindex $latest_pin 0] $insertion_limit]
     judge skew [expr {$latest - $earliest <= $skew_limit}] \
-        [format "%.1f ps from %.1f to %.1f ps, limit %.0f ps" [expr {$latest - $earliest}] $earliest $latest $skew_limit]
+        [format "%.1f ps from %.1f ps at %s, limit %.0f ps" [expr {$latest - $earliest}] $earliest \
+             [lindex $earliest_pin 0] $skew_limit]
 }
 judge timed_sinks [expr {[llength $untimed] == 0}] \
     "[llength $untimed] traced sinks without a clk_dsp arrival [lrange $untimed 0 2]"

@@ -77,7 +77,13 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 close $record
 
-# Write the netlist without the physical-only cells
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} [file join $out_dir netlist.v]
+# Write the netlist without taps, fill and decap
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+    foreach cell [$library getMasters] {
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$cell getName]]} { lappend physical_only [$cell getName] }
+    }
+}
+write_verilog -remove_cells $physical_only [file join $out_dir netlist.v]
 puts "scan chains: wrote [file join $out_dir netlist.v]"
 exit [expr {$failed ? 1 : 0}]
