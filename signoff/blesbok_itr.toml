@@ -2,10 +2,15 @@ include = "signoff/blesbok_itr.limits.toml"
 design = "design.json"
 patience = 3
 
+# a run can judge a snapshot of the layout with -D layout=FOLDER
+[vars]
+layout = "build/flow/final"
+synthesis = "build/flow/synth"
+
 [files]
-synth = "build/flow/synth/synth.v"
-def = "build/flow/final/blesbok_itr.def"
-gds = "build/flow/final/blesbok_itr.gds"
+synth = "$synthesis/synth.v"
+def = "$layout/blesbok_itr.def"
+gds = "$layout/blesbok_itr.gds"
 
 [[mode]]
 name = "func"
