@@ -12,6 +12,7 @@ set gated_share_limit 0.85
 set regions {capture u_cg_capture filters u_cg_filters detector u_cg_detector
              output u_cg_output control u_cg_control free u_cg_free}
 
+# Check the input
 if {![info exists ::env(CLOCK_DB)] || ![file exists $::env(CLOCK_DB)]} {
     puts "clock figures: no database (set CLOCK_DB to a post-CTS or routed .odb or .def)"
     exit 2
