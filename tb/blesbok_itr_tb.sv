@@ -76,6 +76,7 @@ module blesbok_itr_tb;
   // clocks and resets
 
   real dsp_period = 0.888;
+  real dsp_period_nominal = 0.888;
   real fe_period = 4.0;
   real fab_period = 3.333;
 
@@ -92,6 +93,7 @@ module blesbok_itr_tb;
     real period;
     if ($value$plusargs("period_ns=%f", period)) begin
       dsp_period = period;
+      dsp_period_nominal = period;
     end
     #0.13;
     forever #(dsp_period / 2.0) clk_dsp = ~clk_dsp;
@@ -309,6 +311,7 @@ module blesbok_itr_tb;
   endtask
 
   int command_longest_wait = 0;
+  int command_wait_limit = COMMAND_WAIT_MAX;
 
   // write COMMAND and check the engine's answer
   task automatic do_command(input logic [31:0] value, input logic accept, input string what);
@@ -317,7 +320,7 @@ module blesbok_itr_tb;
     if (u_ahb.op_waits[0] > command_longest_wait) begin
       command_longest_wait = u_ahb.op_waits[0];
     end
-    if (u_ahb.op_waits[0] > COMMAND_WAIT_MAX) begin
+    if (u_ahb.op_waits[0] > command_wait_limit) begin
       fail($sformatf("%s: COMMAND write waited %0d cycles", what, u_ahb.op_waits[0]));
     end
     if (accept && error) begin
@@ -382,6 +385,18 @@ module blesbok_itr_tb;
 
   task automatic fe_cycles(input int count);
     repeat (count) @(posedge clk_fe);
+  endtask
+
+  // Slow clk_dsp for part of a run, so that the engine falls behind the sample
+  // bus. The engine then answers a COMMAND write over 20 times later.
+  localparam real DSP_PERIOD_SLOW = 20.0;
+  localparam int COMMAND_WAIT_SLOW = 400;
+
+  task automatic set_dsp_slow(input logic slow);
+    dsp_period = slow ? DSP_PERIOD_SLOW : dsp_period_nominal;
+    command_wait_limit = slow ? COMMAND_WAIT_SLOW : COMMAND_WAIT_MAX;
+    dsp_cycles(2);
+    note($sformatf("clk_dsp period now %0.3f ns", dsp_period));
   endtask
 
   // test cases
@@ -936,12 +951,44 @@ module blesbok_itr_tb;
     end
     check(wrong == 0, $sformatf("known_bits: %0d LLR signs disagree with the written bits", wrong));
     note($sformatf("known_bits: signs of symbols %0d to %0d checked", KNOWN_BITS_SETTLED, symbols - 1));
+
+    // replay the cases with unsaturated reliabilities and another target
+    run_model_case("low_snr");
+    run_model_case("alternating");
+    run_model_case("target_g3");
+  endtask
+
+  // With clk_dsp at 20 ns the four-cycle ARM flush lasts 80 ns. A sector
+  // start sent as soon as the ARM write ends is written into the FIFO well
+  // inside it, so the flush must drop it. The case's words then arrive five
+  // times faster than the engine reads them, and the FIFO overflows.
+  task automatic run_fifo_overflow();
+    note("backpressure: sector start inside the ARM flush, clk_dsp slow");
+    set_dsp_slow(1'b1);
+    u_samples.gap_percent = 0;
+    command(CMD_ARM, 1'b1, "ARM with clk_dsp slow");
+    send_junk(4, 1'b1);
+    u_samples.finish();
+    dsp_cycles(20);
+    wait_status(32'h7F, 32'h1 << ST_ARMED, 2000.0, "sector start sent during the ARM flush");
+    expect_irq_status(32'h0, IRQ_ALL, "sector start sent during the ARM flush");
+
+    note("backpressure: sample FIFO overflow");
+    send_words(0, case_word_count - 1);
+    u_samples.finish();
+    wait_irq(32'h1 << IRQ_CAPTURE_ABORTED, 3000.0, "capture ended by a FIFO overflow");
+    wait_status(32'h7F, 32'h0, 2000.0, "no sector after a FIFO overflow");
+    expect_irq_status(32'h0, (32'h1 << IRQ_CAPTURE_DONE) | (32'h1 << IRQ_CAPTURE_RESTART), "FIFO overflow");
+    command(CMD_START, 1'b0, "START after a FIFO overflow");
+    reg_write(REG_IRQ_STATUS, IRQ_ALL);
+    set_dsp_slow(1'b0);
   endtask
 
   task automatic run_backpressure();
     load_case("short64");
     write_settings();
     write_coef_table(0);
+    run_fifo_overflow();
 
     // restart the capture with a second sector start
     note("backpressure: capture after a false sector start");
@@ -978,6 +1025,18 @@ module blesbok_itr_tb;
     replay_case(0, "first table");
     write_coef_table(1);
     replay_case(1, "second table");
+
+    // Every SRAM is disabled in scan mode, so the first table must not land.
+    note("coef_reload: first table written in scan mode");
+    @(posedge clk_fab);
+    #0.1;
+    scan_mode = 1'b1;
+    write_coef_table(0);
+    @(posedge clk_fab);
+    #0.1;
+    scan_mode = 1'b0;
+    replay_case(1, "second table kept through scan mode");
+
     write_coef_table(0);
     replay_case(0, "first table again");
   endtask
