@@ -72,17 +72,16 @@ $(FINAL_DIR)/blesbok_itr.def: $(FLOW_DIR)/13_final.odb
 INPUTS_gds = $(FINAL_DIR)/blesbok_itr.def flow/gds_merge.py
 $(STAMP_DIR)/gds.inputs: | $(FINAL_DIR)/blesbok_itr.def
 $(FINAL_DIR)/blesbok_itr.gds: $(STAMP_DIR)/gds.inputs
-	klayout -zz -rd def=$(FINAL_DIR)/blesbok_itr.def -rd gds=$@ -rd platform=$(PLATFORM_DIR) \
+	klayout -zz -rd in_def=$(FINAL_DIR)/blesbok_itr.def -rd out_gds=$@ -rd platform_dir=$(PLATFORM_DIR) \
 	    -r flow/gds_merge.py > $(FLOW_DIR)/logs/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/gds.log; exit 1)
 	tail -3 $(FLOW_DIR)/logs/gds.log
 
 # Draw the routed layout
-INPUTS_image = $(FINAL_DIR)/blesbok_itr.def flow/layout_image.tcl
-$(STAMP_DIR)/image.inputs: | $(FINAL_DIR)/blesbok_itr.def
+INPUTS_image = $(FINAL_DIR)/blesbok_itr.gds flow/layout_image.py
+$(STAMP_DIR)/image.inputs: | $(FINAL_DIR)/blesbok_itr.gds
 doc/layout.png: $(STAMP_DIR)/image.inputs
-	env QT_QPA_PLATFORM=offscreen FINAL_DEF=$(FINAL_DIR)/blesbok_itr.def IMAGE=$@ \
-	    openroad -exit -no_init flow/layout_image.tcl > $(FLOW_DIR)/logs/image.log 2>&1 \
-	    || (tail -20 $(FLOW_DIR)/logs/image.log; exit 1)
+	klayout -zz -rd in_gds=$(FINAL_DIR)/blesbok_itr.gds -rd out_png=$@ -rd platform_dir=$(PLATFORM_DIR) \
+	    -r flow/layout_image.py > $(FLOW_DIR)/logs/image.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/image.log; exit 1)
 	@echo "wrote $@"
 
 # Write the hand-off views: abstract, netlist, constraints, and a timing model and

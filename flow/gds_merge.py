@@ -7,9 +7,10 @@ import sys
 
 import pya
 
-platform = platform  # noqa: F821 (given by klayout -rd)
-def_file = def  # noqa: F821
-gds_file = gds  # noqa: F821
+# Paths given by klayout -rd
+platform = platform_dir  # noqa: F821
+def_file = in_def  # noqa: F821
+gds_file = out_gds  # noqa: F821
 top_name = "blesbok_itr"
 
 # Cells that the kit ships without a layout
@@ -24,6 +25,11 @@ lef_files += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x
 lef_files += [os.path.join(platform, "lef", name) for name in ("fakeram_256x128.lef", "fakeregfile_64x64.lef")]
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
+
+# Leave out blockages and the gate cluster fence, which are no layout
+options.lefdef_config.produce_blockages = False
+options.lefdef_config.produce_placement_blockages = False
+options.lefdef_config.produce_regions = False
 layout = pya.Layout()
 print(f"reading {def_file}", flush=True)
 layout.read(def_file, options)
