@@ -12,7 +12,7 @@ all: place
 
 # Lint the RTL
 lint:
-	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module blesbok_itr $(DESIGN_FILES)
+	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module blesbok_itr $(DESIGN_FILES) tb/models/*.sv
 
 # Run the unit testbenches
 unit:

@@ -209,9 +209,18 @@ module output_buffer
   always_ff @(posedge clk) begin
     if (pop) begin
       llr_data <= skid_data[skid_head];
-      llr_last <= skid_last[skid_head];
     end else if (output_free & land) begin
       llr_data <= landed_data;
+    end
+  end
+
+  // clear the last flag from reset, since it is a control output
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      llr_last <= 1'b0;
+    end else if (pop) begin
+      llr_last <= skid_last[skid_head];
+    end else if (output_free & land) begin
       llr_last <= last_2;
     end
   end
