@@ -5,6 +5,7 @@ SYNTH_CMD ?= gatesyn tools/synth.tcl
 PNR_CMD ?= laypnr -exit
 SIM_CMD ?= poppy sim
 EQUIV_CMD ?= eqcheck --config
+EQUIV_JOB ?= bash tools/eqcheck/run.sh
 
 # Layout hooks run at the end of a stage of the same name
 FLOW_HOOKS ?= $(CURDIR)/tools/hooks
