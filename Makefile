@@ -6,7 +6,7 @@ include flow/flow.mk
 SIGNOFF_CONFIG = signoff/blesbok_itr.toml
 DESIGN_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files']))")
 
-.PHONY: all lint unit cases check-model bench ci early signoff
+.PHONY: all lint unit cases check-model bench ci early signoff clock-figures slvt scan-shift reset-sim equiv
 
 all: place
 
@@ -33,6 +33,26 @@ bench:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/8_place_detail.def --out build/signoff/early
 
+# Measure the clock targets on the tree
+clock-figures:
+	env CLOCK_DB=$(FLOW_DIR)/9_clock_tree.odb $(PNR_CMD) scripts/clock_figures.tcl
+
+# Count the SLVT share of the placed cells
+slvt:
+	python3 scripts/slvt_share.py $(FLOW_DIR)/8_place_detail.def
+
+# Shift a pattern through every scan chain
+scan-shift:
+	env SCAN_DB=$(FLOW_DIR)/8_place_detail.odb PNR_CMD="$(PNR_CMD)" SIM_CMD="$(SIM_CMD)" bash tests/scan/run.sh
+
+# Check that no control output is unknown after each reset
+reset-sim:
+	env SIM_CMD="$(SIM_CMD)" bash tests/reset/run.sh
+
+# Prove the placed netlist equal to the RTL
+equiv:
+	env EQUIV_DB=$(FLOW_DIR)/8_place_detail.odb $(EQUIV_JOB)
+
 # Checks of every landing
-ci: check-model bench place early
+ci: check-model bench place early equiv slvt
 	python3 scripts/check_floorplan.py
