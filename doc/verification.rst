@@ -21,7 +21,7 @@ Structure
    * - ``tb/llr_stream_sink.sv``
      - LLR stream sink. Drives ``llr_ready`` high, low or at random with long stalls, records each word that moves and checks that a presented word stays unchanged until it moves
 
-The three clocks run at their nominal periods in every run (``clk_dsp`` 0.888 ns, ``clk_fe`` 4.0 ns, ``clk_fab`` 3.333 ns) at unrelated phases. ``+period_ns`` sets the ``clk_dsp`` period, so ``clk_dsp`` must stay the first clock in ``design.json``. Inputs change 0.1 ns after a rising edge and outputs are sampled at the falling edge. All three resets are asserted from time 0, and ``rst_fab_n`` is released last, so that the fabric never sees the engine in reset at power-up. No output is judged before that.
+The three clocks run at their nominal periods (``clk_dsp`` 0.888 ns, ``clk_fe`` 4.0 ns, ``clk_fab`` 3.333 ns) at unrelated phases. The backpressure run alone slows ``clk_dsp`` to 20 ns for its first part and then restores it. While it is slow, a COMMAND write may wait up to 400 ``clk_fab`` cycles instead of 40. ``+period_ns`` sets the ``clk_dsp`` period, so ``clk_dsp`` must stay the first clock in ``design.json``. Inputs change 0.1 ns after a rising edge and outputs are sampled at the falling edge. All three resets are asserted from time 0, and ``rst_fab_n`` is released last, so that the fabric never sees the engine in reset at power-up. No output is judged before that.
 
 Every register access and result check runs in one service process, and the AHB master drives the bus from one process. The simulator copies a task body into each call site, and without this the generated C++ took about 26 minutes to compile.
 
@@ -70,9 +70,9 @@ Every run ends with the engine idle. A replay is checked against the model word 
      - Twenty flagged intervals, DROPOUT_MAP.OVERFLOW and the extended sixteenth interval
      - S4
    * - known_bits
-     - known_bits
-     - Literal LLR signs from symbol 16 on: positive for a written 0, negative for a 1, never 0
-     - S5
+     - known_bits, low_snr, alternating, target_g3
+     - Literal LLR signs from symbol 16 on: positive for a written 0, negative for a 1, never 0. Then three more sectors against the model: unsaturated reliabilities and close path metrics at 11 dB with LMS disabled but a non-zero step, long unmerged survivors on a near-null pattern, and a target with g3 = -6
+     - S5, soft output, target, LMS enable
    * - reset_fe
      - short64
      - ``rst_fe_n`` during a capture (CAPTURE_ABORTED, no sector, START refused), while idle, and during a replay (replay unaffected, no CAPTURE_ABORTED). Each time a word with ``fe_sector_start`` comes in the first cycle after the reset, and must be dropped. A later full capture is checked word for word
@@ -87,7 +87,7 @@ Every run ends with the engine idle. A replay is checked against the model word 
      - R4, R6, S1
    * - backpressure
      - short64
-     - A capture restarted by a second sector start, ``llr_ready`` low through a whole replay (START refused with unread words), then random ``llr_ready`` with stalls of up to 400 cycles, and random ``llr_ready`` while the replay writes
+     - With ``clk_dsp`` at 20 ns, a sector start sent as soon as the ARM write ends must be dropped by the four-cycle ARM flush (STATUS stays ARMED, no CAPTURING), and the case's words at full rate must then overflow the sample FIFO and end the capture with CAPTURE_ABORTED and no sector. Then at the nominal clock, a capture restarted by a second sector start, ``llr_ready`` low through a whole replay (START refused with unread words), then random ``llr_ready`` with stalls of up to 400 cycles, and random ``llr_ready`` while the replay writes
      - Stream rules
    * - refused
      - short64
@@ -95,8 +95,8 @@ Every run ends with the engine idle. A replay is checked against the model word 
      - Commands, S1
    * - coef_reload
      - reload_a, reload_b
-     - One capture replayed with the first table, the second table and the first again, each against the model
-     - Coefficient reload
+     - One capture replayed with the first table, the second table and the first again, each against the model. Between the last two, the first table is written while ``scan_mode`` is high and must not land, because every SRAM is disabled in scan mode
+     - Coefficient reload, scan mode
 
 Replay cycle figure
 -------------------
@@ -106,4 +106,37 @@ The workload run prints ``FIGURE replay_cycles N``. N counts ``clk_dsp`` rising 
 Limits
 ------
 
-The bench cannot see inside the design, so the timing loop latency of 16 or 17 cycles (R1) is covered only through the cycle-exact model comparison. The reset outcomes that the specification leaves to timing, such as an ARM that meets ``rst_dsp_n`` in its handshake, are checked only for a consistent end state. SECTOR_WORDS values outside 1 to 2,560 and a sample FIFO overflow are not exercised. ``scan_out`` is not checked, because it carries the chains once they are stitched.
+The bench cannot see inside the design, so the timing loop latency of 16 or 17 cycles (R1) is covered only through the cycle-exact model comparison. The reset outcomes that the specification leaves to timing, such as an ARM that meets ``rst_dsp_n`` in its handshake, are checked only for a consistent end state. SECTOR_WORDS values outside 1 to 2,560 are not exercised. ``scan_out`` is not checked, because it carries the chains once they are stitched.
+
+The ARM flush check rests on timing. With ``clk_dsp`` at 20 ns, the sector start reaches the FIFO about 20 to 40 ns into the 80 ns flush. At the nominal clock the flush ends before ARMED reaches the sample port, so no word sent after ARM can fall inside it. Scan mode is checked only through the coefficient SRAM, with ``scan_en`` low and no reset during it.
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic. In its default draw the bench catches 27 of the first and 17 of the second, against bars of 26 and 14. The ``low_snr``, ``alternating`` and ``target_g3`` replays, the ARM flush and FIFO overflow checks and the scan-mode write each fail on at least one mutant. The six survivors leave every port unchanged under any traffic that the specification allows, for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - 0
+     - ``cfg_lms_enable`` loses its reset
+     - START copies LMS_CTRL into the shadow register before the equalizer reads it, and nothing else reads it.
+   * - 7
+     - The capture region stops during its 63-cycle tail and runs while idle
+     - The only work in the tail is reading words that reach the FIFO after ARMED falls, and these are dropped either way. The next ARM opens the region four cycles before it acts, so any word left over is read and dropped, or flushed, before a word can be taken.
+   * - 23
+     - The capture gate's test enable is stuck at 1
+     - The capture region then never stops. Every register in it holds its value while the region is idle, so only the power changes.
+   * - 91
+     - The coefficient write data register loads on every ``clk_fab`` cycle
+     - The SRAM takes the data in the cycle after the write, before a later transfer can load the register again.
+   * - 95
+     - ``report_hold`` loses its handshake-state term
+     - A status report can start one ``clk_dsp`` cycle earlier, in the cycle in which the command handshake returns to idle. The COMMAND write has already ended then, and STATUS follows the engine within about 16 ``clk_fab`` cycles either way.
+   * - 109
+     - ``end_seen`` toggles until the end marker arrives
+     - REPLAY_DONE and the result registers can come one ``clk_dsp`` cycle later, and the filter region keeps its clock until the replay ends. The specification gives no cycle count for REPLAY_DONE, and the replay cycle figure ends at the last LLR word.
