@@ -31,7 +31,7 @@ puts "routed design: $failures kinds of failure"
 if {$failures} {
     remove_fillers
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     repair_timing -setup
     repair_timing -hold -hold_margin $hold_margin
     set_case_analysis 1 [get_ports {scan_en scan_mode}]

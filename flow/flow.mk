@@ -38,8 +38,10 @@ $(SYNTH_DIR)/synth.v: $(STAMP_DIR)/synth.inputs
 	cat $(SYNTH_DIR)/summary.txt
 
 # Run one layout stage from the one before
+# A fourth argument of "shift" repairs hold in scan shift on the stage's result, in a session
+# of its own that reads the shift constraints alone
 define stage_rule
-INPUTS_$(1) = $(2) flow/$(3).tcl $(FLOW_SCRIPTS)
+INPUTS_$(1) = $(2) flow/$(3).tcl $(FLOW_SCRIPTS) $(if $(4),flow/shift_hold.tcl)
 $(STAMP_DIR)/$(1).inputs: | $(2)
 $(FLOW_DIR)/$(1).odb: $(STAMP_DIR)/$(1).inputs
 	mkdir -p $(FLOW_DIR)/logs
@@ -47,6 +49,9 @@ $(FLOW_DIR)/$(1).odb: $(STAMP_DIR)/$(1).inputs
 	env SYNTH_NETLIST=$(SYNTH_DIR)/synth.v $(PNR_CMD) flow/$(3).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
 	    || (tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1)
 	@grep -h "^stage summary" $(FLOW_DIR)/logs/$(1).log || true
+	$(if $(4),env FLOW_MODE=shift FLOW_STAGE=$(1) $(PNR_CMD) flow/shift_hold.tcl > $(FLOW_DIR)/logs/$(1)_shift.log 2>&1 \
+	    || (tail -20 $(FLOW_DIR)/logs/$(1)_shift.log; exit 1))
+	$(if $(4),@grep -h "^stage summary" $(FLOW_DIR)/logs/$(1)_shift.log || true)
 	@echo "stage $(1) done"
 endef
 
@@ -58,7 +63,7 @@ $(eval $(call stage_rule,5_scan_replace,$(FLOW_DIR)/4_power_grid.odb,scan_replac
 $(eval $(call stage_rule,6_place_global,$(FLOW_DIR)/5_scan_replace.odb,place_global))
 $(eval $(call stage_rule,7_scan_stitch,$(FLOW_DIR)/6_place_global.odb,scan_stitch))
 $(eval $(call stage_rule,8_place_detail,$(FLOW_DIR)/7_scan_stitch.odb,place_detail))
-$(eval $(call stage_rule,9_clock_tree,$(FLOW_DIR)/8_place_detail.odb,clock_tree))
+$(eval $(call stage_rule,9_clock_tree,$(FLOW_DIR)/8_place_detail.odb,clock_tree,shift))
 $(eval $(call stage_rule,10_global_route,$(FLOW_DIR)/9_clock_tree.odb,global_route))
 $(eval $(call stage_rule,11_detailed_route,$(FLOW_DIR)/10_global_route.odb,detailed_route))
 $(eval $(call stage_rule,12_eco,$(FLOW_DIR)/11_detailed_route.odb,eco))
@@ -72,7 +77,7 @@ $(FINAL_DIR)/blesbok_itr.def: $(FLOW_DIR)/13_final.odb
 INPUTS_gds = $(FINAL_DIR)/blesbok_itr.def flow/gds_merge.py
 $(STAMP_DIR)/gds.inputs: | $(FINAL_DIR)/blesbok_itr.def
 $(FINAL_DIR)/blesbok_itr.gds: $(STAMP_DIR)/gds.inputs
-	klayout -zz -rd in_def=$(FINAL_DIR)/blesbok_itr.def -rd out_gds=$@ -rd platform_dir=$(PLATFORM_DIR) \
+	klayout -zz -rd in_def=$(FINAL_DIR)/blesbok_itr.def -rd out_gds=$@\
 	    -r flow/gds_merge.py > $(FLOW_DIR)/logs/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/gds.log; exit 1)
 	tail -3 $(FLOW_DIR)/logs/gds.log
 
@@ -80,7 +85,7 @@ $(FINAL_DIR)/blesbok_itr.gds: $(STAMP_DIR)/gds.inputs
 INPUTS_image = $(FINAL_DIR)/blesbok_itr.gds flow/layout_image.py
 $(STAMP_DIR)/image.inputs: | $(FINAL_DIR)/blesbok_itr.gds
 doc/layout.png: $(STAMP_DIR)/image.inputs
-	klayout -zz -rd in_gds=$(FINAL_DIR)/blesbok_itr.gds -rd out_png=$@ -rd platform_dir=$(PLATFORM_DIR) \
+	klayout -zz -rd in_gds=$(FINAL_DIR)/blesbok_itr.gds -rd out_png=$@ \
 	    -r flow/layout_image.py > $(FLOW_DIR)/logs/image.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/image.log; exit 1)
 	@echo "wrote $@"
 

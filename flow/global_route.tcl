@@ -30,7 +30,7 @@ global_route -congestion_report_file [file join $report_dir 10_global_route_cong
 
 # Repair slew, setup and hold on the routed wires, at both corners and in shift
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 1 [get_ports {scan_en scan_mode}]

@@ -5,6 +5,7 @@ source [file join $flow_root flow settings.tcl]
 set out_dir [file normalize [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]]
 file mkdir $out_dir
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set flow_mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
 
 # Read the layers, cells and macros
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -39,7 +40,7 @@ proc open_stage {name} {
     } else {
         read_db [file join $out_dir $name.odb]
     }
-    read_sdc [file join $flow_root constraints func.sdc]
+    read_sdc [file join $flow_root constraints $::flow_mode.sdc]
     source $::platform_dir/setRC.tcl
     set_layer_rc -layer M8 -resistance $::m8_resistance
     set_layer_rc -layer M9 -resistance $::m9_resistance

@@ -162,6 +162,13 @@ proc buffer_tree {net_name} {
 }
 buffer_tree scan_en
 buffer_tree scan_mode
+
+# Buffer the scan inputs, which had no loads when the ports were buffered
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set port [format "scan_in\[%d\]" $chain]
+    insert_buffer -buffer_cell $scan_buffer -net [get_nets -of_objects [get_ports $port]] \
+        -buffer_name scan_in_${chain}_buffer -net_name scan_in_${chain}_buffered
+}
 global_connect
 
 save_stage 7_scan_stitch

@@ -73,6 +73,10 @@ set clock_max_skew 60
 set clock_sink_slew 60
 set hold_margin 10
 
+# Slew and capacitance are repaired to this share under the limits, in percent, because
+# extraction at sign-off reads some nets up to 2% slower than the global routes do.
+set slew_margin 10
+
 # Routing
 set routing_adjustment 0.25
 
