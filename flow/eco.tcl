@@ -19,8 +19,10 @@ proc routed_failures {} {
             if {[sta::worst_slack -$kind -corner $corner] < 0} { incr failures }
         }
     }
+    unset_case_analysis [get_ports {scan_en scan_mode}]
     incr failures [sta::max_slew_violation_count]
     incr failures [sta::max_capacitance_violation_count]
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
     return $failures
 }
 set failures [routed_failures]
@@ -31,7 +33,9 @@ puts "routed design: $failures kinds of failure"
 if {$failures} {
     remove_fillers
     global_route -start_incremental
+    unset_case_analysis [get_ports {scan_en scan_mode}]
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
     repair_timing -setup
     repair_timing -hold -hold_margin $hold_margin
     set_case_analysis 1 [get_ports {scan_en scan_mode}]

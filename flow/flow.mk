@@ -77,7 +77,7 @@ $(FINAL_DIR)/blesbok_itr.def: $(FLOW_DIR)/13_final.odb
 INPUTS_gds = $(FINAL_DIR)/blesbok_itr.def flow/gds_merge.py
 $(STAMP_DIR)/gds.inputs: | $(FINAL_DIR)/blesbok_itr.def
 $(FINAL_DIR)/blesbok_itr.gds: $(STAMP_DIR)/gds.inputs
-	klayout -zz -rd in_def=$(FINAL_DIR)/blesbok_itr.def -rd out_gds=$@\
+	klayout -zz -rd in_def=$(FINAL_DIR)/blesbok_itr.def -rd out_gds=$@ -rd platform_dir=$(PLATFORM_DIR) \
 	    -r flow/gds_merge.py > $(FLOW_DIR)/logs/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/gds.log; exit 1)
 	tail -3 $(FLOW_DIR)/logs/gds.log
 

@@ -87,7 +87,7 @@ proc connect_port {name net} {
     $term connect $net
 }
 
-# Stitch each chain from scan_in through SI and QN to scan_out
+# Stitch each chain from scan_in through SI and QN to a buffer at scan_out
 # A chain must not end on a synchronizer's first stage, so such a flop is moved off the end.
 set record [open [file join $out_dir scan_chains.txt] w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -109,7 +109,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             [$flop findITerm QN] connect $previous
         }
     }
-    connect_port [format "scan_out\[%d\]" $chain] $previous
+    set out_buffer [odb::dbInst_create $block [$db findMaster $scan_buffer] "scan_out_${chain}_buffer"]
+    set out_net [odb::dbNet_create $block "scan_out_${chain}_buffered"]
+    lassign [[lindex $flops end] getLocation] x y
+    $out_buffer setLocation $x $y
+    $out_buffer setPlacementStatus PLACED
+    [$out_buffer findITerm A] connect $previous
+    [$out_buffer findITerm Y] connect $out_net
+    connect_port [format "scan_out\[%d\]" $chain] $out_net
     puts $record "chain $chain [dict get $domain_of [lindex $flops 0]] [llength $flops]"
     foreach flop $flops { puts $record [$flop getName] }
     puts "chain $chain on [dict get $domain_of [lindex $flops 0]]: [llength $flops] flops"

@@ -72,6 +72,7 @@ set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 60
 set clock_sink_slew 60
 set hold_margin 10
+set shift_hold_margin 20
 
 # Slew and capacitance are repaired to this share under the limits, in percent, because
 # extraction at sign-off reads some nets up to 2% slower than the global routes do.

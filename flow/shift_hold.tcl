@@ -14,7 +14,7 @@ run_hook sram_clock_nets
 estimate_parasitics -placement
 
 # Repair hold at both corners and legalize
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $shift_hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
