@@ -3,7 +3,7 @@ Physical design
 
 Blesbok-ITR is laid out flat in one rectangular outline whose west edge abuts the read-channel spine. Fifteen 256x128 SRAMs fill the east side in three rows of five, the logic fills the west side, and every signal pin is on the west edge. The layout stages in ``flow/`` find every object by query (macros by cell and bank index, clock gates by instance name, flops by cell), so you can rerun them on a new netlist without editing coordinates.
 
-You build the layout with the make targets of ``flow/flow.mk``. Each stage writes its database and DEF to ``build/flow`` under its own number, and its log to ``build/flow/logs``.
+You build the layout with the make targets of ``flow/flow.mk``. Each stage writes its database and DEF to ``build/flow`` under its own number, and its log to ``build/flow/logs``. A stage runs again only when the content of one of its inputs changes (the database before it, its script, the shared settings, the constraints or a hook), because each stage keeps the checksums of its inputs in ``build/flow/stamps``. A new date alone reruns nothing.
 
 .. list-table::
    :header-rows: 1
@@ -17,8 +17,20 @@ You build the layout with the make targets of ``flow/flow.mk``. Each stage write
      - Stages 1 to 4: outline and rows, macros and taps, pins, power grid
    * - ``place``
      - Stages 5 to 8: scan flops, global placement, scan chains, repair and detailed placement
+   * - ``cts``
+     - Stage 9: SRAM clock drivers, clock trees, repair at both corners and in shift
+   * - ``route``
+     - Stages 10 and 11: global routing with repair and fill, detailed routing
+   * - ``final``
+     - Stages 12 and 13: repair on the extracted routed design where anything fails, then ``build/flow/final/blesbok_itr.def``, ``.odb`` and ``.v``
+   * - ``gds``
+     - ``build/flow/final/blesbok_itr.gds``, the final DEF with the cell layouts merged in
+   * - ``image``
+     - ``doc/layout.png``, drawn from the GDS
+   * - ``views``
+     - ``build/views``: abstract LEF, a Liberty model and SPEF for each corner, the routed netlist and the constraints
 
-``scripts/check_floorplan.py`` then holds the result to the figures on this page and prints a line for each item.
+``scripts/check_floorplan.py`` then holds the result to the figures on this page and prints a line for each item. ``flow/README.rst`` lists which stage writes which file.
 
 Floorplan
 ---------
@@ -31,20 +43,20 @@ The core is sized for a starting utilization of 53%, counting the standard cells
 
    * - Quantity
      - Value
-   * - Cells from synthesis (soft-output depth 24)
-     - 43,436, of which 7,801 registers
+   * - Cells from synthesis (soft-output depth 32)
+     - 45,854, of which 8,184 registers
    * - Standard-cell area of the scan netlist
-     - 6,700 um2
+     - 7,004 um2
    * - Macro area (fifteen 16.72 x 84.0 um, one 8.36 x 28.0 um)
      - 21,301 um2
    * - Core area at 53%
-     - 52,879 um2
+     - 53,406 um2
    * - Core, width by height
-     - 194.29 by 272.16 um
+     - 195.32 by 273.51 um
    * - Die, with 2.16 um on each side
-     - 198.61 by 276.48 um
+     - 199.64 by 277.83 um (55,466 um2)
 
-The width is rounded up to the 0.054 um site and the height to the 0.27 um row. The core is never made lower than three macro rows and two 5 um gaps (262 um), which does not bind at this size. Placement repairs raise the utilization to 54.0%.
+The width is rounded up to the 0.054 um site and the height to the 0.27 um row. The core is never made lower than three macro rows and two 5 um gaps (262 um), which does not bind at this size. Placement repairs raise the utilization to 54.0%, and the clock tree and later repairs add about 190 um2 more.
 
 Macros
 ------
@@ -62,14 +74,14 @@ The SRAM signal pins all sit on the 84 um west edge of the macro (x = 0, M4). Th
      - Column 4
      - Column 5
      - Banks
-   * - North (190.32)
+   * - North (191.67)
      - R0
      - MY
      - R0
      - MY
      - R0
      - capture 0 to 4
-   * - Middle (96.24)
+   * - Middle (96.92)
      - R0
      - MY
      - R0
@@ -84,23 +96,23 @@ The SRAM signal pins all sit on the 84 um west edge of the macro (x = 0, M4). Th
      - R0
      - capture 5 to 9
    * - Origin x
-     - 92.852
-     - 109.572
-     - 136.292
-     - 153.012
-     - 179.732
+     - 93.88
+     - 110.60
+     - 137.32
+     - 154.04
+     - 180.76
      -
 
-Bank indices rise from west to east. The east column is flush with the core edge, the north and south rows with the core's top and bottom, and the middle row is centred, opposite the LLR pins. The coefficient SRAM stands west of the array at (74.49, 176.32) in R0, 10 um from the west column, with its pins facing the logic.
+Bank indices rise from west to east. The east column is flush with the core edge, the north and south rows with the core's top and bottom, and the middle row is centred, opposite the LLR pins. The coefficient SRAM stands west of the array at (75.52, 177.67) in R0, 10 um from the west column, with its pins facing the logic.
 
-The logic region is the 86.7 um west of the array. No cell is placed within 4 um of a macro, and every gap narrower than 14 um between macros, or between a macro and the core edge, is blocked for cells because a row that short gets no tap. The gaps between macro rows are 9.9 um, so rows are also cut 7 um above and below each macro.
+The logic region is the 91.7 um west of the array. No cell is placed within 4 um of a macro, and every gap narrower than 14 um between macros, or between a macro and the core edge, is blocked for cells because a row that short gets no tap. The gaps between macro rows are 10.8 um, so rows are also cut 7 um above and below each macro.
 
 Each macro row sends about 660 nets west over the west column: the four 128-bit read buses of the other columns, and the write data and address that the banks of a row share. They cross on M6, where a row has about 1,130 tracks free of straps, or about 58% use.
 
 Pins
 ----
 
-The pin stage writes every signal pin on M4 along the west edge, north to south in the spine's order, with each bus in ascending bit order from north. The pins are spread evenly from 6 um below the north edge to 6 um above the south edge, 0.672 um apart on the M4 track grid.
+The pin stage writes every signal pin on M4 along the west edge, north to south in the spine's order, with each bus in ascending bit order from north. The pins start 6 um below the north edge and stand 0.672 um apart on the M4 track grid. ``clk_dsp`` sits inside the LLR data bus, between ``llr_data[63]`` and ``llr_data[64]`` (y = 136.72 um), so that its trunk runs straight east to the gate cluster.
 
 .. list-table::
    :header-rows: 1
@@ -113,19 +125,19 @@ The pin stage writes every signal pin on M4 along the west edge, north to south 
    * - Samples
      - ``clk_fe``, ``rst_fe_n``, ``fe_valid``, ``fe_sector_start``, ``fe_dropout``, ``fe_data[0:127]``
      - 133
-     - 270.4 to 181.7
+     - 271.8 to 183.1
    * - LLR stream
-     - ``clk_dsp``, ``rst_dsp_n``, ``llr_valid``, ``llr_ready``, ``llr_last``, ``llr_data[0:127]``
+     - ``rst_dsp_n``, ``llr_valid``, ``llr_ready``, ``llr_last``, ``llr_data[0:63]``, ``clk_dsp``, ``llr_data[64:127]``
      - 133
-     - 181.1 to 92.4
+     - 182.4 to 93.7
    * - AHB-Lite
      - ``clk_fab``, ``rst_fab_n``, ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hwdata``, ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``, ``irq``
      - 96
-     - 91.7 to 27.9
+     - 93.0 to 29.2
    * - Test
      - ``scan_en``, ``scan_mode``, ``scan_in[0:7]``, ``scan_out[0:7]``
      - 18
-     - 27.2 to 15.8
+     - 28.5 to 17.1
 
 Each port gets a buffer beside its pin, so that the port registers see one known load.
 
@@ -181,7 +193,7 @@ The static drop may reach 2% of the supply on each rail, 14 mV at the typical 0.
 Clock plan
 ----------
 
-``clk_dsp`` enters at the north end of the LLR group, where the interface's pin order puts it, and runs as a trunk to a cluster of six clock gates at the middle of the logic region. The cluster is an 8 um square fence at (47.5, 138.2) that holds the five regional gates, the always-enabled gate ``u_cg_free`` and the flop that registers each regional enable. Below each gate a tree spreads over its region, and the SRAM clock pins hang on their region's tree.
+``clk_dsp`` enters in the middle of the LLR group and runs as a trunk straight east to a cluster of six clock gates at the middle of the logic region. The cluster is an 8 um square fence at (48.0, 138.9) that holds the five regional gates, the always-enabled gate ``u_cg_free`` and the flop that registers each regional enable. Below each gate a tree spreads over its region. The enable flops, the reset synchronizers and the wake-up synchronizers hang on the tree of ``u_cg_free``, which is balanced to the same latency as the regions.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +205,7 @@ Clock plan
      - SRAM clock pins
    * - Capture
      - ``u_cg_capture``
-     - 908
+     - 907
      - 10
    * - Filters
      - ``u_cg_filters``
@@ -201,7 +213,7 @@ Clock plan
      - 1 (coefficient read)
    * - Detector
      - ``u_cg_detector``
-     - 2,795
+     - 3,179
      - 0
    * - Output
      - ``u_cg_output``
@@ -216,7 +228,18 @@ Clock plan
      - 15
      - 0
 
-Every region is planned at 290 ps of latency at the slow corner with propagated clocks. Every ``clk_dsp`` flop and SRAM clock pin must see at most 350 ps, the skew must stay within 80 ps, and each region must lie within 20 ps of its plan. Of the 6,103 ``clk_dsp`` flops, 6,088 (99.8%) are behind a regional gate. ``clk_fe`` feeds 1,196 flops in the north-west and ``clk_fab`` feeds 502 flops in the south-west together with the coefficient SRAM's write clock.
+Every region is planned at 290 ps of latency at the slow corner with propagated clocks. The flow reports late arrivals with the 5% clock derate, which read about 15 ps above the underated latency, and every region of the routed design lies within 20 ps of the plan in either reading (see the results below). Every ``clk_dsp`` flop and SRAM clock pin must see at most 350 ps, the skew must stay within 80 ps, and every pin of a region must lie within 20 ps of the plan. Of the 6,486 ``clk_dsp`` flops, 6,471 (99.8%) are behind a regional gate. ``clk_fe`` feeds 1,196 flops in the north-west and ``clk_fab`` feeds 502 flops in the south-west together with the coefficient SRAM's write clock.
+
+SRAM clocks
+~~~~~~~~~~~
+
+An SRAM clock pin has 25 fF of load and sits at the top corner of the macro's pin edge, up to 90 um east of the nearest cell row, since the channels between macro columns are too narrow for rows. A tree leaf west of the array drove that pin through 90 um of narrow wire and gave it up to 270 ps of slew, against a limit of 60 ps at the typical corner. The clock tree stage therefore does the following before it builds the trees:
+
+- Each of the fifteen 256x128 SRAMs gets its own ``BUFx24`` driver at the west face of the array, at the height of its clock pin. The five drivers of a macro row stand 1.08 um apart, so that their wires leave on separate tracks.
+- The net from the driver to the pin gets a non-default rule of five times the width and twice the spacing on M5, M6 and M7, and the router keeps it on M6 and M7. M4 keeps its own width, because a wide wire there cannot reach the dense pins of the macro edge.
+- M2 and M3 are obstructed over the two gaps between macro rows. Without that, the router takes the SRAM clock runs onto thin M2 along the empty gap, which triples their slew.
+
+The tree builder prices the wide wire as a narrow one and would clock the far macros about 50 ps early. After the tree is built, the stage adds a small buffer ahead of each driver whose macro is more than 10 ps early, round by round, until every macro lies within 10 ps of the mean register latency. The coefficient SRAM faces the logic and needs none of this.
 
 Scan
 ----
@@ -238,75 +261,102 @@ After the power grid, every ``DFFHQN`` flop of any threshold flavor is rebuilt a
      - 499
    * - 2 to 6
      - ``clk_dsp``
-     - 1,017 each
+     - 1,081 each
    * - 7
      - ``clk_dsp``
-     - 1,014
+     - 1,077
 
 ``SDFH`` has only the inverted output, so each stage inverts the shifted value. A shift simulation must expect the pattern at ``scan_out[k]`` to be inverted once for each flop of chain k.
 
-Placed results
---------------
+Results
+-------
 
-These figures are from the placed design at the slow corner, with ideal clocks and estimated wires. Every path through an SRAM rests on its typical-only view, so those figures are estimates.
+The figures below come from the flow's own timing at the slow corner for setup and the fast corner for hold, in functional mode, with the constraints read again after the tree so that port budgets count from the mean clock arrival. Placement uses ideal clocks and estimated wires, the clock tree stage propagated clocks and estimated wires, global routing the wires of the global routes, and the routed design extracted parasitics. They are from the RTL of commit 4d8efb7. Every path through an SRAM rests on its typical-only view, so those figures are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 16 16 16 18
 
    * - Figure
-     - Target
      - Placed
-   * - ``clk_dsp`` worst setup slack
-     - -44 ps or better
-     - +20.3 ps
-   * - ``clk_dsp`` total negative slack
-     -
+     - Clock tree
+     - Global route
+     - Routed
+   * - Worst setup slack, slow
+     - +16.4 ps
+     - +15.2 ps
+     - +10.2 ps
+     - +13.3 ps
+   * - Total negative slack, slow
      - 0
-   * - Starting utilization
-     - 53%
-     - 53.0%
-   * - SLVT share of cells
-     - at most 25%
-     - 10.8%
-   * - Cells after placement
-     -
-     - 47,639
+     - 0
+     - 0
+     - 0
+   * - Worst hold slack, fast
+     - 
+     - +10.0 ps
+     - +17.3 ps
+     - +14.2 ps
+   * - Standard cells (no taps or fill)
+     - 50,233
+     - 52,421
+     - 53,040
+     - 53,040
+   * - Standard-cell area
+     - 7,356 um2
+     - 7,594 um2
+     - 7,657 um2
+     - 7,657 um2
 
-The closest ``clk_dsp`` endpoints lie within 20 to 25 ps of the period: the branch-metric differences, the gain stage's output, the equalizer's tap products and partial sums, and the loop filter's period.
+The closest ``clk_dsp`` endpoints after placement are the branch-metric differences, the gain stage's output, the equalizer's tap products and the loop filter's period. The hold repair in shift mode, with its 20 ps margin, adds 1,437 buffers after the clock tree, most of them on the scan paths between neighbouring flops. Global routing leaves no overflow beyond the real capacity (157 gcell edges use part of the 25% reserve), detailed routing leaves no violation, and the design has no antenna violation by the technology LEF's rules. The rows are filled with 90,562 decoupling capacitors and fillers.
 
-Clock tree results
-------------------
+Clock results
+~~~~~~~~~~~~~
 
-The clock tree stage builds the trunk and the regional trees with LVT buffers, with the clock wires estimated on M5, and then repairs setup at the slow corner and hold at the fast corner and in shift. These figures use estimated wires, before routing.
+These figures are from the routed and extracted design at the slow corner, as late arrivals with the 5% derate. The slew is the largest over every ``clk_dsp`` register and macro clock pin of the region.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 24 26 18 16 16
 
-   * - Figure
-     - Target
-     - After the tree
-   * - ``clk_dsp`` insertion delay, slow corner
-     - at most 350 ps
-     - 292 to 310 ps
-   * - ``clk_dsp`` skew
-     - at most 80 ps
-     - 18 ps
-   * - Gate cluster ahead of the registers
-     -
-     - 241 ps
-   * - Worst setup slack, slow corner
-     - 0 or better
-     - +15.4 ps
-   * - Worst hold slack, fast corner
-     - 0 or better
-     - +10.3 ps
-   * - Clock buffers (``clk_dsp``, ``clk_fe``, ``clk_fab``)
-     -
-     - 270, 37, 18
-   * - Hold buffers
-     -
-     - 333
+   * - Region
+     - Latency
+     - Mean
+     - Off the plan
+     - Slew
+   * - Capture
+     - 285.2 to 309.9 ps
+     - 291.4 ps
+     - -4.8 to +19.9 ps
+     - 41.0 ps
+   * - Filters
+     - 297.2 to 303.6 ps
+     - 300.6 ps
+     - +7.2 to +13.6 ps
+     - 34.1 ps
+   * - Detector
+     - 294.2 to 303.7 ps
+     - 299.9 ps
+     - +4.2 to +13.7 ps
+     - 38.5 ps
+   * - Output
+     - 290.8 to 306.7 ps
+     - 293.8 ps
+     - +0.8 to +16.7 ps
+     - 45.7 ps
+   * - Control
+     - 291.8 to 298.4 ps
+     - 295.9 ps
+     - +1.8 to +8.4 ps
+     - 37.2 ps
+   * - Ungated branch
+     - 300.3 to 302.1 ps
+     - 301.5 ps
+     - +10.3 to +12.1 ps
+     - 27.2 ps
 
-The SRAM clock pins of the columns away from the logic see up to 270 ps of slew at the slow corner, because their clock buffers can only stand west of the array and each drives up to 90 um of wire. The routing stage must give these nets wide wires on M6 and M7, and the slew must be measured again on the routed design. The latency of each region has not been measured separately yet.
+Over all 6,502 ``clk_dsp`` pins the insertion delay is 285.2 to 309.9 ps against the limit of 350 ps, and the skew is 24.7 ps against 80 ps. The SRAM clock pins see at most 45.7 ps of slew at the slow corner, where the tree before the SRAM drivers gave them 268 ps. ``clk_fe`` and ``clk_fab`` have trees of 133 to 135 ps and 136 to 142 ps of latency at the clock tree stage.
+
+Note that the tree builder sets no target for the latency. Its insertion delay moved by up to 30 ps between netlists (run 07 came out at 305 to 329 ps), so each new netlist must be checked against the plan again.
+
+The runs that led to these figures are recorded in ``runs/``.
