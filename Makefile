@@ -25,9 +25,9 @@ cases:
 check-model:
 	OPENBLAS_NUM_THREADS=1 python3 model/check_model.py
 
-# Run the top-level testbench and its mutants under sign-off
+# Run the top-level testbench, its mutants and coverage under sign-off
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/bench
 
 # Hold the placed design to its constraints before routing
 early: place
@@ -52,6 +52,16 @@ reset-sim:
 # Prove the placed netlist equal to the RTL
 equiv:
 	env EQUIV_DB=$(FLOW_DIR)/8_place_detail.odb $(EQUIV_JOB)
+
+# Build everything from the checkout, then run the whole sign-off and the own checks
+signoff: gds views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	env CLOCK_DB=$(FINAL_DIR)/blesbok_itr.odb CLOCK_SPEF=build/signoff/blesbok_itr/parasitics/SS.spef $(PNR_CMD) scripts/clock_figures.tcl || status=1; \
+	python3 scripts/slvt_share.py $(FINAL_DIR)/blesbok_itr.def || status=1; \
+	env SCAN_DB=$(FINAL_DIR)/blesbok_itr.odb PNR_CMD="$(PNR_CMD)" SIM_CMD="$(SIM_CMD)" bash tests/scan/run.sh || status=1; \
+	env SIM_CMD="$(SIM_CMD)" bash tests/reset/run.sh || status=1; \
+	exit $$status
 
 # Checks of every landing
 ci: check-model bench place early equiv slvt
