@@ -1,0 +1,101 @@
+Runs
+====
+
+Each row is one run of the layout flow on Blesbok-ITR. Slacks are the flow's own worst slacks in functional mode, setup at the slow corner and hold at the fast corner, at the last stage that the run reached. Cells and area count the standard cells without taps and fill. Overflow is what global routing leaves beyond the real track capacity. A run that decided something has a record of its own, named in the first column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 9 12 9 7 9 9 9 8 8
+
+   * - Run
+     - Commit (RTL, flow)
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - Router violations
+     - Area (um2)
+     - Cells
+   * - 01 depth 24, stock tree
+     - before 83a4aba
+     - clock tree
+     - +15.4 ps
+     - 0
+     - +10.3 ps
+     - 
+     - 
+     - 7,150
+     - 47,639
+   * - :doc:`02-stock-tree`
+     - ff23a69, with clk_dsp moved
+     - clock tree
+     - +15.3 ps
+     - 0
+     - +10.0 ps
+     - 
+     - 
+     - 7,535
+     - 52,398
+   * - :doc:`03-sram-drivers`
+     - ff23a69, 5a61d70
+     - detailed route, stopped
+     - +12.6 ps
+     - 0
+     - +10.7 ps
+     - 0
+     - 22
+     - 7,602
+     - 52,984
+   * - :doc:`04-sram-rule-m5`
+     - ff23a69, d8f1dca without the stagger
+     - routed, extracted
+     - +12.0 ps
+     - 0
+     - +9.4 ps
+     - 0
+     - 2
+     - 7,619
+     - 53,104
+   * - :doc:`05-staggered-drivers`
+     - ff23a69, d8f1dca
+     - routed, extracted
+     - +15.7 ps
+     - 0
+     - +10.6 ps
+     - 0
+     - 0
+     - 7,609
+     - 53,041
+   * - :doc:`06-routed`
+     - ff23a69, bd2e052
+     - GDS, sign-off timing
+     - +15.5 ps
+     - 0
+     - -38.1 ps
+     - 0
+     - 0
+     - 7,609
+     - 53,041
+   * - :doc:`07-shift-hold`
+     - 4d8efb7, 34229ef
+     - GDS, sign-off timing
+     - +20.2 ps
+     - 0
+     - -0.4 ps
+     - 0
+     - 0
+     - 7,561
+     - 51,822
+   * - :doc:`08-signoff-timing`
+     - 4d8efb7, a1254a1
+     - GDS, views, sign-off timing
+     - +13.3 ps
+     - 0
+     - +0.3 ps
+     - 0
+     - 0
+     - 7,657
+     - 53,040
+
+Runs 06 and later report the hold slack as sign-off reads it, over both modes and all corners, and their setup slack as the flow extracts it. Run 03 reports its slacks at global routing, and run 01 its area at the clock tree and its cells after placement. Run 01 predates these records, and its figures come from the physical design page of that time.
