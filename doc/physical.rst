@@ -359,4 +359,40 @@ Over all 6,502 ``clk_dsp`` pins the insertion delay is 285.2 to 309.9 ps against
 
 Note that the tree builder sets no target for the latency. Its insertion delay moved by up to 30 ps between netlists (run 07 came out at 305 to 329 ps), so each new netlist must be checked against the plan again.
 
+Sign-off timing
+~~~~~~~~~~~~~~~
+
+Sign-off's slack, electrical and clock checks pass on the final DEF. They extract the layout afresh and time each mode at each corner on its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Limit
+     - Sign-off
+   * - Setup slack, functional, slow
+     - 0 or better
+     - +17.5 ps
+   * - Hold slack, functional, fast
+     - 0 or better
+     - +15.7 ps
+   * - Hold slack, shift, fast
+     - 0 or better
+     - +0.3 ps
+   * - ``clk_dsp`` mean latency, slow
+     - 
+     - 276 ps
+   * - ``clk_dsp`` skew
+     - 80 ps
+     - 20.3 ps
+   * - Skew at port registers
+     - 30 ps
+     - 9.9 ps
+   * - Clock-pin slew, typical
+     - 60 ps
+     - 27.6 ps
+
+The shift hold of ``scan_in[7]`` passes by a fraction of a picosecond, because the repair after the clock tree saw a longer wire than the router drew.
+
 The runs that led to these figures are recorded in ``runs/``.
