@@ -16,6 +16,8 @@ SPINE_GROUPS = [
     ("AHB-Lite", "clk_fab", "rst_fab_n", ("ahb_", "irq")),
     ("test", None, None, ("scan_",)),
 ]
+# clk_dsp enters between these two bits, at the middle of the LLR group, where the trunk starts
+CLOCK_SPLITS = {"clk_dsp": ("llr_data[63]", "llr_data[64]")}
 CHAIN_CLOCKS = ["clk_fe", "clk_fab"] + ["clk_dsp"] * 6
 
 
@@ -283,10 +285,15 @@ def check_pins(checker, design):
         faults.append(f"{order[turn]} comes after {order[turn - 1]}")
     for index, (name, clock, reset, prefixes) in enumerate(SPINE_GROUPS):
         members = [port for port, group in zip(order, groups) if group == index]
-        if clock and members[:2] != [clock, reset]:
+        if clock in CLOCK_SPLITS:
+            above, below = CLOCK_SPLITS[clock]
+            at = order.index(clock)
+            if members[:1] != [reset] or order[at - 1] != above or order[at + 1] != below:
+                faults.append(f"{name} group does not open with {reset} and take {clock} between {above} and {below}")
+        elif clock and members[:2] != [clock, reset]:
             faults.append(f"{name} group does not open with {clock} and {reset}")
     buses = defaultdict(list)
-    for position, name in enumerate(order):
+    for position, name in enumerate(name for name in order if name not in CLOCK_SPLITS):
         match = re.match(r"(.+)\[(\d+)\]$", name)
         if match:
             buses[match.group(1)].append((position, int(match.group(2))))
@@ -295,7 +302,7 @@ def check_pins(checker, design):
         if [bit for position, bit in bits] != list(range(len(bits))) or positions != list(range(positions[0], positions[0] + len(bits))):
             faults.append(f"{bus} is not contiguous in ascending bit order from north")
     checker.judge("pin order", not faults,
-                  "samples, LLR stream, AHB-Lite and test from north to south, clock and reset first, buses from bit 0"
+                  "samples, LLR stream, AHB-Lite and test from north to south, clock and reset first (clk_dsp at the middle of the LLR data), buses from bit 0"
                   + (f"; {faults[0]}" if faults else ""))
     top = max(int(layer[1:]) for layer in (pin["layer"] for pin in signals.values())) if signals else 0
     checker.judge("pin layers", signals and top <= 7, f"signal pins up to M{top}")
