@@ -6,9 +6,9 @@ include flow/flow.mk
 SIGNOFF_CONFIG = signoff/blesbok_itr.toml
 DESIGN_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files']))")
 
-.PHONY: all lint unit cases check-model bench ci early signoff clock-figures slvt scan-shift reset-sim equiv
+.PHONY: all lint unit cases check-model bench ci early signoff timing clock-figures slvt scan-shift reset-sim equiv
 
-all: place
+all: gds
 
 # Lint the RTL
 lint:
@@ -52,6 +52,10 @@ reset-sim:
 # Prove the placed netlist equal to the RTL
 equiv:
 	env EQUIV_DB=$(FLOW_DIR)/8_place_detail.odb $(EQUIV_JOB)
+
+# Time the routed layout at every corner
+timing: final
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks -j 8 --out build/signoff/timing
 
 # Build everything from the checkout, then run the whole sign-off and the own checks
 signoff: gds views
