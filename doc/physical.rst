@@ -357,7 +357,7 @@ These figures are from the routed and extracted design at the slow corner, as la
 
 Over all 6,502 ``clk_dsp`` pins the insertion delay is 285.2 to 309.9 ps against the limit of 350 ps, and the skew is 24.7 ps against 80 ps. The SRAM clock pins see at most 45.7 ps of slew at the slow corner, where the tree before the SRAM drivers gave them 268 ps. ``clk_fe`` and ``clk_fab`` have trees of 133 to 135 ps and 136 to 142 ps of latency at the clock tree stage.
 
-Note that the tree builder sets no target for the latency. Its insertion delay moved by up to 30 ps between netlists (run 07 came out at 305 to 329 ps), so each new netlist must be checked against the plan again.
+The regional plan is fixed at the RTL freeze (commit 4d8efb7) at 290 ps for every region and for the ungated branch, from the means in the table, which lie 1.4 to 11.5 ps above it. The clock-figure script holds every sink of a region to within 20 ps of that plan. Note that the tree builder sets no target for the latency. Its insertion delay moved by up to 30 ps between netlists (run 07 came out at 305 to 329 ps), so each new netlist must be checked against the plan again.
 
 Sign-off timing
 ~~~~~~~~~~~~~~~
