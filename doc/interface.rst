@@ -434,6 +434,6 @@ Each reset port is active low and asynchronous at the pin. It is synchronized in
    * - ``rst_dsp_n``
      - Capture and replay stop, the captured sector and every unread LLR word are lost, and ``llr_valid`` is low from the first ``clk_dsp`` edge of the reset. Registers keep their values. IRQ_STATUS.ENGINE_RESET is set, and a COMMAND write gets ERROR from then until the clk_fab side sees the engine out of reset, at most 8 ``clk_fab`` cycles after ``rst_dsp_n`` rises. A COMMAND write in the first ``clk_fab`` cycle after ``rst_dsp_n`` rises therefore gets ERROR. STATUS.ENGINE_RESET shows that window.
    * - ``rst_fab_n``
-     - All registers return to their reset values and a command that has not been accepted is dropped. A capture or replay in progress finishes with the settings that it copied. Its LLRs stream out as usual, and once the fabric logic is out of reset the status registers show its results. ``ahb_hreadyout`` is low while the fabric logic is in reset. A transfer in its data phase when ``rst_fab_n`` falls, or presented while it is low, ends with ERROR after the reset and has no effect, except that an ERROR response already in its first cycle completes its second cycle. A transfer whose address phase comes in the first cycle after ``rst_fab_n`` rises waits, and then completes normally. Until the first status report after the reset arrives (about 16 ``clk_fab`` cycles), a coefficient write waits. ENGINE_RESET is not set when the engine is already in reset as the fabric logic leaves its own.
+     - All registers return to their reset values and a command that has not been accepted is dropped. A capture or replay in progress finishes with the settings that it copied. Its LLRs stream out as usual, and once the fabric logic is out of reset the status registers show its results. ``ahb_hreadyout`` is low while the fabric logic is in reset. A transfer in its data phase when ``rst_fab_n`` falls ends with ERROR after the reset and has no effect, except that an ERROR response already in its first cycle completes its second cycle. A transfer whose address phase comes while the fabric logic is in reset, including the first cycle after ``rst_fab_n`` rises, waits, and completes normally once the logic is out of reset. Until the first status report after the reset arrives (about 16 ``clk_fab`` cycles), a coefficient write waits. ENGINE_RESET is not set when the engine is already in reset as the fabric logic leaves its own.
 
 In scan mode (``scan_mode`` high) every synchronized reset is held inactive and every SRAM is disabled.

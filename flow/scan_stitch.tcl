@@ -40,14 +40,41 @@ foreach inst [$block getInsts] {
     dict set domain_of $inst $port
 }
 
-# Mark the first stages of synchronizers, whose D comes from a flop of another domain
+# Mark the first stages of synchronizers, whose D cone reaches a flop of another domain
+# The cone is searched a few gates deep, because a synchronous reset puts a gate ahead of D.
+proc foreign_cone {net domain} {
+    global domain_of
+    set frontier [list $net]
+    for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set driver [$iterm getInst]
+                if {[dict exists $domain_of $driver]} {
+                    if {[dict get $domain_of $driver] ne $domain} { return 1 }
+                    continue
+                }
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal] && [[$input getMTerm] getName] ne "CLK"} {
+                        lappend next [$input getNet]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return 0
+}
+
 set first_stages [dict create]
 dict for {inst domain} $domain_of {
-    lassign [net_source [[$inst findITerm D] getNet]] kind source
-    if {$kind eq "inst" && [dict exists $domain_of $source] && [dict get $domain_of $source] ne $domain} {
+    if {[foreign_cone [[$inst findITerm D] getNet] $domain]} {
         dict set first_stages $inst 1
     }
 }
+puts "scan: [dict size $first_stages] synchronizer first stages kept off the chain ends"
 
 # Order flops in bands from north to south, alternating direction in each band
 set band_height 10.0

@@ -3,7 +3,6 @@
 module ahb_slave (
   input  logic         clk,
   input  logic         rst,
-  input  logic         rst_early,
   input  logic         engine_reset,
 
   // bus
@@ -55,6 +54,8 @@ module ahb_slave (
   } bus_state_t;
 
   bus_state_t  state;
+  logic        reset_seen;
+  logic        reset_rise;
   bus_state_t  held_next;
   bus_state_t  new_next;
   logic        held_write;
@@ -162,10 +163,16 @@ module ahb_slave (
     end
   end
 
-  // Hold the transfer. One that is in its data phase when the reset pin falls, or that arrives
-  // while the pin is low, is answered with ERROR after the reset and has no effect, because a
-  // command may already have reached the engine. Only a transfer seen after the pin has risen
-  // is carried through the rest of the reset.
+  // mark the first cycle of a reset
+  always_ff @(posedge clk) begin
+    reset_seen <= rst;
+  end
+
+  assign reset_rise = rst & ~reset_seen;
+
+  // Hold the transfer. One that is in its data phase when the reset asserts is answered with
+  // ERROR after the reset and has no effect, because a command may already have reached the
+  // engine. One that arrives during the reset is carried through it and completes after it.
   always_ff @(posedge clk) begin
     if (sampling && new_transfer) begin
       held_write <= ahb_hwrite;
@@ -174,7 +181,7 @@ module ahb_slave (
       held_command <= lookup_command;
       held_setting <= lookup_setting;
       held_coef <= lookup_coef;
-    end else if ((state == BUS_WAIT && rst_early) || (state == BUS_COMMAND && rst)) begin
+    end else if ((state == BUS_WAIT && reset_rise) || (state == BUS_COMMAND && rst)) begin
       held_fault <= 1'b1;
     end
   end

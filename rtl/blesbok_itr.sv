@@ -53,11 +53,8 @@ module blesbok_itr
 
   // own-domain resets
   logic rst_fe;
-  logic rst_fe_early;
   logic rst_dsp;
-  logic rst_dsp_early;
   logic rst_fab;
-  logic rst_fab_early;
 
   // other-domain resets
   logic fe_reset_dsp;
@@ -322,24 +319,21 @@ module blesbok_itr
     .clk       (clk_fe),
     .rst_n     (rst_fe_n),
     .scan_mode (scan_mode),
-    .rst       (rst_fe),
-    .rst_early (rst_fe_early)
+    .rst       (rst_fe)
   );
 
   reset_sync u_rst_dsp (
     .clk       (clk_dsp_free),
     .rst_n     (rst_dsp_n),
     .scan_mode (scan_mode),
-    .rst       (rst_dsp),
-    .rst_early (rst_dsp_early)
+    .rst       (rst_dsp)
   );
 
   reset_sync u_rst_fab (
     .clk       (clk_fab),
     .rst_n     (rst_fab_n),
     .scan_mode (scan_mode),
-    .rst       (rst_fab),
-    .rst_early (rst_fab_early)
+    .rst       (rst_fab)
   );
 
   // other-domain reset synchronizers
@@ -773,7 +767,6 @@ module blesbok_itr
   ahb_slave u_ahb_slave (
     .clk                 (clk_fab),
     .rst                 (rst_fab),
-    .rst_early           (rst_fab_early),
     .engine_reset        (dsp_reset_fab),
     .ahb_hsel            (ahb_hsel),
     .ahb_haddr           (ahb_haddr),

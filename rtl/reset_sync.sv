@@ -4,8 +4,7 @@ module reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
-  output logic rst,
-  output logic rst_early
+  output logic rst
 );
 
   logic released;
@@ -31,9 +30,5 @@ module reset_sync (
 
   // hold inactive in scan mode
   assign rst = held & ~scan_mode;
-
-  // The first stage releases one edge before the second. The AHB slave uses it to tell the
-  // pin-low part of a reset from its last cycle.
-  assign rst_early = ~released & ~scan_mode;
 
 endmodule

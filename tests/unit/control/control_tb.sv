@@ -64,7 +64,6 @@ module control_tb
   logic rst_dsp;
   logic rst_fe;
   logic rst_fab;
-  logic rst_fab_early;
   logic rst_fe_at_dsp;
   logic rst_fab_at_dsp;
   logic rst_dsp_at_fab;
@@ -82,12 +81,9 @@ module control_tb
 
   free_clock_gate u_cg_free (.clk(clk_dsp), .gclk(clk_free));
 
-  reset_sync u_reset_dsp (.clk(clk_free), .rst_n(rst_dsp_n), .scan_mode(scan_mode), .rst(rst_dsp),
-                          .rst_early());
-  reset_sync u_reset_fe (.clk(clk_fe), .rst_n(rst_fe_n), .scan_mode(scan_mode), .rst(rst_fe),
-                         .rst_early());
-  reset_sync u_reset_fab (.clk(clk_fab), .rst_n(rst_fab_n), .scan_mode(scan_mode), .rst(rst_fab),
-                          .rst_early(rst_fab_early));
+  reset_sync u_reset_dsp (.clk(clk_free), .rst_n(rst_dsp_n), .scan_mode(scan_mode), .rst(rst_dsp));
+  reset_sync u_reset_fe (.clk(clk_fe), .rst_n(rst_fe_n), .scan_mode(scan_mode), .rst(rst_fe));
+  reset_sync u_reset_fab (.clk(clk_fab), .rst_n(rst_fab_n), .scan_mode(scan_mode), .rst(rst_fab));
   reset_catch_sync u_fe_at_dsp (.clk(clk_free), .source_rst(rst_fe), .scan_mode(scan_mode),
                                 .rst(rst_fe_at_dsp));
   reset_catch_sync u_fab_at_dsp (.clk(clk_free), .source_rst(rst_fab), .scan_mode(scan_mode),
@@ -199,7 +195,7 @@ module control_tb
   logic [2:0]  cfg_llr_shift;
 
   ahb_slave u_ahb_slave (
-    .clk (clk_fab), .rst (rst_fab), .rst_early (rst_fab_early), .engine_reset (rst_dsp_at_fab),
+    .clk (clk_fab), .rst (rst_fab), .engine_reset (rst_dsp_at_fab),
     .ahb_hsel, .ahb_haddr, .ahb_htrans, .ahb_hwrite, .ahb_hsize, .ahb_hburst (3'd0),
     .ahb_hprot (4'd3), .ahb_hwdata, .ahb_hready, .ahb_hreadyout, .ahb_hresp, .ahb_hrdata,
     .lookup_index, .lookup_mapped, .lookup_command, .lookup_setting, .lookup_coef, .read_index,
@@ -648,7 +644,7 @@ module control_tb
     registers.push_back('{12'h084, ACQ_LEN_RESET, 32'hFFFF_FFFF});
     registers.push_back('{12'h088, {20'd0, GAIN_INIT_RESET}, 32'hFFF});
     registers.push_back('{12'h08C, 32'h0, 32'h1_03FF});
-    registers.push_back('{12'h090, 32'h4, 32'h7});
+    registers.push_back('{12'h090, {29'd0, LLR_SHIFT_RESET}, 32'h7});
     registers.push_back('{12'h400, 32'h0, 32'h0});
     registers.push_back('{12'h5FC, 32'h0, 32'h0});
   end
@@ -1008,8 +1004,9 @@ module control_tb
         rst_fab_n = 1'b1;
       end
     join
-    check(response == ERROR, "setting write while rst_fab_n is low gets ERROR");
-    expect_read(12'h014, 32'd2560, "setting write while rst_fab_n is low has no effect");
+    check(response == OKAY, "setting write while rst_fab_n is low completes after the reset");
+    expect_read(12'h014, 32'd77, "setting write while rst_fab_n is low takes effect after the reset");
+    transfer(1'b1, 12'h014, 32'd2560, 3'd2, response, read, waits);
 
     arms_before = arms_seen;
     @(posedge clk_fab);
