@@ -61,6 +61,7 @@ $(eval $(call stage_rule,3_pins,$(FLOW_DIR)/2_macros.odb,pins))
 $(eval $(call stage_rule,4_power_grid,$(FLOW_DIR)/3_pins.odb,power_grid))
 $(eval $(call stage_rule,5_scan_replace,$(FLOW_DIR)/4_power_grid.odb,scan_replace))
 $(eval $(call stage_rule,6_place_global,$(FLOW_DIR)/5_scan_replace.odb,place_global))
+INPUTS_6_place_global += flow/placement_checks.tcl
 $(eval $(call stage_rule,7_scan_stitch,$(FLOW_DIR)/6_place_global.odb,scan_stitch))
 $(eval $(call stage_rule,8_place_detail,$(FLOW_DIR)/7_scan_stitch.odb,place_detail))
 $(eval $(call stage_rule,9_clock_tree,$(FLOW_DIR)/8_place_detail.odb,clock_tree,shift))

@@ -41,4 +41,7 @@ puts "fenced $members clock gate cells at [format "%.1f %.1f" [expr {$centre_x /
 # Place the cells round the fixed macros, driven by timing
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
+# Stop on an unmatched constraint, an unconstrained endpoint, an illegal macro or a loose supply pin
+source [file join $flow_root flow placement_checks.tcl]
+
 save_stage 6_place_global
