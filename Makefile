@@ -65,6 +65,7 @@ signoff: gds views
 	python3 scripts/slvt_share.py $(FINAL_DIR)/blesbok_itr.def || status=1; \
 	env SCAN_DB=$(FINAL_DIR)/blesbok_itr.odb PNR_CMD="$(PNR_CMD)" SIM_CMD="$(SIM_CMD)" bash tests/scan/run.sh || status=1; \
 	env SIM_CMD="$(SIM_CMD)" bash tests/reset/run.sh || status=1; \
+	env EQUIV_DB=$(FINAL_DIR)/blesbok_itr.odb $(EQUIV_JOB) || status=1; \
 	exit $$status
 
 # Checks of every landing
