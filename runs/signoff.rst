@@ -21,6 +21,13 @@ Each row is one whole run of the sign-off command on a routed snapshot of the la
      - 1.59%
      - FAIL
      - structure, crossings, slack, electrical, rtl, mutants, record
+   * - :ref:`signoff-02`
+     - edf69fd, clean checkout
+     - +17.5 ps
+     - +15.7 ps (func), +0.3 ps (shift)
+     - 1.58%
+     - FAIL
+     - crossings, rtl (error), record (error)
 
 .. _signoff-01:
 
@@ -70,3 +77,44 @@ The crossings and the three AHB inputs that a register slave ignores were listed
      - 41,025
 
 Not judged in this run: the layout did not yet carry the ``llr_last`` reset, and the mutant figures come from the earlier bench. The IR drop was fed over the block's nine M9 pin shapes, not from the SoC's bumps.
+
+.. _signoff-02:
+
+Run 02: make signoff from a clean checkout
+------------------------------------------
+
+This run cloned commit edf69fd into an empty folder, made ``build`` a link outside it and ran ``make signoff``, which built the design from synthesis to GDS and the views and then ran the sign-off command and every project check. The layout stages took about ten minutes. The lock check printed N/A because the clone had no locked limits beside it. 25 checks passed, among them slack and electrical in both modes, mutants (27 of 30 and 17 of 20), gate simulation, DRC, LVS, power and IR drop. The project's checks passed too: the clock figures (insertion up to 322.3 ps, skew 35.6 ps, gated share 99.8%), the SLVT share (12.4%), the scan shift through all eight chains and the four-state reset run.
+
+.. code-block:: text
+
+   FAIL  crossings    fail reset/rst_fe_n: rst_fab_n to u_rst_fab.u_stage_first: stage 1 of 2 (u_rst_fab.u_stage_first)
+                      must feed one flip-flop of its own clock and nothing else, and feeds u_ahb_slave.held_fault, ...
+                      fail synchroniser/u_ahb_slave.command_request: u_capture_writer.armed to u_armed_sync.first: stage 1 of 2
+                      (u_armed_sync.first) must feed one flip-flop of its own clock and nothing else, and feeds scan_out[0], ...
+   ERROR rtl          error run: nothing behind [[retimed]] changed in the random cycles (u_llr_packer.active, ...)
+   ERROR record       runs/signoff.csv has no row for blesbok_itr
+
+With the crossings listed, the check found two real faults. The AHB slave read the first stage of the fabric reset synchronizer to tell the pin-low part of a reset from its last cycle, so a release near a clock edge could leave its fault flag metastable. The slave now uses only the synchronized reset and marks its first cycle (commit 0ea060e, the one RTL change after the freeze). The scan stitch had ended chain 0 on the ARMED synchronizer's first stage, because the synchronous reset gate in front of its D input hid the foreign source from the stitch script, which now searches the D cone a few gates deep.
+
+The register check stopped because its random cycles never start a replay: that needs a captured sector and a command sequence on the AHB port, so the registers behind the detector, listed under ``[[retimed]]``, never change. The project's equivalence job proves the routed netlist equal to the RTL as a whole, and ``make signoff`` now runs it on the final database. The item is listed as a limit of the tool in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30
+
+   * - Figure
+     - Run 02
+   * - Cells (synthesis, placed)
+     - 45,838, 53,050
+   * - Die (width by height)
+     - 199.64 by 277.83 um, 55,465 um2
+   * - Setup slack, func, SS / TT / FF
+     - +17.5 / +186.4 / +243.8 ps
+   * - Hold slack, func FF, shift FF
+     - +15.7 ps, +0.3 ps
+   * - clk_dsp latency (SS, mean), skew, clock-pin slew
+     - 276 ps, 20.3 ps, 27.6 ps
+   * - Power (workload, TT), static IR drop
+     - 142 mW, 1.58% (11.1 mV)
+   * - Router and DRC violations
+     - 0, 0
