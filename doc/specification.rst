@@ -52,6 +52,8 @@ Data flow
      - fab
      - Registers, coefficient window, status, interrupt
 
+The soft-output depth D is 32, the top of the accepted range of 16 to 32. The first synthesis gave 43,436 cells at D = 24, and each step of depth adds about 460 cells, so the planned size of about 50,000 cells could not be reached within the range. The planned size is therefore corrected to the synthesized count, about 45,000 cells at D = 32 (see :doc:`physical` for the figure of each run). The reference model finds the soft-output quality nearly the same at every depth from 20 to 32 (:doc:`model`).
+
 Every stage after the replay reader carries a valid bit. Within a replay the reader issues exactly one sample in every cycle, so sample n enters the equalizer in cycle n of the replay and all latencies below are fixed numbers of cycles.
 
 Capture
