@@ -28,6 +28,13 @@ Each row is one whole run of the sign-off command on a routed snapshot of the la
      - 1.58%
      - FAIL
      - crossings, rtl (error), record (error)
+   * - :ref:`signoff-03`
+     - 0ea060e (RTL), f55e17d
+     - +34.6 ps
+     - +8.1 ps (func), +10.5 ps (shift)
+     - 1.57%
+     - FAIL
+     - rtl (error, listed as a tool limit since)
 
 .. _signoff-01:
 
@@ -118,3 +125,52 @@ The register check stopped because its random cycles never start a replay: that 
      - 142 mW, 1.58% (11.1 mV)
    * - Router and DRC violations
      - 0, 0
+
+.. _signoff-03:
+
+Run 03: the recorded run
+------------------------
+
+This run judged the layout built from the RTL of 0ea060e, with the crossing fix and the deeper first-stage search of the scan stitch, and wrote the figures of ``runs/signoff.csv`` (``--record``). 27 checks passed, crossings among them (9 of 9), and only the register check stopped:
+
+.. code-block:: text
+
+   PASS  crossings    9 of 9 items passed, 310 s
+   PASS  slack        42 of 42 items passed, 303 s
+   PASS  mutants      2 of 2 items passed, 1746 s
+   ERROR rtl          error run: nothing behind [[retimed]] changed in the random cycles (u_llr_packer.pack_data[0], ...)
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL blesbok_itr (not signed off): 27 passed; failed: rtl
+
+The pending row for the register check was added after this run had read the list, so the run printed FAIL and not OPEN. The project's checks on the same database passed: clock insertion up to 332.0 ps against 350 ps, skew 36.6 ps, region means 289.6 to 293.8 ps against the plan of 290 ps, gated share 99.8%, every gate enable with at least 437 ps of setup slack, and an SLVT share of 12.4%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 02
+     - Run 03
+   * - Cells (synthesis, placed)
+     - 45,838, 53,050
+     - 44,839, 51,832
+   * - Die (width by height)
+     - 199.64 by 277.83 um
+     - 199.75 by 278.10 um, 55,549 um2
+   * - Setup slack, func, SS
+     - +17.5 ps
+     - +34.6 ps
+   * - Hold slack, func FF, shift FF
+     - +15.7 ps, +0.3 ps
+     - +8.1 ps, +10.5 ps
+   * - clk_dsp latency (SS, mean), skew
+     - 276 ps, 20.3 ps
+     - 285 ps, 20.3 ps
+   * - Power, static IR drop
+     - 142 mW, 1.58%
+     - 142 mW, 1.57%
+   * - Crossings
+     - 7 of 9
+     - 9 of 9
+
+The cell count fell by about 1,000 between the two runs with no change to the datapath. The only RTL change was in the AHB slave's reset handling, so most of the difference is synthesis choosing other cells on a new netlist, and it was not traced further.
