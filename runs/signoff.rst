@@ -173,4 +173,4 @@ The pending row for the register check was added after this run had read the lis
      - 7 of 9
      - 9 of 9
 
-The cell count fell by about 1,000 between the two runs with no change to the datapath. The only RTL change was in the AHB slave's reset handling, so most of the difference is synthesis choosing other cells on a new netlist, and it was not traced further.
+The synthesized cell count fell by about 1,000 between the two runs, while the only RTL change was in the AHB slave's reset handling. The cause of the difference was not traced.
