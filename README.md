@@ -4,28 +4,33 @@ Blesbok-ITR is the sector-retry detector of a disk read-channel SoC, one per act
 
 <img src="doc/layout.png" alt="Routed layout" width="280">
 
-The picture shows the routed block (layout run 06): the logic on the west, next to the pins, and the fifteen 256x128 SRAMs in three rows of five on the east.
+The picture shows the routed block: the logic on the west, next to the pins, and the fifteen 256x128 SRAMs in three rows of five on the east.
 
-**Status: not signed off.** The RTL is frozen at commit 4d8efb7. The last whole sign-off run (`runs/signoff.rst`, run 01) ended SIGNOFF FAIL, and the items that are still open are in `signoff/pending`.
+**Status: not signed off.** The last whole sign-off run (run 03 in `runs/signoff.rst`, layout of commit f55e17d) passed every check but the register-by-register comparison with the RTL, which stops because its random cycles never start a replay. That item and the timing loop's acquisition range without a frequency preload are open in `signoff/pending`. The project's own equivalence job proves the routed netlist equal to the RTL and stands in for the register check.
+
+The RTL was frozen at commit 4d8efb7. One change followed, in commit 0ea060e, because the sign-off crossing check found the AHB slave reading the first stage of the fabric reset synchronizer.
 
 ## Targets
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| clk_dsp setup, SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 888 ps | +21.1 ps | sign-off run 01, layout f916f45 |
-| Hold, FF, functional mode | slack >= 0 | +8.3 ps | sign-off run 01 |
-| Hold, scan shift | slack >= 0 | -38.1 ps, since repaired in the flow | sign-off run 01 |
-| clk_dsp insertion delay, every flop and macro | <= 350 ps | 268 ps mean at SS | sign-off run 01 |
-| clk_dsp skew | <= 80 ps | 19 ps | sign-off run 01 |
-| Region latency against the plan | within 20 ps | 283.6 to 289.0 ps against 290 ps | clock-figure script, layout run 06 |
-| clk_dsp flops behind a regional gate | >= 85% | 99.8% | clock-figure script, layout run 06 |
-| SLVT share of cells | <= 25% | 12.4% | SLVT script, layout run 06 |
-| Starting utilization | 53% | 53.0% | floorplan check, layout run 06 |
-| Static IR drop per rail | <= 2% | 1.59% | sign-off run 01 |
-| Replay of a full sector | <= 41,128 cycles | 41,025 | testbench workload run, commit 2bb1b0d |
-| Cells | about 50,000 | 47,587 at a soft-output depth of 32 | synthesis, layout run 06 |
+| clk_dsp setup, SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 888 ps | +34.6 ps | sign-off run 03 |
+| Hold, FF, functional and shift modes | slack >= 0 | +8.1 ps, +10.5 ps | sign-off run 03 |
+| clk_dsp insertion delay, every flop and macro | <= 350 ps | 332.0 ps at most | clock-figure script, layout of run 03 |
+| clk_dsp skew | <= 80 ps | 36.6 ps | clock-figure script, layout of run 03 |
+| Region latency against the plan of 290 ps | within 20 ps | 289.6 to 293.8 ps (region means) | clock-figure script, layout of run 03 |
+| clk_dsp flops behind a regional gate | >= 85% | 99.8% | clock-figure script, layout of run 03 |
+| Every gate enable, setup with propagated clocks | slack >= 0 | 437 ps or more | clock-figure script, layout of run 03 |
+| SLVT share of cells | <= 25% | 12.4% | SLVT script, layout of run 03 |
+| Starting utilization | 53% | 53.0% | floorplan check, layout of run 03 |
+| Static IR drop per rail | <= 2% | 1.57% | sign-off run 03 |
+| Replay of a full sector | <= 41,128 cycles | 41,025 | testbench workload run, sign-off run 03 |
+| Timing loop latency | <= 18 cycles | 16, or 17 with a skip | reference model, matched word for word by the testbench |
+| Cells | about 50,000 planned, corrected to about 45,000 | 44,839 at a soft-output depth of 32 | synthesis, sign-off run 03 |
+| Test coverage, lines and branches | >= 90% | 97.0%, 95.4% | sign-off run 03 |
+| Mutants caught, all and control | >= 26 of 30, >= 14 of 20 | 27 of 30, 17 of 20 | sign-off run 03 |
 
-The SRAM views are typical-only, so every figure that involves the macros is an estimate.
+The die is 199.75 by 278.10 um (55,549 um2). The SRAM views are typical-only, so every figure that involves the macros is an estimate. The IR drop is the block's own, fed over its M9 pins, and the SoC's share of the 2% budget comes on top of it.
 
 ## Using the repository
 
