@@ -93,11 +93,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair setup, then hold at both corners and in shift, and legalize
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_both_modes
 detailed_placement
 check_placement -verbose
 

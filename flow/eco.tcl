@@ -36,11 +36,7 @@ if {$failures} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
-    repair_timing -setup
-    repair_timing -hold -hold_margin $hold_margin
-    set_case_analysis 1 [get_ports {scan_en scan_mode}]
-    repair_timing -hold -hold_margin $hold_margin
-    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    repair_both_modes
     detailed_placement
     filler_placement $filler_cells
     global_connect

@@ -157,3 +157,12 @@ proc report_clock_regions {file_name} {
         [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] \
         [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
 }
+
+# Repair setup, then hold in functional and in shift mode
+proc repair_both_modes {} {
+    repair_timing -setup
+    repair_timing -hold -hold_margin $::hold_margin
+    set_case_analysis 1 [get_ports {scan_en scan_mode}]
+    repair_timing -hold -hold_margin $::hold_margin
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
