@@ -35,6 +35,13 @@ Each row is one whole run of the sign-off command on a routed snapshot of the la
      - 1.57%
      - FAIL
      - rtl (error, listed as a tool limit since)
+   * - :ref:`signoff-04`
+     - same layout as run 03
+     - +34.6 ps
+     - +8.1 ps (func), +10.5 ps (shift)
+     - 1.57%
+     - OPEN
+     - none; rtl open under its pending row
 
 .. _signoff-01:
 
@@ -174,3 +181,16 @@ The pending row for the register check was added after this run had read the lis
      - 9 of 9
 
 The synthesized cell count fell by about 1,000 between the two runs, while the only RTL change was in the AHB slave's reset handling. The cause of the difference was not traced.
+
+.. _signoff-04:
+
+Run 04: the same layout with the pending list current
+-----------------------------------------------------
+
+This run judged the layout of run 03 again, with the register check's row in ``signoff/pending`` and the figures of ``runs/signoff.csv`` to compare against. Every check passed but the register check, which the row covers, and the record check found the figures within 2% of run 03.
+
+.. code-block:: text
+
+   OPEN  rtl          0 of 1 items passed, 2341 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN blesbok_itr (not signed off): 28 passed; open: rtl

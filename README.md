@@ -6,7 +6,7 @@ Blesbok-ITR is the sector-retry detector of a disk read-channel SoC, one per act
 
 The picture shows the routed block: the logic on the west, next to the pins, and the fifteen 256x128 SRAMs in three rows of five on the east.
 
-**Status: not signed off.** The last whole sign-off run (run 03 in `runs/signoff.rst`, layout of commit f55e17d) passed every check but the register-by-register comparison with the RTL, which stops because its random cycles never start a replay. That item and the timing loop's acquisition range without a frequency preload are open in `signoff/pending`. The project's own equivalence job proves the routed netlist equal to the RTL and stands in for the register check.
+**Status: not signed off.** The last whole sign-off run (run 04 in `runs/signoff.rst`, on the layout of run 03, commit f55e17d) ended SIGNOFF OPEN: 28 checks passed, and the register-by-register comparison with the RTL, which stops because its random cycles never start a replay, is open as a limit of the tool. That item and the timing loop's acquisition range without a frequency preload are listed in `signoff/pending`. The project's own equivalence job proves the routed netlist equal to the RTL and stands in for the register check.
 
 The RTL was frozen at commit 4d8efb7. One change followed, in commit 0ea060e, because the sign-off crossing check found the AHB slave reading the first stage of the fabric reset synchronizer.
 
