@@ -96,3 +96,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_replay_cycles"
 max = 41128
+
+# outline frozen at the RTL freeze: 53% starting utilization, height 1.4 times width,
+# die 199.75 by 278.10 um
+[[goal]]
+figure = "die_area_um2"
+min = 55500
+max = 55600
