@@ -23,27 +23,16 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core for the starting utilization and the 1.4 aspect
-foreach lib [$db getLibs] {
-    if {[$lib findSite $site] ne "NULL"} { set row_site [$lib findSite $site] }
-}
-set row_height [expr {[$row_site getHeight] / double($dbu)}]
-set site_width [expr {[$row_site getWidth] / double($dbu)}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set width [expr {sqrt($core_area / $aspect)}]
-
-# Keep the three macro rows and their two gaps inside the core height
-set width [expr {max($width, (3 * $macro_height + 2 * $macro_row_gap) / $aspect)}]
-set width [expr {ceil($width / $site_width) * $site_width}]
-set height [expr {ceil($aspect * $width / $row_height) * $row_height}]
-puts [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" $cell_area $macro_area $width $height]
+# Report this netlist's utilization of the fixed core
+lassign $core_area core_x1 core_y1 core_x2 core_y2
+set core_size [expr {($core_x2 - $core_x1) * ($core_y2 - $core_y1)}]
+set start_utilization [expr {($cell_area + $macro_area) / $core_size}]
+puts [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%% (plan %.0f%%)" \
+    $cell_area $macro_area [expr {$core_x2 - $core_x1}] [expr {$core_y2 - $core_y1}] \
+    [expr {100 * $start_utilization}] [expr {100 * $utilization}]]
 
 # Make the die, rows and tracks
-set die_width [expr {$width + 2 * $core_margin}]
-set die_height [expr {$height + 2 * $core_margin}]
-initialize_floorplan -site $site \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin [expr {$core_margin + $width}] [expr {$core_margin + $height}]]
+initialize_floorplan -site $site -die_area $die_area -core_area $core_area
 source $platform_dir/openRoad/make_tracks.tcl
 
 save_stage 1_floorplan

@@ -8,12 +8,14 @@ set flavors {R L SL}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 
 # Floorplan
-# The core is sized from the scan netlist, so each flop counts at the area of its scan twin.
+# The outline is the SoC's reserved rectangle, fixed at the RTL freeze from a starting
+# utilization of 53% of the scan netlist and a height of 1.4 times the width. The floorplan
+# stage prints each netlist's utilization in it, counting each flop at its scan twin's area.
+set die_area {0 0 199.746 278.100}
+set core_area {2.160 2.160 197.586 275.940}
 set utilization 0.53
 set aspect 1.4
 set core_margin 2.16
-set macro_height 84.0
-set macro_row_gap 5.0
 
 # Macros
 # Five columns of 256x128 SRAMs on the east edge, in three rows: capture 0-4 north,

@@ -163,6 +163,13 @@ def check_outline(checker, design, sizes, settings):
     checker.judge("utilization", abs(start - target) <= 0.01,
                   f"{100 * start:.1f}% of the core from {cell_area:.0f} um2 of scan netlist cells "
                   f"and {macro_area:.0f} um2 of macros (plan {100 * target:.0f}%)")
+    die = [value / design["dbu"] for value in design["die"]]
+    fixed_die = [float(value) for value in settings["die_area"].split()]
+    fixed_core = [float(value) for value in settings["core_area"].split()]
+    same = all(abs(a - b) < 0.001 for a, b in zip(die + [x1, y1, x2, y2], fixed_die + fixed_core))
+    checker.judge("outline", same,
+                  f"die {die[2] - die[0]:.3f} by {die[3] - die[1]:.3f} um ({(die[2] - die[0]) * (die[3] - die[1]):.0f} um2), "
+                  f"core ({x1:.3f}, {y1:.3f}) to ({x2:.3f}, {y2:.3f}); fixed outline die {fixed_die}, core {fixed_core}")
     ratio = (y2 - y1) / (x2 - x1)
     checker.judge("aspect", abs(ratio - float(settings["aspect"])) <= 0.01,
                   f"core {x2 - x1:.2f} by {y2 - y1:.2f} um, height {ratio:.3f} times the width")
