@@ -6,7 +6,7 @@ include flow/flow.mk
 SIGNOFF_CONFIG = signoff/blesbok_itr.toml
 DESIGN_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files']))")
 
-.PHONY: all lint unit cases check-model bench ci early signoff timing clock-figures slvt scan-shift reset-sim equiv
+.PHONY: all lint unit cases check-model bench ci early signoff timing clock-figures slvt scan-shift reset-sim equiv path-excerpt
 
 all: gds
 
@@ -67,6 +67,11 @@ signoff: gds views
 	env SIM_CMD="$(SIM_CMD)" bash tests/reset/run.sh || status=1; \
 	env EQUIV_DB=$(FINAL_DIR)/blesbok_itr.odb $(EQUIV_JOB) || status=1; \
 	exit $$status
+
+# Excerpt the worst paths of the last whole sign-off run (SIGNOFF_RUN=05 writes runs/paths_signoff_05.rst)
+SIGNOFF_OUT ?= build/signoff/blesbok_itr
+path-excerpt:
+	python3 scripts/path_excerpt.py $(SIGNOFF_OUT) $(if $(SIGNOFF_RUN),--run $(SIGNOFF_RUN) -o runs/paths_signoff_$(SIGNOFF_RUN).rst)
 
 # Checks of every landing
 ci: check-model bench place early equiv slvt
