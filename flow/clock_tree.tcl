@@ -33,6 +33,33 @@ foreach iterm [sram_clock_pins] {
         -buffer_name ${name}_clock_driver -net_name ${name}_clock]
     dict set sram_clock_drivers $name [get_full_name $buffer]
 }
+
+# Fix each driver on the first free full-length row at or below its staggered height
+# Rows above the output SRAMs' clock pins stop short of the array, and a driver that the
+# legalizer moved there landed beside another driver's wide wire. Fixed drivers stay put
+# through every later legalization, which moves the cells around them.
+set buffer_left [expr {round($buffer_x * $dbu)}]
+set buffer_right [expr {$buffer_left + round($buffer_width * $dbu)}]
+set used_rows {}
+foreach buffer [lsort [dict values $sram_clock_drivers]] {
+    set inst [$block findInst $buffer]
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] > $buffer_left || [$box xMax] < $buffer_right || [$box yMin] > $y} continue
+        if {[$box yMin] in $used_rows} continue
+        if {$best eq "" || [$box yMin] > [[$best getBBox] yMin]} { set best $row }
+    }
+    if {$best eq ""} { error "no row for the SRAM clock driver $buffer" }
+    set site_width [[$best getSite] getWidth]
+    set origin [lindex [$best getOrigin] 0]
+    set snapped [expr {$origin + (($buffer_left - $origin) / $site_width) * $site_width}]
+    $inst setOrient [$best getOrient]
+    $inst setLocation $snapped [[$best getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    lappend used_rows [[$best getBBox] yMin]
+}
 create_ndr -name sram_clock -width $sram_clock_width -spacing $sram_clock_spacing
 foreach net [sram_clock_nets] {
     assign_ndr -ndr sram_clock -net $net
@@ -80,6 +107,9 @@ for {set round 0} {$round < $sram_delay_rounds} {incr round} {
     if {!$added} break
 }
 set_dont_touch [get_cells [dict values $sram_clock_drivers]]
+balance_sram_clocks
+detailed_placement
+estimate_parasitics -placement
 
 # Report each region's latency before any repair
 set report_dir [file join $out_dir reports]

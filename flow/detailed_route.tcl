@@ -10,7 +10,7 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 run_hook sram_clock_nets
 set report_dir [file join $out_dir reports]
 file mkdir $report_dir
-detailed_route -output_drc [file join $report_dir 11_detailed_route_drc.rpt] -verbose 1
+route_until_clean [file join $report_dir 11_detailed_route_drc.rpt]
 
 # Check antennas and the wiring
 check_antennas -report_file [file join $report_dir 11_detailed_route_antennas.rpt]

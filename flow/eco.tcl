@@ -28,11 +28,21 @@ proc routed_failures {} {
 set failures [routed_failures]
 puts "routed design: $failures kinds of failure"
 
+# Count the regions more than 3 ps off the plan and the SRAM clock pins more than 5 ps off
+# their region's register mean
+# Only the extracted wires give the tree's latency within a few picoseconds, so the regions
+# are trimmed to the plan here.
+set region_offsets [region_latency_offsets 3.0]
+set sram_offsets [balance_sram_offsets 5.0]
+puts "routed design: $region_offsets regions off the plan, $sram_offsets SRAM clock pins off their region's mean"
+
 # Repair on the extracted wires and route the changes
 # Only cells that the repair adds or resizes move, and only their nets are routed again.
-if {$failures} {
+if {$failures || $region_offsets || $sram_offsets} {
     remove_fillers
     global_route -start_incremental
+    trim_region_latencies
+    balance_sram_clocks
     unset_case_analysis [get_ports {scan_en scan_mode}]
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
@@ -41,7 +51,7 @@ if {$failures} {
     filler_placement $filler_cells
     global_connect
     global_route -end_incremental
-    detailed_route -output_drc [file join $report_dir 12_eco_drc.rpt] -verbose 1
+    route_until_clean [file join $report_dir 12_eco_drc.rpt]
     extract_parasitics -ext_model_file $rules -for_timing
     puts "after repair: [routed_failures] kinds of failure"
 }

@@ -3,7 +3,6 @@
 import glob
 import os
 import re
-import sys
 
 import pya
 
@@ -35,7 +34,7 @@ print(f"reading {def_file}", flush=True)
 layout.read(def_file, options)
 top = layout.cell(top_name)
 if top is None:
-    sys.exit(f"gds merge: no cell {top_name} in {def_file}")
+    raise RuntimeError(f"gds merge: no cell {top_name} in {def_file}")
 
 # Empty the cells that the DEF reader drew from LEF, keeping its vias
 for cell in layout.each_cell():
@@ -64,7 +63,7 @@ for cell in merged.each_cell():
         print(f"error: {cell.name} is placed nowhere")
         errors += 1
 if errors:
-    sys.exit(f"gds merge: {errors} errors")
+    raise RuntimeError(f"gds merge: {errors} errors")
 
 merged.write(gds_file)
 print(f"wrote {gds_file} with {merged.cells()} cells")

@@ -28,10 +28,12 @@ set report_dir [file join $out_dir reports]
 file mkdir $report_dir
 global_route -congestion_report_file [file join $report_dir 10_global_route_congestion.rpt] -verbose
 
-# Repair slew, setup and hold on the routed wires, at both corners and in shift
+# Balance the SRAM clocks and repair slew, setup and hold on the routed wires, at both corners
+# and in shift
 # Slew is repaired with the test inputs free, because the functional case analysis makes the
 # nets behind them constant, and the timer then reads no slew on them.
 estimate_parasitics -global_routing
+balance_sram_clocks
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]

@@ -119,6 +119,153 @@ proc clock_sinks {net} {
     return $sinks
 }
 
+# Average the late arrival of the registers behind a regional gate
+proc region_register_latency {gate} {
+    set block [ord::get_db_block]
+    set latencies {}
+    foreach iterm [clock_sinks [[[$block findInst $gate.u_icg] findITerm GCLK] getNet]] {
+        set inst [$iterm getInst]
+        if {[$inst isBlock]} continue
+        lappend latencies [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    }
+    expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}
+}
+
+# Count the regions whose register mean lies further than the tolerance from the plan
+# Late arrivals carry the constraints' clock derate, so the plan is scaled by it.
+proc region_latency_offsets {tolerance} {
+    set count 0
+    foreach gate $::clock_gates {
+        set offset [expr {[region_register_latency $gate] / $::clock_late_derate - $::region_plan}]
+        puts [format "clock region %s: register mean %+.1f ps off the plan" $gate $offset]
+        if {abs($offset) > $tolerance} { incr count }
+    }
+    return $count
+}
+
+# Bring each region's register mean to the plan by the drive and flavor of its root buffer
+# The tree builder sets no latency target, and its regions come out up to 15 ps apart. The
+# buffer that each gate drives takes the master that leaves the region's mean nearest the
+# plan. Returns the number of buffers changed; the caller legalizes them.
+proc trim_region_latencies {} {
+    set block [ord::get_db_block]
+    set target [expr {$::region_plan * $::clock_late_derate}]
+    set changed 0
+    foreach gate $::clock_gates {
+        set roots {}
+        foreach iterm [[[[$block findInst $gate.u_icg] findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                lappend roots [$iterm getInst]
+            }
+        }
+        if {[llength $roots] != 1} {
+            puts "clock region $gate: no single root buffer, left as built"
+            continue
+        }
+        set root [lindex $roots 0]
+        set cell [get_cells [$root getName]]
+        set original [[$root getMaster] getName]
+        set best $original
+        set best_error [expr {abs([region_register_latency $gate] - $target)}]
+        unset_dont_touch $cell
+        foreach master $::region_trim_masters {
+            replace_cell $cell $master
+            set error [expr {abs([region_register_latency $gate] - $target)}]
+            if {$error < $best_error - 0.5} {
+                set best $master
+                set best_error $error
+            }
+        }
+        replace_cell $cell $best
+        if {$best ne $original} { incr changed }
+        puts [format "clock region %s: root %s, register mean %.1f ps against %.1f ps" $gate $best \
+            [region_register_latency $gate] $target]
+    }
+    return $changed
+}
+
+# Find the delay buffers ahead of an SRAM's clock driver, nearest the driver first
+proc sram_delay_buffers {macro} {
+    set block [ord::get_db_block]
+    set driver [[[$block findInst $macro] findITerm clk] getNet]
+    set buffers {}
+    while {1} {
+        set source ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
+        }
+        if {$source eq ""} break
+        if {[string match *_clock_delay* [$source getName]]} { lappend buffers $source }
+        if {![regexp {^BUF} [[$source getMaster] getName]]} break
+        set driver [[$source findITerm A] getNet]
+    }
+    return $buffers
+}
+
+# Pair each SRAM with the mean latency of the registers behind its regional gate
+proc sram_clock_targets {} {
+    set block [ord::get_db_block]
+    set targets {}
+    foreach gate $::clock_gates {
+        set registers {}
+        set macros {}
+        foreach iterm [clock_sinks [[[$block findInst $gate.u_icg] findITerm GCLK] getNet]] {
+            set inst [$iterm getInst]
+            if {[$inst isBlock]} {
+                if {[[$inst getMaster] getName] eq $::sram_master} { lappend macros [$inst getName] }
+            } else {
+                lappend registers [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+            }
+        }
+        if {![llength $registers]} continue
+        set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+        foreach macro $macros { lappend targets $macro $mean }
+    }
+    return $targets
+}
+
+# Count the SRAM clock pins further than the tolerance from their target
+proc balance_sram_offsets {tolerance} {
+    set count 0
+    foreach {macro target} [sram_clock_targets] {
+        if {abs([get_property [get_pins $macro/clk] arrival_max_rise] - $target) > $tolerance} { incr count }
+    }
+    return $count
+}
+
+# Bring each SRAM clock pin to the mean latency of its region's registers
+# A delay buffer moves its macro by about 30 ps, too coarse for the regional plan, so each one
+# takes the drive and threshold flavor that leaves its macro nearest that mean. Returns the
+# number of buffers changed; the caller legalizes them.
+proc balance_sram_clocks {} {
+    set changed 0
+    foreach {macro target} [sram_clock_targets] {
+        set pin [get_pins $macro/clk]
+        foreach delay [sram_delay_buffers $macro] {
+            set cell [get_cells [$delay getName]]
+            set original [[$delay getMaster] getName]
+            set best $original
+            set best_error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+            unset_dont_touch $cell
+            foreach master $::sram_delay_masters {
+                replace_cell $cell $master
+                set error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+                if {$error < $best_error - 0.5} {
+                    set best $master
+                    set best_error $error
+                }
+            }
+            replace_cell $cell $best
+            set_dont_touch $cell
+            if {$best ne $original} { incr changed }
+        }
+        puts [format "SRAM clock %s: %.1f ps against the register mean %.1f ps" $macro \
+            [get_property $pin arrival_max_rise] $target]
+    }
+    puts "SRAM clocks: $changed delay buffers changed"
+    return $changed
+}
+
 # Report the latency and slew of each clk_dsp region at the slow corner, and write them per pin
 proc report_clock_regions {file_name} {
     set block [ord::get_db_block]
@@ -156,6 +303,25 @@ proc report_clock_regions {file_name} {
     puts [format "clock clk_dsp %d pins, insertion %.1f to %.1f ps, skew %.1f ps" [llength $all] \
         [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] \
         [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+}
+
+# Route in detail, and go on from the wires left while any violation remains
+# The router stops after a fixed number of rounds, and a further call starts from its wires.
+proc route_until_clean {report} {
+    for {set call 1} {$call <= 3} {incr call} {
+        detailed_route -output_drc $report -verbose 1
+        set violations 0
+        if {[file exists $report]} {
+            set handle [open $report]
+            foreach line [split [read $handle] "\n"] {
+                if {[string match "violation type*" $line]} { incr violations }
+            }
+            close $handle
+        }
+        puts "detailed route call $call: $violations violations"
+        if {!$violations} return
+    }
+    error "detailed route: $violations violations left after three calls"
 }
 
 # Repair setup, then hold in functional and in shift mode

@@ -69,9 +69,21 @@ set sram_driver_stagger 1.08
 set sram_delay_buffer BUFx2_ASAP7_75t_R
 set sram_delay_step 20
 set sram_delay_rounds 4
+set sram_delay_masters {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L
+                        BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 60
+
+# Regional plan, fixed at the RTL freeze, at the slow corner without derate
+# The constraints derate late clock arrivals by 5%, so the flow scales the plan by that.
+set region_plan 290.0
+set region_tolerance 20.0
+set clock_late_derate 1.05
+set region_trim_masters {BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_L BUFx24_ASAP7_75t_R
+                         BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_R
+                         BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R
+                         BUFx10_ASAP7_75t_L BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set clock_sink_slew 60
 set hold_margin 10
 set shift_hold_margin 20

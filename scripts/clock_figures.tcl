@@ -4,10 +4,9 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 source [file join $root flow settings.tcl]
 
 # Limits at the slow corner, in ps
+# The regional plan and its tolerance come from the layout settings.
 set insertion_limit 350.0
 set skew_limit 80.0
-set region_plan 290.0
-set region_tolerance 20.0
 set gated_share_limit 0.85
 set regions {capture u_cg_capture filters u_cg_filters detector u_cg_detector
              output u_cg_output control u_cg_control free u_cg_free}
@@ -47,12 +46,22 @@ set ::clock_tree_built 1
 read_sdc [file join $root constraints func.sdc]
 set_propagated_clock [all_clocks]
 
-# Take extracted wires when given, else estimate them from placement
+# Take the parasitics given, else extract a routed database, else estimate from placement
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     puts "clock figures: reading $::env(CLOCK_SPEF)"
     read_spef $::env(CLOCK_SPEF)
+} elseif {$routed} {
+    puts "clock figures: extracting the routed wires"
+    extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules] -for_timing
 } else {
     estimate_parasitics -placement
 }
@@ -181,21 +190,27 @@ dict for {region pins} $sinks_by_region {
 
 set late_extremes [list $latest_pin $earliest_pin]
 
-# Take the regional latencies without derate, as the tree was planned
-# The derate scales every branch alike, so it moves each region by about 15 ps and leaves the
-# balance between regions as it is.
+# Take the regional latencies without derate, the reading in which the plan is stated
 unset_timing_derate
 set nominal [dict create]
+set nominal_pins [dict create]
 dict for {region pins} $sinks_by_region {
     dict set nominal $region [arrivals $pins]
+    set timed {}
+    foreach pin $pins {
+        if {[string is double -strict [get_property $pin arrival_max_rise]]} { lappend timed [get_full_name $pin] }
+    }
+    dict set nominal_pins $region $timed
 }
 
-# Tabulate the regions
+# Judge every sink of each region, flop and macro clock pin alike, against the plan
+# A region passes only when both its earliest and its latest sink lie within the tolerance.
 puts ""
 puts [format "%-10s %-14s %6s %9s %9s %9s %9s %9s  %s" region gate sinks "min" "mean" "max" "late max" "plan" result]
 set rows $regions
 if {[dict exists $late trunk]} { dict set rows trunk - }
 set all_late {}
+set outliers {}
 dict for {region gate} $rows {
     if {![dict exists $nominal $region] || ![llength [dict get $nominal $region]]} {
         puts [format "%-10s %-14s %6d %9s %9s %9s %9s %9.0f  FAIL no timed sink" $region $gate 0 - - - - $region_plan]
@@ -209,22 +224,34 @@ dict for {region gate} $rows {
     set late_values [dict get $late $region]
     lappend all_late {*}$late_values
     set late_high [tcl::mathfunc::max {*}$late_values]
+    set plan [format %.0f $region_plan]
     if {$region eq "trunk"} {
         set plan -
         set result "FAIL not behind a gate"
         incr failed
-    } elseif {abs($mean - $region_plan) > $region_tolerance} {
-        set plan [format %.0f $region_plan]
-        set result [format "FAIL mean %+.1f ps off plan" [expr {$mean - $region_plan}]]
+    } elseif {$low < $region_plan - $region_tolerance || $high > $region_plan + $region_tolerance} {
+        set result [format "FAIL %+.1f to %+.1f ps off plan" [expr {$low - $region_plan}] [expr {$high - $region_plan}]]
         incr failed
+        foreach name [dict get $nominal_pins $region] value $values {
+            if {abs($value - $region_plan) > $region_tolerance} { lappend outliers [list $region $name $value] }
+        }
     } else {
-        set plan [format %.0f $region_plan]
         set result PASS
     }
     puts [format "%-10s %-14s %6d %9.1f %9.1f %9.1f %9.1f %9s  %s" $region $gate [llength $values] \
         $low $mean $high $late_high $plan $result]
 }
-puts "(ps at the slow corner with propagated clocks; late max includes the 5% derate)"
+puts "(ps at the slow corner with propagated clocks, without derate; late max includes the 5% derate)"
+
+# List the sinks off the plan, latest first
+if {[llength $outliers]} {
+    puts ""
+    puts "[llength $outliers] sinks lie more than [format %.0f $region_tolerance] ps off the plan:"
+    foreach outlier [lrange [lsort -real -decreasing -index 2 $outliers] 0 19] {
+        lassign $outlier region name value
+        puts [format "  %-10s %8.1f ps  %s" $region $value $name]
+    }
+}
 puts ""
 
 # Judge insertion, skew and coverage of the tree
