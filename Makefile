@@ -6,7 +6,7 @@ include flow/flow.mk
 SIGNOFF_CONFIG = signoff/blesbok_itr.toml
 DESIGN_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files']))")
 
-.PHONY: all lint unit cases check-model bench ci early signoff timing clock-figures slvt scan-shift reset-sim equiv path-excerpt
+.PHONY: all lint unit cases check-model bench ci early signoff timing clock-figures clock-latencies slvt scan-shift reset-sim equiv path-excerpt
 
 all: gds
 
@@ -37,6 +37,13 @@ early: place
 clock-figures:
 	env CLOCK_DB=$(FLOW_DIR)/9_clock_tree.odb $(PNR_CMD) scripts/clock_figures.tcl
 
+# Tabulate the clock latencies of the trunk plan at both corners, on sign-off's parasitics
+clock-latencies:
+	env CLOCK_CORNER=slow CLOCK_DB=$(FINAL_DIR)/blesbok_itr.odb CLOCK_SPEF=build/signoff/blesbok_itr/parasitics/SS.spef \
+	    $(PNR_CMD) scripts/clock_latencies.tcl
+	env CLOCK_CORNER=fast CLOCK_DB=$(FINAL_DIR)/blesbok_itr.odb CLOCK_SPEF=build/signoff/blesbok_itr/parasitics/FF.spef \
+	    $(PNR_CMD) scripts/clock_latencies.tcl
+
 # Count the SLVT share of the placed cells
 slvt:
 	python3 scripts/slvt_share.py $(FLOW_DIR)/8_place_detail.def
@@ -62,6 +69,10 @@ signoff: gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
 	env CLOCK_DB=$(FINAL_DIR)/blesbok_itr.odb CLOCK_SPEF=build/signoff/blesbok_itr/parasitics/SS.spef $(PNR_CMD) scripts/clock_figures.tcl || status=1; \
+	for corner in slow:SS fast:FF; do \
+	    env CLOCK_CORNER=$${corner%:*} CLOCK_DB=$(FINAL_DIR)/blesbok_itr.odb \
+	        CLOCK_SPEF=build/signoff/blesbok_itr/parasitics/$${corner#*:}.spef $(PNR_CMD) scripts/clock_latencies.tcl || status=1; \
+	done; \
 	python3 scripts/slvt_share.py $(FINAL_DIR)/blesbok_itr.def || status=1; \
 	env SCAN_DB=$(FINAL_DIR)/blesbok_itr.odb PNR_CMD="$(PNR_CMD)" SIM_CMD="$(SIM_CMD)" bash tests/scan/run.sh || status=1; \
 	env SIM_CMD="$(SIM_CMD)" bash tests/reset/run.sh || status=1; \
