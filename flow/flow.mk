@@ -82,12 +82,12 @@ $(FINAL_DIR)/blesbok_itr.gds: $(STAMP_DIR)/gds.inputs
 	    -r flow/gds_merge.py > $(FLOW_DIR)/logs/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/gds.log; exit 1)
 	tail -3 $(FLOW_DIR)/logs/gds.log
 
-# Draw the routed layout
-INPUTS_image = $(FINAL_DIR)/blesbok_itr.gds flow/layout_image.py
-$(STAMP_DIR)/image.inputs: | $(FINAL_DIR)/blesbok_itr.gds
+# Draw the floorplan of the routed design, with the cells coloured by clock region
+INPUTS_image = $(FINAL_DIR)/blesbok_itr.def rtl/blesbok_itr.sv flow/layout_image.py
+$(STAMP_DIR)/image.inputs: | $(FINAL_DIR)/blesbok_itr.def
 doc/layout.png: $(STAMP_DIR)/image.inputs
-	klayout -zz -rd in_gds=$(FINAL_DIR)/blesbok_itr.gds -rd out_png=$@ \
-	    -r flow/layout_image.py > $(FLOW_DIR)/logs/image.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/image.log; exit 1)
+	klayout -zz -rd in_def=$(FINAL_DIR)/blesbok_itr.def -rd top_rtl=rtl/blesbok_itr.sv -rd platform_dir=$(PLATFORM_DIR) \
+	    -rd out_png=$@ -r flow/layout_image.py > $(FLOW_DIR)/logs/image.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/image.log; exit 1)
 	@echo "wrote $@"
 
 # Write the hand-off views: abstract, netlist, constraints, and a timing model and
