@@ -97,5 +97,55 @@ Each row is one run of the layout flow on Blesbok-ITR. Slacks are the flow's own
      - 0
      - 7,657
      - 53,040
+   * - :doc:`09-clean-checkout`
+     - 4d8efb7, edf69fd
+     - GDS, views, whole sign-off
+     - 
+     - 0
+     - +0.3 ps
+     - 0
+     - 0
+     - 
+     - 53,050
+   * - :doc:`10-reset-fix`
+     - 0ea060e, f55e17d
+     - GDS, whole sign-off
+     - +27.3 ps
+     - 0
+     - +8.1 ps
+     - 0
+     - 0
+     - 7,652
+     - 51,822
+   * - :doc:`11-sram-flavors`
+     - 0ea060e, f10e290 with changes
+     - routed, 1 violation
+     - +24.3 ps
+     - 0
+     - +15.8 ps
+     - 0
+     - 1
+     - 7,643
+     - 51,748
+   * - :doc:`12-fixed-drivers`
+     - 0ea060e, f10e290 with changes
+     - routed, extracted
+     - +8.9 ps
+     - 0
+     - +17.5 ps
+     - 0
+     - 0
+     - 7,661
+     - 52,011
+   * - :doc:`13-region-trim`
+     - 0ea060e, e933bdd
+     - GDS, sign-off timing
+     - +8.4 ps
+     - 0
+     - +11.1 ps
+     - 0
+     - 0
+     - 7,659
+     - 51,998
 
-Runs 06 and later report the hold slack as sign-off reads it, over both modes and all corners, and their setup slack as the flow extracts it. Run 03 reports its slacks at global routing, and run 01 its area at the clock tree and its cells after placement. Run 01 predates these records, and its figures come from the physical design page of that time.
+Runs 06 and later report the hold slack as sign-off reads it, over both modes and all corners, where sign-off judged them, and their setup slack as the flow extracts it. Runs 11 and 12 report the flow's own hold slack, and run 09 sign-off's figures alone, because its flow logs were not kept. Run 03 reports its slacks at global routing, and run 01 its area at the clock tree and its cells after placement. Run 01 predates these records, and its figures come from the physical design page of that time.
