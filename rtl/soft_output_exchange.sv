@@ -23,7 +23,11 @@ module soft_output_exchange
   // behind the ACS on its registered decisions, which keeps it off the path
   // metric recursion. Position D-1 is only read in the search cycle, so it
   // has no register.
-  logic [DEPTH-2:4] hard_path [16];
+  // Bit j of a hard path holds position j + 4. The range starts at 0 because
+  // synthesis names the bits of an unpacked entry by its declared range while
+  // the RTL reader of the register comparison numbers them from 0, and a range
+  // from 4 paired each register with the wrong bit.
+  logic [DEPTH-6:0] hard_path [16];
   logic [DEPTH-2:4][2:0] soft_path [16];
   logic [DEPTH-1:4] hard_next [16];
   logic [DEPTH-1:4][2:0] soft_next [16];
@@ -41,11 +45,11 @@ module soft_output_exchange
       logic [2:0] survivor_reliability;
 
       // Follow the survivor
-      assign hard_next[state][position] = decision[state] ? hard_path[PREDECESSOR_1][position - 1] : hard_path[PREDECESSOR_0][position - 1];
+      assign hard_next[state][position] = decision[state] ? hard_path[PREDECESSOR_1][position - 5] : hard_path[PREDECESSOR_0][position - 5];
       assign survivor_reliability = decision[state] ? soft_path[PREDECESSOR_1][position - 1] : soft_path[PREDECESSOR_0][position - 1];
 
       // Lower the reliability where the loser disagrees
-      assign paths_differ = hard_path[PREDECESSOR_0][position - 1] ^ hard_path[PREDECESSOR_1][position - 1];
+      assign paths_differ = hard_path[PREDECESSOR_0][position - 5] ^ hard_path[PREDECESSOR_1][position - 5];
       assign soft_next[state][position] = (paths_differ && (reliability[state] < survivor_reliability)) ? reliability[state] : survivor_reliability;
     end
 

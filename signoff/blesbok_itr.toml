@@ -81,10 +81,3 @@ reason = "the status word is held while the status request is high, and the fabr
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "every transfer is a single word to a register, so the burst type and protection are ignored, and htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
-
-# The equivalence job proves the placed and routed netlists equal to the RTL, but synthesis
-# folds the soft-output exchange's unread path positions and shares the early-decision
-# registers, so register pairs inside the detector do not match one to one.
-[[retimed]]
-registers = ["u_trellis_detector.*"]
-reason = "synthesis merges and drops soft-output path registers that no output reads; the equivalence job proves the netlist equal to the RTL as a whole"
