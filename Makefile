@@ -64,6 +64,17 @@ equiv:
 timing: final
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks -j 8 --out build/signoff/timing
 
+# Copy the small hand-off views into views/ for the repository
+COMMITTED_VIEWS = blesbok_itr.lef blesbok_itr_slow.lib blesbok_itr_fast.lib blesbok_itr_func.sdc blesbok_itr_shift.sdc
+views-commit: views
+	mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
+	@echo "copied $(COMMITTED_VIEWS) from $(VIEWS_DIR) to views/"
+
+# Compare the timing models with the routed block at each corner
+abstract-check: views
+	env VIEWS_DIR=$(VIEWS_DIR) sta -no_splash -exit scripts/check_abstract.tcl
+
 # Build everything from the checkout, then run the whole sign-off and the own checks
 signoff: gds views
 	status=0; \
@@ -77,6 +88,7 @@ signoff: gds views
 	env SCAN_DB=$(FINAL_DIR)/blesbok_itr.odb PNR_CMD="$(PNR_CMD)" SIM_CMD="$(SIM_CMD)" bash tests/scan/run.sh || status=1; \
 	env SIM_CMD="$(SIM_CMD)" bash tests/reset/run.sh || status=1; \
 	env EQUIV_DB=$(FINAL_DIR)/blesbok_itr.odb $(EQUIV_JOB) || status=1; \
+	env VIEWS_DIR=$(VIEWS_DIR) sta -no_splash -exit scripts/check_abstract.tcl || status=1; \
 	exit $$status
 
 # Excerpt the worst paths of the last whole sign-off run (SIGNOFF_RUN=05 writes runs/paths_signoff_05.rst)

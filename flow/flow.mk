@@ -90,15 +90,23 @@ doc/layout.png: $(STAMP_DIR)/image.inputs
 	    -rd out_png=$@ -r flow/layout_image.py > $(FLOW_DIR)/logs/image.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/image.log; exit 1)
 	@echo "wrote $@"
 
-# Write the hand-off views: abstract, netlist, constraints, and a timing model and
-# parasitics for each corner, every corner in a session of its own
-INPUTS_views = $(FLOW_DIR)/13_final.odb flow/views.tcl $(FLOW_SCRIPTS)
-$(STAMP_DIR)/views.inputs: | $(FLOW_DIR)/13_final.odb
+# Write the hand-off views: a timing model and parasitics for each corner, every corner in a
+# session of its own, then each mode's standalone constraints, the abstract, the netlist and
+# a copy of the GDS
+INPUTS_views = $(FLOW_DIR)/13_final.odb $(FINAL_DIR)/blesbok_itr.gds flow/views.tcl $(FLOW_SCRIPTS)
+$(STAMP_DIR)/views.inputs: | $(FLOW_DIR)/13_final.odb $(FINAL_DIR)/blesbok_itr.gds
 $(VIEWS_DIR)/blesbok_itr.lef: $(STAMP_DIR)/views.inputs
+	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs
 	for corner in slow fast; do \
 	    echo "views at the $$corner corner"; \
-	    env VIEWS_DIR=$(VIEWS_DIR) FLOW_CORNERS=$$corner $(PNR_CMD) flow/views.tcl \
+	    env VIEWS_DIR=$(VIEWS_DIR) FLOW_CORNERS=$$corner FLOW_MODE=func $(PNR_CMD) flow/views.tcl \
 	        > $(FLOW_DIR)/logs/views_$$corner.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/views_$$corner.log; exit 1; }; \
 	done
+	for mode in func shift; do \
+	    echo "views in $$mode mode"; \
+	    env VIEWS_DIR=$(VIEWS_DIR) FLOW_CORNERS="slow fast" FLOW_MODE=$$mode $(PNR_CMD) flow/views.tcl \
+	        > $(FLOW_DIR)/logs/views_$$mode.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/views_$$mode.log; exit 1; }; \
+	done
+	cp $(FINAL_DIR)/blesbok_itr.gds $(VIEWS_DIR)/blesbok_itr.gds
 	ls -l $(VIEWS_DIR)

@@ -2,27 +2,153 @@
 
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
-set ::timing_view 1
-open_stage 13_final
-set_propagated_clock [all_clocks]
 set views_dir [file normalize $::env(VIEWS_DIR)]
 file mkdir $views_dir
-set corner [lindex $corners 0]
 
-# Extract the routed wires at this corner
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-write_spef [file join $views_dir blesbok_itr_$corner.spef]
+# Commands that a standalone constraint file may hold
+set sdc_queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins
+                 all_inputs all_outputs all_clocks all_registers}
+set sdc_commands {create_clock create_generated_clock set_clock_uncertainty set_clock_latency
+                  set_clock_transition set_clock_groups set_propagated_clock set_case_analysis
+                  set_disable_timing set_driving_cell set_input_transition set_load set_max_transition
+                  set_max_capacitance set_max_fanout set_timing_derate set_input_delay set_output_delay
+                  set_max_delay set_min_delay set_false_path set_multicycle_path}
 
-# Write the timing model of this corner alone
-write_timing_model -corner $corner -library_name blesbok_itr_$corner [file join $views_dir blesbok_itr_$corner.lib]
-puts "wrote the $corner timing model"
+# Return a query as its own text, and remember the text so that it is written unquoted
+proc flat_query {name args} {
+    set text "\[[list $name {*}$args]\]"
+    dict set ::flat_queries $text 1
+    return $text
+}
 
-# Write the abstract, the routed netlist and the constraints once
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers [file join $views_dir blesbok_itr.lef]
-    write_verilog -remove_cells $physical_cells [file join $views_dir blesbok_itr.v]
-    foreach sdc {common.sdc func.sdc shift.sdc} {
-        file copy -force [file join $flow_root constraints $sdc] [file join $views_dir $sdc]
+# Write a constraint command with its arguments as they were resolved
+proc flat_command {name args} {
+    set line $name
+    foreach arg $args {
+        append line " " [expr {[dict exists $::flat_queries $arg] ? $arg : [list $arg]}]
     }
-    puts "wrote the abstract, netlist and constraints"
+    if {[llength $::flat_lines] && ($::flat_gap || [llength $::flat_pending])} {
+        lappend ::flat_lines ""
+    }
+    lappend ::flat_lines {*}$::flat_pending $line
+    set ::flat_pending {}
+    set ::flat_gap 0
+}
+
+# Resolve a port budget to the clock and the reference register that this session picks
+# The timer escapes no brackets in names, so they are escaped here for the pin query.
+proc flat_reference {clock} {
+    set words {}
+    foreach {option value} [at_mean_arrival $clock] {
+        if {$option eq "-reference_pin"} {
+            set value [flat_query get_pins [string map {[ \\[ ] \\]} [get_full_name $value]]]
+        }
+        lappend words $option $value
+    }
+    return $words
+}
+
+# Run a constraint file command by command, keeping the comments above each command
+# Files from outside the constraints folder are left out, and their procedures stand in
+# as aliases.
+proc flat_source {child file_name} {
+    set file_name [file normalize $file_name]
+    if {[file dirname $file_name] ne [file join $::flow_root constraints]} {
+        return
+    }
+    lappend ::flat_files [file join constraints [file tail $file_name]]
+    set outer [$child eval info script]
+    $child eval [list info script $file_name]
+    set channel [open $file_name]
+    set text [read $channel]
+    close $channel
+    set command ""
+    foreach line [split $text \n] {
+        if {$command eq "" && [string trim $line] eq ""} {
+            set ::flat_pending {}
+            set ::flat_gap 1
+            continue
+        }
+        if {$command eq "" && [string index [string trim $line] 0] eq "#"} {
+            lappend ::flat_pending $line
+            continue
+        }
+        append command $line \n
+        if {[info complete $command]} {
+            $child eval $command
+            set command ""
+        }
+    }
+    set ::flat_pending {}
+    $child eval [list info script $outer]
+}
+
+# Write a mode's constraints as one file with every variable, source and helper resolved
+proc write_standalone_sdc {mode out_file} {
+    set ::flat_lines {}
+    set ::flat_queries {}
+    set ::flat_pending {}
+    set ::flat_gap 0
+    set ::flat_files {}
+    set child [interp create]
+    foreach command $::sdc_queries {
+        $child alias $command flat_query $command
+    }
+    foreach command $::sdc_commands {
+        $child alias $command flat_command $command
+    }
+    $child alias source flat_source $child
+    $child alias at_mean_arrival flat_reference
+    flat_source $child [file join $::flow_root constraints $mode.sdc]
+    interp delete $child
+
+    set channel [open $out_file w]
+    puts $channel "# Blesbok-ITR $mode mode, standalone constraints"
+    puts $channel "# Generated by flow/views.tcl from [join $::flat_files { and }] on the routed block. Do not edit."
+    puts $channel "# A port delay with a reference pin counts from the clock arrival at that register, the one"
+    puts $channel "# nearest the mean arrival of its clock at the slow and fast corners."
+    puts $channel ""
+    puts $channel [join $::flat_lines \n]
+    close $channel
+}
+
+# Write one corner's parasitics and timing model
+# The session loads that corner alone, because with both loaded the fast model takes the
+# slow clock-to-output delays. The model is made without the driving cell, which would
+# otherwise add its delay to every arc. The timer sees the extracted wires only once the
+# SPEF is read back.
+if {[llength $corners] == 1} {
+    set corner [lindex $corners 0]
+    set ::timing_view 1
+    open_stage 13_final
+    set_propagated_clock [all_clocks]
+
+    set spef_file [file join $views_dir blesbok_itr_$corner.spef]
+    extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+    write_spef $spef_file
+    read_spef $spef_file
+
+    # Apply the tool layer's model settings, which time each gate input alone as sign-off does
+    run_hook timing_model
+    write_timing_model -corner $corner -library_name blesbok_itr_$corner [file join $views_dir blesbok_itr_$corner.lib]
+    puts "views: wrote the $corner parasitics and timing model"
+} else {
+    # Read the routed block with the parasitics of both corners before the mode's constraints,
+    # so that each port budget takes its reference register from the extracted clock tree
+    read_db [file join $out_dir 13_final.odb]
+    foreach corner $corners {
+        read_spef -corner $corner [file join $views_dir blesbok_itr_$corner.spef]
+    }
+    read_sdc [file join $flow_root constraints $flow_mode.sdc]
+
+    # Write the mode's standalone constraints
+    write_standalone_sdc $flow_mode [file join $views_dir blesbok_itr_$flow_mode.sdc]
+    puts "views: wrote the $flow_mode constraints"
+
+    # Write the abstract and the routed netlist once
+    if {$flow_mode eq "func"} {
+        write_abstract_lef -bloat_occupied_layers [file join $views_dir blesbok_itr.lef]
+        write_verilog -remove_cells $physical_cells [file join $views_dir blesbok_itr.v]
+        puts "views: wrote the abstract and the netlist"
+    }
 }

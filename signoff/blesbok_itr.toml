@@ -81,3 +81,16 @@ reason = "the status word is held while the status request is high, and the fabr
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "every transfer is a single word to a register, so the burst type and protection are ignored, and htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
+
+# The small hand-off views are kept in views/ and refreshed from the last build by make views-commit
+[[rebuilt]]
+committed = "views/blesbok_itr.lef"
+built = "build/views/blesbok_itr.lef"
+
+[[rebuilt]]
+committed = "views/blesbok_itr_*.lib"
+built = "build/views/blesbok_itr_*.lib"
+
+[[rebuilt]]
+committed = "views/blesbok_itr_*.sdc"
+built = "build/views/blesbok_itr_*.sdc"
