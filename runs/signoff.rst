@@ -1,7 +1,7 @@
 Sign-off runs
 =============
 
-Each row is one whole run of the sign-off command on a routed snapshot of the layout (``make signoff`` or ``signoff run signoff/blesbok_itr.toml`` with ``-D layout=`` pointing at the snapshot). The layout runs that made the snapshots are in the run table (:doc:`README`).
+Each row is one whole run of the sign-off command on a routed snapshot of the layout (``make signoff`` or ``signoff run signoff/blesbok_itr.toml`` with ``-D layout=`` pointing at the snapshot). The layout runs that made the snapshots are in the run table (:doc:`README`). The critical paths of each run from run 04 on are excerpted by ``make path-excerpt`` into ``runs/paths_signoff_NN.rst``. The out folders of runs 01 to 03 were not kept, so their paths survive only in the report lines below, and the excerpt of run 04 comes from a run of the slack check alone on the same layout, which gave the same slacks.
 
 .. list-table::
    :header-rows: 1
@@ -42,6 +42,13 @@ Each row is one whole run of the sign-off command on a routed snapshot of the la
      - 1.57%
      - OPEN
      - none; rtl open under its pending row
+   * - :ref:`signoff-05`
+     - 17c3566 (RTL), layout run 14
+     - +19.6 ps
+     - +9.9 ps (func), +7.5 ps (shift)
+     - 1.57%
+     - PASS
+     - none
 
 .. _signoff-01:
 
@@ -194,3 +201,56 @@ This run judged the layout of run 03 again, with the register check's row in ``s
    OPEN  rtl          0 of 1 items passed, 2341 s
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF OPEN blesbok_itr (not signed off): 28 passed; open: rtl
+
+The critical paths of this layout are in ``runs/paths_signoff_04.rst``. Setup at the slow corner is held by ``clk_dsp`` arithmetic: the 100 worst endpoints lie in the timing loop, the trellis detector, the LMS equalizer and the interpolator, and the worst path (``u_timing_loop.timing_error[0]`` to the loop filter's ``proportional_product[22]``, +34.6 ps) spends 792.9 ps of the 888 ps period in 21 logic levels, about half of them one carry chain. About 160 ps of it goes before the arithmetic starts, in the launching flop with 11 loads and the inverter after it with 16, so a stronger or duplicated ``timing_error`` register would be tried first, since another pipeline stage counts against the 18-cycle loop limit. Functional hold at the fast corner is held by the output SRAMs' chip enables (+8.1 ps, an estimate on the typical-only view), which must cover the macro's 50 ps hold time against a macro clock 24.3 ps later than the launching register's. Shift hold is held by the sample-bus ports (``fe_valid``, +10.5 ps), which the shift constraints time with no minimum input delay. The flow repairs hold with those constraints only after the tree, so a shift-mode repair after global routing would be tried next.
+
+.. _signoff-05:
+
+Run 05: the closed layout
+-------------------------
+
+This run judged the layout of run 14: the RTL of 17c3566, whose hard-path bits are numbered from 0 so that the register comparison pairs them (:doc:`register-comparison`), the fixed outline, and a tree trimmed to the regional plan on the extracted wires. It was run with ``--record`` and wrote the figures of ``runs/signoff.csv``. Every check passed, the register comparison among them, with no ``[[retimed]]`` entry and no pending row:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1240 s
+   PASS  slack        42 of 42 items passed, 299 s
+   PASS  clocks       22 of 22 items passed, 912 s
+   PASS  drc          3 of 3 items passed, 1916 s
+   PASS  mutants      2 of 2 items passed, 1972 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS blesbok_itr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The committed views were added after this run had read the configuration, so it had no ``[[rebuilt]]`` entry to judge. The goal on ``die_area_um2`` passed at 55,549 um2. The project's checks on the same database passed: every ``clk_dsp`` sink within 20 ps of the plan in sign-off's parasitics (283.2 to 307.5 ps), skew 25.5 ps, insertion 322.9 ps with the derate, gated share 99.8%, gate enables with at least 443.6 ps of setup slack, SLVT share 15.1%, scan shift through all eight chains, the four-state reset run, the equivalence job on the final database, and the timing models against the block (32 of 32 within 0.8 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 03
+     - Run 05
+   * - Cells (synthesis, placed)
+     - 44,839, 51,832
+     - 44,839, 51,978
+   * - Die (width by height)
+     - 199.75 by 278.10 um, 55,549 um2
+     - 199.746 by 278.100 um, 55,549 um2
+   * - Setup slack, func, SS / TT / FF
+     - +34.6 ps at SS
+     - +19.6 / +163.3 / +225.3 ps
+   * - Hold slack, func FF, shift FF
+     - +8.1 ps, +10.5 ps
+     - +9.9 ps, +7.5 ps
+   * - clk_dsp latency (SS, mean), skew, port skew
+     - 285 ps, 20.3 ps
+     - 282.5 ps, 15.1 ps, 6.8 ps
+   * - Power (workload, TT), static IR drop
+     - 142 mW, 1.57%
+     - 142 mW, 1.57% (11.0 mV)
+   * - Register comparison
+     - error
+     - PASS, 7,042 of 8,188 registers proved
+
+The critical paths are in ``runs/paths_signoff_05.rst``. Setup at the slow corner is held by the trellis detector's add-compare-select: the worst path runs from ``u_acs.path_metric[0]`` to ``u_acs.reliability[24]`` (+19.6 ps) through 26 logic levels that take 788.5 ps of the 888 ps period, and the 100 worst endpoints lie in the detector, the timing loop, the equalizer and the interpolator. The reliability update compares the two path metrics of a state after the add, so it is the longest arithmetic in the recursion. SLVT cells on that compare, where the share stands at 15.1% against the limit of 25%, would be tried first, because the recursion must close in one cycle. Functional hold at the fast corner is again held by output bank 3's chip enable (+9.9 ps, an estimate on the typical-only view). Shift hold is held by ``scan_in[7]`` into the first flop of its chain (+7.5 ps) and by the sample-bus ports (+9.9 ps and more): the data path of two gates must cover the hold time and a capture clock 24.9 ps later than the port's reference. Repeating the shift-mode hold repair after global routing, with the shift constraints, would be tried next.
+
