@@ -26,16 +26,16 @@ You build the layout with the make targets of ``flow/flow.mk``. Each stage write
    * - ``gds``
      - ``build/flow/final/blesbok_itr.gds``, the final DEF with the cell layouts merged in
    * - ``image``
-     - ``doc/layout.png``, drawn from the GDS
+     - ``doc/layout.png``, the floorplan drawn from the final DEF, with the cells coloured by clock region
    * - ``views``
-     - ``build/views``: abstract LEF, a Liberty model and SPEF for each corner, the routed netlist and the constraints
+     - ``build/views``: the GDS, abstract LEF, a Liberty model and SPEF for each corner, the routed netlist and standalone constraints for each mode. ``views-commit`` copies the small ones into ``views/``
 
 ``scripts/check_floorplan.py`` then holds the result to the figures on this page and prints a line for each item. ``flow/README.rst`` lists which stage writes which file.
 
 Floorplan
 ---------
 
-The core is sized for a starting utilization of 53%, counting the standard cells of the scan netlist and the macros over the core area. The floorplan stage counts each flop at the area of its scan twin, since the flops are swapped after the floorplan. The height is 1.4 times the width.
+The outline is the SoC's reserved rectangle, fixed at the RTL freeze: a die of 199.746 by 278.100 um (55,549 um2) with the core 2.16 um inside it on every side. It was sized at the freeze for a starting utilization of 53%, counting the standard cells of the scan netlist and the macros over the core area, with the height 1.4 times the width. The die and core coordinates stand in ``flow/settings.tcl``, and the floorplan stage prints the utilization of each new netlist in that core. Each flop counts at the area of its scan twin, since the flops are swapped after the floorplan. The floorplan check fails when the DEF's die or core differs from the settings, or when the starting utilization moves more than one point from 53%.
 
 .. list-table::
    :header-rows: 1
@@ -44,19 +44,17 @@ The core is sized for a starting utilization of 53%, counting the standard cells
    * - Quantity
      - Value
    * - Cells from synthesis (soft-output depth 32)
-     - 45,854, of which 8,184 registers
+     - 44,837
    * - Standard-cell area of the scan netlist
-     - 7,004 um2
+     - 7,029 um2
    * - Macro area (fifteen 16.72 x 84.0 um, one 8.36 x 28.0 um)
      - 21,301 um2
-   * - Core area at 53%
-     - 53,406 um2
    * - Core, width by height
-     - 195.32 by 273.51 um
-   * - Die, with 2.16 um on each side
-     - 199.64 by 277.83 um (55,466 um2)
-
-The width is rounded up to the 0.054 um site and the height to the 0.27 um row. The core is never made lower than three macro rows and two 5 um gaps (262 um), which does not bind at this size. Placement repairs raise the utilization to 54.0%, and the clock tree and later repairs add about 190 um2 more.
+     - 195.426 by 273.780 um (53,504 um2)
+   * - Starting utilization
+     - 53.0%
+   * - Die
+     - 199.746 by 278.100 um (55,549 um2)
 
 Macros
 ------
@@ -228,7 +226,7 @@ Clock plan
      - 15
      - 0
 
-Every region is planned at 290 ps of latency at the slow corner with propagated clocks. The flow reports late arrivals with the 5% clock derate, which read about 15 ps above the underated latency, and every region of the routed design lies within 20 ps of the plan in either reading (see the results below). Every ``clk_dsp`` flop and SRAM clock pin must see at most 350 ps, the skew must stay within 80 ps, and every pin of a region must lie within 20 ps of the plan. Of the 6,486 ``clk_dsp`` flops, 6,471 (99.8%) are behind a regional gate. ``clk_fe`` feeds 1,196 flops in the north-west and ``clk_fab`` feeds 502 flops in the south-west together with the coefficient SRAM's write clock.
+Every region is planned at 290 ps of latency, read as the latest rising arrival at the slow corner with propagated clocks and extracted wires, without the 5% clock derate. The plan is stated and judged in that one reading. Every ``clk_dsp`` flop and SRAM clock pin of a region must lie within 20 ps of the plan, from 270 to 310 ps. With the derate, every ``clk_dsp`` flop and SRAM clock pin must see at most 350 ps, and the skew must stay within 80 ps. Of the 6,486 ``clk_dsp`` flops, 6,471 (99.8%) are behind a regional gate. ``clk_fe`` feeds 1,196 flops in the north-west and ``clk_fab`` feeds 502 flops in the south-west together with the coefficient SRAM's write clock.
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -239,7 +237,14 @@ An SRAM clock pin has 25 fF of load and sits at the top corner of the macro's pi
 - The net from the driver to the pin gets a non-default rule of five times the width and twice the spacing on M5, M6 and M7, and the router keeps it on M6 and M7. M4 keeps its own width, because a wide wire there cannot reach the dense pins of the macro edge.
 - M2 and M3 are obstructed over the two gaps between macro rows. Without that, the router takes the SRAM clock runs onto thin M2 along the empty gap, which triples their slew.
 
-The tree builder prices the wide wire as a narrow one and would clock the far macros about 50 ps early. After the tree is built, the stage adds a small buffer ahead of each driver whose macro is more than 10 ps early, round by round, until every macro lies within 10 ps of the mean register latency. The coefficient SRAM faces the logic and needs none of this.
+Each driver is fixed on the first full-length row at or below its staggered height before any legalization, so that later repairs move the cells around it and never the driver. The rows above the output SRAMs' clock pins stop short of the array, and drivers that the legalizer had moved there ended beside each other's wide wires.
+
+The tree builder prices the wide wire as a narrow one and would clock the far macros about 50 ps early. After the tree is built, the stage adds a small buffer ahead of each driver whose macro is more than 10 ps early, round by round. Each buffer moves its macro by about 30 ps, which is too coarse for the plan, so each one then takes the drive and threshold flavor (``BUFx2`` to ``BUFx6f``, RVT to SLVT) that leaves its macro nearest the mean latency of its region's registers. The global routing stage repeats that choice on the routed wires. The coefficient SRAM faces the logic and needs none of this.
+
+Regional trim
+~~~~~~~~~~~~~
+
+The tree builder sets no latency target, and its regions came out from 278 to 289 ps on the same netlist, while the placement and global-route estimates read them 10 to 20 ps away from the extracted figures, and not by the same amount in each region. The ECO stage therefore trims the tree on the extracted wires. Each gate drives one root buffer, which takes the master from ``BUFx8`` to ``BUFx24`` and RVT to SLVT that brings the region's register mean nearest the plan. The SRAM delay buffers are then chosen again against the new means, and the stage repairs timing and routes the changed nets. A region counts as off the plan beyond 3 ps, and an SRAM clock pin beyond 5 ps from its region's mean.
 
 Scan
 ----
@@ -271,7 +276,7 @@ After the power grid, every ``DFFHQN`` flop of any threshold flavor is rebuilt a
 Results
 -------
 
-The figures below come from the flow's own timing at the slow corner for setup and the fast corner for hold, in functional mode, with the constraints read again after the tree so that port budgets count from the mean clock arrival. Placement uses ideal clocks and estimated wires, the clock tree stage propagated clocks and estimated wires, global routing the wires of the global routes, and the routed design extracted parasitics. They are from the RTL of commit 4d8efb7. Every path through an SRAM rests on its typical-only view, so those figures are estimates.
+The figures below come from the flow's own timing of layout run 14 (RTL of commit 17c3566), at the slow corner for setup and the fast corner for hold, in functional mode, with the constraints read again after the tree so that port budgets count from the mean clock arrival. Placement uses ideal clocks and estimated wires, the clock tree stage propagated clocks and estimated wires, global routing the wires of the global routes, and the routed design the flow's extraction. Every path through an SRAM rests on its typical-only view, so those figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -283,10 +288,10 @@ The figures below come from the flow's own timing at the slow corner for setup a
      - Global route
      - Routed
    * - Worst setup slack, slow
-     - +16.4 ps
-     - +15.2 ps
-     - +10.2 ps
-     - +13.3 ps
+     - +19.2 ps
+     - +14.7 ps
+     - +11.1 ps
+     - +14.3 ps
    * - Total negative slack, slow
      - 0
      - 0
@@ -294,75 +299,26 @@ The figures below come from the flow's own timing at the slow corner for setup a
      - 0
    * - Worst hold slack, fast
      - 
-     - +10.0 ps
-     - +17.3 ps
-     - +14.2 ps
+     - +10.1 ps
+     - +15.7 ps
+     - +17.4 ps
    * - Standard cells (no taps or fill)
-     - 50,233
-     - 52,421
-     - 53,040
-     - 53,040
+     - 49,198
+     - 51,370
+     - 51,784
+     - 51,968
    * - Standard-cell area
-     - 7,356 um2
-     - 7,594 um2
-     - 7,657 um2
-     - 7,657 um2
+     - 7,378 um2
+     - 7,613 um2
+     - 7,644 um2
+     - 7,659 um2
 
-The closest ``clk_dsp`` endpoints after placement are the branch-metric differences, the gain stage's output, the equalizer's tap products and the loop filter's period. The hold repair in shift mode, with its 20 ps margin, adds 1,437 buffers after the clock tree, most of them on the scan paths between neighbouring flops. Global routing leaves no overflow beyond the real capacity (157 gcell edges use part of the 25% reserve), detailed routing leaves no violation, and the design has no antenna violation by the technology LEF's rules. The rows are filled with 90,562 decoupling capacitors and fillers.
-
-Clock results
-~~~~~~~~~~~~~
-
-These figures are from the routed and extracted design at the slow corner, as late arrivals with the 5% derate. The slew is the largest over every ``clk_dsp`` register and macro clock pin of the region.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 26 18 16 16
-
-   * - Region
-     - Latency
-     - Mean
-     - Off the plan
-     - Slew
-   * - Capture
-     - 285.2 to 309.9 ps
-     - 291.4 ps
-     - -4.8 to +19.9 ps
-     - 41.0 ps
-   * - Filters
-     - 297.2 to 303.6 ps
-     - 300.6 ps
-     - +7.2 to +13.6 ps
-     - 34.1 ps
-   * - Detector
-     - 294.2 to 303.7 ps
-     - 299.9 ps
-     - +4.2 to +13.7 ps
-     - 38.5 ps
-   * - Output
-     - 290.8 to 306.7 ps
-     - 293.8 ps
-     - +0.8 to +16.7 ps
-     - 45.7 ps
-   * - Control
-     - 291.8 to 298.4 ps
-     - 295.9 ps
-     - +1.8 to +8.4 ps
-     - 37.2 ps
-   * - Ungated branch
-     - 300.3 to 302.1 ps
-     - 301.5 ps
-     - +10.3 to +12.1 ps
-     - 27.2 ps
-
-Over all 6,502 ``clk_dsp`` pins the insertion delay is 285.2 to 309.9 ps against the limit of 350 ps, and the skew is 24.7 ps against 80 ps. The SRAM clock pins see at most 45.7 ps of slew at the slow corner, where the tree before the SRAM drivers gave them 268 ps. ``clk_fe`` and ``clk_fab`` have trees of 133 to 135 ps and 136 to 142 ps of latency at the clock tree stage.
-
-The regional plan is fixed at the RTL freeze (commit 4d8efb7) at 290 ps for every region and for the ungated branch, from the means in the table, which lie 1.4 to 11.5 ps above it. The clock-figure script holds every sink of a region to within 20 ps of that plan. Note that the tree builder sets no target for the latency. Its insertion delay moved by up to 30 ps between netlists (run 07 came out at 305 to 329 ps), so each new netlist must be checked against the plan again.
+The hold repair in shift mode, with its 20 ps margin, adds 1,269 buffers after the clock tree, most of them on the scan paths between neighbouring flops. Global routing leaves no overflow beyond the real capacity (176 gcell edges use part of the 25% reserve), detailed routing leaves no violation, and the design has no antenna violation by the technology LEF's rules. The rows are filled with 90,732 decoupling capacitors and fillers.
 
 Sign-off timing
 ~~~~~~~~~~~~~~~
 
-Sign-off's slack, electrical and clock checks pass on the final DEF. They extract the layout afresh and time each mode at each corner on its own.
+Sign-off run 05 passed on this layout, every check included. It extracts the layout afresh and times each mode at each corner on its own.
 
 .. list-table::
    :header-rows: 1
@@ -370,29 +326,116 @@ Sign-off's slack, electrical and clock checks pass on the final DEF. They extrac
 
    * - Figure
      - Limit
-     - Sign-off
-   * - Setup slack, functional, slow
+     - Sign-off run 05
+   * - Setup slack, functional, slow / typical / fast
      - 0 or better
-     - +17.5 ps
+     - +19.6 / +163.3 / +225.3 ps
    * - Hold slack, functional, fast
      - 0 or better
-     - +15.7 ps
+     - +9.9 ps
    * - Hold slack, shift, fast
      - 0 or better
-     - +0.3 ps
-   * - ``clk_dsp`` mean latency, slow
+     - +7.5 ps
+   * - ``clk_dsp`` mean latency, slow (with derate)
      - 
-     - 276 ps
+     - 282.5 ps
    * - ``clk_dsp`` skew
      - 80 ps
-     - 20.3 ps
+     - 15.1 ps
    * - Skew at port registers
      - 30 ps
-     - 9.9 ps
+     - 6.8 ps
    * - Clock-pin slew, typical
      - 60 ps
-     - 27.6 ps
+     - 29.2 ps
+   * - Static IR drop, per rail
+     - 2%
+     - 1.57% (11.0 mV)
 
-The shift hold of ``scan_in[7]`` passes by a fraction of a picosecond, because the repair after the clock tree saw a longer wire than the router drew.
+The clock-figure script on the same database and sign-off's slow SPEF passed: every region's sinks lie from 283.2 to 307.5 ps against the plan of 290 ps, the skew is 25.5 ps and the insertion delay with the derate 322.9 ps. The critical paths and what limits them are in the record of sign-off run 05 in ``runs/``.
 
-The runs that led to these figures are recorded in ``runs/``.
+Trunk plan and measured latencies
+---------------------------------
+
+This section is the clock hand-off for the SoC top. Every figure in it comes from the layout of run 14 (commit 17c3566), timed with the parasitics that sign-off run 05 extracted, one corner at a time and without derate, by ``scripts/clock_latencies.tcl`` (``make clock-latencies``). Latencies count from the ``clk_dsp``, ``clk_fe`` or ``clk_fab`` pin of the block.
+
+``clk_dsp`` enters the west edge between ``llr_data[63]`` and ``llr_data[64]`` (y = 136.72 um) and runs east on a buffered trunk to the gate cluster, an 8 um square at (48.0, 139.0) um that holds the five regional gates and the always-enabled gate of the ungated branch. The tree builder balances the regions at the gates' outputs, so it delays the trunk to each gate by a different amount: a region with a deeper tree below its gate gets an earlier gate. Every region, the ungated branch included, is planned at 290 ps at the slow corner, and each of its register and SRAM clock pins must lie within 20 ps of that plan.
+
+.. list-table:: ``clk_dsp`` latency by region (ps)
+   :header-rows: 1
+   :widths: 16 14 8 10 19 19 14
+
+   * - Region
+     - Gate
+     - Plan, slow
+     - Gate clock pin, slow / fast
+     - Registers, slow (min, mean, max)
+     - Registers, fast (min, mean, max)
+     - SRAM clock pins, slow / fast (min to max)
+   * - Capture
+     - ``u_cg_capture``
+     - 290
+     - 56.2 / 30.5
+     - 283.2, 289.4, 292.6
+     - 165.9, 168.6, 172.9
+     - 292.7 to 304.9 / 173.4 to 187.0
+   * - Filters
+     - ``u_cg_filters``
+     - 290
+     - 126.4 / 72.4
+     - 286.4, 289.9, 291.6
+     - 164.1, 167.8, 169.8
+     - 293.9 / 169.7
+   * - Detector
+     - ``u_cg_detector``
+     - 290
+     - 102.6 / 58.2
+     - 286.3, 290.8, 294.9
+     - 163.9, 169.3, 174.5
+     - 
+   * - Output
+     - ``u_cg_output``
+     - 290
+     - 98.1 / 55.3
+     - 286.5, 290.9, 293.0
+     - 162.9, 167.5, 169.7
+     - 289.0 to 307.5 / 167.7 to 183.1
+   * - Control
+     - ``u_cg_control``
+     - 290
+     - 147.2 / 84.3
+     - 285.3, 288.4, 291.3
+     - 157.9, 161.5, 164.7
+     - 
+   * - Ungated branch
+     - ``u_cg_free``
+     - 290
+     - 193.9 / 112.1
+     - 288.6, 290.1, 290.8
+     - 164.1, 166.1, 167.1
+     - 
+
+The registers that launch ``llr_valid``, ``llr_last`` and ``llr_data`` or capture ``llr_ready`` (430 clock pins) see 286.6 to 292.2 ps, 290.8 ps on average, at the slow corner and 162.9 to 168.9 ps, 167.4 ps on average, at the fast corner. The LLR stream's budgets count from that mean, so the decoder's tree must deliver ``clk_dsp`` to its own LLR registers at the same latency, measured from the same source, to within the skew that the SoC allows across the boundary.
+
+The SRAM clock pins are the latest sinks of their regions: with sign-off's extraction they read about 10 ps later than the flow's, because sign-off takes their wide M6 runs at the minimum width (run 10). The clock-figure script judges them in sign-off's reading.
+
+``clk_fe`` and ``clk_fab`` are plain trees from their pins, with no gates:
+
+.. list-table:: ``clk_fe`` and ``clk_fab`` latency (ps)
+   :header-rows: 1
+   :widths: 20 14 33 33
+
+   * - Clock
+     - Sinks
+     - Slow (min, mean, max)
+     - Fast (min, mean, max)
+   * - ``clk_fe``
+     - 1,196
+     - 120.3, 122.9, 124.3
+     - 70.5, 72.7, 74.3
+   * - ``clk_fab``
+     - 503
+     - 128.5, 131.8, 135.4
+     - 77.9, 83.1, 85.9
+
+The sample bus is timed at the pin against the forwarded ``clk_fe``, so the front end does not need to balance against this tree. The AHB port's budgets count from the mean ``clk_fab`` arrival at the port registers, so the fabric's tree should reach its side of the port near 132 ps at the slow corner.

@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-Sign-off measures most of the targets of Blesbok-ITR. A few it does not measure, and the project checks those with its own scripts: the ``clk_dsp`` tree figures, the SLVT share, a shift through every scan chain and a four-state reset simulation. The equivalence job that CI runs after placement is described here as well. Each check prints a line for every item it judges, ends with a count or a verdict, and exits non-zero on any miss. A check that cannot run, because a database, a tool or a variable is missing, also fails.
+Sign-off measures most of the targets of Blesbok-ITR. A few it does not measure, and the project checks those with its own scripts: the ``clk_dsp`` tree figures, the SLVT share, a shift through every scan chain, a four-state reset simulation and the timing models against the routed block. The equivalence job that CI runs after placement, the floorplan check and two scripts that only report (the trunk plan's latencies and the critical-path excerpt) are described here as well. Each check prints a line for every item it judges, ends with a count or a verdict, and exits non-zero on any miss. A check that cannot run, because a database, a tool or a variable is missing, also fails.
 
 Run the checks through make, which sets the tool commands and ``PLATFORM_DIR``. Build products go to ``build/checks``.
 
@@ -27,11 +27,23 @@ Run the checks through make, which sets the tool commands and ``PLATFORM_DIR``. 
    * - ``equiv``
      - the equivalence job in ``tools/``
      - The placed database (``EQUIV_DB``) and the RTL
+   * - ``abstract-check``
+     - ``scripts/check_abstract.tcl``
+     - The views of ``build/views`` (``VIEWS_DIR``): both timing models, the routed netlist and both SPEF files
+   * - ``ci``, last step
+     - ``scripts/check_floorplan.py``
+     - The scan-replaced and the placed DEF
+   * - ``clock-latencies``
+     - ``scripts/clock_latencies.tcl``
+     - The final database and sign-off's SPEF of each corner (reports only)
+   * - ``path-excerpt``
+     - ``scripts/path_excerpt.py``
+     - A sign-off run's out folder (reports only)
 
 Clock figures
 -------------
 
-The script reads the database with the slow-corner libraries and the functional constraints, propagates the clocks, and takes extracted wires when you give a SPEF, or else estimates them from the placement. It follows the clock net from each of the six gates (``u_cg_capture``, ``u_cg_filters``, ``u_cg_detector``, ``u_cg_output``, ``u_cg_control`` and the free branch ``u_cg_free``) through buffers, inverters and any further gates down to the flop and SRAM clock pins. Every ``clk_dsp`` register must be reached this way, and a sink that hangs on the trunk outside every gate is reported as a miss.
+The script reads the database with the slow-corner libraries and the functional constraints, propagates the clocks, and takes extracted wires from the SPEF that you give, or extracts a routed database itself, or else estimates the wires from the placement. ``make signoff`` gives it the SPEF of sign-off's slow corner. It follows the clock net from each of the six gates (``u_cg_capture``, ``u_cg_filters``, ``u_cg_detector``, ``u_cg_output``, ``u_cg_control`` and the free branch ``u_cg_free``) through buffers, inverters and any further gates down to the flop and SRAM clock pins. Every ``clk_dsp`` register must be reached this way, and a sink that hangs on the trunk outside every gate is reported as a miss.
 
 .. list-table::
    :header-rows: 1
@@ -47,8 +59,8 @@ The script reads the database with the slow-corner libraries and the functional 
      - at most 80 ps
      - Latest minus earliest of the same arrivals
    * - Latency of each region
-     - within 20 ps of 290 ps
-     - Mean arrival over the region's sinks, without derate
+     - every sink within 20 ps of 290 ps
+     - Earliest and latest rising arrival over the region's flop and SRAM clock pins, without derate
    * - Gated share
      - at least 85%
      - ``clk_dsp`` flops behind one of the five regional gates, over all ``clk_dsp`` flops
@@ -56,9 +68,9 @@ The script reads the database with the slow-corner libraries and the functional 
      - slack of 0 or more
      - Setup slack of the clock-gating check at each regional gate's ``ENA``
 
-The regional latencies are taken without derate because the tree was planned and balanced that way. The 5% late derate moves every region by about 15 ps, so a plan quoted with the derate would be near 305 ps. The table also shows each region's latest derated arrival. The free branch's enable is tied high and has no check.
+The regional latencies are taken without derate, the one reading in which :doc:`physical` states the plan. The 5% late derate moves every region by about 15 ps, so a plan quoted with the derate would be near 305 ps. A region passes only when its earliest and its latest sink both lie within 20 ps of the plan, and the script lists every sink outside that band. The table also shows each region's mean and its latest derated arrival. The free branch's enable is tied high and has no check.
 
-Run the script in the router, on its own database. It also reads a DEF, for OpenROAD, but OpenROAD's timer passes no clock edge through a gate whose enable is tied high, so there the free branch and the enable flops beside the gates are untimed and the check fails. If the plan in :doc:`physical` changes at RTL freeze, ``region_plan`` in the script must follow it.
+Run the script in the router, on its own database. It also reads a DEF, for OpenROAD, but OpenROAD's timer passes no clock edge through a gate whose enable is tied high, so there the free branch and the enable flops beside the gates are untimed and the check fails. The script takes the plan and its tolerance from ``flow/settings.tcl`` (``region_plan``, ``region_tolerance``), which the ECO stage trims the tree to as well.
 
 SLVT share
 ----------
@@ -101,6 +113,21 @@ Equivalence
 
 The equivalence job proves the placed netlist, with its scan chains stitched, equal to the RTL. The reference is written from the RTL with ``scan_out`` removed, and a copy of the netlist has ``scan_out`` removed too. ``scan_en`` is held at 0 and the three clocks are listed. No reset is named, so the netlist must match the RTL from any start state. Because the clocks are asynchronous, the checker's rule against pulses on clocks and resets is switched off, so glitches and crossings are left to sign-off. The SRAMs are compared at their pins. Only a proof passes. An answer of "not equivalent" and no answer within the time budget (``EQUIV_BUDGET_S``, 900 s by default) both fail.
 
+Timing models
+-------------
+
+The check reads each corner's timing model as the only cell of a small top, and the routed netlist with that corner's SPEF, each in a timer session of its own, and times both with the same ports, clocks, 30 ps of input slew and 5 fF of output load. For each port group (the sample bus on ``clk_fe``, the LLR stream on ``clk_dsp``, the AHB port and ``irq`` on ``clk_fab``, the resets, and the scan ports in shift mode) it compares the worst setup and hold requirement of the inputs and the latest and earliest clock-to-output time of the outputs, and it compares the earliest and latest ``clk_dsp`` insertion that the model carries with the block's. Each pair must agree within 3 ps, or within 1% of the block's figure where that is larger. The model interpolates its tables linearly where the block's delays curve, and it takes the derate as one factor over a whole clock-to-output path, and each of these is worth about a picosecond, well inside the 8 ps hold and 30 ps setup uncertainty of ``clk_dsp``. Shift mode is timed with ``scan_en`` low, because the timer passes no rising edge through a clock gate whose test enable is held high. The resets and scan inputs have no hold arc, because the constraints check neither.
+
+Floorplan
+---------
+
+``scripts/check_floorplan.py`` holds the scan-replaced and the placed DEF to the floorplan and scan targets of :doc:`physical`: the die and core against the fixed outline in ``flow/settings.tcl``, the starting utilization within a point of 53%, the aspect, the keep-outs and narrow gaps, the macro array, rows and pin edges, the pin side, order and layers, the routing and supply layers, the SLVT share, the scan flops and each chain. CI runs it after placement.
+
+Reports
+-------
+
+``scripts/clock_latencies.tcl`` prints the latency of each regional gate's clock pin, of each region's registers and SRAM clock pins, of the LLR port registers and of the ``clk_fe`` and ``clk_fab`` sinks, at one corner and without derate. It judges nothing, but fails on a pin with no arrival. ``scripts/path_excerpt.py`` reads a sign-off run's setup and hold reports and endpoint table and writes the worst paths of each check with their terms and slowest stages. It fails when a report or a section it needs is missing or does not add up.
+
 Failure on a bad input
 ----------------------
 
@@ -116,6 +143,21 @@ Every check was run once on an input with a known fault and failed as expected. 
    * - Clock figures
      - The placed database before clock tree synthesis
      - Insertion, skew and all six regions failed
+   * - Clock figures, every sink
+     - The layout of sign-off runs 03 and 04, with sign-off's slow SPEF
+     - Capture failed, -8.7 to +26.1 ps off the plan, five SRAM clock pins listed
+   * - Timing models
+     - A views folder whose slow model is the fast one
+     - 15 of 32 figures failed
+   * - Timing models
+     - A truncated slow model and no fast model
+     - 17 failed as unread or missing
+   * - Floorplan
+     - A DEF copy with a die 2.16 um larger each way
+     - Outline and utilization failed
+   * - Path excerpt
+     - A missing hold report, a path cut off, one altered delay
+     - Each failed
    * - SLVT share
      - A DEF copy with every RVT inverter, buffer and ``AO32`` made SLVT
      - 47.2% against 25%, failed
