@@ -1,14 +1,45 @@
 Integration notes
 =================
 
-Blesbok-ITR is delivered as one hard block, ``blesbok_itr``, with its GDS, LEF, Liberty timing views for the slow and fast corners, the routed netlist, SPEF and the SDC of each mode. The SoC carries two copies, one per actuator, each abutting the read-channel spine on its west edge. This page lists what you need to place, connect and time the block at the SoC top.
+Blesbok-ITR is delivered as one hard block, ``blesbok_itr``, with its GDS, an abstract LEF, a Liberty timing model for the slow and the fast corner, the routed netlist, SPEF for each corner and standalone constraints for each mode. The SoC carries two copies, one per actuator, each abutting the read-channel spine with its pin edge. This page gives what you need to place, connect, power and time the block at the SoC top. The clock latencies that the top's trees must meet are in :doc:`physical` (Trunk plan and measured latencies).
 
-Placement and pins
-------------------
+Views
+-----
 
-Every signal pin is on the west edge, in the spine's order from north to south: the sample group, the LLR group, the AHB group, then the test ports. Each bus runs in ascending bit order from north. Clock and reset pins sit inside their own group. Keep the spine's wires in the same order, so that no bus crosses another at the boundary.
+``make views`` writes every view from the final database into ``build/views``, and the small ones are committed under ``views/``. Sign-off compares the committed views with the rebuilt ones on every whole run.
 
-The block's supply pins are its M9 straps (VDD and VSS). The block routes signals on M1 to M7 and uses M8 and M9 for power only, so the SoC can route over the block on M8 and M9 only where it keeps clear of those straps.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Content
+   * - ``blesbok_itr.gds``
+     - The layout, with the standard cells merged in. The SRAM macros are the kit's abstract placeholders and carry no layout of their own
+   * - ``blesbok_itr.lef``
+     - Abstract: the outline, 380 signal pins on M4 along the west edge, VDD and VSS as M9 straps, and obstructions on M1 to M9 over the whole outline
+   * - ``blesbok_itr_slow.lib``, ``blesbok_itr_fast.lib``
+     - Timing models of the routed block, each written in a session with that corner alone, from the functional constraints without a driving cell
+   * - ``blesbok_itr.v``
+     - Routed netlist without fill, decap and tap cells
+   * - ``blesbok_itr_slow.spef``, ``blesbok_itr_fast.spef``
+     - Parasitics of the routed block at each corner
+   * - ``blesbok_itr_func.sdc``, ``blesbok_itr_shift.sdc``
+     - Standalone constraints of each mode
+
+GDS, netlist and SPEF are built by ``make views`` and are not committed.
+
+Placement
+---------
+
+Each copy abuts the spine with its pin edge. The copy east of the spine stands in R0, and the copy west of it in MY, mirrored about its vertical axis, so that its pins face the spine. Both keep the pins in the spine's order from north to south. The pins lie on the block's horizontal M4 tracks, which start 0.012 um above its origin at a pitch of 0.048 um, so place each copy at a y origin on a multiple of the top's M4 pitch with the same offset, and every pin lands on a track of the top. The outline is 199.746 by 278.100 um.
+
+Every signal pin is on M4 on the west edge, 0.672 um apart, from north to south: the sample group, the LLR group, the AHB group, then the test ports. Each bus runs in ascending bit order from north. ``clk_dsp`` stands inside the LLR data bus, between ``llr_data[63]`` and ``llr_data[64]``, and the other clock and reset pins inside their own groups. The block routes its signals on M1 to M7 and keeps M8 and M9 for its power straps.
+
+Power
+-----
+
+VDD and VSS are M9 straps 1.6 um wide that run over the whole block. Connect the top's grid to them from above, on the straps themselves. The block's own static drop, fed at its M9 straps as ideal sources, is 1.57% of the 0.7 V supply (11.0 mV) at the workload's power of 142 mW at the typical corner, of which 122 mW is in the SRAMs (sign-off run 05). That leaves 0.43% of the 2% budget for the SoC's grid and bumps down to the straps of each copy, so the bumps or top straps must feed each copy's M9 straps along their length, not at the edge of the block alone.
 
 Clocks
 ------
@@ -22,22 +53,46 @@ Clocks
      - Notes
    * - ``clk_dsp``
      - 1.125 GHz
-     - From the SoC PLL. The block's own trunk and regional gates give at most 350 ps of insertion delay, and the LLR stream is timed against the mean arrival at the port registers
+     - From the SoC PLL. The block's trunk and regional gates give 283 to 308 ps of latency at the slow corner and 158 to 187 ps at the fast corner (sign-off run 05). The LLR stream is timed against the mean arrival at the port registers, 290.8 ps slow and 167.4 ps fast, so balance the decoder's LLR registers to that arrival
    * - ``clk_fe``
      - up to 250 MHz
      - Forwarded with the sample bus. The sample inputs are timed at the pin against this clock, with 0.2 ns minimum and 1.8 ns maximum input delay
    * - ``clk_fab``
      - 300 MHz
-     - Fabric clock. The AHB ports and ``irq`` have 1.5 ns of external delay against the mean arrival at the registers
+     - Fabric clock. The AHB ports and ``irq`` have 1.5 ns of external delay against the mean arrival at the port registers
 
-The three clocks are asynchronous to each other, and every crossing is inside the block. In scan shift mode all three clocks run at 100 MHz.
+The three clocks are asynchronous to each other, and every crossing is inside the block. In scan shift mode all three clocks run at 100 MHz. The latencies of each region at both corners are given in :doc:`physical`. The two copies have the same latencies, so one balance serves both.
 
 Resets
 ------
 
-``rst_fe_n``, ``rst_dsp_n`` and ``rst_fab_n`` are active low and may be asserted and released at any time, each on its own. The block synchronizes each one. The effect of each reset alone is given in :doc:`interface` (Resets).
+``rst_fe_n``, ``rst_dsp_n`` and ``rst_fab_n`` are active low and may be asserted and released at any time and in any order, each on its own. The block synchronizes each one, and each domain's logic leaves reset two edges of its clock after the pin rises. At power-up, hold all three low until their clocks run. After ``rst_dsp_n`` rises, a COMMAND write gets ERROR for up to 8 ``clk_fab`` cycles, while STATUS.ENGINE_RESET is set, so poll that bit before the first command. A transfer presented while the fabric logic is in reset waits and completes after it. The effect of each reset alone is given in :doc:`interface` (Resets).
+
+Constraints
+-----------
+
+Use ``blesbok_itr_func.sdc`` for functional timing of the block and ``blesbok_itr_shift.sdc`` for scan shift. Each file stands alone: it reads in any SDC-aware timer with the kit's libraries and the block's netlist, and sources nothing. ``flow/views.tcl`` wrote them from ``constraints/func.sdc`` and ``constraints/shift.sdc`` after the tree was built. The project's constraints count the LLR and AHB port budgets from the mean clock arrival at the port registers, through a helper that picks the register pin nearest that mean. The written files name that register in ``-reference_pin`` and give every variable as a number. They carry the ports' drive and load, the clock uncertainties and the 5% derate. With the routed netlist and SPEF, they gave each port's worst slack within about 1 ps of the project's constraints, because one file must hold one reference register for both corners.
+
+Timing model
+------------
+
+Read ``blesbok_itr_slow.lib`` for setup at the slow corner and ``blesbok_itr_fast.lib`` for hold at the fast corner, each with the top's own libraries of that corner. Each model was written from the routed block with that corner's extracted parasitics, in a session with that corner alone, and without a driving cell on the inputs, so that the top's own driver and wire are timed once. It holds the setup and hold arcs of every input against its clock, the clock-to-output arc of every output, and the block's ``clk_dsp`` insertion as clock tree path arcs on the clock pin. Its setup and hold arcs include the block's 5% derate, but its clock-to-output arcs and its insertion do not, so derate the block instance at the top as you derate any cell.
+
+The model carries no hold arc on the resets or the scan inputs, because the functional constraints check neither, and there is no shift-mode model: time scan shift at the top from the netlist and SPEF with the shift constraints. The model also leaves out the constraints' ``-to`` exceptions (the scan outputs' maximum delay and the clock-to-clock bounds). A timer that passes no rising edge through a clock gate whose test enable is held high, as OpenSTA does, leaves every gated register unclocked in shift mode. With such a timer, time the scan ports with ``scan_en`` low and ``scan_mode`` high, as the project's check does.
+
+``make abstract-check`` (``scripts/check_abstract.tcl``) times each model inside a one-cell top, and the routed netlist with its SPEF, at 30 ps of input slew and 5 fF of load. It compares the setup, hold, and latest and earliest clock-to-output times of the sample bus, the LLR stream, the AHB port with ``irq``, the resets and the scan ports, and the earliest and latest ``clk_dsp`` insertion. They must agree within 3 ps, or 1% of the block's figure on the long arcs. The model interpolates its tables linearly where the block's delays curve, and it takes the derate as one factor over a whole clock-to-output path, and each is worth about a picosecond, well inside the 8 ps hold and 30 ps setup uncertainty of ``clk_dsp``. On the layout of sign-off run 05 every one of the 32 figures agreed within 0.8 ps.
+
+Software
+--------
+
+Before each replay, software writes the settings, then COMMAND = START (:doc:`interface`). Write FREQ_PRELOAD from the frequency offset that the primary read channel measured on the failed sector, as ``round((1.05 / (1 + offset) - 1.05) * 2^26)``. The register holds 24 bits in two's complement, which covers offsets from about -10% to +13%. Without the preload the timing loop locks only up to about 1% of offset, and in the model it did not lock at 3% in any of three sectors. This limit is listed as open in ``signoff/pending``.
 
 Test
 ----
 
 Hold ``scan_en`` and ``scan_mode`` low in functional mode. In shift mode, drive them high and shift eight chains through ``scan_in[7:0]`` and ``scan_out[7:0]``: chain 0 on ``clk_fe``, chain 1 on ``clk_fab`` and chains 2 to 7 on ``clk_dsp``. Scan mode holds every synchronized reset inactive and every SRAM disabled.
+
+Known limits of the views
+-------------------------
+
+The SRAM macros have typical-only Liberty views, so every figure that involves an SRAM path, in the block and in its timing models, is an estimate. The kit's SRAMs are abstract placeholders, and the GDS carries no layout for them. The timing models are functional-mode only. Sign-off's extraction takes the SRAM clock runs at the minimum M6 width, while the GDS draws them wider, so its SRAM clock latencies are about 10 ps pessimistic. The IR drop was fed over the block's own M9 pins, not from the SoC's bumps.
