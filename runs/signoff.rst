@@ -49,6 +49,20 @@ Each row is one whole run of the sign-off command on a routed snapshot of the la
      - 1.57%
      - PASS
      - none
+   * - :ref:`signoff-06`
+     - release-1.0 (d627b11), clean checkout
+     - +19.6 ps
+     - +9.9 ps (func), +7.5 ps (shift)
+     - 1.57%
+     - PASS
+     - none
+   * - :ref:`signoff-07`
+     - same build as run 06, ``--release``
+     - +19.6 ps
+     - +9.9 ps (func), +7.5 ps (shift)
+     - 1.57%
+     - PASS
+     - none
 
 .. _signoff-01:
 
@@ -254,3 +268,41 @@ The committed views were added after this run had read the configuration, so it 
 
 The critical paths are in ``runs/paths_signoff_05.rst``. Setup at the slow corner is held by the trellis detector's add-compare-select: the worst path runs from ``u_acs.path_metric[0]`` to ``u_acs.reliability[24]`` (+19.6 ps) through 26 logic levels that take 788.5 ps of the 888 ps period, and the 100 worst endpoints lie in the detector, the timing loop, the equalizer and the interpolator. The reliability update compares the two path metrics of a state after the add, so it is the longest arithmetic in the recursion. SLVT cells on that compare, where the share stands at 15.1% against the limit of 25%, would be tried first, because the recursion must close in one cycle. Functional hold at the fast corner is again held by output bank 3's chip enable (+9.9 ps, an estimate on the typical-only view). Shift hold is held by ``scan_in[7]`` into the first flop of its chain (+7.5 ps) and by the sample-bus ports (+9.9 ps and more): the data path of two gates must cover the hold time and a capture clock 24.9 ps later than the port's reference. Repeating the shift-mode hold repair after global routing, with the shift constraints, would be tried next.
 
+.. _signoff-06:
+
+Run 06: release 1.0 from a clean checkout
+-----------------------------------------
+
+This run cloned the commit tagged ``release-1.0`` (d627b11) into a folder beside the locked limits, made ``build`` a link to an empty folder and ran ``make signoff``. It rebuilt the design from synthesis to the GDS and the views in about seven minutes, and the final DEF and all five committed views came out identical, byte for byte, to those of run 05. The sign-off command then passed every check, the rebuilt views and the record of run 05's figures among them, and every project check that ``make signoff`` runs passed too. The whole target took 38.5 minutes and exited 0.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 2 s
+   PASS  rtl          7 of 7 items passed, 1396 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS blesbok_itr: 30 passed; not applicable: frozen, antenna, levels, faults
+   clock figures: all passed
+   PASS slvt_share: 7833 of 51978 cells (15.1%), limit 25%
+   scan shift: all chains passed
+   reset: no unknown output after any reset
+   PASS equivalence: placed netlist equals the RTL
+   abstract check: all passed
+
+Its figures equal those of run 05, and so do its critical paths (``runs/paths_signoff_06.rst``).
+
+.. _signoff-07:
+
+Run 07: the release bars
+------------------------
+
+This run judged the build of run 06 again with ``signoff run signoff/blesbok_itr.toml --release``, under which nothing may be open. It passed with the same figures:
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed, 2 s
+   PASS  mutants      2 of 2 items passed, 2136 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS blesbok_itr: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its critical paths are those of run 05 (``runs/paths_signoff_07.rst``). The project's own open item, the acquisition range without a frequency preload, has a key of its own in ``signoff/pending`` and is not a sign-off item.

@@ -6,7 +6,7 @@ Blesbok-ITR is the sector-retry detector of a disk read-channel SoC, one per act
 
 The floorplan of the signed-off layout (layout run 14, commit 17c3566): the standard cells coloured by the regional clock gate that clocks them, the SRAMs labelled by bank, and the west-edge pins in the spine's order. Power straps are not drawn. `flow/layout_image.py` draws it from the final DEF.
 
-**Status: SIGNOFF PASS.** Sign-off run 05 judged the layout of run 14 (RTL and flow of commit 17c3566, recorded in commit 1b068ab): all 28 applicable checks passed in both modes at every corner, the register-by-register comparison with the RTL among them, and nothing is open for sign-off. The figures below come from that run and from the project's own checks on the same database. One item of the project's own stays open in `signoff/pending`: the timing loop acquires from a zero FREQ_PRELOAD only up to about 1% of frequency offset, so software must write the preload from the primary channel's estimate (see `doc/integration.rst`, Software).
+**Status: SIGNOFF PASS.** Sign-off run 05 judged the layout of run 14 (RTL and flow of commit 17c3566, recorded in commit 1b068ab): all 28 applicable checks passed in both modes at every corner, the register-by-register comparison with the RTL among them, and nothing is open for sign-off. Release 1.0 (tag `release-1.0`, commit d627b11) rebuilt the same layout and views byte for byte from a clean checkout, and `make signoff` there ended SIGNOFF PASS with every project check passing (sign-off run 06), as did `signoff run --release` on that build (run 07). The figures below come from run 05 and from the project's own checks on the same database; runs 06 and 07 gave the same. One item of the project's own stays open in `signoff/pending`: the timing loop acquires from a zero FREQ_PRELOAD only up to about 1% of frequency offset, so software must write the preload from the primary channel's estimate (see `doc/integration.rst`, Software).
 
 The RTL was frozen at commit 4d8efb7. Two changes followed, each from a report: 0ea060e, because the crossing check found the AHB slave reading the first stage of the fabric reset synchronizer, and 17c3566, because the register comparison paired the soft-output exchange's hard-path bits four positions apart (synthesis names them by their declared range, which started at 4). The outline is the SoC's reserved rectangle, fixed at the freeze at 199.746 by 278.100 um.
 
