@@ -19,16 +19,9 @@ read_lef $platform_dir/lef/fakeregfile_64x64.lef
 set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow fast"}]
 define_corners {*}$corners
 foreach corner $corners {
-    set tag [dict get {slow SS fast FF} $corner]
-    foreach flavor $flavors {
-        set vt [string map {SL SLVT L LVT R RVT} $flavor]
-        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                       SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
-            read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $tag]
-        }
+    foreach lib_file [corner_libraries $corner] {
+        read_liberty -corner $corner $lib_file
     }
-    read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x128.lib
-    read_liberty -corner $corner $platform_dir/lib/NLDM/fakeregfile_64x64.lib
 }
 
 # Open a stage's database, or the netlist for the first stage
@@ -143,6 +136,26 @@ proc region_latency_offsets {tolerance} {
     return $count
 }
 
+# Give a cell the master of the list that leaves the measured figure nearest its target
+# The measure is a script evaluated in the caller. A master must beat the one before by half a
+# picosecond to be taken. Returns 1 when the master changed.
+proc choose_master {cell masters target measure} {
+    set original [get_property $cell ref_name]
+    set best $original
+    set best_error [expr {abs([uplevel 1 $measure] - $target)}]
+    unset_dont_touch $cell
+    foreach master $masters {
+        replace_cell $cell $master
+        set error [expr {abs([uplevel 1 $measure] - $target)}]
+        if {$error < $best_error - 0.5} {
+            set best $master
+            set best_error $error
+        }
+    }
+    replace_cell $cell $best
+    expr {$best ne $original}
+}
+
 # Bring each region's register mean to the plan by the drive and flavor of its root buffer
 # The tree builder sets no latency target, and its regions come out up to 15 ps apart. The
 # buffer that each gate drives takes the master that leaves the region's mean nearest the
@@ -162,24 +175,10 @@ proc trim_region_latencies {} {
             puts "clock region $gate: no single root buffer, left as built"
             continue
         }
-        set root [lindex $roots 0]
-        set cell [get_cells [$root getName]]
-        set original [[$root getMaster] getName]
-        set best $original
-        set best_error [expr {abs([region_register_latency $gate] - $target)}]
-        unset_dont_touch $cell
-        foreach master $::region_trim_masters {
-            replace_cell $cell $master
-            set error [expr {abs([region_register_latency $gate] - $target)}]
-            if {$error < $best_error - 0.5} {
-                set best $master
-                set best_error $error
-            }
-        }
-        replace_cell $cell $best
-        if {$best ne $original} { incr changed }
-        puts [format "clock region %s: root %s, register mean %.1f ps against %.1f ps" $gate $best \
-            [region_register_latency $gate] $target]
+        set cell [get_cells [[lindex $roots 0] getName]]
+        incr changed [choose_master $cell $::region_trim_masters $target {region_register_latency $gate}]
+        puts [format "clock region %s: root %s, register mean %.1f ps against %.1f ps" $gate \
+            [get_property $cell ref_name] [region_register_latency $gate] $target]
     }
     return $changed
 }
@@ -207,18 +206,13 @@ proc sram_clock_targets {} {
     set block [ord::get_db_block]
     set targets {}
     foreach gate $::clock_gates {
-        set registers {}
         set macros {}
         foreach iterm [clock_sinks [[[$block findInst $gate.u_icg] findITerm GCLK] getNet]] {
             set inst [$iterm getInst]
-            if {[$inst isBlock]} {
-                if {[[$inst getMaster] getName] eq $::sram_master} { lappend macros [$inst getName] }
-            } else {
-                lappend registers [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-            }
+            if {[$inst isBlock] && [[$inst getMaster] getName] eq $::sram_master} { lappend macros [$inst getName] }
         }
-        if {![llength $registers]} continue
-        set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+        if {![llength $macros]} continue
+        set mean [region_register_latency $gate]
         foreach macro $macros { lappend targets $macro $mean }
     }
     return $targets
@@ -243,21 +237,8 @@ proc balance_sram_clocks {} {
         set pin [get_pins $macro/clk]
         foreach delay [sram_delay_buffers $macro] {
             set cell [get_cells [$delay getName]]
-            set original [[$delay getMaster] getName]
-            set best $original
-            set best_error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
-            unset_dont_touch $cell
-            foreach master $::sram_delay_masters {
-                replace_cell $cell $master
-                set error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
-                if {$error < $best_error - 0.5} {
-                    set best $master
-                    set best_error $error
-                }
-            }
-            replace_cell $cell $best
+            incr changed [choose_master $cell $::sram_delay_masters $target {get_property $pin arrival_max_rise}]
             set_dont_touch $cell
-            if {$best ne $original} { incr changed }
         }
         puts [format "SRAM clock %s: %.1f ps against the register mean %.1f ps" $macro \
             [get_property $pin arrival_max_rise] $target]

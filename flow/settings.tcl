@@ -7,6 +7,21 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set flavors {R L SL}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 
+# List the Liberty files of a corner, standard cells of every flavor first, then the macros
+proc corner_libraries {corner} {
+    set tag [dict get {slow SS fast FF} $corner]
+    set lib_dir $::platform_dir/lib/NLDM
+    set lib_files {}
+    foreach flavor $::flavors {
+        set vt [string map {SL SLVT L LVT R RVT} $flavor]
+        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                       SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+            lappend lib_files $lib_dir/asap7sc7p5t_[format $group $vt $tag]
+        }
+    }
+    lappend lib_files $lib_dir/fakeram_256x128.lib $lib_dir/fakeregfile_64x64.lib
+}
+
 # Floorplan
 # The outline is the SoC's reserved rectangle, fixed at the RTL freeze from a starting
 # utilization of 53% of the scan netlist and a height of 1.4 times the width. The floorplan

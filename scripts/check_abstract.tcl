@@ -45,17 +45,10 @@ set groups {
 
 # Read the block at one corner: the kit's libraries, the routed netlist and its parasitics
 proc read_block {corner} {
-    global platform_dir flavors views_dir
-    set tag [dict get {slow SS fast FF} $corner]
-    foreach flavor $flavors {
-        set vt [string map {SL SLVT L LVT R RVT} $flavor]
-        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                       SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
-            read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $tag]
-        }
+    global views_dir
+    foreach lib_file [corner_libraries $corner] {
+        read_liberty $lib_file
     }
-    read_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
-    read_liberty $platform_dir/lib/NLDM/fakeregfile_64x64.lib
     read_verilog [file join $views_dir blesbok_itr.v]
     link_design blesbok_itr
     read_spef [file join $views_dir blesbok_itr_$corner.spef]

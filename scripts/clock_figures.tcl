@@ -31,15 +31,9 @@ if {[file extension $::env(CLOCK_DB)] eq ".def"} {
 } else {
     read_db $::env(CLOCK_DB)
 }
-foreach flavor $flavors {
-    set vt [string map {SL SLVT L LVT R RVT} $flavor]
-    foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
-                   SEQ_%s_SS_nldm_220123.lib SIMPLE_%s_SS_nldm_211120.lib.gz} {
-        read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
-    }
+foreach lib_file [corner_libraries slow] {
+    read_liberty $lib_file
 }
-read_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform_dir/lib/NLDM/fakeregfile_64x64.lib
 
 # Constrain with the built tree and propagated clocks
 set ::clock_tree_built 1

@@ -1,7 +1,6 @@
 # Clock latency table of the trunk plan
 
 set root [file normalize [file join [file dirname [info script]] ..]]
-source [file join $root flow settings.tcl]
 
 # Check the inputs
 set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
@@ -17,17 +16,9 @@ foreach name {CLOCK_DB CLOCK_SPEF} {
 }
 
 # Read the layout, this corner's cells and its parasitics
+set ::env(FLOW_CORNERS) $corner
+source [file join $root flow load.tcl]
 read_db $::env(CLOCK_DB)
-set tag [dict get {slow SS fast FF} $corner]
-foreach flavor $flavors {
-    set vt [string map {SL SLVT L LVT R RVT} $flavor]
-    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                   SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
-        read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $tag]
-    }
-}
-read_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform_dir/lib/NLDM/fakeregfile_64x64.lib
 set ::clock_tree_built 1
 read_sdc [file join $root constraints func.sdc]
 set_propagated_clock [all_clocks]
@@ -54,25 +45,9 @@ proc latency_row {label pins} {
         [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
 }
 
-# Collect the register and macro clock pins below a clock net, through buffers and inverters
+# Find the timer's pin of a database pin
+# The database escapes brackets in names and the timer does not.
 set block [ord::get_db_block]
-proc sinks_below {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend found {*}[sinks_below [$output getNet]]
-                }
-            }
-        } else {
-            lappend found $iterm
-        }
-    }
-    return $found
-}
 proc timer_pin {iterm} {
     get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
 }
@@ -87,7 +62,7 @@ dict for {region gate} $gates {
     latency_row "clk_dsp $region gate clock pin" [get_pins $gate.u_icg/CLK]
     set flops {}
     set macros {}
-    foreach iterm [sinks_below [[[$block findInst $gate.u_icg] findITerm GCLK] getNet]] {
+    foreach iterm [clock_sinks [[[$block findInst $gate.u_icg] findITerm GCLK] getNet]] {
         if {[[$iterm getInst] isBlock]} {
             lappend macros [timer_pin $iterm]
         } else {
