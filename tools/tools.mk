@@ -10,3 +10,4 @@ EQUIV_JOB ?= bash tools/eqcheck/run.sh
 # Layout hooks run at the end of a stage of the same name
 FLOW_HOOKS ?= $(CURDIR)/tools/hooks
 export FLOW_HOOKS
+SYNTH_ECO_CMD ?= gatesyn tools/synth_eco.tcl

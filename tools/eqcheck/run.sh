@@ -8,6 +8,7 @@ database=${EQUIV_DB:-$root/build/flow/8_place_detail.odb}
 stages=${EQUIV_STAGES:-$root/build/flow/synth/stages}
 threads=${THREADS:-4}
 budget=${EQUIV_BUDGET_S:-900}
+design=${DESIGN_JSON:-$root/design.json}
 
 fail() {
   echo "FAIL equivalence: $1"
@@ -39,7 +40,7 @@ libraries+=("$platform/lib/NLDM/fakeram_256x128.lib" "$platform/lib/NLDM/fakereg
 
 # Write the reference from the RTL, without the scan outputs
 echo "equivalence: writing the reference"
-read -r -a sources <<< "$(python3 -c "import json; print(' '.join(json.load(open('$root/design.json'))['files']))")"
+read -r -a sources <<< "$(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))")"
 (
   cd "$root"
   gatesyn ref --top blesbok_itr $(printf -- "--lib %s " "${libraries[@]}") --remove-port scan_out \
