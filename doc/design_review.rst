@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it. Each row gives a case that failed on the plan as it stood, its severity, what was changed, and the test or run that covers it. Rows R1 to R11 come from the first review of the plan, and rows S1 to S5 from a second one.
+The plan was reviewed before design work by working concrete cases through it. Each row gives a case that failed on the plan as it stood, its severity, what was changed, and the test or run that covers it. Rows R1 to R11 come from the first review of the plan, and rows S1 to S5 from a second one. Release 1.1 changes the architecture, so its plan was reviewed in the same way, and its rows E1 to E8 are in the second table.
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +80,7 @@ The plan was reviewed before design work by working concrete cases through it. E
    * - S3
      - At 3% offset with the frequency integrator at zero, the 16-cycle loop cannot acquire. The model confirms it: no lock in 3 of 3 sectors, and about half the bits wrong
      - Serious
-     - Partly fixed. Software writes FREQ_PRELOAD from the primary channel's estimate, which locks within 80 symbols with the estimate 0.5% off. The proposed preamble estimator is not built, so the block alone still locks only up to about 1% offset, and the item stays open
+     - Partly fixed in release 1.0. Software writes FREQ_PRELOAD from the primary channel's estimate, which locks within 80 symbols with the estimate 0.5% off. Release 1.0 has no preamble estimator, so there the block alone locks only up to about 1% offset. Release 1.1 adds the estimator (E1 to E8)
      - The model's lock table; the lock3 and offset45 runs, which use the preload
    * - S4
      - A seventeenth dropout interval had no storage, so a later real dropout went unmarked
@@ -92,3 +92,58 @@ The plan was reviewed before design work by working concrete cases through it. E
      - Serious
      - A positive LLR favours written bit 0, and bit 1 is the positive symbol
      - The known_bits run, with literal expected signs
+
+Release 1.1
+-----------
+
+The review of release 1.1 covered the acquisition from the preamble and the functional ECO that brings it into the release 1.0 layout. It also checked three budgets and found that they hold: the replay cycle count and the loop latency do not change, the SLVT share stays under 20% with an estimator of 3,000 cells, and the starting utilization check has about 560 um2 of headroom.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - Every new flop was placed on the capture gate. ACQ_CTRL and the fabric copies of the estimate are ``clk_fab`` registers, so they would sit on the wrong clock and in a ``clk_dsp`` chain. The ACQ_CTRL shadow is copied at START, but the capture gate has been closed since the 63-cycle capture tail, so the copy is lost and a replay at 3% offset starts from a zero preload and does not lock
+     - Serious
+     - The plan gives each group of new flops its clock, gate, region and scan chains. The ``clk_fab`` registers go on the ``clk_fab`` tree and chain 1, and the start-value logic stays on the control gate
+     - The acq_capture run (START long after the capture at 3% offset); the scan-shift, floorplan and clock-figures checks on the release 1.1 layout
+   * - E2
+     - The default window of eight words reached into the data. About 112 preamble bits are captured, only 111.7 samples at +4.5% with a late first sample, so word 7 holds 15 or 16 data samples. Their random phase moves the slope by about 0.35% per radian, which breaks the 0.2% target in most +4.5% cases and in about a quarter of them starts the replay with P at or below 1.0, so every later symbol is dropped
+     - Serious
+     - The specification states the sector-start contract, the window defaults to six words, the phase estimate is defined modulo one symbol from ``W[4]`` in the first NCO cycle, and the sweep includes +4.5% with the first sample near one symbol
+     - The model's acquisition sweep; the acq_sweep run at -4.5% and +4.5% with a late first sample
+   * - E3
+     - The no-slip target asked for one LLR per written bit. In the offset45 case 11,008 bits are written, but the 10,240 samples span 10,191 bits and the NCO's active window 10,183 symbols, so the count fails without any slip
+     - Serious
+     - No slip means the same alignment of LLRs to written bits over the first and the last 1,000 symbols, and an LLR count equal to the written bits inside the interpolator's active window
+     - The acq_sweep run, which aligns the LLR signs with the written bits at the start and at the end
+   * - E4
+     - One read-only register cannot hold the estimate. The period needs 23 bits over offsets from -4.5% to +4.5%, the phase at least 21, and the valid flag one more
+     - Minor
+     - Two registers, ACQ_FREQ and ACQ_PHASE, loaded from one status report
+     - The acq_registers run, which reads both registers and compares them with the model
+   * - E5
+     - The estimator's settings were copied at START, after the capture that uses them. A PREAMBLE.WORDS written before ARM was ignored, and reading the register directly would take a write during capture across the clock boundary, against the rule that settings are quasi-static
+     - Minor
+     - PREAMBLE is copied at ARM, with SECTOR_WORDS
+     - The acq_registers run (PREAMBLE written before ARM and during the capture)
+   * - E6
+     - With SECTOR_WORDS at 2,560 and a shorter sector, the next sector start restarts the capture. Marking the estimate not valid on a restart makes a replay at 3% fall back to a zero preload
+     - Minor
+     - Every word 0 restarts the estimator, so only the abandoned sector's estimate is lost
+     - The acq_capture run (sector starts inside the window, during the computation and after a valid estimate)
+   * - E7
+     - Completion was tied to the status report, while START is accepted on ``captured`` one cycle after the last word. In a 16-word sector the last word comes about 36 cycles after the estimator's last word, so START could take an estimate that is not final, and once the 63-cycle capture tail has run out the capture gate stops the computation
+     - Minor
+     - The estimator's busy flag holds ``captured``, and with it START and CAPTURE_DONE, and holds the capture region's clock enable
+     - The acq_capture run (START right after the last word of a six-word sector, and a check that no START is accepted before CAPTURE_DONE)
+   * - E8
+     - The frequency start value assumed the default NCO_PERIOD. With NCO_PERIOD at 1.10 and a true period of 1.10, a start formed against 1.05 puts the replay 4.5% off
+     - Minor
+     - The estimator measures the period, and the engine subtracts the NCO_PERIOD copied at START
+     - The acq_registers run (NCO_PERIOD 1.10)

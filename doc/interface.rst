@@ -3,6 +3,8 @@ Blesbok-ITR interface
 
 Blesbok-ITR has three groups of ports on three asynchronous clocks and a test group. This page gives what you see at each port and register, so that you can write a testbench or driver from it alone. The datapath arithmetic that produces the LLRs is in the specification (:doc:`specification`), and the reference model implements it bit for bit.
 
+The page covers releases 1.0 and 1.1, which have the same ports. Release 1.1 adds four registers and the preamble estimator, and text that names no release holds for both.
+
 Ports
 -----
 
@@ -123,7 +125,7 @@ An LLR is a 4-bit two's complement number from -7 to +7. A positive LLR favours 
 Sample bus
 ----------
 
-A word is taken on a rising edge of ``clk_fe`` when ``fe_valid`` is high and the engine is armed for capture (see Capture). The bus has no back-pressure. The first word of a capture is the first armed word with ``fe_sector_start`` high. Words with ``fe_valid`` low are ignored and do not count. ``fe_sector_start`` and ``fe_dropout`` are read only with ``fe_valid``.
+A word is taken on a rising edge of ``clk_fe`` when ``fe_valid`` is high and the engine is armed for capture (see Capture). The bus has no back-pressure. The first word of a capture is the first armed word with ``fe_sector_start`` high. Words with ``fe_valid`` low are ignored and do not count. ``fe_sector_start`` and ``fe_dropout`` are read only with ``fe_valid``. In release 1.1 the preamble estimator expects ``fe_sector_start`` on the word whose sample 0 lies 16 bits into the sector's 128-bit preamble (:doc:`specification`, Preamble estimator).
 
 LLR stream
 ----------
@@ -144,7 +146,7 @@ Writes wait in some cases, always with ``ahb_hreadyout`` low and ``ahb_hresp`` l
 Register map
 ------------
 
-Offsets are byte addresses. Reserved bits read 0 and ignore writes. Setting registers hold values for the next command. The engine copies them, once, when it accepts a command (see Commands), so a write during a replay changes only the next replay.
+Offsets are byte addresses. Registers marked 1.1 exist in release 1.1 only, and in release 1.0 their offsets are unmapped. Reserved bits read 0 and ignore writes. Setting registers hold values for the next command. The engine copies them, once, when it accepts a command (see Commands), so a write during a replay changes only the next replay.
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +160,7 @@ Offsets are byte addresses. Reserved bits read 0 and ignore writes. Setting regi
    * - 0x000
      - ID
      - RO
-     - 0x4254_0001
+     - 0x4254_0001 in release 1.0, 0x4254_0002 in release 1.1
      - Block identifier and version
    * - 0x004
      - COMMAND
@@ -210,6 +212,16 @@ Offsets are byte addresses. Reserved bits read 0 and ignore writes. Setting regi
      - RO
      - 0
      - [23:0] frequency integrator at the end of the last replay, two's complement
+   * - 0x02C
+     - ACQ_FREQ (1.1)
+     - RO
+     - 0
+     - [23:0] PERIOD, the measured samples per symbol, 20 fraction bits. [31] VALID, the estimate is valid. PERIOD is 0 while VALID is 0
+   * - 0x030
+     - ACQ_PHASE (1.1)
+     - RO
+     - 0
+     - [23:0] PHASE, the estimated start value of tau (position of the first symbol after ``W[4]`` in the first NCO cycle), samples, 20 fraction bits, from 0 to below PERIOD, and 0 while VALID is 0. [31] FALLBACK, the last START selected an estimate and found none valid
    * - 0x040 + 4k
      - EQ_COEF0..9
      - RW
@@ -270,6 +282,16 @@ Offsets are byte addresses. Reserved bits read 0 and ignore writes. Setting regi
      - RW
      - 0x5
      - [2:0] LLR shift
+   * - 0x094
+     - ACQ_CTRL (1.1)
+     - RW
+     - 0
+     - [0] FREQ, start the frequency integrator from the estimate. [1] PHASE, start tau from the estimate
+   * - 0x098
+     - PREAMBLE (1.1)
+     - RW
+     - 0x0000_1806
+     - [3:0] WORDS, preamble window in words. [15:8] FLOOR, least correlation magnitude per word, in units of 16. A read returns the value written, and ARM takes WORDS below 2 as 2 and above 8 as 8. Copied at ARM, not at START
    * - 0x400 + 8p
      - COEF_LO(p)
      - WO
@@ -281,7 +303,7 @@ Offsets are byte addresses. Reserved bits read 0 and ignore writes. Setting regi
      - 
      - Interpolator taps 4..7 of phase p. Reads 0
 
-Offsets not in the table are unmapped. The timing loop locks from a zero FREQ_PRELOAD only up to about 1% of frequency offset. For larger offsets, write ``FREQ_PRELOAD = round((1.05 / (1 + offset) - 1.05) * 2^26)`` from the frequency offset that the primary read channel measured on the failed sector. An estimate within 0.5% of the true offset locks within 80 symbols. Writes to read-only registers end OKAY and change nothing. The reset values of EQ_COEF0 to EQ_COEF9 are 0x001, 0x3FE, 0x004, 0x3FC, 0x3FD, 0x015, 0x3CC, 0x03A, 0x05C and 0x017. These, the target and the loop settings are the defaults that the reference model derives for a density of ND = 2 and the implemented loop latency.
+Offsets not in the table are unmapped. In release 1.0, and in release 1.1 with ACQ_CTRL = 0, the replay starts from FREQ_PRELOAD and NCO_PHASE, and the timing loop locks from a zero FREQ_PRELOAD only up to about 1% of frequency offset. For larger offsets, write ``FREQ_PRELOAD = round((1.05 / (1 + offset) - 1.05) * 2^26)`` from the frequency offset that the primary read channel measured on the failed sector. An estimate within 0.5% of the true offset locks within 80 symbols. In release 1.1 you can set ACQ_CTRL instead, and the replay starts from the block's own estimate (see Acquisition from the preamble). Writes to read-only registers end OKAY and change nothing. The reset values of EQ_COEF0 to EQ_COEF9 are 0x001, 0x3FE, 0x004, 0x3FC, 0x3FD, 0x015, 0x3CC, 0x03A, 0x05C and 0x017. These, the target and the loop settings are the defaults that the reference model derives for a density of ND = 2 and the implemented loop latency.
 
 Commands
 --------
@@ -297,13 +319,13 @@ A write to COMMAND hands one command to the engine over a four-phase handshake. 
      - Effect
    * - ARM
      - No replay is running
-     - Copies SECTOR_WORDS, drops any captured sector, and arms capture. A capture in progress restarts from its next sector start
+     - Copies SECTOR_WORDS (and PREAMBLE in release 1.1), drops any captured sector and its estimate, and arms capture. A capture in progress restarts from its next sector start
    * - START
      - A sector is captured, no capture is armed, no replay is running, and no LLR word is unread
-     - Copies every setting register and replays the captured sector
+     - Copies every setting register but PREAMBLE and replays the captured sector
    * - ABORT
      - Always
-     - Ends an armed capture (CAPTURE_ABORTED) or a running replay (REPLAY_ABORTED), and discards unread LLR words of that replay
+     - Ends an armed capture (CAPTURE_ABORTED), in release 1.1 any capture until CAPTURED rises, or a running replay (REPLAY_ABORTED), and discards unread LLR words of that replay
    * - CLEAR
      - No replay is running
      - Discards unread LLR words, so that ``llr_valid`` falls
@@ -313,19 +335,38 @@ A COMMAND write while the engine is in reset gets ERROR (see Resets). A malforme
 Capture
 -------
 
-Once armed, the engine takes the first valid word with ``fe_sector_start`` high as word 0, and then every valid word, until it holds SECTOR_WORDS words. It then disarms, sets STATUS.CAPTURED and IRQ_STATUS.CAPTURE_DONE. Words that reach the engine after that are dropped. The captured samples stay until the next ARM or an engine reset, so a sector can be replayed again.
+Once armed, the engine takes the first valid word with ``fe_sector_start`` high as word 0, and then every valid word, until it holds SECTOR_WORDS words. It then disarms, sets STATUS.CAPTURED and IRQ_STATUS.CAPTURE_DONE. In release 1.1 the engine disarms at the last word as before, but sets CAPTURED and CAPTURE_DONE only once the preamble estimate is final, and STATUS.CAPTURING stays high until then. Words that reach the engine after that are dropped. The captured samples stay until the next ARM or an engine reset, so a sector can be replayed again.
 
 Requests that meet during capture:
 
-- A valid word with ``fe_sector_start`` high while a capture is in progress restarts the capture at that word. The earlier words and the dropout map are discarded, and IRQ_STATUS.CAPTURE_RESTART is set.
+- A valid word with ``fe_sector_start`` high while a capture is in progress restarts the capture at that word. The earlier words and the dropout map are discarded, and IRQ_STATUS.CAPTURE_RESTART is set. In release 1.1 the estimator restarts on that word too, whether it comes inside the preamble window or after it, so the new sector gets its own estimate.
 - ARM during a capture discards the words taken so far and the dropout map, and waits for the next sector start. It does not set CAPTURE_RESTART.
 - ARM from idle first drops any words left in the sample FIFO, over 4 ``clk_dsp`` cycles.
-- START during capture or while armed is refused.
+- START during capture or while armed is refused. In release 1.1 this includes the time after the last word while the estimator is still busy, so START is never accepted before the estimate is final.
+- In release 1.1 a capture that completes with fewer than PREAMBLE.WORDS words has no valid estimate, and CAPTURED rises at its last word.
+- In release 1.1 a PREAMBLE write during a capture is used from the next ARM.
+- In release 1.1 a capture lasts until CAPTURED rises. ABORT or ``rst_fe_n`` after the last word, while the estimator is still busy, therefore ends the capture with CAPTURE_ABORTED, and no sector is held.
 
 Dropout map
 ~~~~~~~~~~~
 
 The engine records up to 16 intervals of consecutive captured words with ``fe_dropout`` high, each as its first and last word. When a flagged word would open a seventeenth interval, the sixteenth interval is extended to that word instead, and DROPOUT_MAP.OVERFLOW is set. The map therefore always covers every flagged word, and may also cover unflagged words between the sixteenth interval and a later flagged word. Every sample of a word in the map is a flagged sample.
+
+Acquisition from the preamble (release 1.1)
+-------------------------------------------
+
+In release 1.1 the engine estimates the symbol period and the symbol phase from the first PREAMBLE.WORDS words of each captured sector. The method and its timing are in :doc:`specification` (Preamble estimator). ACQ_FREQ and ACQ_PHASE show the estimate from the status report that carries CAPTURED, and keep it until the next ARM or engine reset.
+
+To replay from the estimate, write ACQ_CTRL = 3 before START. The replay then starts with the timing loop's period P equal to ACQ_FREQ.PERIOD and with tau equal to ACQ_PHASE.PHASE. ACQ_CTRL = 1 takes the period alone and ACQ_CTRL = 2 the phase alone. The engine forms the frequency integrator's start value against NCO_PERIOD as copied at that START, so the start period equals the measured one for any NCO_PERIOD within 0.125 sample of it. The start values are given exactly in :doc:`specification` (Start values at START), and the model's acquisition sweep over offsets from -4.5% to +4.5% is in :doc:`model`.
+
+If ACQ_CTRL selects an estimate and the estimate is not valid, the replay starts from FREQ_PRELOAD and NCO_PHASE, as with ACQ_CTRL = 0, and ACQ_PHASE.FALLBACK is set. Every other START clears the bit. If you keep FREQ_PRELOAD written from the primary read channel's estimate, a replay that falls back still starts from it.
+
+The estimate is not valid in these cases:
+
+- The capture completed with fewer than PREAMBLE.WORDS words.
+- A word in the window had ``fe_dropout`` high. A flagged word after the window has no effect on the estimate.
+- The correlation magnitude of a word in the window was below PREAMBLE.FLOOR.
+- No capture has completed since ARM or since an engine reset, or the capture ended without a sector.
 
 Replay
 ------
@@ -340,6 +381,7 @@ Requests that meet during a replay:
 - ARM, START and CLEAR are refused, and ABORT is accepted.
 - Setting writes are taken and apply to the next START.
 - START while LLR words of the previous replay are unread is refused. Read the words or send CLEAR first.
+- In release 1.1 a second START of the same sector uses the same estimate, and with the same settings gives the same LLRs.
 
 Status
 ------
@@ -358,7 +400,7 @@ The engine sends its state to the clk_fab side over a second four-phase handshak
      - Capture is armed
    * - 1
      - CAPTURING
-     - At least one word of the current capture has been taken
+     - At least one word of the current capture has been taken, and in release 1.1 CAPTURED has not yet risen
    * - 2
      - CAPTURED
      - A sector is held and can be replayed
@@ -378,7 +420,7 @@ The engine sends its state to the clk_fab side over a second four-phase handshak
 Interrupts
 ----------
 
-IRQ_STATUS bits are set by events and cleared by writing 1. An event in the same cycle as the write that clears its bit leaves the bit set. SYMBOL_COUNT, LLR_WORDS and FREQ_STATUS change only with REPLAY_DONE and are kept across an engine reset, while CAPTURE_WORDS and DROPOUT_MAP follow the engine. ``irq`` is high while any bit is set in both IRQ_STATUS and IRQ_ENABLE.
+IRQ_STATUS bits are set by events and cleared by writing 1. An event in the same cycle as the write that clears its bit leaves the bit set. SYMBOL_COUNT, LLR_WORDS and FREQ_STATUS change only with REPLAY_DONE and are kept across an engine reset, while CAPTURE_WORDS, DROPOUT_MAP, ACQ_FREQ and ACQ_PHASE follow the engine. ``irq`` is high while any bit is set in both IRQ_STATUS and IRQ_ENABLE.
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +431,7 @@ IRQ_STATUS bits are set by events and cleared by writing 1. An event in the same
      - Set when
    * - 0
      - CAPTURE_DONE
-     - A capture has taken SECTOR_WORDS words
+     - A capture has taken SECTOR_WORDS words, and in release 1.1 its preamble estimate is final
    * - 1
      - REPLAY_DONE
      - The last LLR word of a replay is written
@@ -430,10 +472,10 @@ Each reset port is active low and asynchronous at the pin. It is synchronized in
    * - Reset alone
      - What you see
    * - ``rst_fe_n``
-     - Words presented while it is low, and up to the fifth rising edge of ``clk_fe`` after it rises, are dropped, because the ARMED synchronizer restarts with the fe logic. An armed capture ends with IRQ_STATUS.CAPTURE_ABORTED and disarms, and no sector is held. A replay goes on unaffected.
+     - Words presented while it is low, and up to the fifth rising edge of ``clk_fe`` after it rises, are dropped, because the ARMED synchronizer restarts with the fe logic. An armed capture ends with IRQ_STATUS.CAPTURE_ABORTED and disarms, and no sector is held. In release 1.1 this holds until CAPTURED rises, and the estimate of that capture is not valid. A replay goes on unaffected, and so does the estimate that it started from.
    * - ``rst_dsp_n``
-     - Capture and replay stop, the captured sector and every unread LLR word are lost, and ``llr_valid`` is low from the first ``clk_dsp`` edge of the reset. Registers keep their values. IRQ_STATUS.ENGINE_RESET is set, and a COMMAND write gets ERROR from then until the clk_fab side sees the engine out of reset, at most 8 ``clk_fab`` cycles after ``rst_dsp_n`` rises. A COMMAND write in the first ``clk_fab`` cycle after ``rst_dsp_n`` rises therefore gets ERROR. STATUS.ENGINE_RESET shows that window.
+     - Capture and replay stop, the captured sector and every unread LLR word are lost, and ``llr_valid`` is low from the first ``clk_dsp`` edge of the reset. Registers keep their values. IRQ_STATUS.ENGINE_RESET is set, and a COMMAND write gets ERROR from then until the clk_fab side sees the engine out of reset, at most 8 ``clk_fab`` cycles after ``rst_dsp_n`` rises. A COMMAND write in the first ``clk_fab`` cycle after ``rst_dsp_n`` rises therefore gets ERROR. STATUS.ENGINE_RESET shows that window. In release 1.1 the estimate and the fallback flag are cleared, during an estimate and during a replay alike, and ACQ_FREQ and ACQ_PHASE read 0 from the first status report after the reset.
    * - ``rst_fab_n``
-     - All registers return to their reset values and a command that has not been accepted is dropped. A capture or replay in progress finishes with the settings that it copied. Its LLRs stream out as usual, and once the fabric logic is out of reset the status registers show its results. ``ahb_hreadyout`` is low while the fabric logic is in reset. A transfer in its data phase when ``rst_fab_n`` falls ends with ERROR after the reset and has no effect, except that an ERROR response already in its first cycle completes its second cycle. A transfer whose address phase comes while the fabric logic is in reset, including the first cycle after ``rst_fab_n`` rises, waits, and completes normally once the logic is out of reset. Until the first status report after the reset arrives (about 16 ``clk_fab`` cycles), a coefficient write waits. ENGINE_RESET is not set when the engine is already in reset as the fabric logic leaves its own.
+     - All registers return to their reset values and a command that has not been accepted is dropped. A capture or replay in progress finishes with the settings that it copied. Its LLRs stream out as usual, and once the fabric logic is out of reset the status registers show its results. ``ahb_hreadyout`` is low while the fabric logic is in reset. A transfer in its data phase when ``rst_fab_n`` falls ends with ERROR after the reset and has no effect, except that an ERROR response already in its first cycle completes its second cycle. A transfer whose address phase comes while the fabric logic is in reset, including the first cycle after ``rst_fab_n`` rises, waits, and completes normally once the logic is out of reset. Until the first status report after the reset arrives (about 16 ``clk_fab`` cycles), a coefficient write waits. ENGINE_RESET is not set when the engine is already in reset as the fabric logic leaves its own. In release 1.1 the engine keeps its estimate, which belongs to the captured sector. ACQ_FREQ and ACQ_PHASE read 0 until the first status report after the reset reloads them, and ACQ_CTRL and PREAMBLE return to their reset values. A replay in progress keeps its start values, and the engine's copy of PREAMBLE keeps its value until the next ARM.
 
 In scan mode (``scan_mode`` high) every synchronized reset is held inactive and every SRAM is disabled.

@@ -3,6 +3,8 @@ Blesbok-ITR specification
 
 Blesbok-ITR is the sector-retry detector of the read-channel SoC. When a sector fails, the SoC replays its buffered ADC samples through this block, which has its own equalizer, interpolated timing recovery, gain loop and soft-output trellis detector, and rides through media dropouts. The block captures one 4-KB sector of 8-bit samples (up to 40,960 samples at 5% oversampling) and replays it at one sample per ``clk_dsp`` cycle. The 4-bit LLRs go to an output buffer that the LDPC decoder reads over a 128-bit stream. The ports and registers are in :doc:`interface`. The interpolation filter and the timing loop follow "Performance of Interpolated Timing Recovery in Perpendicular Magnetic Recording Channel" (Sections 2 and 3).
 
+This page covers releases 1.0 and 1.1. Release 1.1 adds a preamble estimator, which measures the symbol period and phase from the sector's preamble during capture, so that a replay can start its timing loop from them instead of from software's settings. Text that names no release holds for both, and the ID register tells the two apart.
+
 Notation
 --------
 
@@ -24,6 +26,9 @@ Data flow
    * - Capture writer and dropout map
      - capture
      - FIFO read side, writes to ten 256x128 SRAMs, up to 16 dropout intervals
+   * - Preamble estimator (release 1.1)
+     - capture
+     - Symbol period and phase from the first PREAMBLE.WORDS captured words
    * - Replay reader
      - capture
      - One SRAM word every 16 cycles, one sample a cycle with its dropout flag
@@ -61,11 +66,160 @@ Capture
 
 The fe side registers the sample bus at the pins. It writes a word into the FIFO when the word is valid, the synchronized ARMED level is high, the fe logic is out of reset, and the word either has ``fe_sector_start`` or follows one in the same armed period. The FIFO word holds the 128 data bits, the sector-start bit and the dropout bit. The pointers are 4-bit Gray counts, each passed through a two-stage synchronizer. The dsp side reads a word in every cycle in which the synchronized write pointer differs from its read pointer, so the eight words never fill at 250 MHz against 1.125 GHz. A full FIFO on a write ends the capture with CAPTURE_ABORTED.
 
-The capture writer takes each word in order. A word with the sector-start bit makes it word 0 (and, during a capture, sets CAPTURE_RESTART and clears the dropout map). Word w goes to capture SRAM w >> 8 at address w & 255. When SECTOR_WORDS words are in, the writer drops ARMED and reports CAPTURE_DONE. Words that arrive after that are read and dropped.
+The capture writer takes each word in order. A word with the sector-start bit makes it word 0 (and, during a capture, sets CAPTURE_RESTART and clears the dropout map). Word w goes to capture SRAM w >> 8 at address w & 255. When SECTOR_WORDS words are in, the writer drops ARMED and reports CAPTURE_DONE. Words that arrive after that are read and dropped. In release 1.1 the report waits for the preamble estimator (see Preamble estimator).
 
 The dropout map holds up to 16 intervals (first word, last word). A flagged word that follows a flagged word extends the open interval, and one that follows an unflagged word opens a new interval. With 16 intervals in use, a flagged word that follows an unflagged word extends the sixteenth interval to itself and sets the overflow flag.
 
 The replay reader reads word w from its SRAM once every 16 cycles and issues its samples 0 to 15 in order, one a cycle, with no gap between words. Each sample carries the dropout flag of its word (set when the word lies in a map interval) and the last sample of the sector carries the last flag.
+
+Preamble estimator (release 1.1)
+--------------------------------
+
+Sector start
+~~~~~~~~~~~~
+
+Each sector is written as a 128-bit 2T preamble (bits 0011 repeated) followed by its data. The estimator relies on the front end raising ``fe_sector_start`` on the word whose sample 0 lies 16 bits into the preamble, which leaves about 112 preamble bits in the capture. At +4.5% offset, with the first sample late in its symbol, they fill 111.7 samples, and at -4.5% they fill 123. The estimator uses the first W captured words, where W is PREAMBLE.WORDS as copied at ARM, from 2 to 8. About two samples at the end of the preamble already carry intersymbol interference from the data, so about 109 samples are usable at +4.5%, and the default window is six words (96 samples). A seventh word would reach into the data, whose random phase moves the estimate. If your front end raises ``fe_sector_start`` later in the preamble, shorten the window to match.
+
+The preamble is a tone at a quarter of the symbol rate. With P samples per symbol it advances 1/(4P) turns a sample, close to a quarter turn. The estimator mixes each word down by a quarter turn a sample, so the correlation of one word turns against that of the previous word by 4/P - 4 turns (-0.19 turns at P = 1.05, between -0.36 and -0.02 over offsets from -4.5% to +4.5%). The slope of the unwrapped phases over the window gives P, and their mean gives the phase of the symbol grid.
+
+Method
+~~~~~~
+
+The estimator is bit-exact to the reference model. Every quantity is an integer, the main widths and constants are in the table at the end of this section, ``>>`` is a logical and ``>>>`` an arithmetic shift right, and ``wrap_16(v)`` takes the low 16 bits of v as a signed number.
+
+Correlation. For word k of the window (k = 0 to W - 1) with samples x_0 to x_15 (x_0 in bits 7:0)::
+
+    I_k = x_0 + 2 * (x_4 + x_8 + x_12) - 2 * (x_2 + x_6 + x_10 + x_14)
+    Q_k = 2 * (x_3 + x_7 + x_11) + x_15 - 2 * (x_1 + x_5 + x_9 + x_13)
+
+This is the sum over i = 1..15 of ``z_i + z_(i-1)``, where ``z_i = x_i (-j)^i`` is the sample mixed down by a quarter turn a sample, so ``I_k + jQ_k`` weights the mixed samples 1, 2, 2, ..., 2, 1. Summing adjacent mixed samples places a zero at half the sample rate, where the tone's image lies after the mixing. A sum of the window's samples without that zero would leave the image at about 7% of the wanted term. Each word is taken alone, and its phase refers to its sample 7.5. The estimator accepts one word every ``clk_dsp`` cycle.
+
+Angle and magnitude. After word W - 1 each pair (I_k, Q_k) is converted by a CORDIC in vectoring mode with N iterations::
+
+    X = I_k << G,   Y = Q_k << G,   Z = 0
+    if X < 0:   X = -X,   Y = -Y,   Z = 0x8000
+    for i = 0 .. N-1:
+        if Y >= 0:   X, Y, Z = X + (Y >>> i), Y - (X >>> i), Z + A_i
+        else:        X, Y, Z = X - (Y >>> i), Y + (X >>> i), Z - A_i
+    a_k = Z mod 2^16
+    m_k = X >>> G
+
+Both updates of an iteration use X and Y from before it. ``A_i = round(2^16 atan(2^-i) / (2 pi))``, so a_k is the phase in units of 2^-16 turn and m_k the magnitude times the CORDIC gain of about 1.647.
+
+Floor. The estimate can be valid only if ``m_k >= 16 * FLOOR`` for every word of the window, where FLOOR is PREAMBLE.FLOOR as copied at ARM.
+
+Unwrap and sums::
+
+    u_0 = wrap_16(a_0)
+    u_k = u_(k-1) + wrap_16(a_k - a_(k-1))               k = 1..W-1
+    S0  = sum_k u_k
+    S1  = sum_k (2k - W + 1) * u_k
+
+Slope and mean. Two tables indexed by W scale the sums, with F extra fraction bits::
+
+    sF = (S1 * SLOPE_SCALE[W]) >>> SLOPE_SHIFT
+    mF = (S0 * MEAN_SCALE[W]) >>> MEAN_SHIFT
+
+sF is the least-squares slope, ``S1 * 6 / (W (W^2 - 1))``, in units of 2^-(16+F) turn a word, and mF the mean phase ``S0 / W`` in units of 2^-(16+F) turn.
+
+Period. In NCO_PERIOD's units (2^-20 sample)::
+
+    P_est = floor(2^(38+F) / (2^(18+F) + sF))
+
+This is 4 / (4 + s) samples for a slope of s turns a word.
+
+Phase::
+
+    Phi = 4 * mF - ((sF * (16W - 1)) >>> 3)
+    v   = (2^(15+F) - Phi) mod 2^(16+F)
+    v16 = v >> F
+    tau = ((P_est * v16) >> 16) + K
+
+Phi is four times the tone's phase at sample 0 of word 0, which is the phase of the symbol grid there. v16 gives that phase as a fraction of a symbol, and the product with P_est turns it into samples. K is a constant in NCO units that accounts for the equalizer's delay and the position of ``W[4]``. It includes four whole symbols, because part of that delay is counted in symbols and would otherwise make the error move with the offset. tau is then brought into the range [0, P_est) by adding or subtracting P_est as often as needed, which takes three or four subtractions with this K. The estimate is PERIOD = P_est and PHASE = tau, and it is valid when the floor test passed and none of the cases under Validity applies.
+
+The constants and word widths are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Quantity
+     - Value or width
+   * - I_k, Q_k
+     - 12 bits signed, magnitude at most 1,920
+   * - N, G
+     - 14 iterations, 4 guard bits
+   * - X, Y
+     - 18 bits signed
+   * - Z, a_k, v16
+     - 16 bits, Z and a_k wrapping
+   * - A_0 to A_13
+     - 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1
+   * - u_k
+     - 19 bits signed
+   * - S0, S1
+     - 25 bits signed
+   * - F
+     - 4
+   * - SLOPE_SCALE[2..8], SLOPE_SHIFT
+     - 262144, 65536, 26214, 13107, 7490, 4681, 3121, which is ``round(6 * 2^18 / (W (W^2 - 1)))``, and 14
+   * - MEAN_SCALE[2..8], MEAN_SHIFT
+     - 131072, 87381, 65536, 52429, 43691, 37449, 32768, which is ``round(2^18 / W)``, and 14
+   * - P_est
+     - 21 bits unsigned, in the 24-bit PERIOD field
+   * - K
+     - 4352141 (0x42_678D, 4.1505 samples), 24 bits signed, found with the reference model (:doc:`model`)
+   * - FLOOR at reset
+     - 24, so every m_k must be at least 384
+
+With F = 4 the magnitude of sF stays below 2^21 because the unwrapped steps are each less than half a turn, so the divisor ``2^22 + sF`` lies between 2^21 and 3 * 2^21 and P_est is below 2^21.
+
+Validity
+~~~~~~~~
+
+The estimate is not valid, and PERIOD and PHASE read 0, in these cases:
+
+- after a ``clk_dsp`` reset, and after ARM
+- from a sector-start word until the estimate of the new sector is final
+- after a capture that ends without a sector (ABORT, ``rst_fe_n`` or a sample FIFO overflow)
+- after a capture that completes with fewer than W words
+- when a word of the window carries the dropout flag
+- when the magnitude of a word of the window is below the floor
+
+A dropout-flagged word after the window has no effect on the estimate.
+
+Busy and completion
+~~~~~~~~~~~~~~~~~~~
+
+The estimator is busy from the write of word 0 until its estimate is final, valid or not. A new word 0 while it is busy restarts the computation from that word, so a restarted capture always gets the estimate of its own sector. ARM, ABORT, a lost capture and a ``clk_dsp`` reset end the busy state.
+
+While the estimator is busy, the capture region's clock enable stays on and ``captured`` stays low. On the last word of the sector the writer drops ARMED as in release 1.0, so no further word is taken, but CAPTURING stays high, and ``captured`` (with STATUS.CAPTURED, CAPTURE_DONE and the START condition) rises only once the estimator is no longer busy. START while the estimator is busy is therefore refused like START during a capture. A capture shorter than the window ends the estimate at its last word, and ``captured`` rises as in release 1.0. The estimate is final about 200 cycles after word W - 1 at W = 6, and 14 cycles later for each further word, with a few cycles' variation from the data. At the fastest zone a word arrives every 4.5 cycles, so only a sector shorter than about W + 45 words sees its CAPTURE_DONE delayed.
+
+Start values at START
+~~~~~~~~~~~~~~~~~~~~~
+
+At START the engine copies ACQ_CTRL with the other settings and takes the estimate that it holds at that moment. The frequency integrator f and the NCO register tau start as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 36 24
+
+   * - Value
+     - Taken from the estimate when
+     - Start value from the estimate
+     - Start value otherwise
+   * - f
+     - ACQ_CTRL.FREQ is set and the estimate is valid
+     - ``sat_24((PERIOD - NCO_PERIOD) << F_SHIFT)``
+     - FREQ_PRELOAD
+   * - tau
+     - ACQ_CTRL.PHASE is set and the estimate is valid
+     - PHASE
+     - NCO_PHASE
+
+NCO_PERIOD here is the value copied at the same START. In release 1.0, f and tau always start at FREQ_PRELOAD and NCO_PHASE.
+
+Because P starts at ``NCO_PERIOD + (f >>> F_SHIFT)``, a replay that takes f from the estimate starts with P equal to the measured period, whatever NCO_PERIOD holds, as long as the two differ by less than 0.125 sample. START also sets the fallback flag (ACQ_PHASE.FALLBACK) when ACQ_CTRL selects either estimate and the estimate is not valid, and clears it otherwise. The flag is 0 after a ``clk_dsp`` reset. A second replay of the same sector uses the same estimate, so it gives the same LLRs.
 
 Equalizer
 ---------
@@ -89,7 +243,7 @@ NCO and interpolator
 
 The interpolator keeps a window of the nine latest equalizer outputs, ``W[0]`` the newest and ``W[8]`` the oldest. ``W[0]`` holds z[n] in cycle n + 4. The NCO is active in every cycle in which the window holds nine samples of the replay, from the cycle in which ``W[8]`` holds z[0] to the cycle in which ``W[0]`` holds the last sample.
 
-The NCO register ``tau`` (Q4.20, 24 bits) is the position of the next symbol in samples after ``W[4]``. START loads ``tau = NCO_PHASE``. In each active cycle:
+The NCO register ``tau`` (Q4.20, 24 bits) is the position of the next symbol in samples after ``W[4]``. START loads ``tau = NCO_PHASE``, or in release 1.1 the phase estimate (see Start values at START). In each active cycle:
 
 - If ``tau >= 1.0``, no symbol is due (a skip), and ``tau = tau - 1.0``.
 - If ``0 <= tau < 1.0``, a symbol is emitted between ``W[4]`` and ``W[3]`` with offset ``o = 0`` and ``mu = tau``.
@@ -171,7 +325,7 @@ Loop filter (c14 and c15). In c14 the products ``mp = e * Kp``, ``mi = e * Ki`` 
     g = hold ? g : clamp(g - (mg >>> KG_SHIFT), 0, 2^20 - 1)
     G = g[19:8]
 
-P and G are formed from the values of f and g written in the same cycle, and c14 and c15 act on every valid early decision, held ones included. P0 is NCO_PERIOD, and P wraps modulo 2^24. The gains Kp, Ki and Kg are unsigned. f starts at FREQ_PRELOAD and g at ``GAIN_INIT << 8``, and P at ``P0 + (f >>> F_SHIFT)``. A positive timing error means that the symbols are taken early, so the period grows. The new P and G are used from c16, so the loop from an emitted symbol to the NCO cycle that uses its correction is 16 cycles, or 17 with a skip among the four later steps.
+P and G are formed from the values of f and g written in the same cycle, and c14 and c15 act on every valid early decision, held ones included. P0 is NCO_PERIOD, and P wraps modulo 2^24. The gains Kp, Ki and Kg are unsigned. f starts at FREQ_PRELOAD (in release 1.1 possibly from the estimate, see Start values at START) and g at ``GAIN_INIT << 8``, and P at ``P0 + (f >>> F_SHIFT)``. A positive timing error means that the symbols are taken early, so the period grows. The new P and G are used from c16, so the loop from an emitted symbol to the NCO cycle that uses its correction is 16 cycles, or 17 with a skip among the four later steps.
 
 Dropout detector. In c6 the envelope of each symbol is updated from its gain output, ``env = env + ((|y| - env) >>> ENV_SHIFT)`` (11 bits, START loads 1024), and the envelope flag is registered as DROPOUT_CTRL.enable and ``env < DROPOUT_CTRL.threshold``, from the envelope after the symbol's own update. A symbol that is flagged by the map or the envelope has an LLR of 0, and holds the loop filter, the gain loop and the LMS update while it passes c13. The first unheld symbol after held ones restarts acquisition for ACQ_LEN[31:16] symbols.
 
@@ -250,6 +404,8 @@ Each domain also takes the other domains' resets. The other domain's reset is ca
    * - fab writes and dsp reads of coefficients
      - The two-clock coefficient SRAM. Writes are refused during a replay
 
+In release 1.1 ARM also copies PREAMBLE, and the held status word also carries the estimate (valid bit, period and phase) and the fallback flag. A change of any of them sends a report, as a change of a live flag does.
+
 The settings are quasi-static for the copy because the fab side holds every setting and COMMAND write with wait states while the handshake is not idle. A reset of either side returns both ends of each handshake and of the FIFO to idle. A synchronized reset forces open the clock gates of the regions that it resets for as long as it lasts.
 
 Memories
@@ -286,7 +442,7 @@ clk_dsp is gated by five regional gates: capture, filters, detector, output and 
    * - Region
      - Open while
    * - capture
-     - Capture armed, or a replay reading samples
+     - Capture armed, a replay reading samples, or (release 1.1) the preamble estimator busy
    * - filters
      - A replay until the end marker has left the gain stage
    * - detector
