@@ -15,7 +15,7 @@ Running the model
    * - Command
      - What it does
    * - ``python3 model/check_model.py``
-     - Replays every case in ``tests/cases`` and compares the LLR words and result registers with the committed files. It also checks that ``rtl/blesbok_pkg.sv`` holds the values of ``model/params.py``. It exits 1 on any difference or on a case that cannot be read
+     - Replays every case in ``tests/cases`` and compares the LLR words and result registers with the committed files. It also checks that ``rtl/blesbok_pkg.sv`` (or the package given with ``--package``) holds the values of ``model/params.py``, and that the preamble estimator refuses a dropout in its window, a short capture and a weak word. It exits 1 on any difference or on a case that cannot be read
    * - ``python3 model/run_case.py tests/cases/lock3 --trace DIR``
      - Replays one case, prints its results, and writes the stage traces into DIR
    * - ``python3 model/make_cases.py [--only NAME ...]``
@@ -24,6 +24,8 @@ Running the model
      - Prints the equalizer, target and interpolation table design
    * - ``python3 model/loop_study.py [linear lock latency quality]``
      - Runs the loop and soft-output studies whose results are given below
+   * - ``python3 model/acquisition_sweep.py [calibrate sweep]``
+     - Finds the phase calibration K and runs the acquisition sweep of release 1.1. It exits 1 when a sector misses the lock or slip check
 
 The test case files and their format are described in ``tests/cases/README.rst``.
 
@@ -428,6 +430,259 @@ The LLR shift sets how the path metric difference maps onto the 3-bit reliabilit
      - 0.9623
 
 A shift of 5 gives the most information and is the default.
+
+Acquisition from the preamble
+-----------------------------
+
+Release 1.1 estimates the symbol period and the symbol phase from the sector's 2T preamble while the sector is captured, and a replay can start its frequency integrator and NCO phase from that estimate (ACQ_CTRL). The estimator is ``model/preamble.py``. It uses integers only and returns every intermediate value, so the RTL can be compared with it step by step.
+
+The front end raises ``fe_sector_start`` on the word whose sample 0 lies 16 bits into the 128-bit preamble, so the captured preamble holds between about 111.5 samples (+4.5%, first sample late in its bit) and 123 samples (-4.5%). The estimator uses the first W = PREAMBLE.WORDS words (6 by default, 96 samples), which leaves room for the intersymbol interference of the first data bits at every offset.
+
+The 2T preamble is a tone at a quarter of the bit rate, so its phase advances by about a quarter turn a sample. For each window word k the estimator mixes the 16 samples with (-j)^i and sums them with the weights 1, 2, ..., 2, 1::
+
+    I_k = x_0 + 2 (x_4 + x_8 + x_12) - 2 (x_2 + x_6 + x_10 + x_14)
+    Q_k = 2 (x_3 + x_7 + x_11) + x_15 - 2 (x_1 + x_5 + x_9 + x_13)
+
+The weights are the sum of adjacent mixed samples. Their zero at half the sample rate removes the image of the tone, which the mixer moves to about half the sample rate. A plain pair sum of the samples before mixing leaves that image at about 7% and gave a period error of 0.12% on noiseless sectors, against 0.006% with these weights.
+
+The remaining steps are:
+
+1. A 14-step CORDIC gives the angle a_k of (I_k, Q_k) in 2^-16 turns and the magnitude m_k, with 4 guard bits.
+2. The estimate is valid only if m_k >= 16 FLOOR in every window word and no window word carries the dropout flag.
+3. The angles are unwrapped (u_0 = a_0, then the signed 16-bit difference of each pair is added), and S0 = sum u_k and S1 = sum (2k - W + 1) u_k are formed.
+4. The slope sF = (S1 SLOPE_SCALE[W]) >>> 14 in turns a word and the mean mF = (S0 MEAN_SCALE[W]) >>> 14 are formed with F = 4 extra fraction bits.
+5. The period is P_est = floor(2^42 / (2^22 + sF)) in NCO_PERIOD units.
+6. The phase of the symbol grid at sample 0 gives v16 = ((2^19 - 4 mF + ((sF (16W - 1)) >>> 3)) mod 2^20) >> 4, and tau = ((P_est v16) >> 16) + K is reduced into [0, P_est).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Value
+     - Width
+     - Note
+   * - x_i
+     - 8 bits signed
+     - Sample i of the word, bits 8i+7..8i
+   * - I_k, Q_k
+     - 12 bits signed
+     - Magnitude at most 1,920
+   * - CORDIC X, Y
+     - 18 bits signed
+     - (I, Q) shifted left by 4, at most 71,600 in magnitude
+   * - a_k
+     - 16 bits
+     - 2^-16 turn, wraps
+   * - u_k
+     - 19 bits signed
+     -
+   * - S0, S1
+     - 23 bits signed
+     - At most 1,179,648 and 2,752,512 in magnitude (W = 8, every step half a turn)
+   * - SLOPE_SCALE[2..8]
+     - 19 bits
+     - 262144, 65536, 26214, 13107, 7490, 4681, 3121 (round(6 2^18 / (W (W^2 - 1))))
+   * - MEAN_SCALE[2..8]
+     - 18 bits
+     - 131072, 87381, 65536, 52429, 43691, 37449, 32768 (round(2^18 / W))
+   * - sF
+     - 21 bits signed
+     - At most 524,328 in magnitude, since the least-squares slope of steps of at most half a turn is at most half a turn
+   * - P_est
+     - 21 bits
+     - Between 0x0E_38DF and 0x12_4931
+   * - K
+     - 24 bits signed
+     - 4322869 (4.1226 samples)
+
+The floor is 24 at reset, so every window word needs a magnitude of at least 384. In the sweep below the weakest window word had a magnitude of 736, so the floor lies at about half the weakest preamble word. In 1,600 preamble words faded to 5% of their amplitude at SNR 20 dB (mostly noise), the largest magnitude was 382 and the mean 119, so such a word fails the floor.
+
+K places tau in the NCO's convention, which is the position of the first symbol after W[4] in the first NCO cycle. It was found from the model. ``python3 model/acquisition_sweep.py calibrate`` replays the 513 sectors of the sweep from the exact FREQ_PRELOAD, extrapolates the grid that the loop has locked to over the last 2,000 symbols back to the first NCO cycle, and compares it with the estimate before K. That difference is known only modulo the period of each sector, and part of it is a delay of whole symbols. A delay of n symbols adds n P, which changes with the offset, so the calibration picks the n that makes the difference most nearly constant over the offsets (n = 4, 0.035 sample rms against 0.123 with n = 0) and K is its mean, 4.1226 samples. The mean error per offset is then within 0.023 sample.
+
+At START, with ACQ_CTRL as written, a valid estimate sets FREQ_PRELOAD to ``sat24((P_est - NCO_PERIOD) << 6)`` (FREQ, bit 0) and NCO_PHASE to tau (PHASE, bit 1), so P starts at P_est whatever NCO_PERIOD is. With a selection made and no valid estimate, the replay starts from FREQ_PRELOAD and NCO_PHASE and FALLBACK is set. With ACQ_CTRL at 0 the replay is that of release 1.0, and every release 1.0 case gives the same LLR words.
+
+Sweep
+~~~~~
+
+``python3 model/acquisition_sweep.py sweep`` replays 513 sectors of 640 words: offsets from -4.5% to +4.5% in steps of 0.5%, first-sample phases 0 to 0.875 bit in steps of 0.125 and 0.97, and seeds 3, 4 and 5, at SNR 20 dB with FREQ_PRELOAD 0, NCO_PHASE at reset, ACQ_LEN at reset and ACQ_CTRL 3. The sectors are as long as those of the lock study, so the last 2,000 symbols, which set the final phase, lie in tracking. The sweep runs in six processes and takes about 4 minutes, and the calibration as long again.
+
+- The frequency error is P_true / P_est - 1.
+- The start phase error is the first symbol's distance from the grid that the loop has locked to at the end, in samples.
+- Lock uses the criterion of the lock study above. The sector is locked within the captured preamble when the lock symbol is at most 128 - s, where s is the alignment of the first 1,000 symbols (symbol m carries written bit m + s), so that every symbol after it carries a preamble bit. In this sweep s is 13 or 14, so the captured preamble gives 114 or 115 symbols.
+- A sector that misses the lock target is replayed again with the exact FREQ_PRELOAD and tau from the estimate (ACQ_CTRL 2). The column "Late from exact f" counts the sectors that miss the target in that replay as well.
+- There is no slip when the alignment over symbols 16 to 999 equals the alignment over the last 1,000 symbols, and the LLR count equals the number of written bits in the interpolator's active window. The active window runs from half a symbol before the first interpolated symbol to half a symbol after the last one, with the bits placed on the grid of true period that the loop has locked to over the last 1,000 symbols. Positions are counted in equalized samples, with sample 4 in W[4] in the first NCO cycle (cycle 12), so the first symbol lies at 4 + tau and the NCO's last cycle (N + 3) ends the window near N - 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 13 12 13 11 13 13 9
+
+   * - Offset
+     - Worst frequency error
+     - Lowest start P
+     - Worst start phase error (sample)
+     - Worst lock (symbol)
+     - Locked within the preamble
+     - Late from exact f
+     - Slips
+   * - -4.5%
+     - 0.163%
+     - 1.0982
+     - 0.109
+     - 0
+     - 27 of 27
+     - 0
+     - 0
+   * - -4.0%
+     - 0.173%
+     - 1.0919
+     - 0.076
+     - 0
+     - 27 of 27
+     - 0
+     - 0
+   * - -3.5%
+     - 0.212%
+     - 1.0858
+     - 0.052
+     - 0
+     - 27 of 27
+     - 0
+     - 0
+   * - -3.0%
+     - 0.235%
+     - 1.0799
+     - 0.058
+     - 0
+     - 27 of 27
+     - 0
+     - 0
+   * - -2.5%
+     - 0.243%
+     - 1.0743
+     - 0.065
+     - 0
+     - 27 of 27
+     - 0
+     - 0
+   * - -2.0%
+     - 0.196%
+     - 1.0693
+     - 0.089
+     - 0
+     - 27 of 27
+     - 0
+     - 0
+   * - -1.5%
+     - 0.182%
+     - 1.0646
+     - 0.093
+     - 0
+     - 27 of 27
+     - 0
+     - 0
+   * - -1.0%
+     - 0.208%
+     - 1.0595
+     - 0.102
+     - 0
+     - 27 of 27
+     - 0
+     - 0
+   * - -0.5%
+     - 0.181%
+     - 1.0542
+     - 0.075
+     - 0
+     - 27 of 27
+     - 0
+     - 0
+   * - +0.0%
+     - 0.138%
+     - 1.0489
+     - 0.054
+     - 237
+     - 26 of 27
+     - 0
+     - 0
+   * - +0.5%
+     - 0.117%
+     - 1.0436
+     - 0.063
+     - 0
+     - 27 of 27
+     - 0
+     - 0
+   * - +1.0%
+     - 0.126%
+     - 1.0383
+     - 0.068
+     - 732
+     - 23 of 27
+     - 4
+     - 0
+   * - +1.5%
+     - 0.123%
+     - 1.0332
+     - 0.054
+     - 0
+     - 27 of 27
+     - 0
+     - 0
+   * - +2.0%
+     - 0.119%
+     - 1.0282
+     - 0.067
+     - 688
+     - 23 of 27
+     - 4
+     - 0
+   * - +2.5%
+     - 0.150%
+     - 1.0229
+     - 0.072
+     - 0
+     - 27 of 27
+     - 0
+     - 0
+   * - +3.0%
+     - 0.143%
+     - 1.0180
+     - 0.081
+     - 0
+     - 27 of 27
+     - 0
+     - 0
+   * - +3.5%
+     - 0.149%
+     - 1.0135
+     - 0.090
+     - 0
+     - 27 of 27
+     - 0
+     - 0
+   * - +4.0%
+     - 0.165%
+     - 1.0088
+     - 0.085
+     - 0
+     - 27 of 27
+     - 0
+     - 0
+   * - +4.5%
+     - 0.146%
+     - 1.0042
+     - 0.088
+     - 0
+     - 27 of 27
+     - 0
+     - 0
+
+Every estimate was valid, no sector slipped and no replay set PHASE_ERROR. The lowest start P, 1.0042 at +4.5%, leaves margin above 1.0. The weakest window word had a magnitude of 736, against the floor's 384.
+
+Two targets are not met in every case:
+
+- Twelve of the 513 frequency estimates are off by more than 0.2%, the worst by 0.243%. The error is noise. In a separate trial of 160 sectors at each of -4.5%, -2%, 0, +2% and +4.5% the rms error was 0.060% to 0.083%, close to the Cramer-Rao bound for a tone of 96 samples at this SNR (about 0.066%). Only a longer window or a higher SNR would reduce it, and a window of 7 words would take data samples at +4.5%.
+- Nine sectors miss the lock target. Each starts within 0.11 sample of the locked phase, but the phase later leaves the 0.2-sample band. In eight of them (seed 5 at +1% and +2%) this happens between symbols 640 and 730, in tracking, and the replay from the exact frequency does the same, so it belongs to the loop and the data, not to the estimate. The ninth (+0%, phase 0.75, seed 3) touches the band at symbol 237 by less than 0.01 sample.
 
 Limits of the model
 -------------------

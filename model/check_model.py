@@ -10,10 +10,18 @@ os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
 import re
 
 import casefile
+import channel
 import params
+import preamble
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 CASES = os.path.join(ROOT, "tests", "cases")
+RELEASE_1_0_ID = 0x4254_0001
+RELEASE_1_1_CONSTANTS = ("PREAMBLE_WORDS_RESET", "PREAMBLE_FLOOR_RESET")
+# The estimator keeps these inside its own unit, whose unit test compares it with preamble.py.
+ESTIMATOR_CONSTANTS = ("CORDIC_STEPS", "CORDIC_GUARD", "CORDIC_WIDTH", "UNWRAP_WIDTH", "SUM_WIDTH",
+                       "ESTIMATE_FRACTION", "SLOPE_SHIFT", "MEAN_SHIFT", "SLOPE_SCALE", "MEAN_SCALE",
+                       "PHASE_CALIBRATION")
 
 
 def package_constants(path):
@@ -40,13 +48,21 @@ def package_constants(path):
     return constants
 
 
-def check_package():
-    """Return the constants in which the RTL package and params.py differ."""
-    constants = package_constants(os.path.join(ROOT, "rtl", "blesbok_pkg.sv"))
+def check_package(path):
+    """Return the constants in which the RTL package and params.py differ.
+
+    A release 1.0 package is held to the release 1.0 constants only.
+    """
+    constants = package_constants(path)
+    release_1_0 = constants.get("ID_VALUE") == RELEASE_1_0_ID
     problems = []
     for name, value in vars(params).items():
-        if not name.isupper():
+        if not name.isupper() or name in ESTIMATOR_CONSTANTS:
             continue
+        if release_1_0 and name in RELEASE_1_1_CONSTANTS:
+            continue
+        if release_1_0 and name == "ID_VALUE":
+            value = RELEASE_1_0_ID
         if isinstance(value, tuple):
             value = sum(v << (10 * k) for k, v in enumerate(value))
         if name not in constants:
@@ -65,7 +81,9 @@ def check(directory):
     problems = []
 
     # compare the result registers
-    for name in casefile.EXPECTED_FIELDS:
+    for name in case.expected_fields():
+        if name == "ACTIVE_BITS":
+            continue
         if name not in case.expected:
             problems.append(f"{name} missing from expected.hex")
         elif case.expected[name] != fields[name]:
@@ -83,9 +101,40 @@ def check(directory):
     return problems
 
 
+def check_estimator():
+    """Run the estimator on a clean preamble and on known bad inputs; return the problems."""
+    problems = []
+    bits = channel.preamble(128)
+    settings = channel.ChannelSettings(offset=0.03, phase=0.5, jitter=0.0, snr_db=80.0, seed=9)
+    words = channel.words_from_samples(channel.read_sector(bits, 8 * 16, settings))
+    clean = [False] * 8
+    period = round(channel.OVERSAMPLING / 1.03 * (1 << 20))
+
+    # check a clean preamble
+    good = preamble.estimate(words, clean)
+    if not good.valid or abs(good.period - period) > period // 2000:
+        problems.append(f"clean preamble: valid {good.valid}, period 0x{good.period:06x}, expected about 0x{period:06x}")
+    if not 0 <= good.phase < good.period:
+        problems.append(f"clean preamble: phase 0x{good.phase:06x} outside [0, period)")
+
+    # each bad input must be refused
+    bad = {
+        "dropout flag in the window": preamble.estimate(words, [False, False, True] + [False] * 5),
+        "capture shorter than the window": preamble.estimate(words[:5], clean[:5]),
+        "word below the floor": preamble.estimate(words[:2] + [0] + words[3:], clean),
+        "floor above every word": preamble.estimate(words, clean, floor=255),
+    }
+    for name, result in bad.items():
+        if result.valid or result.period or result.phase:
+            problems.append(f"{name}: estimate accepted")
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run the model on every test case and compare.")
     parser.add_argument("cases", nargs="*", help="case directories (default: every case in tests/cases)")
+    parser.add_argument("--package", default=os.path.join(ROOT, "rtl", "blesbok_pkg.sv"),
+                        help="RTL package to compare with params.py (default: rtl/blesbok_pkg.sv)")
     args = parser.parse_args()
 
     directories = args.cases or sorted(
@@ -97,15 +146,15 @@ def main():
         return 1
 
     passed = failed = 0
-    problems = check_package()
-    if problems:
-        failed += 1
-        print("FAIL constants")
-        for problem in problems:
-            print(f"  {problem}")
-    else:
-        passed += 1
-        print("PASS constants", flush=True)
+    for name, problems in (("constants", check_package(args.package)), ("estimator", check_estimator())):
+        if problems:
+            failed += 1
+            print(f"FAIL {name}")
+            for problem in problems:
+                print(f"  {problem}")
+        else:
+            passed += 1
+            print(f"PASS {name}", flush=True)
 
     for directory in directories:
         name = os.path.basename(os.path.normpath(directory))

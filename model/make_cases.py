@@ -23,6 +23,12 @@ LOW_SNR_DB = 11.0
 LOW_LLR_SHIFT = 6
 ALTERNATING_BITS = 36
 TARGET_G3 = -6
+ACQ_WORDS = 160
+ACQ_SNR_DB = 20.0
+LATE_PHASE = 0.95
+PREAMBLE_BITS = 128
+ALIGNMENT_SYMBOLS = 1000
+NCO_PERIOD_110 = 0x11_999A
 
 
 def preload_for(offset, error=0.0):
@@ -32,12 +38,20 @@ def preload_for(offset, error=0.0):
 
 
 def setting_writes(**changes):
-    """Every setting register, reset value unless changed."""
+    """Every setting register, reset value unless changed.
+
+    ACQ_CTRL and PREAMBLE are written only when one of them is given, so that the cases made
+    before those registers existed keep their files.
+    """
     values = dict(reg.SETTING_RESET)
+    if "acq_ctrl" not in changes and "preamble" not in changes:
+        for offset in reg.ACQUISITION_SETTINGS:
+            del values[offset]
     names = {
         "sector_words": reg.SECTOR_WORDS,
         "lms_ctrl": reg.LMS_CTRL,
         "target": reg.TARGET,
+        "nco_period": reg.NCO_PERIOD,
         "nco_phase": reg.NCO_PHASE,
         "freq_preload": reg.FREQ_PRELOAD,
         "loop_acq": reg.LOOP_ACQ,
@@ -45,6 +59,8 @@ def setting_writes(**changes):
         "acq_len": reg.ACQ_LEN,
         "dropout_ctrl": reg.DROPOUT_CTRL,
         "detector": reg.DETECTOR,
+        "acq_ctrl": reg.ACQ_CTRL,
+        "preamble": reg.PREAMBLE,
     }
     for name, value in changes.items():
         values[names[name]] = value
@@ -89,6 +105,36 @@ def align(llr, bits, span=128):
     return shift, errors
 
 
+def alignment(llr, bits, first, last, span=256):
+    """Written bit index minus symbol index that best fits the LLR signs of symbols first..last-1."""
+    hard = (np.asarray(llr[first:last]) < 0).astype(int)
+    index = np.arange(first, last)
+    errors = [int(np.sum(hard != bits[index + shift])) for shift in range(span)]
+    shift = int(np.argmin(errors))
+    return shift, errors[shift]
+
+
+def lock_symbol(position, shift, period):
+    """Lock criterion of loop_study.py lock: the symbol after which the phase, averaged over
+    32 symbols, stays within 0.2 sample of its final value. None when the sector never locks."""
+    theta = np.asarray(position) - (np.arange(len(position)) + shift) * period
+    theta -= theta[-2000:].mean()
+    smooth = np.convolve(theta, np.ones(32) / 32, mode="same")
+    outside = np.where(np.abs(smooth) > 0.2)[0]
+    lock = int(outside[-1]) + 1 if len(outside) else 0
+    return None if lock > len(position) - 2000 else lock
+
+
+def acquisition_figures(result, bits, period, active):
+    """Alignment at both ends, lock symbol and preamble symbols of a traced replay."""
+    count = len(result.llr)
+    first, _ = alignment(result.llr, bits, 16, ALIGNMENT_SYMBOLS)
+    last, _ = alignment(result.llr, bits, count - ALIGNMENT_SYMBOLS, count)
+    lock = lock_symbol(casefile.symbol_positions(result), first, period)
+    return {"first_shift": first, "last_shift": last, "lock": lock, "preamble_symbols": PREAMBLE_BITS - first,
+            "slip": first != last or count != active}
+
+
 class Builder:
     def __init__(self, only=None):
         coef, target, _, _ = mmse.design_equalizer()
@@ -96,17 +142,20 @@ class Builder:
         self.only = only
         self.summary = []
 
-    def emit(self, name, writes, words, flags, notes, table=None, check=None, bits=None):
+    def emit(self, name, writes, words, flags, notes, table=None, check=None, bits=None, period=None):
         if self.only and name not in self.only:
             return None
         case = casefile.Case(name, writes, table or self.table, words, flags)
-        fields, result, captured = casefile.run(case)
+        fields, result, captured = casefile.run(case, trace=case.acquisition())
+        if case.acquisition():
+            fields["ACTIVE_BITS"] = casefile.active_bits(result, period)
         if check:
             check(result, fields)
         notes = list(notes) + [
             f"{result.symbol_count} symbols, {result.backlog_symbols} backlog symbols, {result.skips} skips",
         ]
-        casefile.save(os.path.join(CASES, name), case, fields, result, notes)
+        written = bits if case.acquisition() else None
+        casefile.save(os.path.join(CASES, name), case, fields, result, notes, written_bits=written)
         line = (f"{name}: {len(captured.words)} words, {result.symbol_count} symbols, "
                 f"{len(result.llr_words)} LLR words, backlog {result.backlog_symbols}, "
                 f"IRQ 0x{fields['IRQ_STATUS']:03x}, FREQ_STATUS 0x{fields['FREQ_STATUS']:06x}")
@@ -296,6 +345,87 @@ class Builder:
             raise AssertionError("reload_a and reload_b give the same LLR words")
 
 
+    def acquisition(self):
+        words = ACQ_WORDS
+        sectors = {}
+        for name, offset, seed in (("acq_m45", -0.045, 61), ("acq_m30", -0.03, 62), ("acq_p30", 0.03, 63),
+                                   ("acq_p45", 0.045, 64)):
+            bits = data_bits(words * 17, seed)
+            ch = channel.ChannelSettings(offset=offset, phase=LATE_PHASE, snr_db=ACQ_SNR_DB, seed=seed)
+            period = channel.OVERSAMPLING / (1.0 + offset)
+            sectors[name] = (bits, sector(bits, words, ch), period)
+
+            def check(result, fields, bits=bits, period=period, name=name):
+                if not fields["ACQ_FREQ"] >> 31:
+                    raise AssertionError(f"{name}: estimate not valid")
+                figures = acquisition_figures(result, bits, period, fields["ACTIVE_BITS"])
+                if figures["slip"]:
+                    raise AssertionError(f"{name}: slip {figures}")
+                locked = figures["lock"] is not None and figures["lock"] <= figures["preamble_symbols"]
+                print(f"  {name}: lock at symbol {figures['lock']}, {figures['preamble_symbols']} preamble symbols, "
+                      f"{'locked' if locked else 'NOT locked'} within the preamble, alignment {figures['first_shift']}",
+                      flush=True)
+
+            self.emit(name, setting_writes(sector_words=words, acq_ctrl=3), sectors[name][1], word_flags(words),
+                      [f"Offset {offset:+.1%}, first sample at {LATE_PHASE} of its bit, SNR {ACQ_SNR_DB:.0f} dB, seed {seed}",
+                       "Zero FREQ_PRELOAD and NCO_PHASE at reset; f and tau start from the estimate (ACQ_CTRL 3)"],
+                      check=check, bits=bits, period=period)
+
+        bits, samples, period = sectors["acq_p30"]
+        reset_preamble = reg.SETTING_RESET[reg.PREAMBLE]
+        floor_bits = reset_preamble & 0xFF00
+
+        def expect(name, valid, fallback):
+            def check(result, fields):
+                if bool(fields["ACQ_FREQ"] >> 31) != valid or bool(fields["ACQ_PHASE"] >> 31) != fallback:
+                    raise AssertionError(f"{name}: ACQ_FREQ 0x{fields['ACQ_FREQ']:08x}, ACQ_PHASE 0x{fields['ACQ_PHASE']:08x}")
+            return check
+
+        variants = (
+            ("acq_p30_w4", dict(acq_ctrl=3, preamble=floor_bits | 4), True, False, "Estimate over 4 words"),
+            ("acq_p30_w8", dict(acq_ctrl=3, preamble=floor_bits | 8), True, False, "Estimate over 8 words"),
+            ("acq_p30_freq", dict(acq_ctrl=1), True, False, "f from the estimate, tau from NCO_PHASE (ACQ_CTRL 1)"),
+            ("acq_p30_phase", dict(acq_ctrl=2), True, False, "tau from the estimate, f from FREQ_PRELOAD 0 (ACQ_CTRL 2)"),
+            ("acq_p30_off", dict(acq_ctrl=0, preamble=reset_preamble), True, False,
+             "ACQ_CTRL 0: release 1.0 start values, the estimate is still reported"),
+            ("acq_p30_floor", dict(acq_ctrl=3, preamble=0xFF00 | 6), False, True,
+             "FLOOR 255 rejects every word, so the replay falls back to FREQ_PRELOAD and NCO_PHASE"),
+        )
+        for name, changes, valid, fallback, note in variants:
+            self.emit(name, setting_writes(sector_words=words, **changes), samples, word_flags(words),
+                      ["Words of acq_p30 (offset +3.0%)", note], check=expect(name, valid, fallback),
+                      bits=bits, period=period)
+
+        self.emit("acq_window_dropout", setting_writes(sector_words=words, acq_ctrl=3), samples,
+                  word_flags(words, [2]),
+                  ["Words of acq_p30 with the dropout flag on word 2, inside the window: no valid estimate, fallback"],
+                  check=expect("acq_window_dropout", False, True), bits=bits, period=period)
+        late = self.emit("acq_late_dropout", setting_writes(sector_words=words, acq_ctrl=3), samples,
+                         word_flags(words, [6]),
+                         ["Words of acq_p30 with the dropout flag on word 6, the first word after the window"],
+                         check=expect("acq_late_dropout", True, False), bits=bits, period=period)
+        for short, valid in ((4, False), (6, True)):
+            self.emit(f"acq_short{short}", setting_writes(sector_words=short, acq_ctrl=3), samples[:short],
+                      word_flags(short),
+                      [f"First {short} words of acq_p30 as a sector of {short} words, window of 6 words"],
+                      check=expect(f"acq_short{short}", valid, not valid), bits=bits, period=period)
+
+        # true period 1.10 samples with NCO_PERIOD set to match
+        offset = channel.OVERSAMPLING / 1.10 - 1.0
+        bits = data_bits(words * 17, 65)
+        ch = channel.ChannelSettings(offset=offset, phase=0.5, snr_db=ACQ_SNR_DB, seed=65)
+
+        def check_nco(result, fields):
+            if not fields["ACQ_FREQ"] >> 31 or result.trace["symbols"][0][5] != fields["ACQ_FREQ"] & 0xFF_FFFF:
+                raise AssertionError("acq_nco110: P does not start at the estimated period")
+
+        self.emit("acq_nco110", setting_writes(sector_words=words, acq_ctrl=3, nco_period=NCO_PERIOD_110),
+                  sector(bits, words, ch), word_flags(words),
+                  [f"True period 1.10 samples a symbol (offset {offset:+.3%}), NCO_PERIOD 0x{NCO_PERIOD_110:06X}, "
+                   "phase 0.5, seed 65", "P starts at the estimated period"],
+                  check=check_nco, bits=bits, period=1.10)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Generate the test cases from the model.")
     parser.add_argument("--only", nargs="*", help="case names to regenerate")
@@ -303,7 +433,7 @@ def main():
     builder = Builder(set(args.only) if args.only else None)
     for step in (builder.workload, builder.offset45, builder.lock3, builder.dropout,
                  builder.dropout_overflow, builder.known_bits, builder.low_snr, builder.alternating,
-                 builder.target_g3, builder.short, builder.reload):
+                 builder.target_g3, builder.short, builder.reload, builder.acquisition):
         step()
     print(f"{len(builder.summary)} cases written to {os.path.relpath(CASES, ROOT)}")
     return 0

@@ -15,6 +15,8 @@ SYMBOL_COUNT = 0x01C
 LLR_WORDS = 0x020
 DROPOUT_MAP = 0x024
 FREQ_STATUS = 0x028
+ACQ_FREQ = 0x02C
+ACQ_PHASE = 0x030
 EQ_COEF0 = 0x040
 LMS_CTRL = 0x068
 TARGET = 0x06C
@@ -27,6 +29,8 @@ ACQ_LEN = 0x084
 GAIN_INIT = 0x088
 DROPOUT_CTRL = 0x08C
 DETECTOR = 0x090
+ACQ_CTRL = 0x094
+PREAMBLE = 0x098
 COEF_BASE = 0x400
 
 IRQ_PHASE_ERROR = 1 << 6
@@ -46,7 +50,12 @@ SETTING_RESET = {
     GAIN_INIT: params.GAIN_INIT_RESET,
     DROPOUT_CTRL: 0,
     DETECTOR: params.LLR_SHIFT_RESET,
+    ACQ_CTRL: 0,
+    PREAMBLE: params.PREAMBLE_FLOOR_RESET << 8 | params.PREAMBLE_WORDS_RESET,
 }
+ACQUISITION_SETTINGS = (ACQ_CTRL, PREAMBLE)
+ACQ_FREQUENCY = 1 << 0
+ACQ_PHASE_START = 1 << 1
 for _k, _value in enumerate(params.EQ_COEF_RESET):
     SETTING_RESET[EQ_COEF0 + 4 * _k] = _value
 
@@ -78,6 +87,9 @@ class Settings:
     dropout_threshold: int
     dropout_enable: bool
     llr_shift: int
+    acq_ctrl: int = 0
+    preamble_words: int = params.PREAMBLE_WORDS_RESET
+    preamble_floor: int = params.PREAMBLE_FLOOR_RESET
     registers: dict = field(default_factory=dict)
 
     @classmethod
@@ -108,5 +120,8 @@ class Settings:
             dropout_threshold=regs[DROPOUT_CTRL] & 0x3FF,
             dropout_enable=bool(regs[DROPOUT_CTRL] >> 16 & 1),
             llr_shift=regs[DETECTOR] & 0x7,
+            acq_ctrl=regs[ACQ_CTRL] & 0x3,
+            preamble_words=min(max(regs[PREAMBLE] & 0xF, 2), 8),
+            preamble_floor=regs[PREAMBLE] >> 8 & 0xFF,
             registers=regs,
         )

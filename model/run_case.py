@@ -8,6 +8,8 @@ import sys
 os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
 
 import casefile
+import preamble
+import registers
 
 
 def write_trace(directory, result):
@@ -55,6 +57,18 @@ def main():
     print(f"  backlog symbols {result.backlog_symbols}, skips {result.skips}, dropped {result.dropped_symbols}")
     print(f"  loop latency {dict(sorted(result.latency.items()))}")
     print(f"  last LLR at cycle {result.last_llr_cycle} after sample 0 entered the equalizer")
+
+    # show the preamble estimate and its steps
+    settings = registers.Settings.from_writes(case.writes)
+    estimate = preamble.estimate(captured.words, captured.word_dropout(), settings.preamble_words,
+                                 settings.preamble_floor)
+    state = "valid" if estimate.valid else f"not valid: {estimate.reason}"
+    print(f"  estimate over {estimate.window_words} words, {state}")
+    if estimate.angle:
+        print(f"    angle {estimate.angle}, magnitude {estimate.magnitude}")
+        print(f"    S0 {estimate.sum0}, S1 {estimate.sum1}, sF {estimate.slope}, mF {estimate.mean}, v16 {estimate.fraction}")
+        print(f"    period 0x{estimate.period_estimate:06x} ({estimate.period_estimate / (1 << 20):.5f} samples), "
+              f"tau 0x{estimate.tau:06x} ({estimate.tau / (1 << 20):.4f} samples)")
     if args.trace:
         write_trace(args.trace, result)
         print(f"  traces in {args.trace}")
