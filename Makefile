@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG = signoff/blesbok_itr.toml
 DESIGN_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files']))")
@@ -75,8 +76,9 @@ views-commit: views
 abstract-check: views
 	env VIEWS_DIR=$(VIEWS_DIR) sta -no_splash -exit scripts/check_abstract.tcl
 
-# Build everything from the checkout, then run the whole sign-off and the own checks
-signoff: gds views
+# Build both releases from the checkout, then run each release's whole sign-off and own checks
+ECO_SIGNOFF_OUT = build/signoff/blesbok_itr-eco
+signoff: gds views eco-gds eco-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
 	env CLOCK_DB=$(FINAL_DIR)/blesbok_itr.odb CLOCK_SPEF=build/signoff/blesbok_itr/parasitics/SS.spef $(PNR_CMD) scripts/clock_figures.tcl || status=1; \
@@ -89,6 +91,18 @@ signoff: gds views
 	env SIM_CMD="$(SIM_CMD)" bash tests/reset/run.sh || status=1; \
 	env EQUIV_DB=$(FINAL_DIR)/blesbok_itr.odb $(EQUIV_JOB) || status=1; \
 	env VIEWS_DIR=$(VIEWS_DIR) sta -no_splash -exit scripts/check_abstract.tcl || status=1; \
+	echo "release 1.1"; \
+	signoff run $(ECO_CONFIG) -j 8 || status=1; \
+	env CLOCK_DB=$(ECO_FINAL)/blesbok_itr.odb CLOCK_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/SS.spef $(PNR_CMD) scripts/clock_figures.tcl || status=1; \
+	for corner in slow:SS fast:FF; do \
+	    env CLOCK_CORNER=$${corner%:*} CLOCK_DB=$(ECO_FINAL)/blesbok_itr.odb \
+	        CLOCK_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/$${corner#*:}.spef $(PNR_CMD) scripts/clock_latencies.tcl || status=1; \
+	done; \
+	python3 scripts/slvt_share.py $(ECO_FINAL)/blesbok_itr.def || status=1; \
+	env SCAN_DB=$(ECO_FINAL)/blesbok_itr.odb BUILD_DIR=build/checks/eco_scan PNR_CMD="$(PNR_CMD)" SIM_CMD="$(SIM_CMD)" bash tests/scan/run.sh || status=1; \
+	env DESIGN_JSON=$(ECO_DESIGN) BUILD_DIR=build/checks/eco_reset SIM_CMD="$(SIM_CMD)" bash tests/reset/run.sh || status=1; \
+	env DESIGN_JSON=$(ECO_DESIGN) EQUIV_DB=$(ECO_FINAL)/blesbok_itr.odb EQUIV_STAGES=$(ECO_DIR)/synth/stages $(EQUIV_JOB) || status=1; \
+	env VIEWS_DIR=$(ECO_VIEWS) sta -no_splash -exit scripts/check_abstract.tcl || status=1; \
 	exit $$status
 
 # Excerpt the worst paths of the last whole sign-off run (SIGNOFF_RUN=05 writes runs/paths_signoff_05.rst)
@@ -96,6 +110,7 @@ SIGNOFF_OUT ?= build/signoff/blesbok_itr
 path-excerpt:
 	python3 scripts/path_excerpt.py $(SIGNOFF_OUT) $(if $(SIGNOFF_RUN),--run $(SIGNOFF_RUN) -o runs/paths_signoff_$(SIGNOFF_RUN).rst)
 
-# Checks of every landing
-ci: check-model bench place early equiv slvt
+# Checks of every landing, with the patched bench of release 1.1
+ci: check-model bench place early equiv slvt eco-src
 	python3 scripts/check_floorplan.py
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j 4 --out build/signoff/eco_ci

@@ -168,7 +168,7 @@ The constants and word widths are these.
    * - P_est
      - 21 bits unsigned, in the 24-bit PERIOD field
    * - K
-     - 4352141 (0x42_678D, 4.1505 samples), 24 bits signed, found with the reference model (:doc:`model`)
+     - 4322869 (0x41_F635, 4.1226 samples), 24 bits signed, found with the reference model (:doc:`model`)
    * - FLOOR at reset
      - 24, so every m_k must be at least 384
 

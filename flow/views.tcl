@@ -117,10 +117,11 @@ proc write_standalone_sdc {mode out_file} {
 # slow clock-to-output delays. The model is made without the driving cell, which would
 # otherwise add its delay to every arc. The timer sees the extracted wires only once the
 # SPEF is read back.
+set views_stage [expr {[info exists ::env(VIEWS_STAGE)] ? $::env(VIEWS_STAGE) : "13_final"}]
 if {[llength $corners] == 1} {
     set corner [lindex $corners 0]
     set ::timing_view 1
-    open_stage 13_final
+    open_stage $views_stage
     set_propagated_clock [all_clocks]
 
     set spef_file [file join $views_dir blesbok_itr_$corner.spef]
@@ -135,7 +136,7 @@ if {[llength $corners] == 1} {
 } else {
     # Read the routed block with the parasitics of both corners before the mode's constraints,
     # so that each port budget takes its reference register from the extracted clock tree
-    read_db [file join $out_dir 13_final.odb]
+    read_db [file join $out_dir $views_stage.odb]
     foreach corner $corners {
         read_spef -corner $corner [file join $views_dir blesbok_itr_$corner.spef]
     }

@@ -6,13 +6,14 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/reset
 build=${BUILD_DIR:-$root/build/checks/reset}
 seeds=${SEEDS:-"1 2"}
+design=${DESIGN_JSON:-$root/design.json}
 mkdir -p "$build"
 
 [ -n "${SIM_CMD:-}" ] || { echo "FAIL reset: SIM_CMD is not set (run through make)"; echo "0 passed, 1 failed"; exit 1; }
 
 # List the RTL, taking a replacement for any file named in RTL_OVERRIDE
 {
-  for file in $(python3 -c "import json; print(' '.join(json.load(open('$root/design.json'))['files']))"); do
+  for file in $(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))"); do
     replacement=""
     for override in ${RTL_OVERRIDE:-}; do
       [ "$(basename "$override")" = "$(basename "$file")" ] && replacement=$override

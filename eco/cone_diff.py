@@ -1,0 +1,505 @@
+#!/usr/bin/env python3
+"""Functional ECO patch from two flat netlists
+
+Compares the released and the patched synthesis netlists endpoint by endpoint (register inputs,
+clock-gate enables, macro inputs and output ports). An endpoint whose fan-in cone differs, or
+that is new, gets the patched netlist's cone. Nets of that cone whose logic the released netlist
+already has are taken from the layout by name, so that only new logic is built. The result is a
+Tcl file of data that eco/eco.tcl applies to the routed database.
+"""
+
+import argparse
+import gzip
+import hashlib
+import re
+import sys
+from collections import defaultdict
+
+import numpy as np
+
+SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|fakeram|fakeregfile)")
+GATE_CELL = re.compile(r"^ICG")
+CLOCK_PINS = {"CLK", "clk"}
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bhd][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{},;.:]|\S")
+
+
+def function_of(master):
+    """Cell function without drive strength and threshold flavour."""
+    match = re.match(r"^([A-Za-z0-9]+?)(x\d+|xp\d+|x\d+p\d+)?_ASAP7_75t_[A-Z]+$", master)
+    return match.group(1) if match else master
+
+
+def read_directions(lef_files):
+    outputs = defaultdict(set)
+    macro = None
+    pin = None
+    for path in lef_files:
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and macro and pin and words[1].startswith("OUTPUT"):
+                    outputs[macro].add(pin)
+                    outputs[macro].add(pin.split("[")[0])
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+    return outputs
+
+
+class Netlist:
+    def __init__(self, path, outputs):
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = re.sub(r"/\*.*?\*/", "", handle.read(), flags=re.S)
+        self.ports = {}
+        self.insts = {}
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.aliases = []
+        self.parse(text, outputs)
+
+    @staticmethod
+    def bits(tokens):
+        """Expand a port expression into bit nets, most significant first."""
+        if tokens and tokens[0] == "{":
+            inner = tokens[1:-1]
+            parts = []
+            depth = 0
+            current = []
+            for token in inner:
+                if token == "," and depth == 0:
+                    parts.append(current)
+                    current = []
+                    continue
+                depth += token in "{(["
+                depth -= token in "})]"
+                current.append(token)
+            if current:
+                parts.append(current)
+            result = []
+            for part in parts:
+                result += Netlist.bits(part)
+            return result
+        if len(tokens) == 1 and "'" in tokens[0]:
+            width, value = tokens[0].split("'")
+            digits = value[1:].replace("_", "")
+            number = int(digits, {"b": 2, "h": 16, "d": 10}[value[0]])
+            return [f"1'b{(number >> i) & 1}" for i in reversed(range(int(width)))]
+        if len(tokens) == 4 and tokens[1] == "[":
+            return [f"{tokens[0]}[{tokens[2]}]"]
+        if len(tokens) == 1:
+            return [tokens[0]]
+        raise ValueError(f"unparsed expression {' '.join(tokens)}")
+
+    def parse(self, text, outputs):
+        tokens = TOKEN.findall(text)
+        position = 0
+        widths = {}
+        while position < len(tokens):
+            token = tokens[position]
+            if token in ("input", "output", "wire"):
+                end = tokens.index(";", position)
+                words = tokens[position + 1:end]
+                width = 1
+                if words and words[0] == "[":
+                    width = int(words[1]) - int(words[3]) + 1
+                    words = words[5:]
+                for name in [w for w in words if w != ","]:
+                    widths[name] = width
+                    if token != "wire":
+                        self.ports[name] = (token, width)
+                position = end + 1
+                continue
+            if token == "assign":
+                end = tokens.index(";", position)
+                self.aliases.append(tokens[position + 1:end])
+                position = end + 1
+                continue
+            if token in ("module", "endmodule"):
+                position = tokens.index(";", position) + 1 if token == "module" else position + 1
+                continue
+            master = token
+            name = tokens[position + 1]
+            if tokens[position + 2] != "(":
+                raise ValueError(f"unexpected text near {master} {name}")
+            position += 3
+            pins = {}
+            while tokens[position] != ")":
+                if tokens[position] == ",":
+                    position += 1
+                    continue
+                assert tokens[position] == "."
+                pin = tokens[position + 1]
+                assert tokens[position + 2] == "("
+                depth = 1
+                cursor = position + 3
+                while depth:
+                    depth += tokens[cursor] == "("
+                    depth -= tokens[cursor] == ")"
+                    cursor += 1
+                expression = tokens[position + 3:cursor - 1]
+                if expression:
+                    nets = self.bits(expression)
+                    if len(nets) == 1:
+                        pins[pin] = nets[0]
+                    else:
+                        for index, net in enumerate(reversed(nets)):
+                            pins[f"{pin}[{index}]"] = net
+                position = cursor
+            position += 2
+            self.insts[name] = (master, pins)
+            for pin, net in pins.items():
+                base = pin.split("[")[0]
+                if base in outputs[master]:
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+        self.widths = widths
+
+    def port_bits(self, direction):
+        for name, (kind, width) in self.ports.items():
+            if kind != direction:
+                continue
+            if width == 1:
+                yield name
+            else:
+                for index in range(width):
+                    yield f"{name}[{index}]"
+
+
+class Simulation:
+    """Random simulation of every net, with leaves named by register, macro or port.
+
+    Each leaf takes a pseudo-random vector drawn from its name, so that the same leaf has the
+    same vector in both netlists, and two nets with equal vectors are taken to be equal. The
+    patched layout is proved against the patched netlist afterwards, which catches a wrong take.
+    """
+
+    def __init__(self, netlist, functions, words):
+        self.netlist = netlist
+        self.functions = functions
+        self.words = words
+        self.memo = {}
+        self.inputs = set(netlist.port_bits("input"))
+
+    def leaf(self, net):
+        if net.startswith("1'b"):
+            return net
+        if net in self.inputs:
+            return f"port:{net}"
+        driver = self.netlist.driver.get(net)
+        if driver is None:
+            return f"undriven:{net}"
+        name, pin = driver
+        master = self.netlist.insts[name][0]
+        if SEQUENTIAL.match(master):
+            return f"seq:{name}:{pin}"
+        return None
+
+    def leaf_vector(self, leaf):
+        if leaf == "1'b0":
+            return np.zeros(self.words, dtype=np.uint64)
+        if leaf == "1'b1":
+            return np.full(self.words, np.uint64(0xFFFF_FFFF_FFFF_FFFF))
+        seed = int.from_bytes(hashlib.sha1(leaf.encode()).digest()[:8], "little")
+        return np.random.default_rng(seed).integers(0, 2 ** 64, self.words, dtype=np.uint64)
+
+    def of(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.memo:
+                stack.pop()
+                continue
+            leaf = self.leaf(current)
+            if leaf is not None:
+                self.memo[current] = self.leaf_vector(leaf)
+                stack.pop()
+                continue
+            name, out_pin = self.netlist.driver[current]
+            master, pins = self.netlist.insts[name]
+            inputs = {p: n for p, n in pins.items() if p.split("[")[0] not in OUTPUTS[master]}
+            pending = [n for n in inputs.values() if n not in self.memo]
+            if pending:
+                stack.extend(pending)
+                continue
+            function = self.functions.get((master, out_pin))
+            if function is None:
+                sys.exit(f"cone diff: no function for {master}/{out_pin}")
+            self.memo[current] = function({p: self.memo[n] for p, n in inputs.items()}, self.words)
+            stack.pop()
+        return self.memo[net]
+
+    def key(self, net):
+        return hashlib.sha1(self.of(net).tobytes()).hexdigest()
+
+    def ones(self, net):
+        return int(np.unpackbits(self.of(net).view(np.uint8)).sum())
+
+
+def read_functions(lib_files):
+    """Compile the output functions of the combinational cells."""
+    functions = {}
+    for path in lib_files:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = pin = None
+        with opener(path, "rt") as handle:
+            for line in handle:
+                match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if match:
+                    cell = match.group(1)
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if match and cell and pin:
+                    text = match.group(1)
+                    if "IQ" in text:
+                        continue
+                    functions[(cell, pin)] = compile_function(text)
+    return functions
+
+
+def compile_function(text):
+    expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+    names = sorted(set(re.findall(r"[A-Za-z_]\w*", expression)))
+    if expression.strip() in ("0", "1"):
+        value = int(expression.strip())
+        return lambda pins, words: np.full(words, np.uint64(0xFFFF_FFFF_FFFF_FFFF if value else 0))
+    code = compile(expression, "<liberty>", "eval")
+
+    def evaluate(pins, words):
+        return eval(code, {}, {name: pins[name] for name in names})
+    return evaluate
+
+
+OUTPUTS = {}
+
+
+def outputs_of(master):
+    return OUTPUTS[master]
+
+
+def endpoints(netlist):
+    """Yield (kind, name, pin, net) for every endpoint."""
+    for name, (master, pins) in netlist.insts.items():
+        if not SEQUENTIAL.match(master):
+            continue
+        for pin, net in pins.items():
+            if pin.split("[")[0] in OUTPUTS[master]:
+                continue
+            yield ("pin", name, pin, net)
+    for port in netlist.port_bits("output"):
+        yield ("port", port, "", port)
+
+
+def db_name(name):
+    """Database spelling of a netlist name: escaped names keep their brackets escaped."""
+    if name.startswith("\\"):
+        return re.sub(r"([\[\]])", r"\\\1", name[1:])
+    return name
+
+
+def tcl_word(text):
+    return "{" + text + "}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("released")
+    parser.add_argument("patched")
+    parser.add_argument("--layout", required=True, help="netlist of the routed database")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--lib", nargs="+", required=True)
+    parser.add_argument("--words", type=int, default=1024, help="64-bit words of random patterns")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    outputs = read_directions(args.lef)
+    OUTPUTS.update(outputs)
+    print(f"cone diff: reading {args.released}", flush=True)
+    old = Netlist(args.released, outputs)
+    print(f"cone diff: reading {args.patched}", flush=True)
+    new = Netlist(args.patched, outputs)
+    print(f"cone diff: reading {args.layout}", flush=True)
+    layout = Netlist(args.layout, outputs)
+    for netlist in (old, new):
+        if netlist.aliases:
+            sys.exit("cone diff: a synthesis netlist with assign statements is not handled")
+    for master, _ in list(old.insts.values()) + list(new.insts.values()) + list(layout.insts.values()):
+        if master not in outputs:
+            sys.exit(f"cone diff: no LEF pin directions for {master}")
+    functions = read_functions(args.lib)
+    old_sig = Simulation(old, functions, args.words)
+    new_sig = Simulation(new, functions, args.words)
+    patterns = 64 * args.words
+
+    # Compare the endpoints
+    old_points = {(k, n, p): net for k, n, p, net in endpoints(old)}
+    new_points = {(k, n, p): net for k, n, p, net in endpoints(new)}
+    changed = []
+    added_insts = set()
+    for key, net in sorted(new_points.items()):
+        kind, name, pin = key
+        if kind == "pin" and name not in old.insts:
+            added_insts.add(name)
+            changed.append(key)
+        elif key not in old_points:
+            changed.append(key)
+        elif new_sig.key(net) != old_sig.key(old_points[key]):
+            changed.append(key)
+    removed_insts = sorted(n for n, (m, _) in old.insts.items() if SEQUENTIAL.match(m) and n not in new.insts)
+    for name in sorted(added_insts):
+        if not re.match(r"^DFFHQN", new.insts[name][0]):
+            sys.exit(f"cone diff: new sequential cell {name} ({new.insts[name][0]}) is not a plain flop")
+    for kind, name, pin in changed:
+        if pin in CLOCK_PINS and name not in added_insts:
+            sys.exit(f"cone diff: the clock of {name} changed, which the patch does not handle")
+
+    # Index the released nets by their vectors
+    # Only nets that the routed database still drives can be taken, and none whose value is
+    # nearly constant on the random patterns, since such a match could be chance.
+    print(f"cone diff: {len(changed)} endpoints differ; indexing the released nets", flush=True)
+    by_signature = {}
+    for net in old.driver:
+        if net in layout.driver and 64 <= old_sig.ones(net) <= patterns - 64:
+            by_signature.setdefault(old_sig.key(net), net)
+
+    # Collect the patched cones down to logic that the released netlist has
+    built = {}
+    reused = {}
+    new_gates = []
+    built_insts = set()
+
+    def take(net):
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in built or current in reused:
+                continue
+            if current.startswith("1'b"):
+                reused[current] = ("const", current[-1])
+                continue
+            leaf = new_sig.leaf(current)
+            if leaf is not None and leaf.startswith("seq:"):
+                _, name, pin = leaf.split(":", 2)
+                reused[current] = ("iterm", name, pin)
+                continue
+            if leaf is not None and leaf.startswith("port:"):
+                reused[current] = ("port", current)
+                continue
+            if leaf is not None:
+                sys.exit(f"cone diff: {current} has no driver in the patched netlist")
+            signature = new_sig.key(current)
+            if signature in by_signature:
+                reused[current] = ("net", by_signature[signature])
+                continue
+            name, out_pin = new.driver[current]
+            master, pins = new.insts[name]
+            built[current] = name
+            if name in built_insts:
+                continue
+            built_insts.add(name)
+            new_gates.append(name)
+            for pin, input_net in pins.items():
+                if pin.split("[")[0] not in outputs[master]:
+                    stack.append(input_net)
+
+    for kind, name, pin in changed:
+        if pin in CLOCK_PINS:
+            continue
+        take(new_points[(kind, name, pin)])
+    for name in sorted(added_insts):
+        for pin, net in new.insts[name][1].items():
+            if pin.split("[")[0] in outputs[new.insts[name][0]]:
+                continue
+            if pin not in CLOCK_PINS:
+                take(net)
+
+    # Write the patch as Tcl data
+    net_index = {}
+
+    def net_ref(net):
+        if net in reused:
+            return " ".join(tcl_word(db_name(word)) for word in reused[net])
+        if net not in net_index:
+            net_index[net] = f"eco_net_{len(net_index)}"
+        return f"new {net_index[net]}"
+
+    lines = ["# generated by eco/cone_diff.py; do not edit", "set eco_flops {}", "set eco_gates {}",
+             "set eco_endpoints {}", "set eco_removed {}"]
+    for name in sorted(added_insts):
+        master, pins = new.insts[name]
+        connections = []
+        for pin, net in sorted(pins.items()):
+            if pin in CLOCK_PINS:
+                kind_of_root, root = clock_root(new, net)
+                connections.append(f"{{{pin} clock {kind_of_root} {tcl_word(db_name(root))}}}")
+            else:
+                connections.append(f"{{{pin} {net_ref(net)}}}")
+        lines.append(f"lappend eco_flops [list {tcl_word(db_name(name))} {master} [list {' '.join(connections)}]]")
+    for index, name in enumerate(sorted(new_gates)):
+        master, pins = new.insts[name]
+        connections = []
+        for pin, net in sorted(pins.items()):
+            # An output whose net the released logic already drives gets a net of its own
+            if pin.split("[")[0] in outputs[master] and net in reused:
+                connections.append(f"{{{pin} new eco_unread_{index}_{pin}}}")
+            else:
+                connections.append(f"{{{pin} {net_ref(net)}}}")
+        lines.append(f"lappend eco_gates [list eco_cell_{index} {master} [list {' '.join(connections)}]]")
+    for kind, name, pin in changed:
+        if pin in CLOCK_PINS or (kind == "pin" and name in added_insts):
+            continue
+        net = new_points[(kind, name, pin)]
+        lines.append(f"lappend eco_endpoints [list {kind} {tcl_word(db_name(name))} {tcl_word(pin)} [list {net_ref(net)}]]")
+    for name in removed_insts:
+        lines.append(f"lappend eco_removed {tcl_word(db_name(name))}")
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    # Summarize
+    by_module = defaultdict(int)
+    for kind, name, pin in changed:
+        module = name.lstrip("\\").split(".")[0] if kind == "pin" else "ports"
+        by_module[module] += 1
+    report = [f"released endpoints {len(old_points)}, patched endpoints {len(new_points)}",
+              f"changed or new endpoints {len(changed)}, new flops {len(added_insts)}, removed flops {len(removed_insts)}",
+              f"new gates {len(new_gates)}, nets taken from the released logic {sum(1 for r in reused.values() if r[0] == 'net')}"]
+    report += [f"  {module}: {count} endpoints" for module, count in sorted(by_module.items())]
+    report += [f"  endpoint {kind} {name} {pin}" for kind, name, pin in changed]
+    report += [f"  removed {name}" for name in removed_insts]
+    with open(args.report, "w") as handle:
+        handle.write("\n".join(report) + "\n")
+    print("\n".join(report[:3 + len(by_module)]), flush=True)
+
+
+def clock_root(netlist, net):
+    """Name the clock gate or port that drives a clock net."""
+    for _ in range(16):
+        if net in netlist.ports:
+            return "port", net
+        driver = netlist.driver.get(net)
+        if driver is None:
+            sys.exit(f"cone diff: clock net {net} has no driver")
+        name, _ = driver
+        master, pins = netlist.insts[name]
+        if GATE_CELL.match(master):
+            return "gate", name
+        if function_of(master) == "BUF":
+            net = pins["A"]
+            continue
+        sys.exit(f"cone diff: clock net {net} is driven by {name} ({master})")
+    sys.exit(f"cone diff: clock net {net} is too deep")
+
+
+if __name__ == "__main__":
+    main()
