@@ -88,20 +88,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=offset45",
-      "+test=lock3",
-      "+test=dropout",
-      "+test=dropout_overflow",
+      "+test=offset45,lock3",
+      "+test=dropout,dropout_overflow",
       "+test=known_bits",
       "+test=reset_fe",
       "+test=reset_dsp",
       "+test=reset_fab",
-      "+test=backpressure",
+      "+test=backpressure,coef_reload",
       "+test=refused",
-      "+test=coef_reload",
       "+test=acq_sweep",
-      "+test=acq_capture",
-      "+test=acq_registers",
+      "+test=acq_capture,acq_registers",
       "+test=acq_resets"
     ],
     "timescale": "1ns/1ps"

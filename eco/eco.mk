@@ -13,7 +13,7 @@ ECO_LEF = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_
     asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_64x64.lef)
 ECO_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_*.lib*)
 
-.PHONY: eco-src eco-synth eco-patch eco eco-gds eco-views eco-unit eco-bench eco-views-commit eco-frozen-commit eco-abstract-check
+.PHONY: eco-estimator-size eco-src eco-synth eco-patch eco eco-gds eco-views eco-unit eco-bench eco-views-commit eco-frozen-commit eco-abstract-check
 
 eco-src: $(ECO_SRC)/applied
 eco-synth: $(ECO_DIR)/synth/synth.v
@@ -132,3 +132,14 @@ eco-abstract-check: eco-views
 # Run the patched testbench, its mutants and coverage under sign-off
 eco-bench: eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/eco_bench
+
+# Synthesize the estimator alone for its size, which bounds the cells that the ECO may add
+ECO_INPUTS_synth_estimator = $(ECO_SRC)/applied tools/synth_eco.tcl eco/estimator.sdc
+$(ECO_STAMPS)/synth_estimator.inputs: | $(ECO_SRC)/applied
+$(ECO_DIR)/synth_estimator/summary.txt: $(ECO_STAMPS)/synth_estimator.inputs
+	mkdir -p $(ECO_DIR)/synth_estimator
+	env SYNTH_DIR=$(ECO_DIR)/synth_estimator TOP=preamble_estimator SDC_FILE=eco/estimator.sdc \
+	    RTL_FILES="$(ECO_SRC)/rtl/blesbok_pkg.sv $(ECO_SRC)/rtl/preamble_estimator.sv" \
+	    $(SYNTH_ECO_CMD) > $(ECO_DIR)/synth_estimator/synth.log 2>&1 || (tail -20 $(ECO_DIR)/synth_estimator/synth.log; exit 1)
+	cat $@
+eco-estimator-size: $(ECO_DIR)/synth_estimator/summary.txt

@@ -108,3 +108,9 @@ built = "build/eco/flow/frozen.toml"
 [[goal]]
 figure = "bench_acq_sweep_failures"
 max = 0
+
+# The ECO adds at most twice the estimator's synthesized size: 2,399 cells alone at 888 ps
+# (make eco-estimator-size)
+[[goal]]
+figure = "cells_added"
+max = 4798
