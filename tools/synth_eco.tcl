@@ -4,7 +4,7 @@
 # operator choices, and the run on the patched RTL builds its operators alike from them.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
-set top blesbok_itr
+set top [expr {[info exists ::env(TOP)] ? $::env(TOP) : "blesbok_itr"}]
 set out [file normalize $::env(SYNTH_DIR)]
 set platform $::env(PLATFORM_DIR)
 file mkdir $out
@@ -42,7 +42,9 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set sources [lmap path $::env(RTL_FILES) { file join $root $path }]
 read_rtl -top $top -include [file dirname [lindex $sources end]] {*}$sources
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
-set_dont_touch [get_cells u_cg_free]
+if {$top eq "blesbok_itr"} {
+    set_dont_touch [get_cells u_cg_free]
+}
 
 # Build, alike to the released netlist where a choices file is given
 if {[info exists ::env(SYNTH_LIKE)]} {
