@@ -67,39 +67,72 @@ else
   echo "equivalence: no synthesis stages in $stages, running without hints"
 fi
 
-# Write the job
+# Write a job; the second argument pairs the registers one to one, for two netlists of one synthesis
 # Scan is held off by scan_en. With three asynchronous clocks the pulse and crossing rule must be
 # off, so glitches and crossings are left to sign-off's crossing check.
-{
+write_job() {
+  local golden=$1 candidate=$2 paired=$3 job_hints=$4
   echo "input_paths:"
-  echo "  - ['in/ref.v', 'in/ref.v.boxes']"
-  echo "  - ['in/net.v', 'in/ref.v.boxes']"
+  echo "  - ['$golden', 'in/ref.v.boxes']"
+  echo "  - ['$candidate', 'in/ref.v.boxes']"
   echo "verilog_design1_top: 'blesbok_itr'"
   echo "verilog_design2_top: 'blesbok_itr'"
   echo "liberty_files: [$(printf "'%s', " "${libraries[@]}" | sed 's/, $//')]"
-  echo "mode: replace"
-  echo "golden_x: free"
-  echo "coarse_cells: true"
+  if [ "$paired" = paired ]; then
+    echo "registers: paired"
+  else
+    echo "mode: replace"
+    echo "golden_x: free"
+    echo "coarse_cells: true"
+  fi
   echo "clock: [clk_dsp, clk_fe, clk_fab]"
   echo "control_rule: off"
   echo "constants: {scan_en: 0}"
-  [ -z "$hints" ] || echo "$hints"
+  [ -z "$job_hints" ] || echo "$job_hints"
   echo "threads: $threads"
   echo "budget_wall_s: $budget"
+  echo "max_reported_differences: 100000"
   echo "report_json: report.json"
   echo "log_file: eqcheck.log"
-} > "$work/job.yaml"
+}
 
-# Run the check; only exit 0 is a proof
-echo "equivalence: checking, at most $budget s on $threads threads"
-start=$(date +%s)
-(cd "$work" && eqcheck --config job.yaml) > "$work/run.log" 2>&1
-status=$?
-echo "equivalence: exit $status after $(( $(date +%s) - start )) s"
-tail -n 15 "$work/run.log"
-case $status in
-  0) echo "PASS equivalence: placed netlist equals the RTL" ;;
-  1) fail "not equivalent (differences in $work/report.json)" ;;
-  2) fail "no answer within the budget" ;;
-  *) fail "eqcheck could not run the job (exit $status)" ;;
-esac
+# Run a job in its own folder; only exit 0 is a proof
+run_job() {
+  local name=$1 what=$2
+  echo "equivalence: $what, at most $budget s on $threads threads"
+  local start
+  start=$(date +%s)
+  (cd "$work/$name" && eqcheck --config job.yaml) > "$work/$name/run.log" 2>&1
+  local status=$?
+  echo "equivalence: exit $status after $(( $(date +%s) - start )) s"
+  tail -n 15 "$work/$name/run.log"
+  case $status in
+    0) echo "equivalence: $what: equal" ;;
+    1) fail "$what: not equivalent (differences in $work/$name/report.json)" ;;
+    2) fail "$what: no answer within the budget" ;;
+    *) fail "$what: eqcheck could not run the job (exit $status)" ;;
+  esac
+}
+
+# Prove the netlist equal to the RTL at once, or, after a functional ECO, in two steps: the
+# patched synthesis against the RTL, then the ECO netlist against that synthesis register by
+# register, since the ECO keeps every register's name and the synthesis stages describe only
+# the logic that synthesis built
+if [ -z "${EQUIV_SYNTH:-}" ]; then
+  write_job in/ref.v in/net.v free "$hints" > "$work/job.yaml"
+  run_job . "placed netlist against the RTL"
+  echo "PASS equivalence: placed netlist equals the RTL"
+else
+  python3 "$here/remove_port.py" "$EQUIV_SYNTH" scan_out "$work/in/synth.v" || fail "scan_out removal from $EQUIV_SYNTH"
+  for step in synthesis layout; do
+    mkdir -p "$work/$step/in"
+    cp "$work"/in/ref.v* "$work"/in/synth.v "$work/$step/in/"
+  done
+  [ -z "$hints" ] || cp -r "$work/in/stages" "$work/synthesis/in/stages"
+  cp "$work/in/net.v" "$work/layout/in/"
+  write_job in/ref.v in/synth.v free "$hints" > "$work/synthesis/job.yaml"
+  run_job synthesis "synthesis netlist against the RTL"
+  write_job in/synth.v in/net.v paired "" > "$work/layout/job.yaml"
+  run_job layout "placed netlist against the synthesis netlist"
+  echo "PASS equivalence: placed netlist equals the RTL, through the synthesis netlist"
+fi
