@@ -101,7 +101,8 @@ signoff: gds views eco-gds eco-views
 	python3 scripts/slvt_share.py $(ECO_FINAL)/blesbok_itr.def || status=1; \
 	env SCAN_DB=$(ECO_FINAL)/blesbok_itr.odb BUILD_DIR=build/checks/eco_scan PNR_CMD="$(PNR_CMD)" SIM_CMD="$(SIM_CMD)" bash tests/scan/run.sh || status=1; \
 	env DESIGN_JSON=$(ECO_DESIGN) BUILD_DIR=build/checks/eco_reset SIM_CMD="$(SIM_CMD)" bash tests/reset/run.sh || status=1; \
-	env DESIGN_JSON=$(ECO_DESIGN) EQUIV_DB=$(ECO_FINAL)/blesbok_itr.odb EQUIV_STAGES=$(ECO_DIR)/synth/stages $(EQUIV_JOB) || status=1; \
+	env DESIGN_JSON=$(ECO_DESIGN) EQUIV_DB=$(ECO_FINAL)/blesbok_itr.odb EQUIV_STAGES=$(ECO_DIR)/synth/stages \
+	    EQUIV_SYNTH=$(ECO_DIR)/synth/synth.v $(EQUIV_JOB) || status=1; \
 	env VIEWS_DIR=$(ECO_VIEWS) sta -no_splash -exit scripts/check_abstract.tcl || status=1; \
 	exit $$status
 

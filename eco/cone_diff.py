@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 """Functional ECO patch from two flat netlists
 
-Compares the released and the patched synthesis netlists endpoint by endpoint (register inputs,
-clock-gate enables, macro inputs and output ports). An endpoint whose fan-in cone differs, or
-that is new, gets the patched netlist's cone. Nets of that cone whose logic the released netlist
-already has are taken from the layout by name, so that only new logic is built. The result is a
+Compares the routed release database's netlist with the patched synthesis netlist endpoint by
+endpoint (register inputs, clock-gate enables, macro inputs and output ports). An endpoint whose
+fan-in cone differs, or that is new, gets the patched netlist's cone. Nets of that cone whose
+logic the layout already has are taken from the layout, so that only new logic is built. The result is a
 Tcl file of data that eco/eco.tcl applies to the routed database.
 """
 
@@ -20,6 +20,7 @@ import numpy as np
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|fakeram|fakeregfile)")
 GATE_CELL = re.compile(r"^ICG")
 CLOCK_PINS = {"CLK", "clk"}
+SUPPORT_LIMIT = 18
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bhd][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{},;.:]|\S")
 
 
@@ -206,8 +207,19 @@ class Simulation:
             return np.zeros(self.words, dtype=np.uint64)
         if leaf == "1'b1":
             return np.full(self.words, np.uint64(0xFFFF_FFFF_FFFF_FFFF))
+        # A fifth of the patterns is uniform, and the others lean to ones or to zeros by 7/8 and
+        # 31/32, so that conditions on many bits at once (a counter at its end, a state code)
+        # are met too
         seed = int.from_bytes(hashlib.sha1(leaf.encode()).digest()[:8], "little")
-        return np.random.default_rng(seed).integers(0, 2 ** 64, self.words, dtype=np.uint64)
+        draws = np.random.default_rng(seed).integers(0, 2 ** 64, (5, self.words), dtype=np.uint64)
+        fifth = self.words // 5
+        vector = draws[0].copy()
+        spans = [slice(fifth * k, fifth * (k + 1) if k < 4 else self.words) for k in range(5)]
+        vector[spans[1]] = draws[0][spans[1]] | draws[1][spans[1]] | draws[2][spans[1]]
+        vector[spans[2]] = draws[0][spans[2]] & draws[1][spans[2]] & draws[2][spans[2]]
+        vector[spans[3]] = draws[0][spans[3]] | draws[1][spans[3]] | draws[2][spans[3]] | draws[3][spans[3]] | draws[4][spans[3]]
+        vector[spans[4]] = draws[0][spans[4]] & draws[1][spans[4]] & draws[2][spans[4]] & draws[3][spans[4]] & draws[4][spans[4]]
+        return vector
 
     def of(self, net):
         stack = [net]
@@ -237,6 +249,79 @@ class Simulation:
 
     def key(self, net):
         return hashlib.sha1(self.of(net).tobytes()).hexdigest()
+
+    def support(self, net, limit):
+        """Leaves of a net's cone, or None when there are more than limit."""
+        memo = self.__dict__.setdefault("support_memo", {})
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            leaf = self.leaf(current)
+            if leaf is not None:
+                memo[current] = frozenset() if leaf.startswith("1'b") else frozenset([leaf])
+                stack.pop()
+                continue
+            name, _ = self.netlist.driver[current]
+            master, pins = self.netlist.insts[name]
+            inputs = [n for p, n in pins.items() if p.split("[")[0] not in OUTPUTS[master]]
+            pending = [n for n in inputs if n not in memo]
+            if pending:
+                stack.extend(pending)
+                continue
+            union = set()
+            for n in inputs:
+                if memo[n] is None:
+                    union = None
+                    break
+                union |= memo[n]
+                if len(union) > limit:
+                    union = None
+                    break
+            memo[current] = None if union is None else frozenset(union)
+            stack.pop()
+        return memo[net]
+
+    def exhaustive(self, net, leaves):
+        """The net's value on every assignment of the given leaves."""
+        count = len(leaves)
+        patterns = 1 << count
+        words = max(1, patterns // 64)
+        index = np.arange(words * 64, dtype=np.uint64)
+        vectors = {}
+        for position, leaf in enumerate(leaves):
+            bits = ((index >> np.uint64(position)) & np.uint64(1)).reshape(words, 64)
+            vectors[leaf] = np.bitwise_or.reduce(bits << np.arange(64, dtype=np.uint64), axis=1)
+        values = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            leaf = self.leaf(current)
+            if leaf is not None:
+                if leaf.startswith("1'b"):
+                    values[current] = self.leaf_vector(leaf)[:1].repeat(words)
+                else:
+                    values[current] = vectors[leaf]
+                stack.pop()
+                continue
+            name, out_pin = self.netlist.driver[current]
+            master, pins = self.netlist.insts[name]
+            inputs = {p: n for p, n in pins.items() if p.split("[")[0] not in OUTPUTS[master]}
+            pending = [n for n in inputs.values() if n not in values]
+            if pending:
+                stack.extend(pending)
+                continue
+            values[current] = self.functions[(master, out_pin)]({p: values[n] for p, n in inputs.items()}, words)
+            stack.pop()
+        result = values[net]
+        if patterns < 64:
+            result = result & np.uint64((1 << patterns) - 1)
+        return result
 
     def ones(self, net):
         return int(np.unpackbits(self.of(net).view(np.uint8)).sum())
@@ -319,6 +404,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--words", type=int, default=1024, help="64-bit words of random patterns")
+    parser.add_argument("--force", help="endpoints to rebuild in full, one register or port a line")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -337,26 +423,51 @@ def main():
     for master, _ in list(old.insts.values()) + list(new.insts.values()) + list(layout.insts.values()):
         if master not in outputs:
             sys.exit(f"cone diff: no LEF pin directions for {master}")
+    # Compare against the routed database itself: the flow's repair renamed and re-polarized
+    # nets, so a net of the release netlist may carry another function under the same name there
     functions = read_functions(args.lib)
-    old_sig = Simulation(old, functions, args.words)
+    old_sig = Simulation(layout, functions, args.words)
     new_sig = Simulation(new, functions, args.words)
     patterns = 64 * args.words
 
     # Compare the endpoints
-    old_points = {(k, n, p): net for k, n, p, net in endpoints(old)}
+    old_points = {(k, n, p): net for k, n, p, net in endpoints(layout)}
     new_points = {(k, n, p): net for k, n, p, net in endpoints(new)}
     changed = []
     added_insts = set()
     for key, net in sorted(new_points.items()):
         kind, name, pin = key
-        if kind == "pin" and name not in old.insts:
+        if kind == "port" and name.startswith("scan_out"):
+            continue
+        if kind == "pin" and name not in layout.insts:
             added_insts.add(name)
             changed.append(key)
         elif key not in old_points:
             changed.append(key)
         elif new_sig.key(net) != old_sig.key(old_points[key]):
             changed.append(key)
+    # Rebuild the listed endpoints whole, taking nothing from the layout inside their cones
+    forced = set()
+    if args.force:
+        for line in open(args.force):
+            word = line.split("#")[0].strip()
+            if word:
+                forced.add(word)
+    by_plain_name = {name.lstrip("\\").replace("\\", ""): key for key in new_points for name in [key[1]]}
+    for word in sorted(forced):
+        key = by_plain_name.get(word)
+        if key is None:
+            key = ("port", word, "") if ("port", word, "") in new_points else None
+        if key is None:
+            sys.exit(f"cone diff: forced endpoint {word} is not in the patched netlist")
+        for point in new_points:
+            if point[1] == key[1] and point[2] not in CLOCK_PINS and point not in changed:
+                changed.append(point)
+    forced_keys = {point for point in changed if point[1].lstrip("\\").replace("\\", "") in forced or point[1] in forced}
     removed_insts = sorted(n for n, (m, _) in old.insts.items() if SEQUENTIAL.match(m) and n not in new.insts)
+    missing = [n for n in new.insts if SEQUENTIAL.match(new.insts[n][0]) and n in old.insts and n not in layout.insts]
+    if missing:
+        sys.exit(f"cone diff: {len(missing)} registers of the synthesis are missing in the layout, such as {missing[0]}")
     for name in sorted(added_insts):
         if not re.match(r"^DFFHQN", new.insts[name][0]):
             sys.exit(f"cone diff: new sequential cell {name} ({new.insts[name][0]}) is not a plain flop")
@@ -369,8 +480,11 @@ def main():
     # nearly constant on the random patterns, since such a match could be chance.
     print(f"cone diff: {len(changed)} endpoints differ; indexing the released nets", flush=True)
     by_signature = {}
-    for net in old.driver:
-        if net in layout.driver and 64 <= old_sig.ones(net) <= patterns - 64:
+    for net in layout.driver:
+        master = layout.insts[layout.driver[net][0]][0]
+        if SEQUENTIAL.match(master) or net.startswith("1'b"):
+            continue
+        if 64 <= old_sig.ones(net) <= patterns - 64:
             by_signature.setdefault(old_sig.key(net), net)
 
     # Collect the patched cones down to logic that the released netlist has
@@ -378,8 +492,10 @@ def main():
     reused = {}
     new_gates = []
     built_insts = set()
+    refuted = [0]
+    unproved = [0]
 
-    def take(net):
+    def take(net, whole=False):
         stack = [net]
         while stack:
             current = stack.pop()
@@ -398,10 +514,21 @@ def main():
                 continue
             if leaf is not None:
                 sys.exit(f"cone diff: {current} has no driver in the patched netlist")
+            # Take a layout net only where the two cones are proved equal over every value of
+            # their joint leaves; a match on random patterns alone can be chance
             signature = new_sig.key(current)
-            if signature in by_signature:
-                reused[current] = ("net", by_signature[signature])
-                continue
+            if signature in by_signature and not whole:
+                candidate = by_signature[signature]
+                leaves_new = new_sig.support(current, SUPPORT_LIMIT)
+                leaves_old = old_sig.support(candidate, SUPPORT_LIMIT)
+                if leaves_new is not None and leaves_old is not None and len(leaves_new | leaves_old) <= SUPPORT_LIMIT:
+                    joint = sorted(leaves_new | leaves_old)
+                    if np.array_equal(new_sig.exhaustive(current, joint), old_sig.exhaustive(candidate, joint)):
+                        reused[current] = ("net", candidate)
+                        continue
+                    refuted[0] += 1
+                else:
+                    unproved[0] += 1
             name, out_pin = new.driver[current]
             master, pins = new.insts[name]
             built[current] = name
@@ -413,10 +540,10 @@ def main():
                 if pin.split("[")[0] not in outputs[master]:
                     stack.append(input_net)
 
-    for kind, name, pin in changed:
+    for kind, name, pin in sorted(changed, key=lambda point: point not in forced_keys):
         if pin in CLOCK_PINS:
             continue
-        take(new_points[(kind, name, pin)])
+        take(new_points[(kind, name, pin)], (kind, name, pin) in forced_keys)
     for name in sorted(added_insts):
         for pin, net in new.insts[name][1].items():
             if pin.split("[")[0] in outputs[new.insts[name][0]]:
@@ -473,7 +600,9 @@ def main():
         by_module[module] += 1
     report = [f"released endpoints {len(old_points)}, patched endpoints {len(new_points)}",
               f"changed or new endpoints {len(changed)}, new flops {len(added_insts)}, removed flops {len(removed_insts)}",
-              f"new gates {len(new_gates)}, nets taken from the released logic {sum(1 for r in reused.values() if r[0] == 'net')}"]
+              f"new gates {len(new_gates)}, nets taken from the released logic {sum(1 for r in reused.values() if r[0] == 'net')}",
+              f"endpoints rebuilt whole {len(forced_keys)}",
+              f"random matches refuted by the exhaustive check {refuted[0]}, too wide to prove {unproved[0]}"]
     report += [f"  {module}: {count} endpoints" for module, count in sorted(by_module.items())]
     report += [f"  endpoint {kind} {name} {pin}" for kind, name, pin in changed]
     report += [f"  removed {name}" for name in removed_insts]

@@ -13,7 +13,7 @@ ECO_LEF = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_
     asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_64x64.lef)
 ECO_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_*.lib*)
 
-.PHONY: eco-estimator-size eco-src eco-synth eco-patch eco eco-gds eco-views eco-unit eco-bench eco-views-commit eco-frozen-commit eco-abstract-check
+.PHONY: eco-forced eco-equiv eco-estimator-size eco-src eco-synth eco-patch eco eco-gds eco-views eco-unit eco-bench eco-views-commit eco-frozen-commit eco-abstract-check
 
 eco-src: $(ECO_SRC)/applied
 eco-synth: $(ECO_DIR)/synth/synth.v
@@ -58,12 +58,13 @@ $(ECO_DIR)/synth/synth.v: $(ECO_STAMPS)/synth.inputs
 	cat $(ECO_DIR)/synth/summary.txt
 
 # Compare the two netlists endpoint by endpoint and write the patch of the routed database
-ECO_INPUTS_patch = $(ECO_DIR)/synth/synth.v $(SYNTH_DIR)/synth.v $(FINAL_DIR)/blesbok_itr.v eco/cone_diff.py
+ECO_INPUTS_patch = $(ECO_DIR)/synth/synth.v $(SYNTH_DIR)/synth.v $(FINAL_DIR)/blesbok_itr.v eco/cone_diff.py \
+    eco/forced_endpoints.txt
 $(ECO_STAMPS)/patch.inputs: | $(ECO_DIR)/synth/synth.v $(FINAL_DIR)/blesbok_itr.def
 $(ECO_FLOW)/patch.tcl: $(ECO_STAMPS)/patch.inputs
 	mkdir -p $(ECO_FLOW)
 	OPENBLAS_NUM_THREADS=1 python3 eco/cone_diff.py $(SYNTH_DIR)/synth.v $(ECO_DIR)/synth/synth.v \
-	    --layout $(FINAL_DIR)/blesbok_itr.v --lef $(ECO_LEF) --lib $(ECO_LIBS) \
+	    --layout $(FINAL_DIR)/blesbok_itr.v --lef $(ECO_LEF) --lib $(ECO_LIBS) --force eco/forced_endpoints.txt \
 	    --out $@ --report $(ECO_FLOW)/patch_report.txt
 
 # Run one ECO stage from the one before
@@ -128,6 +129,15 @@ eco-views-commit: eco-views
 # Compare the release 1.1 timing models with its routed block
 eco-abstract-check: eco-views
 	env VIEWS_DIR=$(ECO_VIEWS) FLOW_DIR=$(ECO_FLOW) VIEWS_STAGE=4_final sta -no_splash -exit scripts/check_abstract.tcl
+
+# Find the endpoints whose change the random patterns miss, by proving the patched database
+eco-forced: eco-patch
+	bash eco/find_forced.sh
+
+# Prove the release 1.1 layout equal to the patched RTL, through the patched synthesis
+eco-equiv: eco
+	env DESIGN_JSON=$(ECO_DESIGN) EQUIV_DB=$(ECO_FINAL)/blesbok_itr.odb EQUIV_STAGES=$(ECO_DIR)/synth/stages \
+	    EQUIV_SYNTH=$(ECO_DIR)/synth/synth.v $(EQUIV_JOB)
 
 # Run the patched testbench, its mutants and coverage under sign-off
 eco-bench: eco-src
