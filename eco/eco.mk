@@ -47,8 +47,8 @@ $(ECO_DIR)/synth_release/choices.txt: $(ECO_STAMPS)/synth_release.inputs
 	@echo "the release netlist is built again exactly"
 
 # Synthesize the patched RTL alike
-ECO_INPUTS_synth = $(ECO_SRC)/applied $(ECO_DIR)/synth_release/choices.txt tools/synth_eco.tcl \
-    constraints/common.sdc constraints/func.sdc $(ECO_DESIGN)
+ECO_INPUTS_synth = $(subst build/eco/src,$(ECO_SRC),$(ECO_RTL_FILES)) $(ECO_DIR)/synth_release/choices.txt \
+    tools/synth_eco.tcl constraints/common.sdc constraints/func.sdc
 $(ECO_STAMPS)/synth.inputs: | $(ECO_SRC)/applied $(ECO_DIR)/synth_release/choices.txt
 $(ECO_DIR)/synth/synth.v: $(ECO_STAMPS)/synth.inputs
 	mkdir -p $(ECO_DIR)/synth
@@ -144,7 +144,8 @@ eco-bench: eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/eco_bench
 
 # Synthesize the estimator alone for its size, which bounds the cells that the ECO may add
-ECO_INPUTS_synth_estimator = $(ECO_SRC)/applied tools/synth_eco.tcl eco/estimator.sdc
+ECO_INPUTS_synth_estimator = $(ECO_SRC)/rtl/blesbok_pkg.sv $(ECO_SRC)/rtl/preamble_estimator.sv tools/synth_eco.tcl \
+    eco/estimator.sdc
 $(ECO_STAMPS)/synth_estimator.inputs: | $(ECO_SRC)/applied
 $(ECO_DIR)/synth_estimator/summary.txt: $(ECO_STAMPS)/synth_estimator.inputs
 	mkdir -p $(ECO_DIR)/synth_estimator

@@ -5,16 +5,31 @@ keep = ["ports", "pin_order", "pins", "outline", "placement"]
 layers = ["M8", "M9"]
 except = [
     # output ports: AHB read data with the new registers
+    "_048938_",
+    "_048945_",
+    "_048950_",
+    "_048954_",
+    "_048956_",
+    "_048958_",
+    "_048959_",
+    "_048960_",
+    "_048962_",
+    "_048964_",
+    "_048967_",
+    "_048968_",
     "_048973_",
+    "_048975_",
     "_048976_",
+    "_048978_",
+    "_048979_",
     "_048982_",
-    "_048986_",
     "_048988_",
     "_048989_",
     "_048994_",
     "_048997_",
     "_049000_",
     "_049001_",
+    "_049005_",
     "_049006_",
     "_049007_",
     "_049008_",
@@ -269,21 +284,52 @@ except = [
     "rebuffer2845",
     "rebuffer2846",
     # AHB slave: the address decode, which now includes the new registers
+    "_073639_",
+    "_082877_",
+    "_082878_",
+    "_082879_",
+    "_082885_",
+    "_082886_",
     "_082887_",
     "_082888_",
+    "_082891_",
+    "_082892_",
     "_082893_",
     "_082895_",
+    "_082896_",
+    "_082897_",
+    "_082900_",
+    "_082901_",
     "_082902_",
     "_082904_",
+    "_082905_",
+    "_082906_",
+    "_082907_",
+    "_082909_",
+    "_082910_",
+    "_082911_",
+    "_082912_",
+    "_082913_",
     "_082914_",
     "_082915_",
     "_082916_",
+    "_082917_",
     "_082918_",
+    "_082919_",
+    "_082922_",
+    "_082923_",
     "_082924_",
+    "_082925_",
     "_082926_",
     "_082927_",
     "_082928_",
+    "_082929_",
+    "_082934_",
+    "_082935_",
+    "_082937_",
+    "_082938_",
     "_082940_",
+    "_082941_",
     "_082942_",
     "_082943_",
     "_082944_",
@@ -330,9 +376,19 @@ except = [
     "_085308_",
     "_085314_",
     # capture clock gate: its enable register, held while the estimator is busy
+    "_083172_",
+    "_083174_",
+    "_083175_",
     "_083176_",
     "_085438_",
+    # control clock gate: its enable register, held while the estimator is busy
+    "_085002_",
+    "_085034_",
+    "_085432_",
+    "_085433_",
+    "_085434_",
     # command handshake: PREAMBLE shadow and the start values at START
+    "_051886_",
     "_051888_",
     "_051889_",
     "_051890_",
@@ -342,10 +398,14 @@ except = [
     "_051894_",
     "_051895_",
     "_051896_",
+    "_051897_",
     "_051898_",
     "_051899_",
+    "_051900_",
+    "_051901_",
     "_051902_",
     "_051903_",
+    "_051904_",
     "_051905_",
     "_051906_",
     "_051907_",
@@ -354,17 +414,22 @@ except = [
     "_051910_",
     "_051911_",
     "_051912_",
+    "_073151_",
     "_073293_",
+    "_073294_",
     "_073295_",
     "_073296_",
     "_073297_",
+    "_073298_",
     "_073299_",
     "_073300_",
+    "_073301_",
     "_073302_",
     "_073303_",
     "_073304_",
     "_073305_",
     "_073306_",
+    "_073307_",
     "_073308_",
     "_073309_",
     "_073310_",
@@ -372,9 +437,11 @@ except = [
     "_073312_",
     "_073313_",
     "_073314_",
+    "_073315_",
     "_073316_",
     "_073318_",
     "_073319_",
+    "_073320_",
     # replay controller: the capture region's clock enable, held while the estimator is busy
     "_083180_",
     "_083181_",
@@ -386,9 +453,77 @@ except = [
     "_083190_",
     "_083192_",
     "_083194_",
+    "_085035_",
+    "_085036_",
+    "_085038_",
     # status handshake: the report and its change detection, now with the estimate
+    "_050522_",
+    "_051171_",
+    "_051173_",
+    "_051174_",
+    "_051175_",
+    "_051177_",
+    "_051179_",
+    "_051181_",
+    "_051183_",
+    "_051185_",
+    "_051187_",
+    "_051189_",
+    "_051191_",
+    "_051193_",
+    "_051195_",
+    "_051197_",
+    "_051199_",
+    "_051201_",
+    "_051203_",
+    "_051205_",
+    "_051207_",
+    "_051209_",
+    "_051211_",
+    "_051213_",
+    "_051215_",
+    "_051217_",
+    "_051236_",
+    "_051238_",
+    "_051240_",
+    "_051242_",
+    "_051244_",
+    "_051246_",
+    "_051248_",
+    "_051250_",
+    "_051252_",
+    "_051254_",
+    "_051256_",
+    "_051263_",
+    "_051265_",
+    "_051267_",
+    "_051269_",
+    "_051271_",
+    "_051273_",
+    "_051275_",
+    "_051277_",
+    "_051279_",
+    "_051281_",
+    "_051283_",
+    "_051285_",
+    "_051287_",
+    "_051289_",
+    "_051291_",
+    "_051293_",
+    "_051295_",
+    "_051297_",
+    "_051299_",
+    "_051301_",
+    "_051303_",
+    "_051305_",
+    "_051307_",
+    "_051309_",
     "_051326_",
     "_051327_",
     "_051328_",
+    "_085008_",
+    "_085457_",
+    "rebuffer2958",
+    "rebuffer2961",
 ]
-reason = "the ECO replaces the fan-in cones of the changed registers and ports and removes the cells that only those cones read: 263 of the output ports: AHB read data with the new registers; 24 of the AHB slave: the address decode, which now includes the new registers; 35 of the capture writer: captured and CAPTURE_DONE, held while the estimator is busy; 2 of the capture clock gate: its enable register, held while the estimator is busy; 42 of the command handshake: PREAMBLE shadow and the start values at START; 10 of the replay controller: the capture region's clock enable, held while the estimator is busy; 3 of the status handshake: the report and its change detection, now with the estimate"
+reason = "the ECO replaces the fan-in cones of the changed registers and ports and removes the cells that only those cones read: 278 of the output ports: AHB read data with the new registers; 55 of the AHB slave: the address decode, which now includes the new registers; 35 of the capture writer: captured and CAPTURE_DONE, held while the estimator is busy; 5 of the capture clock gate: its enable register, held while the estimator is busy; 5 of the control clock gate: its enable register, held while the estimator is busy; 54 of the command handshake: PREAMBLE shadow and the start values at START; 13 of the replay controller: the capture region's clock enable, held while the estimator is busy; 68 of the status handshake: the report and its change detection, now with the estimate"

@@ -69,16 +69,16 @@ set_input_delay -clock clk_fe -max 1800 [get_ports {fe_valid fe_sector_start fe_
 set_input_delay -clock clk_fe -min 200 [get_ports {fe_valid fe_sector_start fe_dropout fe_data[*]}]
 
 # LLR stream
-set_input_delay -clock clk_dsp -reference_pin [get_pins {u_capture_buffer.read_pending$_DFF_P_/CLK}] -max 400 [get_ports llr_ready]
-set_input_delay -clock clk_dsp -reference_pin [get_pins {u_capture_buffer.read_pending$_DFF_P_/CLK}] -min 0 [get_ports llr_ready]
-set_output_delay -clock clk_dsp -reference_pin [get_pins {u_capture_buffer.read_pending$_DFF_P_/CLK}] -max 400 [get_ports {llr_valid llr_last llr_data[*]}]
-set_output_delay -clock clk_dsp -reference_pin [get_pins {u_capture_buffer.read_pending$_DFF_P_/CLK}] -min 0 [get_ports {llr_valid llr_last llr_data[*]}]
+set_input_delay -clock clk_dsp -reference_pin [get_pins {u_capture_buffer.read_bank\[1\]$_DFFE_PP_/CLK}] -max 400 [get_ports llr_ready]
+set_input_delay -clock clk_dsp -reference_pin [get_pins {u_capture_buffer.read_bank\[1\]$_DFFE_PP_/CLK}] -min 0 [get_ports llr_ready]
+set_output_delay -clock clk_dsp -reference_pin [get_pins {u_capture_buffer.read_bank\[1\]$_DFFE_PP_/CLK}] -max 400 [get_ports {llr_valid llr_last llr_data[*]}]
+set_output_delay -clock clk_dsp -reference_pin [get_pins {u_capture_buffer.read_bank\[1\]$_DFFE_PP_/CLK}] -min 0 [get_ports {llr_valid llr_last llr_data[*]}]
 
 # AHB-Lite and interrupt
-set_input_delay -clock clk_fab -reference_pin [get_pins {u_ahb_slave.reset_seen$_SDFF_PP0_/CLK}] -max 1500 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
-set_input_delay -clock clk_fab -reference_pin [get_pins {u_ahb_slave.reset_seen$_SDFF_PP0_/CLK}] -min 0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
-set_output_delay -clock clk_fab -reference_pin [get_pins {u_ahb_slave.reset_seen$_SDFF_PP0_/CLK}] -max 1500 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] irq}]
-set_output_delay -clock clk_fab -reference_pin [get_pins {u_ahb_slave.reset_seen$_SDFF_PP0_/CLK}] -min 0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] irq}]
+set_input_delay -clock clk_fab -reference_pin [get_pins {u_register_file.setting_freq_preload\[9\]$_DFFE_PP_/CLK}] -max 1500 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
+set_input_delay -clock clk_fab -reference_pin [get_pins {u_register_file.setting_freq_preload\[9\]$_DFFE_PP_/CLK}] -min 0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
+set_output_delay -clock clk_fab -reference_pin [get_pins {u_register_file.setting_freq_preload\[9\]$_DFFE_PP_/CLK}] -max 1500 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] irq}]
+set_output_delay -clock clk_fab -reference_pin [get_pins {u_register_file.setting_freq_preload\[9\]$_DFFE_PP_/CLK}] -min 0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] irq}]
 
 # Scan ports
 # The chains carry no functional data, and the tester times them in shift mode only, so here

@@ -64,19 +64,19 @@ set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_fab_n]
 set_false_path -hold -from [get_ports rst_fab_n]
 
 # Chain 0 and the sample bus on clk_fe
-set_input_delay -clock clk_fe -reference_pin [get_pins {u_fe_sample_port.storage\[1\]\[125\]$_DFFE_PP_/CLK}] -max 3000 [get_ports {scan_in[0] fe_valid fe_sector_start fe_dropout fe_data[*]}]
-set_input_delay -clock clk_fe -reference_pin [get_pins {u_fe_sample_port.storage\[1\]\[125\]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[0] fe_valid fe_sector_start fe_dropout fe_data[*]}]
-set_output_delay -clock clk_fe -reference_pin [get_pins {u_fe_sample_port.storage\[1\]\[125\]$_DFFE_PP_/CLK}] -max 3000 [get_ports {scan_out[0]}]
-set_output_delay -clock clk_fe -reference_pin [get_pins {u_fe_sample_port.storage\[1\]\[125\]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[0]}]
+set_input_delay -clock clk_fe -reference_pin [get_pins {u_fe_sample_port.storage\[0\]\[106\]$_DFFE_PP_/CLK}] -max 3000 [get_ports {scan_in[0] fe_valid fe_sector_start fe_dropout fe_data[*]}]
+set_input_delay -clock clk_fe -reference_pin [get_pins {u_fe_sample_port.storage\[0\]\[106\]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[0] fe_valid fe_sector_start fe_dropout fe_data[*]}]
+set_output_delay -clock clk_fe -reference_pin [get_pins {u_fe_sample_port.storage\[0\]\[106\]$_DFFE_PP_/CLK}] -max 3000 [get_ports {scan_out[0]}]
+set_output_delay -clock clk_fe -reference_pin [get_pins {u_fe_sample_port.storage\[0\]\[106\]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[0]}]
 
 # Chain 1, AHB-Lite and interrupt on clk_fab
-set_input_delay -clock clk_fab -reference_pin [get_pins {u_ahb_slave.reset_seen$_SDFF_PP0_/CLK}] -max 3000 [get_ports {scan_in[1] ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
-set_input_delay -clock clk_fab -reference_pin [get_pins {u_ahb_slave.reset_seen$_SDFF_PP0_/CLK}] -min 0 [get_ports {scan_in[1] ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
-set_output_delay -clock clk_fab -reference_pin [get_pins {u_ahb_slave.reset_seen$_SDFF_PP0_/CLK}] -max 3000 [get_ports {scan_out[1] ahb_hreadyout ahb_hresp ahb_hrdata[*] irq}]
-set_output_delay -clock clk_fab -reference_pin [get_pins {u_ahb_slave.reset_seen$_SDFF_PP0_/CLK}] -min 0 [get_ports {scan_out[1] ahb_hreadyout ahb_hresp ahb_hrdata[*] irq}]
+set_input_delay -clock clk_fab -reference_pin [get_pins {u_register_file.setting_freq_preload\[9\]$_DFFE_PP_/CLK}] -max 3000 [get_ports {scan_in[1] ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
+set_input_delay -clock clk_fab -reference_pin [get_pins {u_register_file.setting_freq_preload\[9\]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[1] ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
+set_output_delay -clock clk_fab -reference_pin [get_pins {u_register_file.setting_freq_preload\[9\]$_DFFE_PP_/CLK}] -max 3000 [get_ports {scan_out[1] ahb_hreadyout ahb_hresp ahb_hrdata[*] irq}]
+set_output_delay -clock clk_fab -reference_pin [get_pins {u_register_file.setting_freq_preload\[9\]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[1] ahb_hreadyout ahb_hresp ahb_hrdata[*] irq}]
 
 # Chains 2 to 7 and the LLR stream on clk_dsp
-set_input_delay -clock clk_dsp -reference_pin [get_pins {u_capture_buffer.read_pending$_DFF_P_/CLK}] -max 3000 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] llr_ready}]
-set_input_delay -clock clk_dsp -reference_pin [get_pins {u_capture_buffer.read_pending$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] llr_ready}]
-set_output_delay -clock clk_dsp -reference_pin [get_pins {u_capture_buffer.read_pending$_DFF_P_/CLK}] -max 3000 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] llr_valid llr_last llr_data[*]}]
-set_output_delay -clock clk_dsp -reference_pin [get_pins {u_capture_buffer.read_pending$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] llr_valid llr_last llr_data[*]}]
+set_input_delay -clock clk_dsp -reference_pin [get_pins {u_capture_buffer.read_bank\[1\]$_DFFE_PP_/CLK}] -max 3000 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] llr_ready}]
+set_input_delay -clock clk_dsp -reference_pin [get_pins {u_capture_buffer.read_bank\[1\]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] llr_ready}]
+set_output_delay -clock clk_dsp -reference_pin [get_pins {u_capture_buffer.read_bank\[1\]$_DFFE_PP_/CLK}] -max 3000 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] llr_valid llr_last llr_data[*]}]
+set_output_delay -clock clk_dsp -reference_pin [get_pins {u_capture_buffer.read_bank\[1\]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] llr_valid llr_last llr_data[*]}]
