@@ -382,7 +382,11 @@ class Builder:
             return check
 
         variants = (
+            ("acq_p30_w2", dict(acq_ctrl=3, preamble=floor_bits | 2), True, False, "Estimate over 2 words"),
+            ("acq_p30_w3", dict(acq_ctrl=3, preamble=floor_bits | 3), True, False, "Estimate over 3 words"),
             ("acq_p30_w4", dict(acq_ctrl=3, preamble=floor_bits | 4), True, False, "Estimate over 4 words"),
+            ("acq_p30_w5", dict(acq_ctrl=3, preamble=floor_bits | 5), True, False, "Estimate over 5 words"),
+            ("acq_p30_w7", dict(acq_ctrl=3, preamble=floor_bits | 7), True, False, "Estimate over 7 words"),
             ("acq_p30_w8", dict(acq_ctrl=3, preamble=floor_bits | 8), True, False, "Estimate over 8 words"),
             ("acq_p30_freq", dict(acq_ctrl=1), True, False, "f from the estimate, tau from NCO_PHASE (ACQ_CTRL 1)"),
             ("acq_p30_phase", dict(acq_ctrl=2), True, False, "tau from the estimate, f from FREQ_PRELOAD 0 (ACQ_CTRL 2)"),
