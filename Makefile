@@ -99,6 +99,7 @@ signoff: gds views eco-gds eco-views
 	        CLOCK_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/$${corner#*:}.spef $(PNR_CMD) scripts/clock_latencies.tcl || status=1; \
 	done; \
 	python3 scripts/slvt_share.py $(ECO_FINAL)/blesbok_itr.def || status=1; \
+	python3 scripts/check_floorplan.py --placed-def $(ECO_FINAL)/blesbok_itr.def || status=1; \
 	env SCAN_DB=$(ECO_FINAL)/blesbok_itr.odb BUILD_DIR=build/checks/eco_scan PNR_CMD="$(PNR_CMD)" SIM_CMD="$(SIM_CMD)" bash tests/scan/run.sh || status=1; \
 	env DESIGN_JSON=$(ECO_DESIGN) BUILD_DIR=build/checks/eco_reset SIM_CMD="$(SIM_CMD)" bash tests/reset/run.sh || status=1; \
 	env DESIGN_JSON=$(ECO_DESIGN) EQUIV_DB=$(ECO_FINAL)/blesbok_itr.odb EQUIV_STAGES=$(ECO_DIR)/synth/stages \
