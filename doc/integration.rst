@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-Blesbok-ITR is delivered as one hard block, ``blesbok_itr``, with its GDS, an abstract LEF, a Liberty timing model for the slow and the fast corner, the routed netlist, SPEF for each corner and standalone constraints for each mode. The SoC carries two copies, one per actuator, each abutting the read-channel spine with its pin edge. This page gives what you need to place, connect, power and time the block at the SoC top. The clock latencies that the top's trees must meet are in :doc:`physical` (Trunk plan and measured latencies).
+Blesbok-ITR is delivered as one hard block, ``blesbok_itr``, with its GDS, an abstract LEF, a Liberty timing model for the slow and the fast corner, the routed netlist, SPEF for each corner and standalone constraints for each mode. The SoC carries two copies, one per actuator, each abutting the read-channel spine with its pin edge. Release 1.1 adds a preamble estimator, from which a replay can start its timing loop, and is built as a functional ECO on the routed layout of release 1.0. It keeps the ports, the pin order and pin shapes, the outline, the M8 and M9 power straps, the clock plan and the place of every cell that it does not replace, so both releases are placed, connected and powered alike. This page gives what you need to place, connect, power and time the block at the SoC top. The clock latencies of release 1.0 that the top's trees must meet are in :doc:`physical` (Trunk plan and measured latencies).
 
 Views
 -----
 
-``make views`` writes every view from the final database into ``build/views``, and the small ones are committed under ``views/``. Sign-off compares the committed views with the rebuilt ones on every whole run.
+``make views`` writes every view of release 1.0 from its final database into ``build/views``, and the small ones are committed under ``views/``. Release 1.1 is delivered as a second set of views with the same file names. ``make eco-views`` writes them from the final database of the ECO into ``build/eco/views``, and the small ones (LEF, slow and fast Liberty, functional and shift SDC) are committed under ``views/release_1_1/``. The sign-off of each release compares its committed views with the rebuilt ones on every whole run.
 
 .. list-table::
    :header-rows: 1
@@ -27,19 +27,19 @@ Views
    * - ``blesbok_itr_func.sdc``, ``blesbok_itr_shift.sdc``
      - Standalone constraints of each mode
 
-GDS, netlist and SPEF are built by ``make views`` and are not committed.
+GDS, netlist and SPEF are built by ``make views`` and ``make eco-views`` and are not committed.
 
 Placement
 ---------
 
 Each copy abuts the spine with its pin edge. The copy east of the spine stands in R0, and the copy west of it in MY, mirrored about its vertical axis, so that its pins face the spine. Both keep the pins in the spine's order from north to south. The pins lie on the block's horizontal M4 tracks, which start 0.012 um above its origin at a pitch of 0.048 um, so place each copy at a y origin on a multiple of the top's M4 pitch with the same offset, and every pin lands on a track of the top. The outline is 199.746 by 278.100 um.
 
-Every signal pin is on M4 on the west edge, 0.672 um apart, from north to south: the sample group, the LLR group, the AHB group, then the test ports. Each bus runs in ascending bit order from north. ``clk_dsp`` stands inside the LLR data bus, between ``llr_data[63]`` and ``llr_data[64]``, and the other clock and reset pins inside their own groups. The block routes its signals on M1 to M7 and keeps M8 and M9 for its power straps.
+Every signal pin is on M4 on the west edge, 0.672 um apart, from north to south: the sample group, the LLR group, the AHB group, then the test ports. Each bus runs in ascending bit order from north. ``clk_dsp`` stands inside the LLR data bus, between ``llr_data[63]`` and ``llr_data[64]``, and the other clock and reset pins inside their own groups. The block routes its signals on M1 to M7 and keeps M8 and M9 for its power straps. All of this holds for both releases.
 
 Power
 -----
 
-VDD and VSS are M9 straps 1.6 um wide that run over the whole block. Connect the top's grid to them from above, on the straps themselves. The block's own static drop, fed at its M9 straps as ideal sources, is 1.57% of the 0.7 V supply (11.0 mV) at the workload's power of 142 mW at the typical corner, of which 122 mW is in the SRAMs (sign-off run 05). That leaves 0.43% of the 2% budget for the SoC's grid and bumps down to the straps of each copy, so the bumps or top straps must feed each copy's M9 straps along their length, not at the edge of the block alone.
+VDD and VSS are M9 straps 1.6 um wide that run over the whole block. Connect the top's grid to them from above, on the straps themselves. The block's own static drop, fed at its M9 straps as ideal sources, is 1.57% of the 0.7 V supply (11.0 mV) at the workload's power of 142 mW at the typical corner, of which 122 mW is in the SRAMs (sign-off run 05). That leaves 0.43% of the 2% budget for the SoC's grid and bumps down to the straps of each copy, so the bumps or top straps must feed each copy's M9 straps along their length, not at the edge of the block alone. Release 1.1 has the same straps; it draws 143.5 mW on the same workload and drops 1.58% (11.0 mV, sign-off run 09).
 
 Clocks
 ------
@@ -61,6 +61,8 @@ Clocks
      - 300 MHz
      - Fabric clock. The AHB ports and ``irq`` have 1.5 ns of external delay against the mean arrival at the port registers
 
+The latencies in the table are those of release 1.0. Release 1.1 keeps the trunk, the regional gates and the regional plan of 290 ps. Its new registers hang on their clock's tree in small groups, each behind a leaf buffer of its own that copies the nearest existing leaf buffer, so they see the latency of their neighbours. Its regions span 283.9 to 308.2 ps at the slow corner (sign-off run 09's parasitics), and the mean arrival at the 430 LLR port registers is 291.0 ps slow and 167.5 ps fast, within 0.2 ps of release 1.0, so one balance of the decoder's LLR registers serves both releases.
+
 The three clocks are asynchronous to each other, and every crossing is inside the block. In scan shift mode all three clocks run at 100 MHz. The latencies of each region at both corners are given in :doc:`physical`. The two copies have the same latencies, so one balance serves both.
 
 Resets
@@ -71,7 +73,7 @@ Resets
 Constraints
 -----------
 
-Use ``blesbok_itr_func.sdc`` for functional timing of the block and ``blesbok_itr_shift.sdc`` for scan shift. Each file stands alone: it reads in any SDC-aware timer with the kit's libraries and the block's netlist, and sources nothing. ``flow/views.tcl`` wrote them from ``constraints/func.sdc`` and ``constraints/shift.sdc`` after the tree was built. The project's constraints count the LLR and AHB port budgets from the mean clock arrival at the port registers, through a helper that picks the register pin nearest that mean. The written files name that register in ``-reference_pin`` and give every variable as a number. They carry the ports' drive and load, the clock uncertainties and the 5% derate. With the routed netlist and SPEF, they gave each port's worst slack within about 1 ps of the project's constraints, because one file must hold one reference register for both corners.
+Use ``blesbok_itr_func.sdc`` for functional timing of the block and ``blesbok_itr_shift.sdc`` for scan shift. Each file stands alone: it reads in any SDC-aware timer with the kit's libraries and the block's netlist, and sources nothing. ``flow/views.tcl`` writes them from ``constraints/func.sdc`` and ``constraints/shift.sdc`` after the tree is built, for release 1.1 from the database of the ECO, so each release's files name registers of its own tree. The project's constraints count the LLR and AHB port budgets from the mean clock arrival at the port registers, through a procedure that picks the register pin nearest that mean. The written files name that register in ``-reference_pin`` and give every variable as a number. They carry the ports' drive and load, the clock uncertainties and the 5% derate. With the routed netlist and SPEF of release 1.0, they gave each port's worst slack within about 1 ps of the project's constraints, because one file must hold one reference register for both corners.
 
 Timing model
 ------------
@@ -80,19 +82,28 @@ Read ``blesbok_itr_slow.lib`` for setup at the slow corner and ``blesbok_itr_fas
 
 The model carries no hold arc on the resets or the scan inputs, because the functional constraints check neither, and there is no shift-mode model: time scan shift at the top from the netlist and SPEF with the shift constraints. The model also leaves out the constraints' ``-to`` exceptions (the scan outputs' maximum delay and the clock-to-clock bounds). A timer that passes no rising edge through a clock gate whose test enable is held high, as OpenSTA does, leaves every gated register unclocked in shift mode. With such a timer, time the scan ports with ``scan_en`` low and ``scan_mode`` high, as the project's check does.
 
-``make abstract-check`` (``scripts/check_abstract.tcl``) times each model inside a one-cell top, and the routed netlist with its SPEF, at 30 ps of input slew and 5 fF of load. It compares the setup, hold, and latest and earliest clock-to-output times of the sample bus, the LLR stream, the AHB port with ``irq``, the resets and the scan ports, and the earliest and latest ``clk_dsp`` insertion. They must agree within 3 ps, or 1% of the block's figure on the long arcs. The model interpolates its tables linearly where the block's delays curve, and it takes the derate as one factor over a whole clock-to-output path, and each is worth about a picosecond, well inside the 8 ps hold and 30 ps setup uncertainty of ``clk_dsp``. On the layout of sign-off run 05 every one of the 32 figures agreed within 0.8 ps.
+``make abstract-check`` (``scripts/check_abstract.tcl``) times each model inside a one-cell top, and the routed netlist with its SPEF, at 30 ps of input slew and 5 fF of load. It compares the setup, hold, and latest and earliest clock-to-output times of the sample bus, the LLR stream, the AHB port with ``irq``, the resets and the scan ports, and the earliest and latest ``clk_dsp`` insertion. They must agree within 3 ps, or 1% of the block's figure on the long arcs. The model interpolates its tables linearly where the block's delays curve, and it takes the derate as one factor over a whole clock-to-output path, and each is worth about a picosecond, well inside the 8 ps hold and 30 ps setup uncertainty of ``clk_dsp``. On the layout of sign-off run 05 every one of the 32 figures agreed within 0.8 ps. ``make eco-abstract-check`` makes the same comparison for the views of release 1.1, where all 32 figures agreed too (ECO run E).
+
+Sector start
+------------
+
+The preamble estimator of release 1.1 relies on where the front end marks the start of a sector. Each sector is written as a 128-bit 2T preamble (bits 0011 repeated) followed by its data. The front end must raise ``fe_sector_start`` on the word whose sample 0 lies 16 bits into the preamble, so that about 112 preamble bits are captured. At +4.5% offset with the first sample late in its bit they fill 111.7 samples, and at -4.5% they fill 123. The estimator uses the first PREAMBLE.WORDS words of the capture, 16 samples each, and the last two samples or so of the preamble already carry intersymbol interference from the data. The default window of 6 words (96 samples) therefore lies inside the usable preamble at every offset from -4.5% to +4.5%. If your front end raises ``fe_sector_start`` later in the preamble, lower PREAMBLE.WORDS so that the window still ends inside it. A word with ``fe_dropout`` high inside the window leaves the sector without an estimate. Release 1.0 does not use the preamble.
 
 Software
 --------
 
-Before each replay, software writes the settings, then COMMAND = START (:doc:`interface`). Write FREQ_PRELOAD from the frequency offset that the primary read channel measured on the failed sector, as ``round((1.05 / (1 + offset) - 1.05) * 2^26)``. The register holds 24 bits in two's complement, which covers offsets from about -10% to +13%. Without the preload the timing loop locks only up to about 1% of offset, and in the model it did not lock at 3% in any of three sectors. This limit is listed as open in ``signoff/pending``.
+Before each replay, write the settings, then COMMAND = START (:doc:`interface`). ID reads 0x4254_0001 in release 1.0 and 0x4254_0002 in release 1.1.
+
+In release 1.1, write ACQ_CTRL = 3 and leave PREAMBLE at its reset value. The block measures the symbol period and phase from each captured sector's preamble, the estimate is final before CAPTURE_DONE is raised, and START takes both as the start values of the timing loop, so the replay needs no estimate from the primary read channel. ACQ_FREQ shows the measured period and whether the estimate is valid, and ACQ_PHASE the start phase. If the estimate is not valid (a window word flagged as a dropout, a capture shorter than the window, or a window word whose correlation lies below PREAMBLE.FLOOR), the replay starts from FREQ_PRELOAD and NCO_PHASE and sets ACQ_PHASE.FALLBACK. Where the primary read channel has measured the offset, write FREQ_PRELOAD from it as well, as given below, so that a replay that falls back still starts close to lock. The registers and each case in which the estimate is not valid are given in :doc:`interface` (Acquisition from the preamble). In the reference model's sweep from -4.5% to +4.5% every estimate was valid and no sector slipped, while 12 of 513 frequency estimates missed the 0.2% target and 9 of 513 sectors missed the target of lock within the captured preamble (:doc:`model`, Sweep).
+
+In release 1.0, and in release 1.1 with ACQ_CTRL = 0, the replay starts from FREQ_PRELOAD and NCO_PHASE. Write FREQ_PRELOAD from the frequency offset that the primary read channel measured on the failed sector, as ``round((1.05 / (1 + offset) - 1.05) * 2^26)``. The register holds 24 bits in two's complement, which covers offsets from about -10% to +13%. Without the preload the timing loop locks only up to about 1% of offset, and in the model it did not lock at 3% in any of three sectors. This limit of release 1.0 is listed as open in ``signoff/pending``.
 
 Test
 ----
 
-Hold ``scan_en`` and ``scan_mode`` low in functional mode. In shift mode, drive them high and shift eight chains through ``scan_in[7:0]`` and ``scan_out[7:0]``: chain 0 on ``clk_fe``, chain 1 on ``clk_fab`` and chains 2 to 7 on ``clk_dsp``. Scan mode holds every synchronized reset inactive and every SRAM disabled.
+Hold ``scan_en`` and ``scan_mode`` low in functional mode. In shift mode, drive them high and shift eight chains through ``scan_in[7:0]`` and ``scan_out[7:0]``: chain 0 on ``clk_fe``, chain 1 on ``clk_fab`` and chains 2 to 7 on ``clk_dsp``. Scan mode holds every synchronized reset inactive and every SRAM disabled. Release 1.1 has the same eight chains, with its new registers stitched into the chains of their clock, so the chain lengths of the two releases differ.
 
 Known limits of the views
 -------------------------
 
-The SRAM macros have typical-only Liberty views, so every figure that involves an SRAM path, in the block and in its timing models, is an estimate. The kit's SRAMs are abstract placeholders, and the GDS carries no layout for them. The timing models are functional-mode only. Sign-off's extraction takes the SRAM clock runs at the minimum M6 width, while the GDS draws them wider, so its SRAM clock latencies are about 10 ps pessimistic. The IR drop was fed over the block's own M9 pins, not from the SoC's bumps.
+The SRAM macros have typical-only Liberty views, so every figure that involves an SRAM path, in the block and in its timing models, is an estimate. The kit's SRAMs are abstract placeholders, and the GDS carries no layout for them. The timing models are functional-mode only. Sign-off's extraction takes the SRAM clock runs at the minimum M6 width, while the GDS draws them wider, so its SRAM clock latencies are about 10 ps pessimistic. The IR drop was fed over the block's own M9 pins, not from the SoC's bumps. The views of release 1.1 come from the same kit views and flow, and share these limits.

@@ -439,3 +439,49 @@ The SRAM clock pins are the latest sinks of their regions: with sign-off's extra
      - 77.9, 83.1, 85.9
 
 The sample bus is timed at the pin against the forwarded ``clk_fe``, so the front end does not need to balance against this tree. The AHB port's budgets count from the mean ``clk_fab`` arrival at the port registers, so the fabric's tree should reach its side of the port near 132 ps at the slow corner.
+
+Release 1.1: the functional ECO
+-------------------------------
+
+Release 1.1 adds the preamble estimator and its registers to the routed database of release 1.0 (layout run 14) without a new layout. ``make eco`` runs it as four stages in ``build/eco/flow``, each saving its database, after the patched RTL is synthesized with the operator choices of the release netlist. The ECO keeps the release floorplan, pins, power grid, clock trunk, regional gates and the place of every release cell. The sign-off's frozen table holds it to that.
+
+The cone comparison (``eco/cone_diff.py``) simulates the patched synthesis netlist and the routed database's netlist with the same random values on every register, port and macro output, and rebuilds each endpoint whose fan-in differs, 1,318 of 19,970. Inside those cones it takes a net from the layout only where the two cones agree on every value of their joint leaves, and the endpoints in ``eco/forced_endpoints.txt``, which the register-by-register proof found different although the patterns did not, are rebuilt whole. The first stage then does the following:
+
+- It builds the 580 new flops as scan flops and the 3,255 new gates, connects the changed endpoints to their new cones, and deletes the 513 release cells that nothing reads any more.
+- It puts each new cell at the mean place of its neighbours and spreads the new cells by incremental global placement at the flow's density of 0.60, with every release cell held fixed, then legalizes them. Dropped at the means alone, the estimator's cells packed the gaps beside the capture writer and detailed routing did not converge (``runs/15-eco-release-1-1.rst``).
+- It hangs the new flops on their clock's tree in groups of at most 16, each behind a new leaf buffer that copies the master and the parent net of the nearest existing leaf buffer: 61 buffers, on the capture and control gates and on ``clk_fab``.
+- It stitches each new flop into its clock's chains after its nearest chain flop.
+- It repairs slew, setup and hold in both modes with every release cell held, so that only new cells change, in up to three rounds with legalization between them.
+
+The second stage routes the changed nets, the third repairs what still fails on the extracted wires (nothing did on the release layout), and the fourth writes the final database, its netlist and the frozen table. The new flops sit where the plan puts them: the 453 estimator flops on the capture gate, with their mean place 8 um east of the capture writer's registers, 63 command and status handshake flops on the control gate in the control region, and 64 register file flops on ``clk_fab`` beside the register file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0 (run 14)
+     - Release 1.1 (ECO run E)
+   * - Placed cells, cell area
+     - 51,968, 7,659 um2
+     - 55,940, 8,223 um2
+   * - Cells added, removed, resized, moved by the ECO
+     - 
+     - 4,485, 513, 0, 0
+   * - Region latencies, sign-off's slow parasitics, no derate
+     - 283.2 to 307.5 ps
+     - 283.9 to 308.2 ps
+   * - Capture and control regions
+     - 
+     - 283.9 to 308.2 ps, 288.9 to 308.1 ps
+   * - Insertion with derate, skew
+     - 322.9 ps, 25.5 ps
+     - 323.6 ps, 25.5 ps
+   * - Gated share of ``clk_dsp`` flops
+     - 99.8% of 6,486
+     - 99.8% of 7,002
+   * - Scan chains 1 to 7 (chain 0 unchanged at 1,193)
+     - 
+     - 564, 1,255, 1,400, 1,104, 1,081, 1,081, 1,077
+
+The release 1.1 figures come from the clock-figure script on the ECO's final database with the parasitics of sign-off run 09, and from the floorplan and scan check, which passed 24 of 24 on that database. The latest sink is an estimator register at 308.2 ps, 1.8 ps inside the regional limit. The layout picture of release 1.1 is ``doc/layout_release_1_1.png`` (``make eco-image``).

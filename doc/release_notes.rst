@@ -1,10 +1,97 @@
 Release notes
 =============
 
-Release 1.0 of Blesbok-ITR is the first hand-off of the block to chip integration. It is the commit tagged ``release-1.0``, which carries these notes. The layout that it builds is that of layout run 14, signed off by sign-off run 05 (SIGNOFF PASS, recorded in commit 1b068ab), and the release runs from a clean checkout of the tagged commit are recorded in ``runs/signoff.rst``.
+Release 1.1
+-----------
+
+Release 1.1 of Blesbok-ITR adds a preamble estimator, so that a replay can start its timing loop from the block's own measurement of the sector instead of from a frequency estimate that software supplies. It is built as a functional ECO on the routed layout of release 1.0 and delivered as a second set of views (:doc:`integration`, Views). The sign-off status of release 1.1 is in the README.
+
+What is new
+~~~~~~~~~~~
+
+While a sector is captured, the estimator measures the symbol period and the symbol phase from the first PREAMBLE.WORDS words of its 2T preamble, and CAPTURE_DONE is raised only once the estimate is final. A START with ACQ_CTRL set starts the frequency integrator, tau or both from the estimate. When ACQ_CTRL selects an estimate and none is valid, the replay starts from FREQ_PRELOAD and NCO_PHASE as in release 1.0 and sets ACQ_PHASE.FALLBACK. The estimator relies on the front end raising ``fe_sector_start`` 16 bits into the preamble (:doc:`integration`, Sector start). START is refused while the estimator is busy, as it is during a capture. The method and its timing are in :doc:`specification` (Preamble estimator), and the registers in :doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 10 16 46
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Change
+   * - 0x000
+     - ID
+     - RO
+     - 0x4254_0002
+     - Was 0x4254_0001 in release 1.0
+   * - 0x02C
+     - ACQ_FREQ
+     - RO
+     - 0
+     - New. Measured period and VALID
+   * - 0x030
+     - ACQ_PHASE
+     - RO
+     - 0
+     - New. Measured start phase and FALLBACK
+   * - 0x094
+     - ACQ_CTRL
+     - RW
+     - 0
+     - New. Starts f (bit 0) and tau (bit 1) from the estimate
+   * - 0x098
+     - PREAMBLE
+     - RW
+     - 0x0000_1806
+     - New. Window length (WORDS) and correlation floor (FLOOR), copied at ARM
+
+What is unchanged
+~~~~~~~~~~~~~~~~~
+
+The loop latency (16 cycles, 17 with a skip), the LLR format and the replay's cycle count are those of release 1.0. So are the ports, the pin order and pin shapes, the outline, the M8 and M9 power straps and the clock plan, and every cell of release 1.0 that the ECO does not replace keeps its place. ACQ_CTRL is 0 at reset, and with ACQ_CTRL = 0 the replay starts from FREQ_PRELOAD and NCO_PHASE, so software written for release 1.0 that waits for CAPTURE_DONE before START runs unchanged, and every release 1.0 case gives the same LLR words in the reference model.
+
+How it was built
+~~~~~~~~~~~~~~~~
+
+The RTL, testbench, constraints and flow scripts of release 1.0 are left as they are, and make still builds the release 1.0 database from them. The RTL and testbench changes of release 1.1 are patches in ``eco/``, which make applies to a copy of the release 1.0 sources. The patched RTL is synthesized with the operator choices of the release netlist, which a second synthesis of the release RTL must reproduce exactly. A cone comparison of the released and the patched netlist, endpoint by endpoint, then re-implements in the routed database only the fan-in cones of the registers and ports that changed or are new, and takes every net whose logic the layout already has from the layout by name.
+
+The ECO script on the routed database places the new cells with every kept cell fixed, and moves no macro, pin, power strap, trunk buffer or regional gate. It gives the new flops leaf clock buffers of their own on their clock's tree and stitches each one into its clock's chains beside its nearest chain flop. It then repairs the new logic in both modes and routes the new and changed nets incrementally. Release 1.1 has its own sign-off configuration, ``signoff/blesbok_itr_eco.toml``, with the same limits as release 1.0, a frozen table that holds the layout to release 1.0 where the ECO must not change it, and the targets of release 1.1 as goals. ``make signoff`` builds both releases from a clean checkout and runs the sign-off of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Where
+   * - RTL and testbench changes
+     - ``eco/rtl.patch``, ``eco/tb.patch``, with the file list in ``eco/design.json``
+   * - Cone comparison and ECO scripts
+     - ``eco/``
+   * - Hand-off views: abstract LEF, slow and fast Liberty models, standalone SDC for each mode
+     - ``views/release_1_1/``
+   * - GDS, routed netlist, SPEF for each corner
+     - built by ``make eco-views`` into ``build/eco/views``
+   * - Reference model and cases of the estimator
+     - ``model/``, the ``acq_`` cases in ``tests/cases``
+
+Known limits
+~~~~~~~~~~~~
+
+The reference model's acquisition sweep (:doc:`model`, Sweep) replays 513 sectors of 640 words from a zero FREQ_PRELOAD with ACQ_CTRL = 3, over offsets from -4.5% to +4.5%, nine start phases and three seeds at SNR 20 dB. Every estimate was valid, no sector slipped and no replay set PHASE_ERROR, but two targets are not met in every case:
+
+- 12 of 513 frequency estimates are off by more than 0.2%, the worst by 0.243% at -2.5%. The error is noise over the six-word window (0.060% to 0.083% rms in a separate trial), close to the Cramer-Rao bound for a tone of 96 samples at this SNR. A seventh word would take data samples at +4.5%.
+- 9 of 513 sectors miss the target of lock within the captured preamble. Each starts within 0.11 sample of the locked phase. In eight of them (seed 5 at +1% and +2%) the phase leaves the 0.2-sample band between symbols 640 and 730, in tracking, and does the same in a replay from the exact frequency, so the cause lies in the loop and the data, not in the estimate. The ninth (0%, phase 0.75, seed 3) touches the band at symbol 237 by less than 0.01 sample.
+
+Both stand in ``signoff/pending``, together with the release 1.0 limit of acquisition without a preload. The open items of release 1.0 on the SRAM views, the IR drop feed, the functional-only timing models and the extraction of the SRAM clock runs hold for release 1.1 as well.
+
+Release 1.0
+-----------
+
+Release 1.0 of Blesbok-ITR is the first hand-off of the block to chip integration. It is the commit tagged ``release-1.0``. The layout that it builds is that of layout run 14, signed off by sign-off run 05 (SIGNOFF PASS, recorded in commit 1b068ab), and the release runs from a clean checkout of the tagged commit are recorded in ``runs/signoff.rst``.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -34,21 +121,21 @@ Contents
      - ``runs/``
 
 Figures
--------
+~~~~~~~
 
 Setup slack +19.6 ps at the slow corner against the 888 ps period, hold slack +9.9 ps in functional and +7.5 ps in shift mode at the fast corner, static IR drop 1.57%, 44,839 synthesized and 51,978 placed cells on a die of 199.746 by 278.100 um, every ``clk_dsp`` sink from 283.2 to 307.5 ps against the regional plan of 290 ps, SLVT share 15.1%, and a full sector replayed in 41,025 cycles. All come from sign-off run 05 and the project's checks on its database. The README lists every target against its measured figure.
 
 Changes since the RTL freeze
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The AHB slave takes the fabric reset only from the end of its synchronizer (commit 0ea060e), after the crossing check found it reading the first stage.
 - The soft-output exchange numbers its hard-path bits from 0 (commit 17c3566), so that the register comparison with the RTL pairs them. The netlist is unchanged but for the names of 432 registers.
 - The outline is fixed as the SoC's reserved rectangle, and the clock tree is trimmed on the extracted wires so that every sink of each region lies within 20 ps of the plan.
 
 Open items
-----------
+~~~~~~~~~~
 
-- The timing loop acquires from a zero FREQ_PRELOAD only up to about 1% of frequency offset. Software must write the preload from the primary read channel's estimate (:doc:`integration`, Software). The preamble estimator that would remove this limit is not built. The item stands in ``signoff/pending``.
+- The timing loop acquires from a zero FREQ_PRELOAD only up to about 1% of frequency offset. Software must write the preload from the primary read channel's estimate (:doc:`integration`, Software). Release 1.0 has no preamble estimator, which release 1.1 adds. The item stands in ``signoff/pending``.
 - The SRAM views are typical-only, so every timing and power figure that involves the macros, in the block and in its views, is an estimate.
 - The IR drop was analysed with the block's M9 straps as ideal sources, not from the SoC's bumps.
 - The timing models are functional-mode only. Scan shift is timed at the top from the netlist and SPEF.

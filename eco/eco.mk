@@ -13,7 +13,7 @@ ECO_LEF = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_
     asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_64x64.lef)
 ECO_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_*.lib*)
 
-.PHONY: eco-forced eco-equiv eco-estimator-size eco-src eco-synth eco-patch eco eco-gds eco-views eco-unit eco-bench eco-views-commit eco-frozen-commit eco-abstract-check
+.PHONY: eco-image eco-forced eco-equiv eco-estimator-size eco-src eco-synth eco-patch eco eco-gds eco-views eco-unit eco-bench eco-views-commit eco-frozen-commit eco-abstract-check
 
 eco-src: $(ECO_SRC)/applied
 eco-synth: $(ECO_DIR)/synth/synth.v
@@ -154,3 +154,12 @@ $(ECO_DIR)/synth_estimator/summary.txt: $(ECO_STAMPS)/synth_estimator.inputs
 	    $(SYNTH_ECO_CMD) > $(ECO_DIR)/synth_estimator/synth.log 2>&1 || (tail -20 $(ECO_DIR)/synth_estimator/synth.log; exit 1)
 	cat $@
 eco-estimator-size: $(ECO_DIR)/synth_estimator/summary.txt
+
+# Draw the release 1.1 floorplan, with the cells coloured by clock region
+ECO_INPUTS_image = $(ECO_FINAL)/blesbok_itr.def $(ECO_SRC)/rtl/blesbok_itr.sv flow/layout_image.py
+$(ECO_STAMPS)/image.inputs: | $(ECO_FINAL)/blesbok_itr.def
+doc/layout_release_1_1.png: $(ECO_STAMPS)/image.inputs
+	klayout -zz -rd in_def=$(ECO_FINAL)/blesbok_itr.def -rd top_rtl=$(ECO_SRC)/rtl/blesbok_itr.sv -rd platform_dir=$(PLATFORM_DIR) \
+	    -rd out_png=$@ -r flow/layout_image.py > $(ECO_FLOW)/logs/image.log 2>&1 || (tail -20 $(ECO_FLOW)/logs/image.log; exit 1)
+	@echo "wrote $@"
+eco-image: doc/layout_release_1_1.png

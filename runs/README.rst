@@ -147,5 +147,55 @@ Each row is one run of the layout flow on Blesbok-ITR. Slacks are the flow's own
      - 0
      - 7,659
      - 51,998
+   * - :doc:`14-register-names`
+     - 17c3566, e933bdd
+     - GDS, whole sign-off (run 05)
+     - +14.3 ps
+     - 0
+     - +9.9 ps
+     - 0
+     - 0
+     - 7,659
+     - 51,968
+   * - ECO A (:doc:`15-eco-release-1-1`)
+     - release 1.1 RTL, ECO scripts before 0281ec3
+     - global route
+     - -152.3 ps
+     - -4.0 ns
+     - +12.5 ps
+     - 0
+     - 
+     - 8,309
+     - 57,076
+   * - ECO B (:doc:`15-eco-release-1-1`)
+     - release 1.1 RTL, ECO scripts before 0281ec3
+     - detailed route, stopped
+     - -32.2 ps
+     - -0.16 ns
+     - +13.0 ps
+     - 0
+     - 1,276 at iteration 20
+     - 8,339
+     - 57,356
+   * - ECO C (:doc:`15-eco-release-1-1`)
+     - 0281ec3
+     - GDS, whole sign-off (run 08)
+     - +14.3 ps
+     - 0
+     - +9.0 ps
+     - 0
+     - 0
+     - 8,201
+     - 55,691
+   * - ECO E (:doc:`15-eco-release-1-1`)
+     - 38cb566
+     - GDS, whole sign-off (run 09)
+     - +14.3 ps
+     - 0
+     - +12.4 ps
+     - 0
+     - 0
+     - 8,223
+     - 55,940
 
-Runs 06 and later report the hold slack as sign-off reads it, over both modes and all corners, where sign-off judged them, and their setup slack as the flow extracts it. Runs 11 and 12 report the flow's own hold slack, and run 09 sign-off's figures alone, because its flow logs were not kept. Run 03 reports its slacks at global routing, and run 01 its area at the clock tree and its cells after placement. Run 01 predates these records, and its figures come from the physical design page of that time.
+ECO runs start again each from the routed database of run 14 and report the whole release 1.1 layout; ECO D was the search for forced endpoints that led to E, and is not a layout of its own. Runs 06 and later report the hold slack as sign-off reads it, over both modes and all corners, where sign-off judged them, and their setup slack as the flow extracts it. Runs 11 and 12 report the flow's own hold slack, and run 09 sign-off's figures alone, because its flow logs were not kept. Run 03 reports its slacks at global routing, and run 01 its area at the clock tree and its cells after placement. Run 01 predates these records, and its figures come from the physical design page of that time.

@@ -13,3 +13,18 @@ blesbok_itr,setup_slack_ns,0.019628
 blesbok_itr,synth_cells,44839
 blesbok_itr,timed_endpoints,37482
 blesbok_itr,wire_length_um,600360
+blesbok_itr-eco,bench_acq_sweep_failures,0
+blesbok_itr-eco,bench_replay_cycles,41025
+blesbok_itr-eco,cell_area_um2,8223.05
+blesbok_itr-eco,core_area_um2,24039
+blesbok_itr-eco,die_area_um2,55549.4
+blesbok_itr-eco,excepted_endpoints,2584
+blesbok_itr-eco,exceptions,20
+blesbok_itr-eco,hold_slack_ns,0.008004
+blesbok_itr-eco,max_delays_ns,18.221
+blesbok_itr-eco,period_ns,0.888
+blesbok_itr-eco,power_mw,143.491
+blesbok_itr-eco,setup_slack_ns,0.019625
+blesbok_itr-eco,synth_cells,50060
+blesbok_itr-eco,timed_endpoints,39802
+blesbok_itr-eco,wire_length_um,627962

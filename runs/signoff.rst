@@ -63,6 +63,20 @@ Each row is one whole run of the sign-off command on a routed snapshot of the la
      - 1.57%
      - PASS
      - none
+   * - :ref:`signoff-08`
+     - release 1.1, ECO run C (0281ec3)
+     - +19.6 ps
+     - +9.0 ps (func), +8.0 ps (shift)
+     - 1.58%
+     - FAIL
+     - equiv, rtl, gatesim
+   * - :ref:`signoff-09`
+     - release 1.1, ECO run E (38cb566)
+     - +19.6 ps
+     - +10.0 ps (func), +8.0 ps (shift)
+     - 1.58%
+     - PASS
+     - none
 
 .. _signoff-01:
 
@@ -306,3 +320,38 @@ This run judged the build of run 06 again with ``signoff run signoff/blesbok_itr
    SIGNOFF PASS blesbok_itr: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Its critical paths are those of run 05 (``runs/paths_signoff_07.rst``). The project's own open item, the acquisition range without a frequency preload, has a key of its own in ``signoff/pending`` and is not a sign-off item.
+
+.. _signoff-08:
+
+Run 08: the first layout of release 1.1
+---------------------------------------
+
+This run judged release 1.1 (``signoff/blesbok_itr_eco.toml``) on the layout of ECO run C, the first ECO that routed clean (:doc:`15-eco-release-1-1`). Timing, the clock and electrical checks, the frozen table, DRC, LVS, power, IR drop, the bench, coverage and mutants passed. Three checks found that the layout did not implement the patched RTL:
+
+.. code-block:: text
+
+   FAIL  rtl          fail registers: 142 of 8745 registers' next states differ from the RTL
+   FAIL  equiv        fail registers: 147 of 8768 registers' next states differ from the synthesised netlist
+   FAIL  gatesim      fail final/test=acq_sweep: CHECK FAILED: acq_m45: ACQ_FREQ 0x00000000 and ACQ_PHASE 0x00000000, expected 0x8011989a and 0x00052853
+
+The cone comparison had taken nets of the release synthesis by name, and the release flow's inverting rebuffers had left some of those names on the other polarity. It had also missed endpoints whose change random patterns never reach. The comparison now reads the routed database's netlist, proves every net that it takes, and rebuilds whole the endpoints that the register-by-register proof still finds different. The project's equivalence job proves an ECO netlist in two steps since then, and it failed on this layout as sign-off did.
+
+.. _signoff-09:
+
+Run 09: release 1.1 signed off
+------------------------------
+
+This run judged the layout of ECO run E (commit 38cb566, the bench of commit 38cb566 before the mutant checks of ec5dd91) and wrote the release 1.1 figures into ``runs/signoff.csv`` (``--record``). It passed all 30 applicable checks in 40 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed
+           note: placement: frozen.except allows 513 changes
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  goals        5 of 5 items passed
+   SIGNOFF PASS blesbok_itr-eco: 30 passed; not applicable: antenna, levels, faults, record
+
+The goals held: ``bench_acq_sweep_failures`` 0, ``cells_added`` 4,485 against twice the estimator's 2,399 cells, ``die_area_um2`` 55,549 and ``bench_replay_cycles`` 41,025. The ECO added 4,485 cells, removed 513, resized and moved none and rerouted 7,189 nets. The mutant draw left 4 of 30 and 4 of 20, three of which the bench catches since (:doc:`../doc/verification`, Release 1.1). Setup is limited by release logic, the trellis detector's add-compare-select, as in run 05; the estimator's worst endpoint has 3 paths among the hundred worst (``runs/paths_signoff_09.rst``). The project's checks on the same database passed: every ``clk_dsp`` sink within 20 ps of the plan (283.9 to 308.2 ps), skew 25.5 ps, insertion 323.6 ps with the derate, gated share 99.8%, SLVT share 15.4%, the floorplan and scan check (24 of 24), the scan shift through all eight chains, the four-state reset run, the two-step equivalence, and the timing models against the block (32 of 32).
+

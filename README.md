@@ -1,40 +1,45 @@
 # Blesbok-ITR
 
-Blesbok-ITR is the sector-retry detector of a disk read-channel SoC, one per actuator. When a sector fails, it captures the sector's 8-bit ADC samples (up to 40,960), replays them at one sample per cycle through a 10-tap LMS equalizer, an 8-tap MMSE interpolator with a decision-directed timing loop and a gain loop, and a 16-state soft-output trellis detector, rides through media dropouts, and streams 4-bit LLRs to the LDPC decoder. It is one flat hard block on ASAP7 with clk_dsp at 1.125 GHz, clk_fe and clk_fab asynchronous to it, about 52,000 placed cells and 16 SRAM macros. Release 1.0 is described in `doc/release_notes.rst`.
+Blesbok-ITR is the sector-retry detector of a disk read-channel SoC, one per actuator. When a sector fails, it captures the sector's 8-bit ADC samples (up to 40,960), replays them at one sample per cycle through a 10-tap LMS equalizer, an 8-tap MMSE interpolator with a decision-directed timing loop and a gain loop, and a 16-state soft-output trellis detector, rides through media dropouts, and streams 4-bit LLRs to the LDPC decoder. It is one flat hard block on ASAP7 with clk_dsp at 1.125 GHz, clk_fe and clk_fab asynchronous to it, about 52,000 placed cells and 16 SRAM macros.
 
-<img src="doc/layout.png" alt="Floorplan of the routed block" width="440">
+There are two releases. Release 1.0 (tag `release-1.0`) is the block as first signed off. Release 1.1 adds a preamble estimator, so that a replay can start its timing loop from the block's own measurement of the sector's frequency offset and phase instead of from a preload that software supplies, and is built as a functional ECO on the routed layout of release 1.0. Both are described in `doc/release_notes.rst`.
 
-The floorplan of the signed-off layout (layout run 14, commit 17c3566): the standard cells coloured by the regional clock gate that clocks them, the SRAMs labelled by bank, and the west-edge pins in the spine's order. Power straps are not drawn. `flow/layout_image.py` draws it from the final DEF.
+<img src="doc/layout_release_1_1.png" alt="Floorplan of the routed block, release 1.1" width="440">
 
-**Status: SIGNOFF PASS.** Sign-off run 05 judged the layout of run 14 (RTL and flow of commit 17c3566, recorded in commit 1b068ab): all 28 applicable checks passed in both modes at every corner, the register-by-register comparison with the RTL among them, and nothing is open for sign-off. Release 1.0 (tag `release-1.0`, commit d627b11) rebuilt the same layout and views byte for byte from a clean checkout, and `make signoff` there ended SIGNOFF PASS with every project check passing (sign-off run 06), as did `signoff run --release` on that build (run 07). The figures below come from run 05 and from the project's own checks on the same database; runs 06 and 07 gave the same. One item of the project's own stays open in `signoff/pending`: the timing loop acquires from a zero FREQ_PRELOAD only up to about 1% of frequency offset, so software must write the preload from the primary channel's estimate (see `doc/integration.rst`, Software).
+The floorplan of release 1.1 (ECO run E, commit 38cb566): the standard cells coloured by the regional clock gate that clocks them, the SRAMs labelled by bank, and the west-edge pins in the spine's order. The estimator's cells are the capture-region cells west of the filters. Power straps are not drawn. `flow/layout_image.py` draws it from the final DEF (`make eco-image`); `doc/layout.png` is release 1.0's.
 
-The RTL was frozen at commit 4d8efb7. Two changes followed, each from a report: 0ea060e, because the crossing check found the AHB slave reading the first stage of the fabric reset synchronizer, and 17c3566, because the register comparison paired the soft-output exchange's hard-path bits four positions apart (synthesis names them by their declared range, which started at 4). The outline is the SoC's reserved rectangle, fixed at the freeze at 199.746 by 278.100 um.
+**Status: release 1.1 SIGNOFF PASS, release 1.0 SIGNOFF PASS.** Sign-off run 09 judged the release 1.1 layout of ECO run E (commit 38cb566, recorded in the commit that adds this line): all 30 applicable checks passed, the frozen table against the release 1.0 database, equivalence and the register comparison with the patched RTL among them, and the goals held (no sweep case of the bench failed to lock or slipped, 4,485 cells added against a bound of 4,798). Release 1.0 stands as signed off by runs 05 to 07 (layout run 14, commit 17c3566, tag `release-1.0`); its RTL, testbench, constraints and flow are unchanged, and make still builds its database byte for byte. Three items of the project's own stay open in `signoff/pending`: the reference model's acquisition sweep misses the 0.2% frequency target in 12 of 513 cases and the lock-within-preamble target in 9, so the acquisition range without a preload stays open for release 1.1 as it is for release 1.0, and STATUS can lag an accepted command by a few cycles in both releases.
+
+The RTL of release 1.0 was frozen at commit 4d8efb7, with two changes from reports (0ea060e and 17c3566). Release 1.1 changes the RTL and the bench only through `eco/rtl.patch` and `eco/tb.patch`, which make applies to a copy. The outline is the SoC's reserved rectangle, 199.746 by 278.100 um, the same in both releases.
 
 ## Targets
 
-| Target | Limit | Measured | Source |
-| --- | --- | --- | --- |
-| clk_dsp setup, SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 888 ps | +19.6 ps | sign-off run 05 |
-| Hold, FF, functional and shift modes | slack >= 0 | +9.9 ps, +7.5 ps | sign-off run 05 |
-| clk_dsp insertion delay, every flop and macro, with derate | <= 350 ps | 322.9 ps at most | clock-figure script, run 05 database and parasitics |
-| clk_dsp skew | <= 80 ps | 25.5 ps | clock-figure script, run 05 |
-| Each region's latency against the plan of 290 ps, every flop and SRAM clock pin | within 20 ps | 283.2 to 307.5 ps | clock-figure script, run 05 |
-| clk_dsp flops behind a regional gate | >= 85% | 99.8% | clock-figure script, run 05 |
-| Every gate enable, setup with propagated clocks | slack >= 0 | 443.6 ps or more | clock-figure script, run 05 |
-| SLVT share of cells | <= 25% | 15.1% | SLVT script, run 05 database |
-| Starting utilization | 53% | 53.0% | floorplan check, layout run 14 |
-| Die area (locked goal) | 55,500 to 55,600 um2 | 55,549 um2 | sign-off run 05 |
-| Signals on M1 to M7, power on M8 and M9 | | M2 to M7 signals, M9 supply pins | sign-off run 05 (routing), floorplan check |
-| Static IR drop per rail | <= 2% | 1.57% | sign-off run 05 |
-| Replay of a full sector | <= 41,128 cycles | 41,025 | testbench workload, sign-off run 05 |
-| Timing loop latency | <= 18 cycles | 16, or 17 with a skip | reference model, matched word for word by the testbench |
-| Cells | about 50,000 planned, corrected to about 45,000 | 44,839 synthesized, 51,978 placed | sign-off run 05 |
-| Register comparison with the RTL | pass | 7,042 of 8,188 registers proved, the rest over 64 random runs | sign-off run 05 |
-| Test coverage, lines and branches | >= 90% | 97.0%, 95.4% | sign-off run 05 |
-| Mutants caught, all and control | >= 26 of 30, >= 14 of 20 | 27 of 30, 17 of 20 | sign-off run 05 |
-| Timing models against the routed block | within 3 ps or 1% | 32 of 32, within 0.8 ps | abstract check, run 05 database |
+| Target | Limit | Release 1.1 | Release 1.0 | Source |
+| --- | --- | --- | --- | --- |
+| clk_dsp setup, SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 888 ps | +19.6 ps | +19.6 ps | sign-off runs 09 and 05 |
+| Hold, FF, functional and shift modes | slack >= 0 | +10.0 ps, +8.0 ps | +9.9 ps, +7.5 ps | sign-off runs 09 and 05 |
+| clk_dsp insertion delay, every flop and macro, with derate | <= 350 ps | 323.6 ps | 322.9 ps | clock-figure script, each run's database and parasitics |
+| clk_dsp skew | <= 80 ps | 25.5 ps | 25.5 ps | clock-figure script |
+| Each region's latency against the plan of 290 ps, every flop and SRAM clock pin | within 20 ps | 283.9 to 308.2 ps | 283.2 to 307.5 ps | clock-figure script |
+| clk_dsp flops behind a regional gate | >= 85% | 99.8% of 7,002 | 99.8% of 6,486 | clock-figure script |
+| Every gate enable, setup with propagated clocks | slack >= 0 | 443.5 ps or more | 443.6 ps or more | clock-figure script |
+| SLVT share of cells | <= 25% | 15.4% | 15.1% | SLVT script, floorplan check |
+| Die area (locked goal) | 55,500 to 55,600 um2 | 55,549 um2 | 55,549 um2 | sign-off runs 09 and 05 |
+| Signals on M1 to M7, power on M8 and M9 | | M2 to M7, M9 supply pins | M2 to M7, M9 supply pins | sign-off (routing), floorplan check |
+| Static IR drop per rail | <= 2% | 1.58% | 1.57% | sign-off runs 09 and 05 |
+| Replay of a full sector | <= 41,128 cycles | 41,025 | 41,025 | testbench workload |
+| Timing loop latency | <= 18 cycles | 16, or 17 with a skip | 16, or 17 with a skip | reference model, matched word for word by the testbench |
+| Cells | about 50,000 | 50,060 synthesized, 55,950 placed | 44,839 synthesized, 51,978 placed | sign-off runs 09 and 05 |
+| Test coverage, lines and branches | >= 90% | 97.0%, 95.4% | 97.0%, 95.4% | sign-off runs 09 and 05 |
+| Mutants caught, all and control | >= 26 of 30, >= 14 of 20 | 26 of 30, 16 of 20 (three more caught since) | 27 of 30, 17 of 20 | sign-off runs 09 and 05 |
+| Timing models against the routed block | within 3 ps or 1% | 32 of 32 | 32 of 32, within 0.8 ps | abstract check on each release's views |
+| Estimator size (plan 1,000 to 3,000 cells) | | 2,399 cells alone | | `make eco-estimator-size` |
+| Cells added by the ECO (goal) | <= 2 x 2,399 | 4,485; 513 removed, none moved or resized | | sign-off run 09 (frozen) |
+| Bench sweep cases that fail to lock or slip (goal) | 0 | 0 of 4 | | sign-off run 09 |
+| Frequency estimate, model sweep of 513 cases | within 0.2% | 501 of 513 (worst 0.243%) | | `model/acquisition_sweep.py` |
+| Lock within the captured preamble, model sweep | every case | 504 of 513; no slip, P at start above 1.0042 in all | | `model/acquisition_sweep.py` |
 
-Closed with run 05: the register comparison (traced and fixed at its cause, see `runs/register-comparison.rst`), every clk_dsp sink within 20 ps of the regional plan, the fixed outline, and the views checked against the block. Open: the acquisition range without a frequency preload (above). The SRAM views are typical-only, so every figure that involves the macros is an estimate. The IR drop is the block's own, fed at its M9 straps, and the SoC's share of the 2% budget comes on top of it. The critical paths of run 05 and what limits them are in `runs/signoff.rst`.
+The SRAM views are typical-only, so every figure that involves the macros is an estimate. The IR drop is the block's own, fed at its M9 straps, and the SoC's share of the 2% budget comes on top of it. The critical paths of each sign-off run and what limits them are in `runs/signoff.rst`; in release 1.1 they are still the release logic's (trellis detector and timing loop). How the ECO was built and what each of its runs decided is in `runs/15-eco-release-1-1.rst`.
 
 ## Using the repository
 
@@ -44,13 +49,15 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It checks the model against its cases, runs the testbench, its mutants and coverage under sign-off, takes the design through synthesis and placement, proves the placed netlist equal to the RTL, holds the placed design to the floorplan and scan targets, counts the SLVT share, and runs the early sign-off on the placed DEF.
+It checks the model against its cases, runs the testbench, its mutants and coverage under sign-off, takes the design through synthesis and placement, proves the placed netlist equal to the RTL, holds the placed design to the floorplan and scan targets, counts the SLVT share, runs the early sign-off on the placed DEF, and runs the patched testbench of release 1.1 under its own sign-off configuration.
 
 | Target | Result |
 | --- | --- |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | The layout stages, each from the one before; a stage is redone only when the content of its inputs changes |
 | `make views` | GDS, LEF, Liberty for the slow and fast corners, netlist, SPEF and standalone SDC for each mode under `build/views`; `make views-commit` copies the small ones into `views/` |
-| `make signoff` | Rebuilds every result from the checkout and runs the whole sign-off and the project's own checks |
+| `make eco`, `make eco-views`, `make eco-image` | Release 1.1: the patched sources, the patched synthesis, the cone comparison and the four ECO stages on the release 1.0 database under `build/eco`, its views (`make eco-views-commit` copies the small ones into `views/release_1_1/`) and its picture |
+| `make eco-bench`, `make eco-equiv`, `make eco-abstract-check`, `make eco-estimator-size`, `make eco-forced` | Release 1.1's bench under sign-off, its two-step equivalence, its timing models, the estimator's size, and the search for endpoints that the patch must rebuild whole |
+| `make signoff` | Rebuilds both releases from the checkout and runs each one's whole sign-off and the project's own checks |
 | `make bench`, `make check-model`, `make unit` | The testbench with its mutants, the model against its cases, the unit testbenches |
 | `make clock-figures`, `make slvt`, `make scan-shift`, `make reset-sim`, `make equiv`, `make abstract-check` | The project's own checks |
 | `make clock-latencies`, `make path-excerpt` | The trunk plan's latencies at both corners, and the critical paths of the last sign-off run |
@@ -61,8 +68,9 @@ It checks the model against its cases, runs the testbench, its mutants and cover
 - `doc/interface.rst`: ports, registers and what you see at them
 - `doc/physical.rst`: floorplan, pins, macros, power grid, clock trunk and scan, and the trunk plan with measured latencies
 - `doc/integration.rst`: notes for the SoC top: views, placement, power, clocks, resets, constraints and the timing models
-- `doc/release_notes.rst`: what release 1.0 contains and leaves open
-- `views/`: the committed LEF, Liberty models and standalone SDC
+- `doc/release_notes.rst`: what each release contains and leaves open
+- `views/` and `views/release_1_1/`: the committed LEF, Liberty models and standalone SDC of each release
+- `eco/`: the release 1.1 patches and the ECO's scripts
 - `doc/model.rst`: the reference model, its default settings and loop studies
 - `doc/verification.rst` and `doc/verification_checks.rst`: the test plan and the project's own checks
 - `doc/design_review.rst`: the review of the plan and what covers each finding
