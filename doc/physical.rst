@@ -484,4 +484,61 @@ The second stage routes the changed nets, the third repairs what still fails on 
      - 
      - 564, 1,255, 1,400, 1,104, 1,081, 1,081, 1,077
 
+The latencies of release 1.1 at both corners, from ``scripts/clock_latencies.tcl`` on the same database and parasitics (min, mean and max in ps, without derate):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 27 27
+
+   * - Point
+     - Pins
+     - Slow
+     - Fast
+   * - Capture registers
+     - 1,360
+     - 283.9, 299.0, 308.2
+     - 165.5, 173.7, 179.5
+   * - Capture SRAM clock pins
+     - 10
+     - 292.9, 296.4, 305.0
+     - 173.5, 179.2, 187.1
+   * - Filters registers
+     - 1,105
+     - 287.0, 290.3, 292.0
+     - 164.2, 168.0, 170.0
+   * - Detector registers
+     - 3,179
+     - 286.5, 291.0, 295.3
+     - 164.0, 169.4, 174.7
+   * - Output registers
+     - 761
+     - 286.9, 291.2, 293.3
+     - 163.1, 167.7, 169.8
+   * - Output SRAM clock pins
+     - 5
+     - 289.3, 299.4, 307.7
+     - 167.9, 176.4, 183.2
+   * - Control registers
+     - 582
+     - 288.9, 301.6, 308.1
+     - 161.4, 170.2, 177.0
+   * - Ungated registers
+     - 15
+     - 288.8, 290.6, 291.4
+     - 164.2, 166.4, 167.4
+   * - LLR port registers
+     - 430
+     - 286.9, 291.0, 292.4
+     - 163.1, 167.5, 169.0
+   * - ``clk_fe`` registers and macros
+     - 1,196
+     - 121.1, 123.1, 124.5
+     - 70.8, 72.8, 74.5
+   * - ``clk_fab`` registers and macros
+     - 567
+     - 124.5, 138.7, 143.3
+     - 77.8, 87.9, 92.3
+
+Against release 1.0 (run 14), the capture region's mean rose from 289.4 to 299.0 ps and its latest sink from 292.6 to 308.2 ps, and the control region's from 288.4 to 301.6 ps and from 291.3 to 308.1 ps. These are the two regions that took new flops, so their new leaves are later than the leaves that they copy. The cause was not traced further. Both regions stay inside the plan's band at every sink, the latest 1.8 ps inside it, and the other regions moved by less than 1 ps.
+
 The release 1.1 figures come from the clock-figure script on the ECO's final database with the parasitics of sign-off run 09, and from the floorplan and scan check, which passed 24 of 24 on that database. The latest sink is an estimator register at 308.2 ps, 1.8 ps inside the regional limit. The layout picture of release 1.1 is ``doc/layout_release_1_1.png`` (``make eco-image``).

@@ -77,4 +77,6 @@ The cone comparison now reads the routed database's netlist, takes a net only af
      - not equal (147 registers)
      - equal, both steps
 
+Sign-off run 09 counted 7,189 nets rerouted against the release database. The worst setup path is the same before and after the ECO: the trellis detector's add-compare-select from ``path_metric[0]`` to ``reliability[24]``, at +19.6 ps in sign-off runs 05 and 09. The estimator has 3 endpoints among the hundred worst of run 09, and the worst hold, +8.0 ps in shift mode at the fast corner against +7.5 ps in run 05, is in release logic (``runs/paths_signoff_05.rst``, ``runs/paths_signoff_09.rst``).
+
 The ECO moves no macro, pin, power strap, trunk buffer or regional gate, and no release cell; the 513 removed cells are the release cones that the new ones replaced, listed by unit in ``signoff/blesbok_itr_eco_frozen.toml``. The 580 new flops are 453 in the estimator (capture gate), 63 in the command and status handshakes (13 and 50, control gate) and 64 in the register file on ``clk_fab``. Each went into its own clock's chains beside its nearest chain flop, and the scan shift passed on all eight chains. Not checked in these runs: the shift-mode hold of the new flops on the flow's extraction (sign-off judges it), and whether the estimator's placement is the best for its timing, since the worst paths of run E lie in release logic.
