@@ -40,6 +40,8 @@ Run the checks through make, which sets the tool commands and ``PLATFORM_DIR``. 
      - ``scripts/path_excerpt.py``
      - A sign-off run's out folder (reports only)
 
+For release 1.1, ``make signoff`` runs every one of these checks again on the ECO's final database in ``build/eco/flow/final`` and its views in ``build/eco/views``, with sign-off's parasitics of the release 1.1 run. The reset simulation reads the patched RTL (``DESIGN_JSON=eco/design.json``), the floorplan check reads the ECO's DEF as the placed DEF, and the equivalence job proves the ECO netlist in two steps (below). ``make eco-equiv`` and ``make eco-abstract-check`` run those two alone, and ``make eco-forced`` runs ``eco/find_forced.sh``, which proves the patch after its first stage and adds each endpoint that still differs to ``eco/forced_endpoints.txt``.
+
 Clock figures
 -------------
 
@@ -112,6 +114,8 @@ Equivalence
 -----------
 
 The equivalence job proves the placed netlist, with its scan chains stitched, equal to the RTL. The reference is written from the RTL with ``scan_out`` removed, and a copy of the netlist has ``scan_out`` removed too. ``scan_en`` is held at 0 and the three clocks are listed. No reset is named, so the netlist must match the RTL from any start state. Because the clocks are asynchronous, the checker's rule against pulses on clocks and resets is switched off, so glitches and crossings are left to sign-off. The SRAMs are compared at their pins. Only a proof passes. An answer of "not equivalent" and no answer within the time budget (``EQUIV_BUDGET_S``, 900 s by default) both fail.
+
+A functional ECO keeps every register's name, but its netlist mixes release cells with cells of the patched synthesis, and the synthesis stages describe only the latter. With ``EQUIV_SYNTH`` set to the patched synthesis netlist, the job therefore proves in two steps: that netlist against the patched RTL, with the stages as hints, and then the ECO netlist against that netlist with the registers paired one to one. Every differing point is reported. On the first routed ECO (ECO run C) the second step failed on 30 points within 7 s, where sign-off's equivalence and register checks failed too; on ECO run E both steps pass, in about 30 and 7 s.
 
 Timing models
 -------------
