@@ -77,6 +77,20 @@ Each row is one whole run of the sign-off command on a routed snapshot of the la
      - 1.58%
      - PASS
      - none
+   * - :ref:`signoff-10`
+     - release-1.1 (9407fec), clean checkout, both releases
+     - +19.6 ps / +19.6 ps
+     - +9.9 / +10.0 ps (func), +7.5 / +8.0 ps (shift)
+     - 1.57% / 1.58%
+     - PASS, PASS
+     - none
+   * - :ref:`signoff-11`
+     - same build as run 10, release 1.1, ``--release``
+     - +19.6 ps
+     - +10.0 ps (func), +8.0 ps (shift)
+     - 1.58%
+     - PASS
+     - none
 
 .. _signoff-01:
 
@@ -354,4 +368,33 @@ This run judged the layout of ECO run E (commit 38cb566, the bench of commit 38c
    SIGNOFF PASS blesbok_itr-eco: 30 passed; not applicable: antenna, levels, faults, record
 
 The goals held: ``bench_acq_sweep_failures`` 0, ``cells_added`` 4,485 against twice the estimator's 2,399 cells, ``die_area_um2`` 55,549 and ``bench_replay_cycles`` 41,025. The ECO added 4,485 cells, removed 513, resized and moved none and rerouted 7,189 nets. The mutant draw left 4 of 30 and 4 of 20, three of which the bench catches since (:doc:`../doc/verification`, Release 1.1). Setup is limited by release logic, the trellis detector's add-compare-select, as in run 05; the estimator's worst endpoint has 3 paths among the hundred worst (``runs/paths_signoff_09.rst``). The project's checks on the same database passed: every ``clk_dsp`` sink within 20 ps of the plan (283.9 to 308.2 ps), skew 25.5 ps, insertion 323.6 ps with the derate, gated share 99.8%, SLVT share 15.4%, the floorplan and scan check (24 of 24), the scan shift through all eight chains, the four-state reset run, the two-step equivalence, and the timing models against the block (32 of 32).
+
+.. _signoff-10:
+
+Run 10: both releases from a clean checkout
+-------------------------------------------
+
+This run cloned commit 9407fec beside the locked limits into an empty folder, made ``build`` a link to an empty folder outside it and ran ``make signoff``. That built release 1.0 from synthesis to GDS and views, then release 1.1 (patched sources, both syntheses, the cone comparison, the four ECO stages, GDS and views), and ran each release's whole sign-off and every project check, in 90 minutes with exit 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS blesbok_itr: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS blesbok_itr-eco: 31 passed; not applicable: antenna, levels, faults
+
+Both records passed (16 of 16 and 17 of 17 figures within 2% of ``runs/signoff.csv``). The final DEF of each release, the ten committed views and the frozen table came out byte for byte equal to those of the working builds, and release 1.0's DEF to that of layout run 14, which sign-off run 05 judged. The bench of this run carries the mutant checks of ec5dd91, and release 1.1's draw caught 28 of 30 and 17 of 20, against 26 and 16 in run 09. The survivors are the five that :doc:`../doc/verification` argues unobservable. The project checks passed on both databases: clock figures (release 1.1: 283.9 to 308.2 ps, skew 25.5 ps, insertion 323.6 ps), latencies, SLVT share (15.1% and 15.4%), the floorplan and scan check of release 1.1 (24 of 24), scan shift (8 of 8 chains each), the four-state reset run (2 of 2 each), equivalence (release 1.1 in two steps) and the timing models (32 of 32 each).
+
+.. _signoff-11:
+
+Run 11: the release bars of release 1.1
+---------------------------------------
+
+This run judged the release 1.1 build of run 10 again with ``signoff run signoff/blesbok_itr_eco.toml --release``, under which nothing may be open, in 40 minutes. It passed with the figures of run 10:
+
+.. code-block:: text
+
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS blesbok_itr-eco: 31 passed; not applicable: antenna, levels, faults
+
+The commit that runs 10 and 11 built, 9407fec, is tagged ``release-1.1``. The project's own open items (the model sweep's two misses, the acquisition range without a preload in release 1.0, and STATUS after a command) have keys of their own in ``signoff/pending`` and are not sign-off items.
 

@@ -8,7 +8,7 @@ There are two releases. Release 1.0 (tag `release-1.0`) is the block as first si
 
 The floorplan of release 1.1 (ECO run E, commit 38cb566): the standard cells coloured by the regional clock gate that clocks them, the SRAMs labelled by bank, and the west-edge pins in the spine's order. The estimator's cells are the capture-region cells west of the filters. Power straps are not drawn. `flow/layout_image.py` draws it from the final DEF (`make eco-image`); `doc/layout.png` is release 1.0's.
 
-**Status: release 1.1 SIGNOFF PASS, release 1.0 SIGNOFF PASS.** Sign-off run 09 judged the release 1.1 layout of ECO run E (commit 38cb566, recorded in the commit that adds this line): all 30 applicable checks passed, the frozen table against the release 1.0 database, equivalence and the register comparison with the patched RTL among them, and the goals held (no sweep case of the bench failed to lock or slipped, 4,485 cells added against a bound of 4,798). Release 1.0 stands as signed off by runs 05 to 07 (layout run 14, commit 17c3566, tag `release-1.0`); its RTL, testbench, constraints and flow are unchanged, and make still builds its database byte for byte. Three items of the project's own stay open in `signoff/pending`: the reference model's acquisition sweep misses the 0.2% frequency target in 12 of 513 cases and the lock-within-preamble target in 9, so the acquisition range without a preload stays open for release 1.1 as it is for release 1.0, and STATUS can lag an accepted command by a few cycles in both releases.
+**Status: release 1.1 SIGNOFF PASS, release 1.0 SIGNOFF PASS.** Release 1.1 is tagged `release-1.1` (commit 9407fec). `make signoff` from a clean checkout of that commit rebuilt both releases, their final DEFs and views byte for byte equal to the working builds, and ended SIGNOFF PASS for each (sign-off run 10: 30 checks for release 1.0, 31 for release 1.1, every project check passing), and `signoff run --release` on the release 1.1 build passed too (run 11). Sign-off run 09 had first passed release 1.1 on the same layout (ECO run E). The goals of release 1.1 held: no sweep case of the bench failed to lock or slipped, and the ECO added 4,485 cells against a bound of 4,798, removed 513 and moved or resized none. Release 1.0's RTL, testbench, constraints and flow are unchanged since `release-1.0`. Three items of the project's own stay open in `signoff/pending`: the reference model's acquisition sweep misses the 0.2% frequency target in 12 of 513 cases and the lock-within-preamble target in 9, so the acquisition range without a preload stays open for release 1.1 as it is for release 1.0, and STATUS can lag an accepted command by a few cycles in both releases.
 
 The RTL of release 1.0 was frozen at commit 4d8efb7, with two changes from reports (0ea060e and 17c3566). Release 1.1 changes the RTL and the bench only through `eco/rtl.patch` and `eco/tb.patch`, which make applies to a copy. The outline is the SoC's reserved rectangle, 199.746 by 278.100 um, the same in both releases.
 
@@ -30,8 +30,8 @@ The RTL of release 1.0 was frozen at commit 4d8efb7, with two changes from repor
 | Replay of a full sector | <= 41,128 cycles | 41,025 | 41,025 | testbench workload |
 | Timing loop latency | <= 18 cycles | 16, or 17 with a skip | 16, or 17 with a skip | reference model, matched word for word by the testbench |
 | Cells | about 50,000 | 50,060 synthesized, 55,950 placed | 44,839 synthesized, 51,978 placed | sign-off runs 09 and 05 |
-| Test coverage, lines and branches | >= 90% | 97.0%, 95.4% | 97.0%, 95.4% | sign-off runs 09 and 05 |
-| Mutants caught, all and control | >= 26 of 30, >= 14 of 20 | 26 of 30, 16 of 20 (three more caught since) | 27 of 30, 17 of 20 | sign-off runs 09 and 05 |
+| Test coverage, lines and branches | >= 90% | 97.5%, 96.4% | 97.0%, 95.4% | sign-off run 10 |
+| Mutants caught, all and control | >= 26 of 30, >= 14 of 20 | 28 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off run 10 |
 | Timing models against the routed block | within 3 ps or 1% | 32 of 32 | 32 of 32, within 0.8 ps | abstract check on each release's views |
 | Estimator size (plan 1,000 to 3,000 cells) | | 2,399 cells alone | | `make eco-estimator-size` |
 | Cells added by the ECO (goal) | <= 2 x 2,399 | 4,485; 513 removed, none moved or resized | | sign-off run 09 (frozen) |
