@@ -132,7 +132,7 @@ eco-abstract-check: eco-views
 
 # Find the endpoints whose change the random patterns miss, by proving the patched database
 eco-forced: eco-patch
-	bash eco/find_forced.sh
+	env EQUIV_JOB="$(EQUIV_JOB)" bash eco/find_forced.sh
 
 # Prove the release 1.1 layout equal to the patched RTL, through the patched synthesis
 eco-equiv: eco

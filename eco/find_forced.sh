@@ -14,7 +14,7 @@ for round in $(seq 1 "$rounds"); do
   make "$eco_dir/flow/1_patch.odb" ECO_DIR="$eco_dir" > "$eco_dir/find_forced_$round.log" 2>&1 \
     || { tail -20 "$eco_dir/find_forced_$round.log"; exit 1; }
   if env DESIGN_JSON=eco/design.json EQUIV_DB="$eco_dir/flow/1_patch.odb" EQUIV_STAGES="$eco_dir/synth/stages" \
-      EQUIV_SYNTH="$eco_dir/synth/synth.v" EQUIV_BUDGET_S=1200 bash tools/eqcheck/run.sh > "$eco_dir/find_forced_equiv_$round.log" 2>&1; then
+      EQUIV_SYNTH="$eco_dir/synth/synth.v" EQUIV_BUDGET_S=1200 ${EQUIV_JOB:?run through make eco-forced} > "$eco_dir/find_forced_equiv_$round.log" 2>&1; then
     echo "forced endpoints: the patched database equals the patched synthesis"
     exit 0
   fi

@@ -32,7 +32,7 @@ The run was stopped at the twentieth iteration. The ECO now spreads the new cell
 ECO run C: routed and timed, but not equal to the RTL
 -----------------------------------------------------
 
-Run C routed with no violation, met timing on sign-off's parasitics and passed the frozen table, the clock figures, DRC and LVS in sign-off run 08. The equivalence and register checks and the gate simulation of that run failed on 147 registers. The project's new two-step proof (``tools/eqcheck/run.sh`` with ``EQUIV_SYNTH``) proved the patched synthesis equal to the RTL in 30 s and found the layout different from it in 7 s:
+Run C routed with no violation, met timing on sign-off's parasitics and passed the frozen table, the clock figures, DRC and LVS in sign-off run 08. The equivalence and register checks and the gate simulation of that run failed on 147 registers. The project's new two-step proof (the equivalence job with ``EQUIV_SYNTH``, ``make eco-equiv``) proved the patched synthesis equal to the RTL in 30 s and found the layout different from it in 7 s:
 
 .. code-block:: text
 
