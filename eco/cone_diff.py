@@ -214,45 +214,14 @@ class Simulation:
         draws = np.random.default_rng(seed).integers(0, 2 ** 64, (5, self.words), dtype=np.uint64)
         fifth = self.words // 5
         vector = draws[0].copy()
-        spans = [slice(fifth * k, fifth * (k + 1) if k < 4 else self.words) for k in range(5)]
-        vector[spans[1]] = draws[0][spans[1]] | draws[1][spans[1]] | draws[2][spans[1]]
-        vector[spans[2]] = draws[0][spans[2]] & draws[1][spans[2]] & draws[2][spans[2]]
-        vector[spans[3]] = draws[0][spans[3]] | draws[1][spans[3]] | draws[2][spans[3]] | draws[3][spans[3]] | draws[4][spans[3]]
-        vector[spans[4]] = draws[0][spans[4]] & draws[1][spans[4]] & draws[2][spans[4]] & draws[3][spans[4]] & draws[4][spans[4]]
+        for part, reduce, count in ((1, np.bitwise_or, 3), (2, np.bitwise_and, 3), (3, np.bitwise_or, 5), (4, np.bitwise_and, 5)):
+            span = slice(fifth * part, fifth * (part + 1) if part < 4 else self.words)
+            vector[span] = reduce.reduce(draws[:count, span], axis=0)
         return vector
 
-    def of(self, net):
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in self.memo:
-                stack.pop()
-                continue
-            leaf = self.leaf(current)
-            if leaf is not None:
-                self.memo[current] = self.leaf_vector(leaf)
-                stack.pop()
-                continue
-            name, out_pin = self.netlist.driver[current]
-            master, pins = self.netlist.insts[name]
-            inputs = {p: n for p, n in pins.items() if p.split("[")[0] not in OUTPUTS[master]}
-            pending = [n for n in inputs.values() if n not in self.memo]
-            if pending:
-                stack.extend(pending)
-                continue
-            function = self.functions.get((master, out_pin))
-            if function is None:
-                sys.exit(f"cone diff: no function for {master}/{out_pin}")
-            self.memo[current] = function({p: self.memo[n] for p, n in inputs.items()}, self.words)
-            stack.pop()
-        return self.memo[net]
-
-    def key(self, net):
-        return hashlib.sha1(self.of(net).tobytes()).hexdigest()
-
-    def support(self, net, limit):
-        """Leaves of a net's cone, or None when there are more than limit."""
-        memo = self.__dict__.setdefault("support_memo", {})
+    def fold(self, net, memo, at_leaf, at_gate):
+        """Walk a net's cone leaves first, giving each leaf at_leaf(leaf) and each gate output
+        at_gate(master, pin, {input pin: value}), and keep every value in memo."""
         stack = [net]
         while stack:
             current = stack[-1]
@@ -261,28 +230,46 @@ class Simulation:
                 continue
             leaf = self.leaf(current)
             if leaf is not None:
-                memo[current] = frozenset() if leaf.startswith("1'b") else frozenset([leaf])
+                memo[current] = at_leaf(leaf)
                 stack.pop()
                 continue
-            name, _ = self.netlist.driver[current]
+            name, out_pin = self.netlist.driver[current]
             master, pins = self.netlist.insts[name]
-            inputs = [n for p, n in pins.items() if p.split("[")[0] not in OUTPUTS[master]]
-            pending = [n for n in inputs if n not in memo]
+            inputs = {p: n for p, n in pins.items() if p.split("[")[0] not in OUTPUTS[master]}
+            pending = [n for n in inputs.values() if n not in memo]
             if pending:
                 stack.extend(pending)
                 continue
-            union = set()
-            for n in inputs:
-                if memo[n] is None:
-                    union = None
-                    break
-                union |= memo[n]
-                if len(union) > limit:
-                    union = None
-                    break
-            memo[current] = None if union is None else frozenset(union)
+            memo[current] = at_gate(master, out_pin, {p: memo[n] for p, n in inputs.items()})
             stack.pop()
         return memo[net]
+
+    def gate_value(self, master, pin, values, words):
+        function = self.functions.get((master, pin))
+        if function is None:
+            sys.exit(f"cone diff: no function for {master}/{pin}")
+        return function(values, words)
+
+    def of(self, net):
+        return self.fold(net, self.memo, self.leaf_vector,
+                         lambda master, pin, values: self.gate_value(master, pin, values, self.words))
+
+    def key(self, net):
+        return hashlib.sha1(self.of(net).tobytes()).hexdigest()
+
+    def support(self, net, limit):
+        """Leaves of a net's cone, or None when there are more than limit."""
+        def union(master, pin, values):
+            leaves = set()
+            for value in values.values():
+                if value is None:
+                    return None
+                leaves |= value
+                if len(leaves) > limit:
+                    return None
+            return frozenset(leaves)
+        memo = self.__dict__.setdefault("support_memo", {})
+        return self.fold(net, memo, lambda leaf: frozenset() if leaf.startswith("1'b") else frozenset([leaf]), union)
 
     def exhaustive(self, net, leaves):
         """The net's value on every assignment of the given leaves."""
@@ -294,31 +281,10 @@ class Simulation:
         for position, leaf in enumerate(leaves):
             bits = ((index >> np.uint64(position)) & np.uint64(1)).reshape(words, 64)
             vectors[leaf] = np.bitwise_or.reduce(bits << np.arange(64, dtype=np.uint64), axis=1)
-        values = {}
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in values:
-                stack.pop()
-                continue
-            leaf = self.leaf(current)
-            if leaf is not None:
-                if leaf.startswith("1'b"):
-                    values[current] = self.leaf_vector(leaf)[:1].repeat(words)
-                else:
-                    values[current] = vectors[leaf]
-                stack.pop()
-                continue
-            name, out_pin = self.netlist.driver[current]
-            master, pins = self.netlist.insts[name]
-            inputs = {p: n for p, n in pins.items() if p.split("[")[0] not in OUTPUTS[master]}
-            pending = [n for n in inputs.values() if n not in values]
-            if pending:
-                stack.extend(pending)
-                continue
-            values[current] = self.functions[(master, out_pin)]({p: values[n] for p, n in inputs.items()}, words)
-            stack.pop()
-        result = values[net]
+        for constant in ("1'b0", "1'b1"):
+            vectors[constant] = self.leaf_vector(constant)[:1].repeat(words)
+        result = self.fold(net, {}, vectors.__getitem__,
+                           lambda master, pin, values: self.gate_value(master, pin, values, words))
         if patterns < 64:
             result = result & np.uint64((1 << patterns) - 1)
         return result
