@@ -128,7 +128,7 @@ else
     mkdir -p "$work/$step/in"
     cp "$work"/in/ref.v* "$work"/in/synth.v "$work/$step/in/"
   done
-  [ -z "$hints" ] || cp -r "$work/in/stages" "$work/synthesis/in/stages"
+  [ -z "$hints" ] || mv "$work/in/stages" "$work/synthesis/in/stages"
   cp "$work/in/net.v" "$work/layout/in/"
   write_job in/ref.v in/synth.v free "$hints" > "$work/synthesis/job.yaml"
   run_job synthesis "synthesis netlist against the RTL"
