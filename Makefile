@@ -107,6 +107,17 @@ signoff: gds views eco-gds eco-views
 	env VIEWS_DIR=$(ECO_VIEWS) sta -no_splash -exit scripts/check_abstract.tcl || status=1; \
 	exit $$status
 
+# Split the workload power of releases 1.0 and 1.1 by group and by unit, from their sign-off runs
+.PHONY: power-split power-split-test
+power-split:
+	mkdir -p build/checks
+	python3 scripts/power_split.py build/signoff/blesbok_itr --netlist $(FINAL_DIR)/blesbok_itr.v -o build/checks/power_split_1_0.rst
+	python3 scripts/power_split.py $(ECO_SIGNOFF_OUT) --netlist $(ECO_FINAL)/blesbok_itr.v -o build/checks/power_split_1_1.rst
+
+# Show that the split fails on a damaged sign-off folder
+power-split-test:
+	bash tests/power_split/run.sh $(ECO_SIGNOFF_OUT) $(ECO_FINAL)/blesbok_itr.v
+
 # Excerpt the worst paths of the last whole sign-off run (SIGNOFF_RUN=05 writes runs/paths_signoff_05.rst)
 SIGNOFF_OUT ?= build/signoff/blesbok_itr
 path-excerpt:
