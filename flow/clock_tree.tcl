@@ -60,6 +60,51 @@ foreach buffer [lsort [dict values $sram_clock_drivers]] {
     $inst setPlacementStatus FIRM
     lappend used_rows [[$best getBBox] yMin]
 }
+
+# Put each SRAM's bank gate just west of its driver, and the gate's enable flop west of the gate
+# The gate drives the driver, and its enable flop is clocked beside it, so that neither the gated
+# clock nor the enable crosses the region.
+foreach iterm [sram_clock_pins] {
+    set macro [$iterm getInst]
+    set driver [$block findInst [dict get $sram_clock_drivers [$macro getName]]]
+    set gate [net_driver [[$driver findITerm A] getNet]]
+    if {$gate eq "" || ![string match *u_bank_gate* [$gate getName]]} continue
+    set wrapper [string range [$macro getName] 0 [string last . [$macro getName]]]
+    set flop ""
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string first $wrapper $name] == 0 && [string match *bank_enable_q* $name]} { set flop $inst }
+    }
+    if {$flop eq ""} { error "no enable flop beside the bank gate [$gate getName]" }
+    lassign [$driver getLocation] x y
+    set x [expr {$x - [[$gate getMaster] getWidth]}]
+    $gate setOrient [$driver getOrient]
+    $gate setLocation $x $y
+    $gate setPlacementStatus FIRM
+    set x [expr {$x - [[$flop getMaster] getWidth]}]
+    $flop setOrient [$driver getOrient]
+    $flop setLocation $x $y
+    $flop setPlacementStatus FIRM
+}
+
+# Put each group gate at the centre of the registers that it clocks
+foreach {gate region} [local_clock_gates] {
+    if {[string match *u_bank_gate* [$gate getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $gate setLocation $x $y
+    puts [format "group gate %s placed at %.1f %.1f um among %d registers" [$gate getName] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $xs]]
+}
+
 create_ndr -name sram_clock -width $sram_clock_width -spacing $sram_clock_spacing
 foreach net [sram_clock_nets] {
     assign_ndr -ndr sram_clock -net $net
@@ -76,6 +121,14 @@ run_hook clock_tree_options
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Hang the gates inside the regions at the level of the tree that suits them
+if {[llength [local_clock_gates]]} {
+    hang_local_gates $local_gate_rounds
+    delay_local_gates $local_gate_rounds
+    detailed_placement
+    estimate_parasitics -placement
+}
 
 # Delay each SRAM driver to the mean latency of the registers
 # The tree builder prices the wide SRAM clock wires as narrow ones and so clocks the macros

@@ -93,13 +93,15 @@ proc sram_clock_nets {} {
     lmap iterm [sram_clock_pins] { [$iterm getNet] getName }
 }
 
-# Collect the register and macro clock pins below a clock net, through buffers and inverters
+# Collect the register and macro clock pins below a clock net, through buffers, inverters and
+# the clock gates inside a region
 proc clock_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend sinks {*}[clock_sinks [$output getNet]]
@@ -110,6 +112,130 @@ proc clock_sinks {net} {
         }
     }
     return $sinks
+}
+
+# Find the driver of a net, or an empty string
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# List the clock gates that hang below a regional gate, each with its region
+proc local_clock_gates {} {
+    set block [ord::get_db_block]
+    set gates {}
+    foreach region $::clock_gates {
+        set pending [list [[[$block findInst $region.u_icg] findITerm GCLK] getNet]]
+        while {[llength $pending]} {
+            set pending [lassign $pending net]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match ICG* $master]} {
+                    lappend gates $inst $region
+                } elseif {![regexp {^(BUF|INV|HB)} $master]} {
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+                }
+            }
+        }
+    }
+    return $gates
+}
+
+# Average the late arrival of the pins below a clock gate inside a region
+proc local_gate_latency {gate} {
+    set latencies {}
+    foreach iterm [clock_sinks [[$gate findITerm GCLK] getNet]] {
+        lappend latencies [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    }
+    expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}
+}
+
+# Hang each clock gate inside a region where the pins below it meet the plan
+# The tree builder takes such a gate for a register, so the pins below it come out a gate and a
+# subtree late. A late gate's clock pin moves one buffer up its region's tree in each round, but
+# never onto the regional gate's own output, whose single root buffer the trim needs. A buffer
+# left without a load is removed. Early gates are left to the delay buffers that follow.
+proc hang_local_gates {rounds} {
+    set target [expr {$::region_plan * $::clock_late_derate}]
+    set moves 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set moved 0
+        foreach {gate region} [local_clock_gates] {
+            set offset [expr {[local_gate_latency $gate] - $target}]
+            if {$offset <= $::local_gate_step / 2} continue
+            set clock_pin [$gate findITerm CLK]
+            set net [$clock_pin getNet]
+            set driver [net_driver $net]
+            if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+            set parent [[$driver findITerm A] getNet]
+            set parent_driver [net_driver $parent]
+            if {$parent_driver eq "" || [string match ICG* [[$parent_driver getMaster] getName]]} continue
+            $clock_pin disconnect
+            $clock_pin connect $parent
+            while {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+                set loads 0
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal]} { incr loads }
+                }
+                if {$loads} break
+                set input [[$driver findITerm A] getNet]
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $net
+                set net $input
+                set driver [net_driver $net]
+            }
+            incr moved
+        }
+        estimate_parasitics -placement
+        puts "local clock gates, round $round: $moved moved one level up"
+        incr moves $moved
+        if {!$moved} break
+    }
+    foreach {gate region} [local_clock_gates] {
+        puts [format "local clock gate %s in %s: pins below at %.1f ps against %.1f ps" [$gate getName] $region \
+            [local_gate_latency $gate] $target]
+    }
+    return $moves
+}
+
+# Delay each early clock gate inside a region by a buffer ahead of its clock pin
+# Bank gates are left out, since the delay buffers ahead of their SRAM drivers serve them. Each
+# buffer then takes the drive and flavor that leaves its gate's pins nearest the plan.
+proc delay_local_gates {rounds} {
+    set target [expr {$::region_plan * $::clock_late_derate}]
+    for {set round 0} {$round < $rounds} {incr round} {
+        set added 0
+        foreach {gate region} [local_clock_gates] {
+            if {[string match *u_bank_gate* [$gate getName]]} continue
+            if {$target - [local_gate_latency $gate] < $::local_gate_step / 2} continue
+            set name [string map {.u_icg {}} [$gate getName]]
+            set delay [insert_buffer -buffer_cell $::sram_delay_buffer -load_pins [get_pins [$gate getName]/CLK] \
+                -buffer_name ${name}_clock_delay -net_name ${name}_clock_delayed]
+            set_dont_touch $delay
+            incr added
+        }
+        estimate_parasitics -placement
+        puts "local clock gates, delay round $round: $added delay buffers added"
+        if {!$added} break
+    }
+    foreach {gate region} [local_clock_gates] {
+        if {[string match *u_bank_gate* [$gate getName]]} continue
+        set delay [net_driver [[$gate findITerm CLK] getNet]]
+        if {$delay ne "" && [string match *_clock_delay* [$delay getName]]} {
+            set cell [get_cells [$delay getName]]
+            choose_master $cell $::sram_delay_masters $target [list local_gate_latency $gate]
+            set_dont_touch $cell
+        }
+        puts [format "local clock gate %s: pins below at %.1f ps against %.1f ps" [$gate getName] \
+            [local_gate_latency $gate] $target]
+    }
 }
 
 # Average the late arrival of the registers behind a regional gate

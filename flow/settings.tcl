@@ -90,6 +90,11 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 60
 
+# Clock gates inside a region move up its tree, or get a delay buffer, in steps of about one
+# buffer level
+set local_gate_step 20
+set local_gate_rounds 4
+
 # Regional plan, fixed at the RTL freeze, at the slow corner without derate
 # The constraints derate late clock arrivals by 5%, so the flow scales the plan by that.
 set region_plan 290.0

@@ -176,6 +176,24 @@ dict for {region gate} $regions {
     }
 }
 
+# Judge the enable setup of every clock gate below the regional gates, and of the gates on the
+# slower clocks
+set regional_gates [lmap gate [dict values $regions] { string cat $gate .u_icg }]
+set local_gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $regional_gates} {
+        lappend local_gates [string map {\\ {}} [$inst getName]]
+    }
+}
+foreach gate [lsort $local_gates] {
+    set slack [get_property [get_pins $gate/ENA] slack_max]
+    if {![string is double -strict $slack] || [string match *INF* $slack]} {
+        judge "enable $gate" 0 "ENA is not timed"
+    } else {
+        judge "enable $gate" [expr {$slack >= 0}] [format "setup slack %.1f ps" $slack]
+    }
+}
+
 # Take insertion and skew with the 5% late derate
 set late [dict create]
 dict for {region pins} $sinks_by_region {
