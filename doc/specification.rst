@@ -451,3 +451,142 @@ clk_dsp is gated by five regional gates: capture, filters, detector, output and 
      - A replay, or LLR words unread
    * - control
      - Any command, status transfer or activity of another region
+
+Power recovery (release 1.2)
+----------------------------
+
+Release 1.2 keeps the function, ports, registers, pipeline and replay cycle count of release 1.1, and adds clock gates below the regional gates. Sign-off measured release 1.1 at 143.49 mW on the workload (sign-off run 09), split by ``scripts/power_split.py`` as follows. The split corrects the earlier budget in two places: the fifteen 256x128 clock pins draw 40.11 mW, not at most 39.8 mW, and the coefficient SRAM's read clock draws 2.18 mW, not 2.4 mW, because its region is open in 72% of the cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Group, release 1.1
+     - mW
+   * - Fixed macro allowance (5 mW a 256x128 SRAM, 2 mW the coefficient SRAM)
+     - 77.00
+   * - Fifteen 256x128 SRAM clock pins
+     - 40.11
+   * - Coefficient SRAM read clock, write clock
+     - 2.18, 0.81
+   * - Macro leakage, other macro pins
+     - 2.06, 0.06
+   * - Clock tree and gates
+     - 4.83
+   * - Register clock pins
+     - 7.75
+   * - Other logic, standard-cell leakage
+     - 8.60, 0.10
+   * - Total (logic 21.27)
+     - 143.49
+
+A 256x128 SRAM charges 1.345 pJ on each clock edge whatever its chip enable, so release 1.1 pays for 548,710 capture-macro and 205,260 output-macro clock cycles in a workload that makes 7,534 accesses.
+
+Bank gates
+~~~~~~~~~~
+
+Each 256x128 SRAM wrapper contains a clock gate (``u_bank_gate``) whose enable is held by a flop (``bank_enable_q``) beside it. The flop takes the chip enable of the next cycle, so the gate passes exactly the edges in which the macro is accessed. The output buffer's chip enables are registered, so their next values are exact. The capture buffer's are decoded from the writer's and reader's state, so their next values are formed from next-state values. The reader's are exact. A write in the next cycle goes to the bank of the writer's next word, or to bank 0 for a sector-start word, which is known only from the FIFO word as it is read. Bank 0 is therefore also opened for every possible write. The macro's own chip enable is unchanged and the macro holds its read data while it is not enabled.
+
+The coefficient SRAM's write clock (``clk_fab``) passes a gate (``u_write_gate``) that the fab side's write enables. Its read clock stays on the filters region clock, because the interpolator reads it in every replay cycle.
+
+Group gates
+~~~~~~~~~~~
+
+Registers that stay idle for most of the workload are clocked through a group gate (``u_group_gate_<group>``) inside their unit. The gate is enabled by a signal that the unit already has, which is true in every cycle in which a register of the group would take a new value. A group of fewer than about 16 flops, or whose enable is true most of the time, stays ungated (``pack_data`` of the LLR packer is enabled on 94% of the output region's edges, and ``shift`` of the replay reader on most replay cycles).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 8 30 20
+
+   * - Group
+     - Registers
+     - Flops
+     - Enable
+     - Enable true in the workload
+   * - Estimator datapath
+     - correlation sums, CORDIC, slope, period
+     - 427
+     - word_valid, busy or window_pending
+     - 5.0% of capture edges
+   * - Dropout interval bounds
+     - ``first``, ``last`` of the dropout map
+     - 384
+     - a dropout mark
+     - 0
+   * - Capture word
+     - ``word_data``, ``word_start``, ``word_dropout``
+     - 130
+     - FIFO pop
+     - 4.7%
+   * - Replay read word
+     - ``capture_read_data``
+     - 128
+     - ``read_pending``
+     - 4.7%
+   * - Skid buffer
+     - ``skid_data``, ``skid_last``
+     - 258
+     - push into the skid buffer
+     - 0 (no back-pressure)
+   * - LLR write word
+     - ``write_data``, ``address``
+     - 136
+     - write or issue
+     - 5.9% of output edges
+   * - Stream word
+     - ``llr_data``
+     - 128
+     - pop, or a free output being loaded
+     - 2.9%
+   * - Setting shadows
+     - every setting copy and ``acq_fallback``
+     - 344
+     - a new command
+     - 2 cycles
+   * - Status report
+     - the report words
+     - 132
+     - a report being sent
+     - 3.3%
+   * - Replay results
+     - symbol count, LLR words, frequency
+     - 51
+     - end of a replay
+     - 1 cycle
+
+Every gate below a regional gate, bank or group, is forced open by its domain's synchronized reset, as the regional gates are, so that every synchronously reset register sees an edge. The coefficient write gate is forced open by the ``clk_fab`` reset. In shift mode scan_en opens every gate.
+
+Each gate carries an assertion in the RTL, which the testbench's runs hold: a bank gate is open in every cycle in which its macro's chip enable is high, the write gate whenever the write enable is high, and a group gate in every cycle in which a register of its group would take a new value.
+
+Estimate
+~~~~~~~~
+
+The estimate was made from release 1.1's per-instance power and pin activity, and enable counts of a workload run on release 1.1's RTL, before the release 1.2 RTL was written. An idle flop saves its clock-pin power and its share of the region's tree (0.53 to 0.63 uW a sink), times the share of region edges in which its enable is false.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Measure
+     - Saving (mW)
+     - Remains (mW)
+   * - Bank gates, fifteen SRAM clock pins
+     - 39.6
+     - 0.52 (7,424 capture and 2,414 output bank cycles)
+   * - Bank gates, SRAM clock drivers and delay buffers
+     - 0.37
+     -
+   * - Coefficient SRAM write gate
+     - 0.80
+     - 0.007
+   * - Group gates, 2,118 flops
+     - 3.7 (2.5 without any tree share)
+     -
+   * - New gates and enable flops
+     - -0.05
+     -
+   * - Total, on 143.49 mW
+     - 44.4
+     - about 99 mW, logic about 17.3 mW
+
+The targets are at most 105 mW in all, the logic at most 19.14 mW (0.9 times release 1.1's 21.27 mW in sign-off run 09) and the fifteen SRAM clock pins together at most 1 mW, measured by the power split on the sign-off run.
