@@ -492,7 +492,7 @@ The coefficient SRAM's write clock (``clk_fab``) passes a gate (``u_write_gate``
 Group gates
 ~~~~~~~~~~~
 
-Registers that stay idle for most of the workload are clocked through a group gate (``u_group_gate_<group>``) inside their unit. The gate is enabled by a signal that the unit already has, which is true in every cycle in which a register of the group would take a new value. A group of fewer than about 16 flops, or whose enable is true most of the time, stays ungated (``pack_data`` of the LLR packer is enabled on 94% of the output region's edges, and ``shift`` of the replay reader on most replay cycles).
+Registers that stay idle for most of the workload are clocked through a group gate (``u_group_gate_<group>``) inside their unit. The gate is enabled by a signal that the unit already has, which is true in every cycle in which a register of the group would take a new value. A group of fewer than about 16 flops, or whose enable is true most of the time, stays ungated (``pack_data`` of the LLR packer is enabled on 94% of the output region's edges, and ``shift`` of the replay reader on most replay cycles). The estimator's four correlation half sums and its window counter (42 flops) stay on the capture clock, because they are loaded from every FIFO word, also while the front-end side is reset. The two output word groups take enables wider than the exact load conditions, which keeps ``llr_ready`` off their enable paths.
 
 .. list-table::
    :header-rows: 1
@@ -505,9 +505,9 @@ Registers that stay idle for most of the workload are clocked through a group ga
      - Enable true in the workload
    * - Estimator datapath
      - correlation sums, CORDIC, slope, period
-     - 427
-     - word_valid, busy or window_pending
-     - 5.0% of capture edges
+     - 381
+     - busy or window_pending
+     - 0.4% of capture edges
    * - Dropout interval bounds
      - ``first``, ``last`` of the dropout map
      - 384
@@ -531,12 +531,12 @@ Registers that stay idle for most of the workload are clocked through a group ga
    * - LLR write word
      - ``write_data``, ``address``
      - 136
-     - write or issue
+     - a write, or a word readable
      - 5.9% of output edges
    * - Stream word
      - ``llr_data``
      - 128
-     - pop, or a free output being loaded
+     - a word landing, or the skid buffer not empty
      - 2.9%
    * - Setting shadows
      - every setting copy and ``acq_fallback``
@@ -561,7 +561,7 @@ Each gate carries an assertion in the RTL, which the testbench's runs hold: a ba
 Estimate
 ~~~~~~~~
 
-The estimate was made from release 1.1's per-instance power and pin activity, and enable counts of a workload run on release 1.1's RTL, before the release 1.2 RTL was written. An idle flop saves its clock-pin power and its share of the region's tree (0.53 to 0.63 uW a sink), times the share of region edges in which its enable is false.
+The estimate was made from release 1.1's per-instance power and pin activity, and enable counts of a workload run on release 1.1's RTL, before the release 1.2 RTL was written. It was revised for the three groups whose registers or enables changed while the RTL was written, and the remaining SRAM edges were counted again on the release 1.2 RTL (10,207 gated edges). An idle flop saves its clock-pin power and its share of the region's tree (0.53 to 0.63 uW a sink), times the share of region edges in which its enable is false.
 
 .. list-table::
    :header-rows: 1
@@ -572,14 +572,14 @@ The estimate was made from release 1.1's per-instance power and pin activity, an
      - Remains (mW)
    * - Bank gates, fifteen SRAM clock pins
      - 39.6
-     - 0.52 (7,424 capture and 2,414 output bank cycles)
+     - 0.54
    * - Bank gates, SRAM clock drivers and delay buffers
      - 0.37
      -
    * - Coefficient SRAM write gate
      - 0.80
      - 0.007
-   * - Group gates, 2,118 flops
+   * - Group gates, 2,072 flops
      - 3.7 (2.5 without any tree share)
      -
    * - New gates and enable flops
