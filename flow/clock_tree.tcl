@@ -125,7 +125,7 @@ estimate_parasitics -placement
 # Hang the gates inside the regions at the level of the tree that suits them
 if {[llength [local_clock_gates]]} {
     hang_local_gates $local_gate_rounds
-    delay_local_gates $local_gate_rounds
+    balance_local_gates $local_gate_rounds
     detailed_placement
     estimate_parasitics -placement
 }

@@ -34,13 +34,16 @@ puts "routed design: $failures kinds of failure"
 # are trimmed to the plan here.
 set region_offsets [region_latency_offsets 3.0]
 set sram_offsets [balance_sram_offsets 5.0]
+set gate_offsets [local_gate_offsets 5.0]
 puts "routed design: $region_offsets regions off the plan, $sram_offsets SRAM clock pins off their region's mean"
+puts "routed design: $gate_offsets clock gates inside the regions off their region's mean"
 
 # Repair on the extracted wires and route the changes
 # Only cells that the repair adds or resizes move, and only their nets are routed again.
-if {$failures || $region_offsets || $sram_offsets} {
+if {$failures || $region_offsets || $sram_offsets || $gate_offsets} {
     remove_fillers
     global_route -start_incremental
+    balance_local_gates $local_gate_rounds
     trim_region_latencies
     balance_sram_clocks
     unset_case_analysis [get_ports {scan_en scan_mode}]

@@ -33,6 +33,7 @@ global_route -congestion_report_file [file join $report_dir 10_global_route_cong
 # Slew is repaired with the test inputs free, because the functional case analysis makes the
 # nets behind them constant, and the timer then reads no slew on them.
 estimate_parasitics -global_routing
+balance_local_gates $local_gate_rounds
 balance_sram_clocks
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin

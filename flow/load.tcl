@@ -93,18 +93,19 @@ proc sram_clock_nets {} {
     lmap iterm [sram_clock_pins] { [$iterm getNet] getName }
 }
 
-# Collect the register and macro clock pins below a clock net, through buffers, inverters and
-# the clock gates inside a region
-proc clock_sinks {net} {
+# Collect the register and macro clock pins below a clock net, through buffers, inverters and,
+# unless told otherwise, the clock gates inside a region
+proc clock_sinks {net {through_gates 1}} {
     set sinks {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
+        if {[string match ICG* $master] && !$through_gates} continue
         if {[regexp {^(BUF|INV|HB)} $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend sinks {*}[clock_sinks [$output getNet]]
+                    lappend sinks {*}[clock_sinks [$output getNet] $through_gates]
                 }
             }
         } else {
@@ -157,18 +158,29 @@ proc local_gate_latency {gate} {
     expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}
 }
 
+# Average the late arrival of a region's registers that hang on no gate inside it
+proc region_free_latency {region} {
+    set block [ord::get_db_block]
+    set latencies {}
+    foreach iterm [clock_sinks [[[$block findInst $region.u_icg] findITerm GCLK] getNet] 0] {
+        set inst [$iterm getInst]
+        if {[$inst isBlock]} continue
+        lappend latencies [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    }
+    expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}
+}
+
 # Hang each clock gate inside a region where the pins below it meet the plan
 # The tree builder takes such a gate for a register, so the pins below it come out a gate and a
 # subtree late. A late gate's clock pin moves one buffer up its region's tree in each round, but
 # never onto the regional gate's own output, whose single root buffer the trim needs. A buffer
 # left without a load is removed. Early gates are left to the delay buffers that follow.
 proc hang_local_gates {rounds} {
-    set target [expr {$::region_plan * $::clock_late_derate}]
     set moves 0
     for {set round 0} {$round < $rounds} {incr round} {
         set moved 0
         foreach {gate region} [local_clock_gates] {
-            set offset [expr {[local_gate_latency $gate] - $target}]
+            set offset [expr {[local_gate_latency $gate] - [region_free_latency $region]}]
             if {$offset <= $::local_gate_step / 2} continue
             set clock_pin [$gate findITerm CLK]
             set net [$clock_pin getNet]
@@ -200,42 +212,50 @@ proc hang_local_gates {rounds} {
     }
     foreach {gate region} [local_clock_gates] {
         puts [format "local clock gate %s in %s: pins below at %.1f ps against %.1f ps" [$gate getName] $region \
-            [local_gate_latency $gate] $target]
+            [local_gate_latency $gate] [region_free_latency $region]]
     }
     return $moves
 }
 
-# Delay each early clock gate inside a region by a buffer ahead of its clock pin
-# Bank gates are left out, since the delay buffers ahead of their SRAM drivers serve them. Each
-# buffer then takes the drive and flavor that leaves its gate's pins nearest the plan.
-proc delay_local_gates {rounds} {
-    set target [expr {$::region_plan * $::clock_late_derate}]
-    for {set round 0} {$round < $rounds} {incr round} {
-        set added 0
-        foreach {gate region} [local_clock_gates] {
-            if {[string match *u_bank_gate* [$gate getName]]} continue
-            if {$target - [local_gate_latency $gate] < $::local_gate_step / 2} continue
-            set name [string map {.u_icg {}} [$gate getName]]
+# Delay each early clock gate inside a region to the mean of its region's other registers
+# Bank gates are left out, since the delay buffers ahead of their SRAM drivers serve them. A gate
+# gets buffers ahead of its clock pin while it is early by more than half a step, and the buffer
+# nearest the gate then takes the drive and flavor that leaves its pins nearest that mean.
+# Returns the number of buffers added or changed; the caller legalizes them.
+proc balance_local_gates {rounds} {
+    set changed 0
+    foreach {gate region} [local_clock_gates] {
+        if {[string match *u_bank_gate* [$gate getName]]} continue
+        set target [region_free_latency $region]
+        set name [string map {.u_icg {}} [$gate getName]]
+        for {set round 0} {$round < $rounds} {incr round} {
+            if {$target - [local_gate_latency $gate] < $::local_gate_step / 2} break
             set delay [insert_buffer -buffer_cell $::sram_delay_buffer -load_pins [get_pins [$gate getName]/CLK] \
                 -buffer_name ${name}_clock_delay -net_name ${name}_clock_delayed]
             set_dont_touch $delay
-            incr added
+            incr changed
         }
-        estimate_parasitics -placement
-        puts "local clock gates, delay round $round: $added delay buffers added"
-        if {!$added} break
-    }
-    foreach {gate region} [local_clock_gates] {
-        if {[string match *u_bank_gate* [$gate getName]]} continue
         set delay [net_driver [[$gate findITerm CLK] getNet]]
         if {$delay ne "" && [string match *_clock_delay* [$delay getName]]} {
             set cell [get_cells [$delay getName]]
-            choose_master $cell $::sram_delay_masters $target [list local_gate_latency $gate]
+            incr changed [choose_master $cell $::sram_delay_masters $target [list local_gate_latency $gate]]
             set_dont_touch $cell
         }
         puts [format "local clock gate %s: pins below at %.1f ps against %.1f ps" [$gate getName] \
             [local_gate_latency $gate] $target]
     }
+    return $changed
+}
+
+# Count the gates inside the regions whose pins lie further than the tolerance from the mean of
+# their region's other registers
+proc local_gate_offsets {tolerance} {
+    set count 0
+    foreach {gate region} [local_clock_gates] {
+        if {[string match *u_bank_gate* [$gate getName]]} continue
+        if {abs([local_gate_latency $gate] - [region_free_latency $region]) > $tolerance} { incr count }
+    }
+    return $count
 }
 
 # Average the late arrival of the registers behind a regional gate
@@ -412,21 +432,82 @@ proc report_clock_regions {file_name} {
         [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
 }
 
+# Route SRAM clock nets globally again, with M7 kept out of the strip between the drivers and
+# the array
+proc reroute_sram_clocks {nets} {
+    set block [ord::get_db_block]
+    set array_west [[$block getCoreArea] xMax]
+    set south [[$block getCoreArea] yMax]
+    set north 0
+    foreach iterm [sram_clock_pins] {
+        set box [[$iterm getInst] getBBox]
+        set array_west [expr {min($array_west, [$box xMin])}]
+        set south [expr {min($south, [$box yMin])}]
+        set north [expr {max($north, [$box yMax])}]
+    }
+    set driver_west 0
+    foreach iterm [sram_clock_pins] {
+        set driver [net_driver [$iterm getNet]]
+        if {$driver ne ""} { set driver_west [expr {max($driver_west, [[$driver getBBox] xMin])}] }
+    }
+    set keepout [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M7] $driver_west $south $array_west $north]
+    global_route -start_incremental
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {![[$iterm getInst] isBlock]} continue
+            $net setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $net
+            $net setDoNotTouch 1
+        }
+        puts "SRAM clock net [$net getName] routed globally again"
+    }
+    global_route -end_incremental
+    odb::dbObstruction_destroy $keepout
+}
+
 # Route in detail, and go on from the wires left while any violation remains
 # The router stops after a fixed number of rounds, and a further call starts from its wires.
+# A violation that survives a call has its nets' wires removed before the next, so that they
+# are routed again from their guides rather than from the wires that hold the conflict. Where
+# two SRAM clock wires meet, the global router had taken a wire up on M7 in the strip between
+# the drivers and the array, and then east past another macro's pin on M6. Every SRAM clock net
+# is then routed globally again with M7 kept out of that strip, so that the wires climb over the
+# macros instead, and the next call routes the whole design afresh, since rerouting the two nets
+# among the wires already drawn met the same conflict.
 proc route_until_clean {report} {
+    set block [ord::get_db_block]
     for {set call 1} {$call <= 3} {incr call} {
         detailed_route -output_drc $report -verbose 1
         set violations 0
+        set nets {}
         if {[file exists $report]} {
             set handle [open $report]
             foreach line [split [read $handle] "\n"] {
                 if {[string match "violation type*" $line]} { incr violations }
+                foreach {match name} [regexp -all -inline {net:(\S+)} $line] { lappend nets $name }
             }
             close $handle
         }
         puts "detailed route call $call: $violations violations"
         if {!$violations} return
+        set sram_nets [lmap iterm [sram_clock_pins] { [$iterm getNet] getName }]
+        set reroute {}
+        foreach name [lsort -unique $nets] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} continue
+            if {$name in $sram_nets} { lappend reroute $net }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                puts "detailed route call $call: wires of $name removed"
+            }
+        }
+        if {[llength $reroute]} {
+            foreach net [$block getNets] {
+                if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            }
+            reroute_sram_clocks [lmap iterm [sram_clock_pins] { $iterm getNet }]
+        }
     }
     error "detailed route: $violations violations left after three calls"
 }
