@@ -6,6 +6,7 @@ PNR_CMD ?= laypnr -exit
 SIM_CMD ?= poppy sim
 EQUIV_CMD ?= eqcheck --config
 EQUIV_JOB ?= bash tools/eqcheck/run.sh
+EQUIV_RTL_JOB ?= bash tools/eqcheck/rtl_rtl.sh
 
 # Layout hooks run at the end of a stage of the same name
 FLOW_HOOKS ?= $(CURDIR)/tools/hooks
