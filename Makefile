@@ -3,6 +3,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include eco/eco.mk
+include lp/lp.mk
 
 SIGNOFF_CONFIG = signoff/blesbok_itr.toml
 DESIGN_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files']))")
@@ -76,9 +77,9 @@ views-commit: views
 abstract-check: views
 	env VIEWS_DIR=$(VIEWS_DIR) sta -no_splash -exit scripts/check_abstract.tcl
 
-# Build both releases from the checkout, then run each release's whole sign-off and own checks
+# Build the three releases from the checkout, then run each release's whole sign-off and own checks
 ECO_SIGNOFF_OUT = build/signoff/blesbok_itr-eco
-signoff: gds views eco-gds eco-views
+signoff: gds views eco-gds eco-views lp-gds lp-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
 	env CLOCK_DB=$(FINAL_DIR)/blesbok_itr.odb CLOCK_SPEF=build/signoff/blesbok_itr/parasitics/SS.spef $(PNR_CMD) scripts/clock_figures.tcl || status=1; \
@@ -105,6 +106,9 @@ signoff: gds views eco-gds eco-views
 	env DESIGN_JSON=$(ECO_DESIGN) EQUIV_DB=$(ECO_FINAL)/blesbok_itr.odb EQUIV_STAGES=$(ECO_DIR)/synth/stages \
 	    EQUIV_SYNTH=$(ECO_DIR)/synth/synth.v $(EQUIV_JOB) || status=1; \
 	env VIEWS_DIR=$(ECO_VIEWS) sta -no_splash -exit scripts/check_abstract.tcl || status=1; \
+	echo "release 1.2"; \
+	signoff run $(LP_CONFIG) -j 8 || status=1; \
+	$(MAKE) --no-print-directory lp-checks || status=1; \
 	exit $$status
 
 # Split the workload power of releases 1.0 and 1.1 by group and by unit, from their sign-off runs
@@ -123,7 +127,8 @@ SIGNOFF_OUT ?= build/signoff/blesbok_itr
 path-excerpt:
 	python3 scripts/path_excerpt.py $(SIGNOFF_OUT) $(if $(SIGNOFF_RUN),--run $(SIGNOFF_RUN) -o runs/paths_signoff_$(SIGNOFF_RUN).rst)
 
-# Checks of every landing, with the patched bench of release 1.1
-ci: check-model bench place early equiv slvt eco-src
-	python3 scripts/check_floorplan.py
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j 4 --out build/signoff/eco_ci
+# Checks of every landing: the lock and every release's testbench, and release 1.2 through placement
+ci: check-model eco-src lp-src
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out build/signoff/ci_1_0
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j 4 --out build/signoff/ci_1_1
+	$(MAKE) --no-print-directory lp-bench lp-place lp-early lp-equiv lp-slvt lp-floorplan-check

@@ -147,3 +147,33 @@ The review of release 1.1 covered the acquisition from the preamble and the func
      - Minor
      - The estimator measures the period, and the engine subtracts the NCO_PERIOD copied at START
      - The acq_registers run (NCO_PERIOD 1.10)
+
+Release 1.2
+-----------
+
+Release 1.2 recovers power with the function of release 1.1, by bank gates on the fifteen 256x128 SRAMs, a gate on the coefficient SRAM's write clock and group gates on idle registers inside the regions. Its plan was reviewed before the RTL, from the Liberty views of both SRAMs, the clock gate, the flops and the buffers, and from the way sign-off measures power. Nothing was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - A group gate inside a region blocked the synchronous reset. After a clean preamble the estimator finishes over words 0 to 5 and goes idle, so its gate closes. A ``rst_dsp_n`` of four cycles at word 1,000 forces the capture gate open, but the estimator's own enable (busy or in the window) stays low, so its valid flag sees no edge and ACQ_FREQ still reads valid after the reset. In gate-level simulation from a random start its result registers keep random values through reset. The RTL-to-netlist proof holds the gate on both sides and cannot see it
+     - Serious
+     - Every gate below a regional gate is forced open by its domain's synchronized reset, and the coefficient write gate by the ``clk_fab`` reset. Each gate carries an RTL assertion, and the RTL with every new enable tied high is proved equal to release 1.1's RTL
+     - The four-state reset run with a reset of each domain alone while every new gate is closed; the assertions in every testbench run; the RTL-to-RTL proof
+   * - P2
+     - The SRAM power split was wrong, so the margin under 105 mW was overstated. 122 mW of macro power less the 77 mW allowance leaves 45 mW, but that also holds the macros' leakage (2.1 mW), the coefficient SRAM's write clock (0.8 mW) and its read clock (about 2.4 mW), so bank gating alone gives about 104 mW, less than one stuck bank gate (3.0 mW) under the target
+     - Serious
+     - The budget was recomputed from sign-off's per-instance power before the goals were fixed, the coefficient write clock is gated, and the fifteen SRAM clock pins are held to 1 mW together, so that one gate left open fails directly. The target stays at 105 mW
+     - The power split of releases 1.0 and 1.1 (run record 16) and of release 1.2; the sign-off power goals on the release 1.2 layout
+   * - P3
+     - Threshold recovery could not help the logic target. At the typical corner and 25 C, where sign-off measures power, a NAND2xp5 leaks 5 to 7 nW as SLVT, so even 12,500 SLVT cells leak about 0.25 mW, about 1% of the logic's 21 mW
+     - Minor
+     - Threshold choice is not a power measure. The group list was sized from release 1.1's per-instance clock power to an estimated 3.7 mW, recorded in the specification ahead of the RTL
+     - The estimate in the specification against the measured split of release 1.2

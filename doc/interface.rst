@@ -3,7 +3,7 @@ Blesbok-ITR interface
 
 Blesbok-ITR has three groups of ports on three asynchronous clocks and a test group. This page gives what you see at each port and register, so that you can write a testbench or driver from it alone. The datapath arithmetic that produces the LLRs is in the specification (:doc:`specification`), and the reference model implements it bit for bit.
 
-The page covers releases 1.0 and 1.1, which have the same ports. Release 1.1 adds four registers and the preamble estimator, and text that names no release holds for both.
+The page covers releases 1.0, 1.1 and 1.2, which have the same ports. Release 1.1 adds four registers and the preamble estimator, and text that names no release holds for all three. Release 1.2 changes nothing that this page describes: its ports, registers (ID included), reset values, timing at the ports and replay cycle count are those of release 1.1. It only adds clock gates inside the block, which cut its power (:doc:`specification`, Power recovery).
 
 Ports
 -----

@@ -238,6 +238,10 @@ module reset_x_tb;
     endcase
   endtask
 
+`ifdef RESET_LOCAL_GATES
+  `include "local_gates.svh"
+`endif
+
   initial begin
     logic [31:0] value;
     int seed;
@@ -314,6 +318,10 @@ module reset_x_tb;
     pulse_reset("rst_fab_n", 4);
     read_register(STATUS, value);
     repeat (50) @(posedge clk_fab);
+
+`ifdef RESET_LOCAL_GATES
+    gated_resets();
+`endif
 
     $display("reset: %0d LLR words taken", words_taken);
     if (words_taken == 0) begin

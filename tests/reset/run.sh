@@ -12,8 +12,14 @@ mkdir -p "$build"
 [ -n "${SIM_CMD:-}" ] || { echo "FAIL reset: SIM_CMD is not set (run through make)"; echo "0 passed, 1 failed"; exit 1; }
 
 # List the RTL, taking a replacement for any file named in RTL_OVERRIDE
+local_gates=0
 {
   for file in $(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))"); do
+    case $file in
+      /*) ;;
+      *) file=$root/$file ;;
+    esac
+    [ "$(basename "$file")" = local_clock_gate.sv ] && local_gates=1
     replacement=""
     for override in ${RTL_OVERRIDE:-}; do
       [ "$(basename "$override")" = "$(basename "$file")" ] && replacement=$override
@@ -22,14 +28,22 @@ mkdir -p "$build"
       echo "reset: taking $replacement for $file" >&2
       echo "$replacement"
     else
-      echo "$root/$file"
+      echo "$file"
     fi
   done
   for model in DFFASRHQNx1_ASAP7_75t_R ICGx2_ASAP7_75t_R fakeram_256x128 fakeregfile_64x64; do
     echo "$root/tb/models/$model.sv"
   done
+
+  # Reset each domain again with the local clock gates closed, where the design has them
+  if [ "$local_gates" = 1 ]; then
+    echo "+define+RESET_LOCAL_GATES"
+    echo "+incdir+$here"
+    echo "$here/local_gate_probe.sv"
+  fi
   echo "$here/reset_x_tb.sv"
 } > "$build/files.f"
+[ "$local_gates" = 0 ] || echo "reset: local clock gates in the design, adding a reset of each domain with them closed"
 
 # Run each seed from an unknown start
 passed=0
@@ -37,7 +51,8 @@ failed=0
 for seed in $seeds; do
   echo "reset: seed $seed"
   if $SIM_CMD -f "$build/files.f" --top reset_x_tb --threads "${THREADS:-4}" +seed=$seed > "$build/run_$seed.log" 2>&1 \
-      && grep -q "^reset: no unknown output" "$build/run_$seed.log"; then
+      && grep -q "^reset: no unknown output" "$build/run_$seed.log" \
+      && { [ "$local_gates" = 0 ] || grep -q "^reset: every local gate closed" "$build/run_$seed.log"; }; then
     grep -E "^reset:" "$build/run_$seed.log"
     passed=$((passed + 1))
   else
