@@ -130,6 +130,41 @@ if {[llength [local_clock_gates]]} {
     estimate_parasitics -placement
 }
 
+# Take the upper levels of the tree to SLVT where it came out later than the regional trim can
+# take back
+# The tree builder balances each region against the subtrees behind the gates inside it, which
+# can leave every region late by an extra level, and the root trim gains only about 10 ps. The
+# buffers nearest the root go first, a twentieth of the tree at a time, so that every sink below
+# gains alike, until the register mean is within the margin again.
+proc tree_offset {} {
+    set latencies [lmap gate $::clock_gates { region_register_latency $gate }]
+    expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] - $::region_plan * $::clock_late_derate}
+}
+set offset [tree_offset]
+puts [format "clock tree: register mean %+.1f ps off the plan" $offset]
+if {$offset > $tree_flavor_margin} {
+    set buffers {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        if {![regexp {^BUF\w+_ASAP7_75t_[LR]$} [[$inst getMaster] getName]]} continue
+        lappend buffers [list [get_property [get_pins [$inst getName]/A] arrival_max_rise] [$inst getName]]
+    }
+    set buffers [lsort -real -index 0 $buffers]
+    set step [expr {max(1, [llength $buffers] / 20)}]
+    set swapped 0
+    while {$offset > $tree_flavor_margin / 3.0 && $swapped < [llength $buffers]} {
+        foreach item [lrange $buffers $swapped [expr {$swapped + $step - 1}]] {
+            set cell [get_cells [lindex $item 1]]
+            replace_cell $cell [regsub {_[LR]$} [get_property $cell ref_name] _SL]
+        }
+        incr swapped $step
+        estimate_parasitics -placement
+        set offset [tree_offset]
+    }
+    puts [format "clock tree: %d of %d buffers taken to SLVT, register mean now %+.1f ps off the plan" \
+        [expr {min($swapped, [llength $buffers])}] [llength $buffers] $offset]
+}
+
 # Delay each SRAM driver to the mean latency of the registers
 # The tree builder prices the wide SRAM clock wires as narrow ones and so clocks the macros
 # about 50 ps early. A small buffer ahead of the driver, added round by round, brings each

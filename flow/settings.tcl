@@ -95,6 +95,9 @@ set clock_max_skew 60
 set local_gate_step 20
 set local_gate_rounds 4
 
+# A tree later than the plan by more than this, in ps, is taken to SLVT
+set tree_flavor_margin 15
+
 # Regional plan, fixed at the RTL freeze, at the slow corner without derate
 # The constraints derate late clock arrivals by 5%, so the flow scales the plan by that.
 set region_plan 290.0
