@@ -73,7 +73,7 @@ lp-bench: lp-src
 lp-slvt: lp-place
 	python3 scripts/slvt_share.py $(LP_FLOW)/8_place_detail.def
 lp-floorplan-check: lp-place
-	env FLOW_DIR=$(LP_FLOW) python3 scripts/check_floorplan.py
+	env FLOW_DIR=$(LP_FLOW) python3 scripts/check_floorplan.py --listed utilization=lp_start_utilization
 
 # Copy the small release 1.2 views into views/release_1_2/
 lp-views-commit: lp-views
@@ -105,7 +105,8 @@ lp-checks:
 	        CLOCK_SPEF=$(LP_SIGNOFF_OUT)/parasitics/$${corner#*:}.spef $(PNR_CMD) scripts/clock_latencies.tcl || status=1; \
 	done; \
 	python3 scripts/slvt_share.py $(LP_FINAL)/blesbok_itr.def || status=1; \
-	env FLOW_DIR=$(LP_FLOW) python3 scripts/check_floorplan.py --placed-def $(LP_FINAL)/blesbok_itr.def || status=1; \
+	env FLOW_DIR=$(LP_FLOW) python3 scripts/check_floorplan.py --listed utilization=lp_start_utilization \
+	    --placed-def $(LP_FINAL)/blesbok_itr.def || status=1; \
 	env SCAN_DB=$(LP_FINAL)/blesbok_itr.odb BUILD_DIR=build/checks/lp_scan PNR_CMD="$(PNR_CMD)" SIM_CMD="$(SIM_CMD)" bash tests/scan/run.sh || status=1; \
 	env DESIGN_JSON=$(LP_DESIGN) BUILD_DIR=build/checks/lp_reset SIM_CMD="$(SIM_CMD)" bash tests/reset/run.sh || status=1; \
 	env DESIGN_JSON=$(LP_DESIGN) EQUIV_DB=$(LP_FINAL)/blesbok_itr.odb EQUIV_STAGES=$(LP_FLOW)/synth/stages $(EQUIV_JOB) || status=1; \

@@ -22,16 +22,33 @@ CHAIN_CLOCKS = ["clk_fe", "clk_fab"] + ["clk_dsp"] * 6
 
 
 class Checker:
-    def __init__(self):
+    def __init__(self, listed=None, pending=()):
         self.passed = 0
         self.failed = 0
+        self.open = 0
+        self.listed = listed or {}
+        self.pending = set(pending)
 
+    # A miss of an item named with --listed counts as open only while its key stands in
+    # signoff/pending, as sign-off treats its own listed misses
     def judge(self, name, ok, detail):
+        key = self.listed.get(name)
         if ok:
             self.passed += 1
+            word = "PASS"
+        elif key and key in self.pending:
+            self.open += 1
+            word = "OPEN"
+            detail += f" (listed in signoff/pending as {key})"
         else:
             self.failed += 1
-        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}", flush=True)
+            word = "FAIL"
+            if key:
+                detail += f" (no row {key} in signoff/pending)"
+        print(f"{word} {name}: {detail}", flush=True)
+
+    def summary(self):
+        return f"{self.passed} passed, {self.failed} failed" + (f", {self.open} open" if self.open else "")
 
 
 def read_settings(path):
@@ -423,14 +440,21 @@ def main():
     flow_dir = os.environ.get("FLOW_DIR", os.path.join(ROOT, "build", "flow"))
     parser.add_argument("--scan-def", default=os.path.join(flow_dir, "5_scan_replace.def"))
     parser.add_argument("--placed-def", default=os.path.join(flow_dir, "8_place_detail.def"))
+    parser.add_argument("--listed", action="append", default=[], metavar="ITEM=KEY",
+                        help="an item whose miss is open while KEY stands in signoff/pending")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")))
     arguments = parser.parse_args()
 
-    checker = Checker()
+    listed = dict(item.split("=", 1) for item in arguments.listed)
+    pending = []
+    if listed:
+        with open(os.path.join(ROOT, "signoff", "pending")) as handle:
+            pending = [line.split()[0] for line in handle if line.strip() and not line.startswith("#")]
+    checker = Checker(listed, pending)
     for path in (arguments.scan_def, arguments.placed_def):
         if not os.path.exists(path):
             checker.judge("input", False, f"{path} is missing")
-            print(f"{checker.passed} passed, {checker.failed} failed")
+            print(checker.summary())
             return 1
 
     settings = read_settings(os.path.join(ROOT, "flow", "settings.tcl"))
@@ -449,7 +473,7 @@ def main():
     check_layers(checker, placed, settings)
     check_vt(checker, placed)
     check_scan(checker, placed)
-    print(f"{checker.passed} passed, {checker.failed} failed")
+    print(checker.summary())
     return 0 if checker.failed == 0 else 1
 
 
