@@ -524,8 +524,8 @@ Registers that stay idle for most of the workload are clocked through a group ga
      - ``read_pending``
      - 4.7%
    * - Skid buffer
-     - ``skid_data``, ``skid_last``
-     - 258
+     - ``skid_data``
+     - 256
      - push into the skid buffer
      - 0 (no back-pressure)
    * - LLR write word
@@ -579,7 +579,7 @@ The estimate was made from release 1.1's per-instance power and pin activity, an
    * - Coefficient SRAM write gate
      - 0.80
      - 0.007
-   * - Group gates, 2,072 flops
+   * - Group gates, 2,070 flops
      - 3.7 (2.5 without any tree share)
      -
    * - New gates and enable flops
