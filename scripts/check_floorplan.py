@@ -9,7 +9,7 @@ from collections import defaultdict
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 ORIENT_PIN_SIDE = {"N": "west", "FS": "west", "FN": "east", "S": "east"}
-PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 SPINE_GROUPS = [
     ("samples", "clk_fe", "rst_fe_n", ("fe_",)),
     ("LLR stream", "clk_dsp", "rst_dsp_n", ("llr_",)),

@@ -35,7 +35,7 @@ proc next_stage {net port} {
                 lappend found [list flop $inst $inversions]
             } elseif {[regexp {^(BUF|HB)} $master]} {
                 lappend pending [list [output_net $inst] $inversions]
-            } elseif {[regexp {^INV} $master]} {
+            } elseif {[regexp {^(INV|CKINV)} $master]} {
                 lappend pending [list [output_net $inst] [expr {$inversions + 1}]]
             }
         }
