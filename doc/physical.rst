@@ -542,3 +542,17 @@ The latencies of release 1.1 at both corners, from ``scripts/clock_latencies.tcl
 Against release 1.0 (run 14), the capture region's mean rose from 289.4 to 299.0 ps and its latest sink from 292.6 to 308.2 ps, and the control region's from 288.4 to 301.6 ps and from 291.3 to 308.1 ps. These are the two regions that took new flops, so their new leaves are later than the leaves that they copy. The cause was not traced further. Both regions stay inside the plan's band at every sink, the latest 1.8 ps inside it, and the other regions moved by less than 1 ps.
 
 The release 1.1 figures come from the clock-figure script on the ECO's final database with the parasitics of sign-off run 09, and from the floorplan and scan check, which passed 24 of 24 on that database. The latest sink is an estimator register at 308.2 ps, 1.8 ps inside the regional limit. The layout picture of release 1.1 is ``doc/layout_release_1_1.png`` (``make eco-image``).
+
+Release 1.2: power recovery
+---------------------------
+
+Release 1.2 is a new layout of release 1.2's sources (``make lp``, in ``build/lp/flow``) by the release flow's own stages, so it has release 1.0's outline, pins and pin order, macro placement, power grid, clock trunk and gate cluster. Its sign-off holds the ports, pin order, pins, outline and the M8 and M9 straps to release 1.1's final layout. Release 1.2 adds 26 clock gates below the regional gates, and the clock tree stage places and balances them as follows.
+
+- Each SRAM's bank gate stands just west of the SRAM's clock driver, in the driver's row, with its enable flop west of the gate, and both are fixed there. The gate drives the driver, so the delay buffers that bring a far SRAM to its region's latency now stand between the gate and the driver, and the gate takes the place of about one of them.
+- Each group gate is placed at the centre of the registers that it clocks before the tree is built.
+- The tree builder takes a gate inside a region for a register and balances the region against the subtree behind it. After the tree is built, a gate whose registers are later than the mean of its region's other registers by more than half a 20 ps step moves one buffer up its region's tree, round by round, and a buffer left without a load is removed. A gate that is early gets delay buffers ahead of its clock pin, and the one nearest the gate then takes the drive and flavor that leaves its registers nearest that mean. The global routing stage and the routed repair repeat that choice.
+- Balancing against the gates' subtrees can leave the whole tree late by an extra level, more than the regional trim can take back. Where the register mean is more than 15 ps later than the plan after the tree is built, the stage takes the tree's buffers to SLVT from the root down, a twentieth of them at a time, until the mean is within 5 ps of the plan.
+
+The coefficient SRAM's write gate hangs on the ``clk_fab`` tree beside the macro's write pin, like any ``clk_fab`` sink. Every new flop is a scan flop in its own clock's chains.
+
+Detailed routing of release 1.2 met a conflict that release 1.0 never had: the global router took the wire to one SRAM of the south capture row up on M7 in the strip between the drivers and the array and then east along the row of the clock pins, past the pin of the SRAM in the first column, where the two wide wires could not keep their spacing. Removing the two nets' wires and routing them again met the same conflict three times. Where a call leaves a conflict between SRAM clock wires, the stage now routes every SRAM clock net globally again with M7 kept out of that strip, so that the wires climb over the macros as in release 1.0, and routes the design again. That took the conflict away in one further call (``runs/17-release-1-2-layout.rst``).

@@ -166,3 +166,27 @@ The twelve runs take 7.9 s in Verilator. The model's sweep over 513 sectors is t
 In the sign-off's mutant draw on release 1.1, the bench first left eight survivors. Three are now caught: the estimator's mean table for a three-word window (the ``acq_p30_w3`` replay), the capture region stopping during its tail (CAPTURE_DONE raised again after a short sector, which release 1.0 could not show), and the reported period latched in every cycle (ACQ_FREQ read with a period but without VALID). Five are argued unobservable, as in release 1.0: ``cfg_lms_enable`` without its reset (START copies it before any use), the capture gate's test enable stuck at 1 (power only), the coefficient write data loaded in every cycle, ``report_hold`` without its state term (a report one cycle earlier), and the FIFO read word loaded in every cycle, which is used only in cycles with a valid word, after a pop that loads the same word either way. These five verdicts come from reading the RTL and were not simulated.
 
 The bench found that STATUS can still show the state before an accepted START right after the COMMAND write ends OKAY, for a few cycles, where the interface says that STATUS is current when the write ends. It happens in release 1.0 too. The bench therefore requires STATUS to show the change only within the 16 cycles in which it follows the engine, and the item is listed in ``signoff/pending``.
+
+Release 1.2
+-----------
+
+Release 1.2 changes no function, so its testbench is release 1.1's, unchanged: ``lp/design.json`` names release 1.2's sources in ``build/lp/src`` (``make lp-src`` applies ``eco/rtl.patch``, ``eco/tb.patch`` and ``lp/rtl.patch`` to a copy) with the bench and runs of release 1.1, for the sign-off configuration ``signoff/blesbok_itr_lp.toml``. The gating carries its own checks, because the bench cannot be extended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - What it shows
+   * - Gate assertions in the RTL
+     - Each of the 26 new gates has an immediate assertion, outside synthesis: a bank gate is open in every cycle in which its macro's chip enable is high, the coefficient write gate whenever the write enable is high, and a group gate in every cycle in which any register of its group would take a new value (its next value differs from its current one). A failed assertion ends the bench run with an error in Verilator and in the project's simulator. Every bench run holds them
+   * - RTL-to-RTL proof (``make lp-equiv-rtl``)
+     - Release 1.2's RTL with ``BLESBOK_GATES_OPEN`` defined, which ties every new enable high, is equal to release 1.1's RTL, through one synthesis of the former, at 2,460 compared points. The 15 ``bank_enable_q`` flops, which feed only gate enables, drop out under the define and are listed
+   * - Four-state reset run with gates closed (``make lp-reset-sim``)
+     - After the usual resets from an unknown start, every new gate is brought closed and checked closed, the reset registers behind the gates are made unknown, and each domain is reset alone for four cycles (``rst_dsp_n``, ``rst_fe_n``, ``rst_fab_n``). During the reset that domain's gates must be open, and after it the registers must be known, the estimator's valid flag clear (finding P1) and no control output unknown
+
+Each check was seen to fail on a bad copy. A bank enable flop fed with the chip enable of the same cycle fails ``bank_gate_open`` in the workload run, a shadow gate without its reset term fails ``shadows_gate_open`` in the reset_dsp run and the reset run (the gate stays closed in the reset, 31 of 50 registers known after it), a write-word gate without its issue term fails in the backpressure run, and a write gate held closed fails in the workload run. The RTL-to-RTL proof of a copy with one LLR bit inverted, or with ID 0x4254_0003, ended without an answer after about 15 minutes and so failed. The checker gives no counter-example there, which makes a real difference slow to find.
+
+The first group gate of the estimator did not cover the FIFO reads during an ``rst_fe_n``, so the reset run failed its assertion 75 times on one seed. The estimator's correlation half sums and window counter (42 flops) were moved back to the capture clock.
+
+In the sign-off's mutant draw on release 1.2 the bench catches 27 of 30 and 17 of 20 control mutants. Two survivors lie in the restructured logic: the estimator's multiplier decode (mutant 0) and ``copy_settings`` stuck at 1 in the LMS step shadow (mutant 104), which reloads the shadow at every command instead of only at START. The mutants are drawn on a netlist that carries no assertion, so a better assertion cannot catch them, and they stay listed as survivors.

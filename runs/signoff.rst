@@ -398,3 +398,23 @@ This run judged the release 1.1 build of run 10 again with ``signoff run signoff
 
 The commit that runs 10 and 11 built, 9407fec, is tagged ``release-1.1``. The project's own open items (the model sweep's two misses, the acquisition range without a preload in release 1.0, and STATUS after a command) have keys of their own in ``signoff/pending`` and are not sign-off items.
 
+
+.. _signoff-12:
+
+Run 12: release 1.2, the register check fails on the LLR last flags
+-------------------------------------------------------------------
+
+This run judged the release 1.2 layout of run LP-E (the RTL of 466ecea, the flow of 26fcaa5) under ``signoff/blesbok_itr_lp.toml`` and wrote its figures into ``runs/signoff.csv`` (``--record``). It took 45 minutes and failed one check:
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed
+           fail registers: 3 of 8799 registers' next states differ from the RTL: u_output_buffer.llr_last, u_output_buffer.skid_last[0], u_output_buffer.skid_last[1]
+   PASS  equiv        6 of 6 items passed
+   PASS  power        5 of 5 items passed
+   PASS  goals        5 of 5 items passed
+   SIGNOFF FAIL blesbok_itr-lp (not signed off): 29 passed; failed: rtl; not applicable: antenna, levels, faults, record
+
+The two skid-buffer last flags are an unpacked array of single bits, which the patch had moved behind the skid group gate and written as a whole from a next-value array. ``llr_last`` reads them. The project's equivalence job, which reads the RTL with the synthesis front end, proved the placed netlist equal to the RTL, and the 256 data flops of the same buffer, written the same way, passed the register check, so the two readings of the flags' array seem to differ. The cause was not traced further. The flags went back to the region clock, written as in release 1.1, whose layout passed this check, and the group keeps the 256 data flops (two flops less gated, a few microwatts).
+
+Every other check passed. The goals held: ``power_mw`` 99.44 against at most 105, and ``logic_power_mw`` (``power_mw`` less ``macro_power_mw``) 17.58 against at most 19.14, with ``die_area_um2`` 55,549 and ``bench_replay_cycles`` 41,025. Setup slack was +10.4 ps at the slow corner, hold +12.1 ps in functional mode and +5.7 ps in shift mode at the fast corner, the static drop 1.31% (9.2 mV), and the mutant draw caught 27 of 30 and 17 of 20. The frozen table held the ports, pin order, pins, outline and the M8 and M9 straps to release 1.1's final layout (6 of 6). The power split of this run is in :doc:`18-power-release-1-2`.

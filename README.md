@@ -49,7 +49,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It checks the model against its cases, runs the testbench, its mutants and coverage under sign-off, takes the design through synthesis and placement, proves the placed netlist equal to the RTL, holds the placed design to the floorplan and scan targets, counts the SLVT share, runs the early sign-off on the placed DEF, and runs the patched testbench of release 1.1 under its own sign-off configuration.
+It checks the model against its cases and the lock, runs the testbench of each release under that release's sign-off configuration (release 1.2's with its mutants and coverage), takes release 1.2's sources through synthesis and placement, proves the placed netlist equal to its RTL, runs the early sign-off on the placed DEF, counts the SLVT share, and holds the placed design to the floorplan and scan targets.
 
 | Target | Result |
 | --- | --- |
@@ -57,7 +57,10 @@ It checks the model against its cases, runs the testbench, its mutants and cover
 | `make views` | GDS, LEF, Liberty for the slow and fast corners, netlist, SPEF and standalone SDC for each mode under `build/views`; `make views-commit` copies the small ones into `views/` |
 | `make eco`, `make eco-views`, `make eco-image` | Release 1.1: the patched sources, the patched synthesis, the cone comparison and the four ECO stages on the release 1.0 database under `build/eco`, its views (`make eco-views-commit` copies the small ones into `views/release_1_1/`) and its picture |
 | `make eco-bench`, `make eco-equiv`, `make eco-abstract-check`, `make eco-estimator-size`, `make eco-forced` | Release 1.1's bench under sign-off, its two-step equivalence, its timing models, the estimator's size, and the search for endpoints that the patch must rebuild whole |
-| `make signoff` | Rebuilds both releases from the checkout and runs each one's whole sign-off and the project's own checks |
+| `make lp`, `make lp-gds`, `make lp-views`, `make lp-image` | Release 1.2: the patched sources in `build/lp/src` and the release flow's stages on them in `build/lp/flow`, its views (`make lp-views-commit` copies the small ones into `views/release_1_2/`) and its picture |
+| `make lp-bench`, `make lp-equiv`, `make lp-equiv-rtl`, `make lp-reset-sim`, `make lp-checks` | Release 1.2's bench under sign-off, its placed netlist against its RTL, its RTL with the gates held open against release 1.1's RTL, the reset run with gates closed, and every own check on its layout |
+| `make power-split`, `make lp-power-split`, `make power-split-test` | The workload power by group and by unit from each release's sign-off run, and the split's own test on damaged inputs |
+| `make signoff` | Rebuilds the three releases from the checkout and runs each one's whole sign-off and the project's own checks |
 | `make bench`, `make check-model`, `make unit` | The testbench with its mutants, the model against its cases, the unit testbenches |
 | `make clock-figures`, `make slvt`, `make scan-shift`, `make reset-sim`, `make equiv`, `make abstract-check` | The project's own checks |
 | `make clock-latencies`, `make path-excerpt` | The trunk plan's latencies at both corners, and the critical paths of the last sign-off run |
@@ -69,8 +72,9 @@ It checks the model against its cases, runs the testbench, its mutants and cover
 - `doc/physical.rst`: floorplan, pins, macros, power grid, clock trunk and scan, and the trunk plan with measured latencies
 - `doc/integration.rst`: notes for the SoC top: views, placement, power, clocks, resets, constraints and the timing models
 - `doc/release_notes.rst`: what each release contains and leaves open
-- `views/` and `views/release_1_1/`: the committed LEF, Liberty models and standalone SDC of each release
+- `views/`, `views/release_1_1/` and `views/release_1_2/`: the committed LEF, Liberty models and standalone SDC of each release
 - `eco/`: the release 1.1 patches and the ECO's scripts
+- `lp/`: the release 1.2 RTL patch and its make file
 - `doc/model.rst`: the reference model, its default settings and loop studies
 - `doc/verification.rst` and `doc/verification_checks.rst`: the test plan and the project's own checks
 - `doc/design_review.rst`: the review of the plan and what covers each finding
