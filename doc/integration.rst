@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-Blesbok-ITR is delivered as one hard block, ``blesbok_itr``, with its GDS, an abstract LEF, a Liberty timing model for the slow and the fast corner, the routed netlist, SPEF for each corner and standalone constraints for each mode. The SoC carries two copies, one per actuator, each abutting the read-channel spine with its pin edge. Release 1.1 adds a preamble estimator, from which a replay can start its timing loop, and is built as a functional ECO on the routed layout of release 1.0. It keeps the ports, the pin order and pin shapes, the outline, the M8 and M9 power straps, the clock plan and the place of every cell that it does not replace, so both releases are placed, connected and powered alike. This page gives what you need to place, connect, power and time the block at the SoC top. The clock latencies of release 1.0 that the top's trees must meet are in :doc:`physical` (Trunk plan and measured latencies).
+Blesbok-ITR is delivered as one hard block, ``blesbok_itr``, with its GDS, an abstract LEF, a Liberty timing model for the slow and the fast corner, the routed netlist, SPEF for each corner and standalone constraints for each mode. The SoC carries two copies, one per actuator, each abutting the read-channel spine with its pin edge. Release 1.1 adds a preamble estimator, from which a replay can start its timing loop, and is built as a functional ECO on the routed layout of release 1.0. It keeps the ports, the pin order and pin shapes, the outline, the M8 and M9 power straps, the clock plan and the place of every cell that it does not replace, so both releases are placed, connected and powered alike. Release 1.2 has the function of release 1.1 and a new layout with clock gates inside the block that cut its power. It keeps the same ports, pins, outline and M8 and M9 straps, so all three releases are placed and connected alike. This page gives what you need to place, connect, power and time the block at the SoC top. The clock latencies of release 1.0 that the top's trees must meet are in :doc:`physical` (Trunk plan and measured latencies).
 
 Views
 -----
 
-``make views`` writes every view of release 1.0 from its final database into ``build/views``, and the small ones are committed under ``views/``. Release 1.1 is delivered as a second set of views with the same file names. ``make eco-views`` writes them from the final database of the ECO into ``build/eco/views``, and the small ones (LEF, slow and fast Liberty, functional and shift SDC) are committed under ``views/release_1_1/``. The sign-off of each release compares its committed views with the rebuilt ones on every whole run.
+``make views`` writes every view of release 1.0 from its final database into ``build/views``, and the small ones are committed under ``views/``. Release 1.1 is delivered as a second set of views with the same file names. ``make eco-views`` writes them from the final database of the ECO into ``build/eco/views``, and the small ones (LEF, slow and fast Liberty, functional and shift SDC) are committed under ``views/release_1_1/``. Release 1.2's views are written by ``make lp-views`` into ``build/lp/views`` and the small ones are committed under ``views/release_1_2/``. The sign-off of each release compares its committed views with the rebuilt ones on every whole run.
 
 .. list-table::
    :header-rows: 1
@@ -40,6 +40,35 @@ Power
 -----
 
 VDD and VSS are M9 straps 1.6 um wide that run over the whole block. Connect the top's grid to them from above, on the straps themselves. The block's own static drop, fed at its M9 straps as ideal sources, is 1.57% of the 0.7 V supply (11.0 mV) at the workload's power of 142 mW at the typical corner, of which 122 mW is in the SRAMs (sign-off run 05). That leaves 0.43% of the 2% budget for the SoC's grid and bumps down to the straps of each copy, so the bumps or top straps must feed each copy's M9 straps along their length, not at the edge of the block alone. Release 1.1 has the same straps; it draws 143.5 mW on the same workload and drops 1.58% (11.0 mV, sign-off run 09).
+
+Budget for each copy as follows. Each figure is sign-off's, on the testbench's workload at the typical corner, and rests on the kit's typical-only SRAM views, so it is an estimate. Of each figure, 77 mW is the fixed allowance that the statement of work gives the sixteen SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 24 20
+
+   * - Release
+     - Power
+     - Outside the SRAMs
+     - Static drop of the block
+     - Sign-off run
+   * - 1.0
+     - 142.2 mW
+     - 20.0 mW
+     - 1.57% (11.0 mV)
+     - 05
+   * - 1.1
+     - 143.5 mW
+     - 21.3 mW
+     - 1.58% (11.0 mV)
+     - 09
+   * - 1.2
+     - 99.4 mW
+     - 17.6 mW
+     - 1.31% (9.2 mV)
+     - 12
+
+With two copies of release 1.2, the SoC budgets about 199 mW for the pair, against 287 mW with release 1.1, and its grid may take up to 0.69% of the 2% static budget down to each copy's M9 straps.
 
 Clocks
 ------

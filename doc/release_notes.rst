@@ -1,6 +1,46 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of Blesbok-ITR recovers power with the function of release 1.1 unchanged. It is a new layout on release 1.0's floorplan and is delivered as a third set of views (:doc:`integration`, Views). The sign-off status of release 1.2 is in the README.
+
+What is new
+~~~~~~~~~~~
+
+Each of the fifteen 256x128 SRAMs now sees a clock edge only in the cycles in which it is accessed, through a bank gate in its wrapper whose enable is registered a cycle ahead beside it. The coefficient SRAM's write clock passes a gate that the fab side's write opens. Ten groups of registers that stay idle for most of a sector (2,070 flops: the estimator's datapath, the dropout interval bounds, the capture and replay read words, the skid buffer, the LLR write and stream words, the setting shadows, the status report and the replay results) are clocked through gates of their own inside their regions. Every new gate is forced open by its domain's synchronized reset and by scan_en. On the workload the block draws 99.4 mW against release 1.1's 143.5 mW, and 17.6 mW outside the macros against 21.3 mW (sign-off run 12), with the fifteen SRAM clock pins at 0.54 mW against 40.1 mW. The measures and their estimates are in :doc:`specification` (Power recovery).
+
+What is unchanged
+~~~~~~~~~~~~~~~~~
+
+The ports, registers (ID included), reset values, loop latency, LLR format and the replay's cycle count are those of release 1.1, and so is the testbench, which passes unchanged. So are the outline, the pins and pin order and shapes, and the M8 and M9 power straps, which sign-off's frozen table holds to release 1.1's layout, and the regional clock plan of 290 ps. The placement of the standard cells is new.
+
+How it was built
+~~~~~~~~~~~~~~~~
+
+The RTL change is a patch, ``lp/rtl.patch``, which make applies after release 1.1's to a copy, and release 1.2's layout runs the release flow's own stages on that copy. Releases 1.0 and 1.1 are built as before, byte for byte. Release 1.2 has its own sign-off configuration, ``signoff/blesbok_itr_lp.toml``, with the same limits, the two power goals and a frozen table against release 1.1. Its RTL with every new gate held open is proved equal to release 1.1's RTL, each gate carries an RTL assertion that the bench's runs hold, and the four-state reset run resets each domain alone behind closed gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Where
+   * - RTL change
+     - ``lp/rtl.patch``, with the file list in ``lp/design.json``
+   * - Hand-off views: abstract LEF, slow and fast Liberty models, standalone SDC for each mode
+     - ``views/release_1_2/``
+   * - GDS, routed netlist, SPEF for each corner
+     - built by ``make lp-views`` into ``build/lp/views``
+   * - Power split of each release
+     - ``scripts/power_split.py``, ``make power-split`` and ``make lp-power-split``
+
+Known limits
+~~~~~~~~~~~~
+
+The netlist of release 1.2 starts at 54.02% of the fixed core, 1.02 points above the 53% target for which the outline was sized. The layout placed and routed with no overflow and met timing, and the item stands in ``signoff/pending`` as ``lp_start_utilization``. Bank 0 of the capture buffer also opens for every write that could carry a sector start, since the start flag is known only from the FIFO word, which costs about 0.12 mW. The mutant draw leaves two survivors in the restructured logic that assertions cannot catch (:doc:`verification`, Release 1.2). The open items of releases 1.0 and 1.1 hold for release 1.2 as well.
+
 Release 1.1
 -----------
 

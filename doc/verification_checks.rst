@@ -33,6 +33,12 @@ Run the checks through make, which sets the tool commands and ``PLATFORM_DIR``. 
    * - ``ci``, last step
      - ``scripts/check_floorplan.py``
      - The scan-replaced and the placed DEF
+   * - ``power-split``, ``lp-power-split``
+     - ``scripts/power_split.py``
+     - A whole sign-off run's out folder and the final layout's netlist
+   * - ``lp-equiv-rtl``
+     - the RTL-to-RTL job in ``tools/``
+     - The RTL of ``lp/design.json`` and of ``eco/design.json``
    * - ``clock-latencies``
      - ``scripts/clock_latencies.tcl``
      - The final database and sign-off's SPEF of each corner (reports only)
@@ -41,6 +47,13 @@ Run the checks through make, which sets the tool commands and ``PLATFORM_DIR``. 
      - A sign-off run's out folder (reports only)
 
 For release 1.1, ``make signoff`` runs every one of these checks again on the ECO's final database in ``build/eco/flow/final`` and its views in ``build/eco/views``, with sign-off's parasitics of the release 1.1 run. The reset simulation reads the patched RTL (``DESIGN_JSON=eco/design.json``), the floorplan check reads the ECO's DEF as the placed DEF, and the equivalence job proves the ECO netlist in two steps (below). ``make eco-equiv`` and ``make eco-abstract-check`` run those two alone, and ``make eco-forced`` runs ``eco/find_forced.sh``, which proves the patch after its first stage and adds each endpoint that still differs to ``eco/forced_endpoints.txt``.
+
+For release 1.2, ``make lp-checks`` runs them on the final database in ``build/lp/flow/final`` and its views in ``build/lp/views``, with sign-off's parasitics of the release 1.2 run. The clock figures also judge the enable setup of every gate below the regional gates, the reset simulation adds its gated phases (below), the floorplan check reads release 1.2's own scan netlist and takes its starting utilization as open while ``lp_start_utilization`` stands in ``signoff/pending`` (``--listed utilization=lp_start_utilization``; a miss of a listed item without its row fails as before), and ``make lp-equiv-rtl`` and ``make lp-power-split`` run as well.
+
+Power split
+-----------
+
+The script reads a whole sign-off run's instance table, power log, macro views, pin activity and report, and the final netlist. It splits sign-off's power into the fifteen 256x128 SRAM clock pins, the coefficient SRAM's clocks, other macro pins, macro leakage, the fixed macro allowance, the clock tree and gates, register clock pins, other logic and standard-cell leakage, and by unit, and fails unless its groups add up to sign-off's ``power_mw`` within 0.01 mW. A clock pin's power is the Liberty energy of the pin at 20 ps of slew, weighted as the power step weights it, times the pin's toggle rate. ``--target "sram_clock<=1"`` fails the release 1.2 split when the fifteen SRAM clock pins draw more than 1 mW together. A missing or truncated file, an unparsed line or a netlist that does not match the table fails too; ``make power-split-test`` damages a copy of a sign-off folder ten ways and expects each to fail.
 
 Clock figures
 -------------
@@ -108,7 +121,7 @@ The testbench starts the RTL with every register unknown. It holds all three res
    * - ``scan_out``
      - At every ``clk_dsp`` cycle (tied low in the RTL)
 
-The run also fails if no LLR word is delivered. You can replace any RTL file by a copy (``RTL_OVERRIDE``), which is how a fault is tried out without editing the design. Note that a four-state simulator takes an unknown condition as false, so an ``if`` on an unknown value can hide it. The run covers the RTL only. On the placed netlist, from an unknown start, the fabric outputs stay unknown, because the AHB slave's state register has no reset term of its own and reaches its reset state only through its next-state logic, which gate-level simulation cannot resolve from unknown values. From a random known start the same testbench passes on the netlist.
+For a design with local clock gates (release 1.2) the run then brings every new gate closed and checks it closed through a probe on each gate's latch, makes the reset registers behind the gates unknown, and resets each domain alone for four cycles. That domain's gates must be open during its reset, the registers behind them known after it, the estimator's valid flag clear, and every gate closed again. The run also fails if no LLR word is delivered. You can replace any RTL file by a copy (``RTL_OVERRIDE``), which is how a fault is tried out without editing the design. Note that a four-state simulator takes an unknown condition as false, so an ``if`` on an unknown value can hide it. The run covers the RTL only. On the placed netlist, from an unknown start, the fabric outputs stay unknown, because the AHB slave's state register has no reset term of its own and reaches its reset state only through its next-state logic, which gate-level simulation cannot resolve from unknown values. From a random known start the same testbench passes on the netlist.
 
 Equivalence
 -----------

@@ -2,11 +2,11 @@
 
 Blesbok-ITR is the sector-retry detector of a disk read-channel SoC, one per actuator. When a sector fails, it captures the sector's 8-bit ADC samples (up to 40,960), replays them at one sample per cycle through a 10-tap LMS equalizer, an 8-tap MMSE interpolator with a decision-directed timing loop and a gain loop, and a 16-state soft-output trellis detector, rides through media dropouts, and streams 4-bit LLRs to the LDPC decoder. It is one flat hard block on ASAP7 with clk_dsp at 1.125 GHz, clk_fe and clk_fab asynchronous to it, about 52,000 placed cells and 16 SRAM macros.
 
-There are two releases. Release 1.0 (tag `release-1.0`) is the block as first signed off. Release 1.1 adds a preamble estimator, so that a replay can start its timing loop from the block's own measurement of the sector's frequency offset and phase instead of from a preload that software supplies, and is built as a functional ECO on the routed layout of release 1.0. Both are described in `doc/release_notes.rst`.
+There are three releases. Release 1.0 (tag `release-1.0`) is the block as first signed off. Release 1.1 (tag `release-1.1`) adds a preamble estimator, so that a replay can start its timing loop from the block's own measurement of the sector's frequency offset and phase instead of from a preload that software supplies, and is built as a functional ECO on the routed layout of release 1.0. Release 1.2 keeps release 1.1's function and cuts its power on the workload from 143.5 to 99.4 mW, by clock gates on the SRAM banks, on the coefficient SRAM's write clock and on idle register groups, in a new layout on the same floorplan. All three are described in `doc/release_notes.rst`.
 
-<img src="doc/layout_release_1_1.png" alt="Floorplan of the routed block, release 1.1" width="440">
+<img src="doc/layout_release_1_2.png" alt="Floorplan of the routed block, release 1.2" width="440">
 
-The floorplan of release 1.1 (ECO run E, commit 38cb566): the standard cells coloured by the regional clock gate that clocks them, the SRAMs labelled by bank, and the west-edge pins in the spine's order. The estimator's cells are the capture-region cells west of the filters. Power straps are not drawn. `flow/layout_image.py` draws it from the final DEF (`make eco-image`); `doc/layout.png` is release 1.0's.
+The floorplan of release 1.2 (layout run LP-F, commit 2694920): the standard cells coloured by the regional clock gate that clocks them, the SRAMs labelled by bank, and the west-edge pins in the spine's order. Power straps are not drawn. `flow/layout_image.py` draws it from the final DEF (`make lp-image`); `doc/layout.png` is release 1.0's and `doc/layout_release_1_1.png` release 1.1's.
 
 **Status: release 1.1 SIGNOFF PASS, release 1.0 SIGNOFF PASS.** Release 1.1 is tagged `release-1.1` (commit 9407fec). `make signoff` from a clean checkout of that commit rebuilt both releases, their final DEFs and views byte for byte equal to the working builds, and ended SIGNOFF PASS for each (sign-off run 10: 30 checks for release 1.0, 31 for release 1.1, every project check passing), and `signoff run --release` on the release 1.1 build passed too (run 11). Sign-off run 09 had first passed release 1.1 on the same layout (ECO run E). The goals of release 1.1 held: no sweep case of the bench failed to lock or slipped, and the ECO added 4,485 cells against a bound of 4,798, removed 513 and moved or resized none. Release 1.0's RTL, testbench, constraints and flow are unchanged since `release-1.0`. Three items of the project's own stay open in `signoff/pending`: the reference model's acquisition sweep misses the 0.2% frequency target in 12 of 513 cases and the lock-within-preamble target in 9, so the acquisition range without a preload stays open for release 1.1 as it is for release 1.0, and STATUS can lag an accepted command by a few cycles in both releases.
 
