@@ -556,3 +556,40 @@ Release 1.2 is a new layout of release 1.2's sources (``make lp``, in ``build/lp
 The coefficient SRAM's write gate hangs on the ``clk_fab`` tree beside the macro's write pin, like any ``clk_fab`` sink. Every new flop is a scan flop in its own clock's chains.
 
 Detailed routing of release 1.2 met a conflict that release 1.0 never had: the global router took the wire to one SRAM of the south capture row up on M7 in the strip between the drivers and the array and then east along the row of the clock pins, past the pin of the SRAM in the first column, where the two wide wires could not keep their spacing. Removing the two nets' wires and routing them again met the same conflict three times. Where a call leaves a conflict between SRAM clock wires, the stage now routes every SRAM clock net globally again with M7 kept out of that strip, so that the wires climb over the macros as in release 1.0, and routes the design again. That took the conflict away in one further call (``runs/17-release-1-2-layout.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (ECO run E)
+     - Release 1.2 (layout run LP-F)
+   * - Placed cells, cell area
+     - 55,940, 8,223 um2
+     - 57,294, 8,307 um2
+   * - Region latencies, extracted, no derate
+     - 283.9 to 308.2 ps
+     - 271.7 to 302.1 ps
+   * - Insertion with derate, skew
+     - 323.6 ps, 25.5 ps
+     - 317.2 ps, 31.9 ps
+   * - Gated share of ``clk_dsp`` flops (regional gates)
+     - 99.8% of 7,002
+     - 99.8% of 7,017
+   * - Clock gates below the regional gates
+     - 
+     - 25 on ``clk_dsp`` (15 bank, 10 group), 1 on ``clk_fab``
+   * - Worst gate enable setup, propagated clocks
+     - 443.5 ps (regional)
+     - 90.6 ps (the skid group gate)
+   * - Clock buffers in SLVT after the tree stage
+     - 
+     - 168 of 423
+   * - SLVT share of cells
+     - 15.4%
+     - 13.7%
+   * - Starting utilization of the scan netlist
+     - 53% (release 1.0's netlist)
+     - 54.02%, listed open
+
+The release 1.2 figures come from the clock-figure script on LP-F's final database with its own extraction, and from the floorplan and scan check (23 passed, the utilization open) and the SLVT script on its DEF. The group registers stand in their regions' bands with the rest of their regions, since the script judges every sink below the gates inside a region with that region. The layout picture of release 1.2 is ``doc/layout_release_1_2.png`` (``make lp-image``).
