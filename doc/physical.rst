@@ -582,6 +582,9 @@ Detailed routing of release 1.2 met a conflict that release 1.0 never had: the g
    * - Worst gate enable setup, propagated clocks
      - 443.5 ps (regional)
      - 90.6 ps (the skid group gate)
+   * - Delay buffers ahead of the SRAM clock drivers
+     - 16
+     - 15
    * - Clock buffers in SLVT after the tree stage
      - 
      - 168 of 423
