@@ -596,3 +596,50 @@ Detailed routing of release 1.2 met a conflict that release 1.0 never had: the g
      - 54.02%, listed open
 
 The release 1.2 figures come from the clock-figure script on LP-F's final database with its own extraction, and from the floorplan and scan check (23 passed, the utilization open) and the SLVT script on its DEF. The group registers stand in their regions' bands with the rest of their regions, since the script judges every sink below the gates inside a region with that region. The layout picture of release 1.2 is ``doc/layout_release_1_2.png`` (``make lp-image``).
+
+The latencies of release 1.2 at both corners, from ``scripts/clock_latencies.tcl`` on the database and sign-off parasitics of run 13 (the registers behind the gates inside a region count with their region):
+
+.. code-block:: text
+
+   clock latencies at the slow corner, without derate, in ps
+   point                                pins      min     mean      max
+   clk_dsp capture gate clock pin          1     47.6     47.6     47.6
+   clk_dsp capture registers            1370    282.2    291.8    303.0
+   clk_dsp capture SRAM clock pins        10    284.8    297.4    306.0
+   clk_dsp filters gate clock pin          1    132.4    132.4    132.4
+   clk_dsp filters registers            1105    280.0    284.9    287.7
+   clk_dsp filters SRAM clock pins         1    288.2    288.2    288.2
+   clk_dsp detector gate clock pin         1    104.8    104.8    104.8
+   clk_dsp detector registers           3179    283.6    289.8    295.0
+   clk_dsp output gate clock pin           1     89.3     89.3     89.3
+   clk_dsp output registers              766    270.6    289.1    298.1
+   clk_dsp output SRAM clock pins          5    276.3    295.1    303.1
+   clk_dsp control gate clock pin          1    133.2    133.2    133.2
+   clk_dsp control registers             582    272.4    293.3    300.0
+   clk_dsp ungated gate clock pin          1    193.4    193.4    193.4
+   clk_dsp ungated registers              15    288.1    289.7    290.2
+   clk_dsp LLR port registers            436    197.3    292.7    298.1
+   clk_fe registers and macros          1196    110.7    112.4    114.0
+   clk_fab registers and macros          567    122.6    123.6    124.6
+   clock latencies at the fast corner, without derate, in ps
+   point                                pins      min     mean      max
+   clk_dsp capture gate clock pin          1     27.2     27.2     27.2
+   clk_dsp capture registers            1370    170.4    175.6    180.4
+   clk_dsp capture SRAM clock pins        10    176.1    184.0    193.1
+   clk_dsp filters gate clock pin          1     82.0     82.0     82.0
+   clk_dsp filters registers            1105    165.2    169.4    172.1
+   clk_dsp filters SRAM clock pins         1    171.4    171.4    171.4
+   clk_dsp detector gate clock pin         1     64.3     64.3     64.3
+   clk_dsp detector registers           3179    170.9    177.9    183.8
+   clk_dsp output gate clock pin           1     54.2     54.2     54.2
+   clk_dsp output registers              766    165.5    177.2    182.9
+   clk_dsp output SRAM clock pins          5    168.2    181.1    187.9
+   clk_dsp control gate clock pin          1     82.5     82.5     82.5
+   clk_dsp control registers             582    160.0    172.1    177.2
+   clk_dsp ungated gate clock pin          1    121.6    121.6    121.6
+   clk_dsp ungated registers              15    167.4    169.0    169.5
+   clk_dsp LLR port registers            436    124.0    179.1    182.9
+   clk_fe registers and macros          1196     68.7     70.4     73.3
+   clk_fab registers and macros          567     81.1     82.2     83.6
+
+The mean arrival at the 436 LLR port registers is 292.7 ps slow and 179.1 ps fast, against 291.0 and 167.5 ps in release 1.1, so a decoder balanced to release 1.1 sees release 1.2's LLR registers up to 11.6 ps later at the fast corner. The earliest of those registers reads 197.3 ps; which register that is was not traced, and the clock-figure script, which judges every ``clk_dsp`` register of the regions, found none outside the band.

@@ -39,7 +39,7 @@ The RTL change is a patch, ``lp/rtl.patch``, which make applies after release 1.
 Known limits
 ~~~~~~~~~~~~
 
-The netlist of release 1.2 starts at 54.02% of the fixed core, 1.02 points above the 53% target for which the outline was sized. The layout placed and routed with no overflow and met timing, and the item stands in ``signoff/pending`` as ``lp_start_utilization``. Bank 0 of the capture buffer also opens for every write that could carry a sector start, since the start flag is known only from the FIFO word, which costs about 0.12 mW. The mutant draw leaves two survivors in the restructured logic that assertions cannot catch (:doc:`verification`, Release 1.2). The open items of releases 1.0 and 1.1 hold for release 1.2 as well.
+Release 1.2 is not signed off: in sign-off run 13 one endpoint, from ``scan_in[6]`` to the first flop of its chain, misses hold in scan shift mode at the fast corner by 1.9 ps, and the item stands in ``signoff/pending`` until a hold ECO on the routed database mends it. Functional timing, power, the register check and every other sign-off check passed. The netlist of release 1.2 starts at 54.02% of the fixed core, 1.02 points above the 53% target for which the outline was sized. The layout placed and routed with no overflow and met timing, and the item stands in ``signoff/pending`` as ``lp_start_utilization``. Bank 0 of the capture buffer also opens for every write that could carry a sector start, since the start flag is known only from the FIFO word, which costs about 0.12 mW. The mutant draw leaves two survivors in the restructured logic that assertions cannot catch (:doc:`verification`, Release 1.2). The open items of releases 1.0 and 1.1 hold for release 1.2 as well.
 
 Release 1.1
 -----------

@@ -88,3 +88,5 @@ The logic saved 0.3 mW less than estimated. The register clock pins fell by 2.46
 By unit, the units with group gates fell most: the command handshake from 0.483 to 0.026 mW, the preamble estimator from 0.626 to 0.114 mW, the capture writer (with the dropout map) from 0.562 to 0.059 mW, the output buffer from 0.615 to 0.120 mW, the status handshake from 0.202 to 0.032 mW, the FIFO read side from 0.227 to 0.066 mW, the capture buffer from 0.204 to 0.064 mW and the replay controller from 0.116 to 0.048 mW. The capture region's tree fell from 1.486 to 0.574 mW, the control region's from 0.460 to 0.158 mW and the output region's from 0.530 to 0.237 mW, while the detector's rose from 1.374 to 1.528 mW with its SLVT upper levels. Each SRAM bank (macro, allowance and wrapper) fell from 8.06 or 7.32 mW to about 5.17 mW, bank 0 to 5.30 mW, since it also opens for every possible sector-start write.
 
 The macro figures rest on the kit's typical-only SRAM views, so they are estimates, and glitch power is left out, as sign-off notes. The split of the release 1.2 layout that the release runs built is in :doc:`signoff`.
+
+Sign-off run 13 measured the layout of run LP-F, built from the clean checkout with the skid flags back on the region clock, at 99.33 mW, 17.48 mW of it outside the macros. Its split passed the same target (``sram_clock`` 0.543 mW) and differs from run 12's by at most 0.1 mW in any group: the clock tree 3.431 mW, register clock pins 5.299 mW, other logic 8.659 mW.

@@ -418,3 +418,29 @@ This run judged the release 1.2 layout of run LP-E (the RTL of 466ecea, the flow
 The two skid-buffer last flags are an unpacked array of single bits, which the patch had moved behind the skid group gate and written as a whole from a next-value array. ``llr_last`` reads them. The project's equivalence job, which reads the RTL with the synthesis front end, proved the placed netlist equal to the RTL, and the 256 data flops of the same buffer, written the same way, passed the register check, so the two readings of the flags' array seem to differ. The cause was not traced further. The flags went back to the region clock, written as in release 1.1, whose layout passed this check, and the group keeps the 256 data flops (two flops less gated, a few microwatts).
 
 Every other check passed. The goals held: ``power_mw`` 99.44 against at most 105, and ``logic_power_mw`` (``power_mw`` less ``macro_power_mw``) 17.58 against at most 19.14, with ``die_area_um2`` 55,549 and ``bench_replay_cycles`` 41,025. Setup slack was +10.4 ps at the slow corner, hold +12.1 ps in functional mode and +5.7 ps in shift mode at the fast corner, the static drop 1.31% (9.2 mV), and the mutant draw caught 27 of 30 and 17 of 20. The frozen table held the ports, pin order, pins, outline and the M8 and M9 straps to release 1.1's final layout (6 of 6). The power split of this run is in :doc:`18-power-release-1-2`.
+
+.. _signoff-13:
+
+Run 13: three releases from a clean checkout
+--------------------------------------------
+
+This run cloned commit 386dd8d beside the locked limits into an empty folder, made ``build`` a link to an empty folder outside it and ran ``make signoff``. That built release 1.0, release 1.1 (the ECO) and release 1.2 (its patched sources through the release flow), and ran each release's whole sign-off and every project check, in about 160 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS blesbok_itr: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS blesbok_itr-eco: 31 passed; not applicable: antenna, levels, faults
+   FAIL  slack        41 of 42 items passed
+           fail hold/shift/FF: -0.001926 ns (at least 0), scan_in[6] to u_timing_loop.ideal_table[22][2]$_DFF_P_/SI; 1 of 19752 endpoints miss, by 0.001926 ns in all
+   PASS  rtl          7 of 7 items passed
+   PASS  goals        5 of 5 items passed
+   FAIL  record       17 of 18 items passed
+           fail setup_slack_ns: 0.032174, recorded as 0.010443 (within 0.0178)
+   SIGNOFF FAIL blesbok_itr-lp (not signed off): 29 passed; failed: slack, record; not applicable: antenna, levels, faults
+
+The final DEFs of all three releases came out byte for byte equal to those of the working builds, and release 1.2's five committed views to the rebuilt ones. Releases 1.0 and 1.1 passed as in run 10, with the same figures and every project check. The register check of release 1.2 now passes: the skid flags' fix of 2694920 took away the failure of run 12. Release 1.2 met its goals, 99.33 mW in all and 17.48 mW outside the macros, with +32.2 ps of setup, +15.9 ps of functional hold, a static drop of 1.31% (9.2 mV), lines 97.7% and branches 96.5%, and 27 of 30 and 17 of 20 mutants. Two checks failed:
+
+- Hold in scan shift mode at the fast corner misses at one endpoint by 1.9 ps, from the port ``scan_in[6]`` to the first flop of chain 6. Run 12 read +5.7 ps of shift hold on the layout before the fix, and the flow's repair holds shift mode to a 10 ps margin on its own extraction. The miss stands in ``signoff/pending`` until a scripted hold ECO on the routed database mends it.
+- The record compared the new layout's setup slack (+32.2 ps) with run 12's (+10.4 ps). ``signoff run signoff/blesbok_itr_lp.toml --only slack --record`` on the working build, whose DEF is the same, wrote the new slack figures.
+
+The project checks on release 1.2's layout ran in the same ``make signoff``: every ``clk_dsp`` sink within the plan (270.6 to 306.0 ps with sign-off's slow parasitics), skew 37.1 ps, insertion 321.3 ps, every gate enable met (91.2 ps at worst), the floorplan and scan check (23 passed, the starting utilization open), the scan shift through all eight chains, the reset run with the gated phases (2 of 2), the equivalence of the layout with its RTL and of the RTL with every gate open with release 1.1's RTL, the timing models and the power split.
