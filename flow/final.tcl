@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
-open_stage 12_eco
+open_stage [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "12_eco"}]
 
 # Join every supply pin and check the placement
 global_connect

@@ -6,8 +6,10 @@ SYNTH_DIR ?= $(FLOW_DIR)/synth
 STAMP_DIR = $(FLOW_DIR)/stamps
 FINAL_DIR = $(FLOW_DIR)/final
 VIEWS_DIR ?= build/views
+# The final stage takes the routed repair's database, or a layout's own routed stage after it
+FINAL_FROM ?= 12_eco
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-export PLATFORM_DIR FLOW_DIR
+export PLATFORM_DIR FLOW_DIR FINAL_FROM
 
 FLOW_SCRIPTS = flow/load.tcl flow/settings.tcl constraints/common.sdc constraints/func.sdc constraints/shift.sdc \
     $(wildcard $(FLOW_HOOKS)/*.tcl)
@@ -68,7 +70,8 @@ $(eval $(call stage_rule,9_clock_tree,$(FLOW_DIR)/8_place_detail.odb,clock_tree,
 $(eval $(call stage_rule,10_global_route,$(FLOW_DIR)/9_clock_tree.odb,global_route))
 $(eval $(call stage_rule,11_detailed_route,$(FLOW_DIR)/10_global_route.odb,detailed_route))
 $(eval $(call stage_rule,12_eco,$(FLOW_DIR)/11_detailed_route.odb,eco))
-$(eval $(call stage_rule,13_final,$(FLOW_DIR)/12_eco.odb,final))
+$(eval $(call stage_rule,12_shift_eco,$(FLOW_DIR)/12_eco.odb,shift_eco))
+$(eval $(call stage_rule,13_final,$(FLOW_DIR)/$(FINAL_FROM).odb,final))
 
 # The final stage writes the hand-off database, DEF and netlist together
 $(FINAL_DIR)/blesbok_itr.def: $(FLOW_DIR)/13_final.odb
