@@ -22,7 +22,7 @@ You build the layout with the make targets of ``flow/flow.mk``. Each stage write
    * - ``route``
      - Stages 10 and 11: global routing with repair and fill, detailed routing
    * - ``final``
-     - Stages 12 and 13: repair on the extracted routed design where anything fails, then ``build/flow/final/blesbok_itr.def``, ``.odb`` and ``.v``
+     - Stages 12 and 13: repair on the extracted routed design where anything fails (release 1.2 adds the shift hold repair, ``12_shift_eco``), then ``build/flow/final/blesbok_itr.def``, ``.odb`` and ``.v``
    * - ``gds``
      - ``build/flow/final/blesbok_itr.gds``, the final DEF with the cell layouts merged in
    * - ``image``
@@ -556,6 +556,8 @@ Release 1.2 is a new layout of release 1.2's sources (``make lp``, in ``build/lp
 The coefficient SRAM's write gate hangs on the ``clk_fab`` tree beside the macro's write pin, like any ``clk_fab`` sink. Every new flop is a scan flop in its own clock's chains.
 
 Detailed routing of release 1.2 met a conflict that release 1.0 never had: the global router took the wire to one SRAM of the south capture row up on M7 in the strip between the drivers and the array and then east along the row of the clock pins, past the pin of the SRAM in the first column, where the two wide wires could not keep their spacing. Removing the two nets' wires and routing them again met the same conflict three times. Where a call leaves a conflict between SRAM clock wires, the stage now routes every SRAM clock net globally again with M7 kept out of that strip, so that the wires climb over the macros as in release 1.0, and routes the design again. That took the conflict away in one further call (``runs/17-release-1-2-layout.rst``).
+
+The routed repair reads the functional constraints, under which the scan inputs have no hold check, so a path from a scan input to the first flop of its chain was last repaired for hold on the clock tree stage's placement estimate. In sign-off run 13 one of them, ``scan_in[6]`` to the first flop of chain 6, missed shift hold at the fast corner by 1.9 ps, and the flow's own extraction of that layout read it at +1.4 ps. Release 1.2 therefore runs one more stage after the routed repair, ``flow/shift_eco.tcl``: it opens the routed database with the shift constraints alone, extracts the wires and repairs hold to the 10 ps margin with every placed cell locked, then routes only the changed nets. Releases 1.0 and 1.1 do not run it, and build as before.
 
 .. list-table::
    :header-rows: 1

@@ -93,3 +93,22 @@ The tree stage now measures the register mean after the gates are hung, and wher
      - 57,581, 8,342 um2
 
 The clock figures are those of ``scripts/clock_figures.tcl`` on each final database with its own extraction. Sign-off's judgement of LP-E is in :doc:`signoff` (run 12). Its register check then sent the skid buffer's two last flags back to the region clock (2694920), and LP-F built that RTL with the same flow: 168 of 423 buffers taken to SLVT (+37.7 to +4.8 ps), detailed routing clean in the first call, +23.3 ps of setup and +17.0 ps of hold at the routed repair, and every sink within the plan (271.7 to 302.1 ps, skew 31.9 ps, insertion 317.2 ps). Its routed repair put a CKINVDCx16 into scan chain 6, which the chain traces then learned to pass through (214f6ae); the shift passed all eight chains.
+
+LP-G: hold repair in scan shift on the routed layout
+----------------------------------------------------
+
+Sign-off run 13 judged LP-F's layout and found one endpoint under shift hold at the fast corner: ``scan_in[6]`` to ``u_timing_loop.ideal_table[22][2]/SI`` at -1.9 ps. The routed repair reads the functional constraints, which give the scan inputs no hold check, so those paths had last been repaired at the clock tree stage, on the placement estimate and with the 20 ps shift margin. Opened with the shift constraints and extracted, the flow read that path at +1.4 ps and ``scan_in[7]``'s first flop at +6.8 ps. The input's delay is referred to a ``clk_dsp`` register of the capture region, whose clock arrives about 23 ps before that of the detector region's flop at the end of the path, and the 8 ps hold uncertainty comes on top.
+
+LP-G (commit 39699b2) adds a stage between the routed repair and the final stage, ``flow/shift_eco.tcl``, which only release 1.2's make calls run: it opens ``12_eco.odb`` with the shift constraints alone, extracts the wires, and where a corner's worst shift hold is under the 10 ps margin, locks every placed cell, repairs hold, legalizes the new cells, fills, and routes the changed nets incrementally. LP-G starts from LP-F's routed database, so every earlier stage is LP-F's.
+
+.. code-block:: text
+
+   routed design: shift hold at the slow corner 18.1 ps
+   routed design: shift hold at the fast corner 1.4 ps
+   [INFO RSZ-0046] Found 3 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 17 hold buffers.
+   detailed route call 1: 0 violations
+   after repair: shift hold at the slow corner 44.2 ps
+   after repair: shift hold at the fast corner 17.0 ps
+
+The stage took under a minute. The design has 57,311 cells and 8,308 um2 (17 more cells and 1 um2), the abstract LEF is unchanged, and the two timing models are renewed. Release 1.0's final DEF and views rebuilt byte for byte with the final stage's new input variable; release 1.1 does not use that stage. Sign-off run 14 then passed shift hold at +16.8 ps, with the functional figures of LP-F unchanged (setup +32.2 ps, hold +15.9 ps, 99.33 mW), and every project check passed on LP-G: every sink 270.6 to 306.0 ps, skew 37.1 ps, insertion 321.3 ps, every gate enable met (91.2 ps at worst), the scan shift through all eight chains, and the power split (SRAM clock pins 0.543 mW).

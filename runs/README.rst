@@ -247,7 +247,17 @@ Each row is one run of the layout flow on Blesbok-ITR. Slacks are the flow's own
      - 0
      - 8,307
      - 57,294
+   * - LP-G (:doc:`17-release-1-2-layout`)
+     - 2694920, 39699b2
+     - GDS, whole sign-off (run 14)
+     - +23.3 ps
+     - 0
+     - +17.0 ps
+     - 0
+     - 0
+     - 8,308
+     - 57,311
 
 ECO runs start again each from the routed database of run 14 and report the whole release 1.1 layout; ECO D was the search for forced endpoints that led to E, and is not a layout of its own. Runs 06 and later report the hold slack as sign-off reads it, over both modes and all corners, where sign-off judged them, and their setup slack as the flow extracts it. Runs 11 and 12 report the flow's own hold slack, and run 09 sign-off's figures alone, because its flow logs were not kept. Run 03 reports its slacks at global routing, and run 01 its area at the clock tree and its cells after placement. Run 01 predates these records, and its figures come from the physical design page of that time.
 
-Release 1.2 runs (LP) build a new layout from the release 1.2 sources and report the flow's own slacks at the routed repair. LP-B, between LP-A and LP-C, stopped in detailed routing with one violation and is described in its record only.
+Release 1.2 runs (LP) build a new layout from the release 1.2 sources and report the flow's own slacks at the routed repair. LP-B, between LP-A and LP-C, stopped in detailed routing with one violation and is described in its record only. LP-G starts from LP-F's routed database and adds the hold repair in scan shift.

@@ -30,17 +30,17 @@ blesbok_itr-eco,timed_endpoints,39802
 blesbok_itr-eco,wire_length_um,627962
 blesbok_itr-lp,bench_acq_sweep_failures,0
 blesbok_itr-lp,bench_replay_cycles,41025
-blesbok_itr-lp,cell_area_um2,8342.82
+blesbok_itr-lp,cell_area_um2,8308.5
 blesbok_itr-lp,core_area_um2,24039
 blesbok_itr-lp,die_area_um2,55549.4
 blesbok_itr-lp,excepted_endpoints,2584
 blesbok_itr-lp,exceptions,20
-blesbok_itr-lp,hold_slack_ns,-0.001926
-blesbok_itr-lp,logic_power_mw,17.5821
+blesbok_itr-lp,hold_slack_ns,0.015933
+blesbok_itr-lp,logic_power_mw,17.4787
 blesbok_itr-lp,max_delays_ns,18.221
 blesbok_itr-lp,period_ns,0.888
-blesbok_itr-lp,power_mw,99.4402
+blesbok_itr-lp,power_mw,99.3334
 blesbok_itr-lp,setup_slack_ns,0.032174
-blesbok_itr-lp,synth_cells,49521
+blesbok_itr-lp,synth_cells,49443
 blesbok_itr-lp,timed_endpoints,39914
-blesbok_itr-lp,wire_length_um,632451
+blesbok_itr-lp,wire_length_um,621729

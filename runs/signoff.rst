@@ -444,3 +444,20 @@ The final DEFs of all three releases came out byte for byte equal to those of th
 - The record compared the new layout's setup slack (+32.2 ps) with run 12's (+10.4 ps). ``signoff run signoff/blesbok_itr_lp.toml --only slack --record`` on the working build, whose DEF is the same, wrote the new slack figures.
 
 The project checks on release 1.2's layout ran in the same ``make signoff``: every ``clk_dsp`` sink within the plan (270.6 to 306.0 ps with sign-off's slow parasitics), skew 37.1 ps, insertion 321.3 ps, every gate enable met (91.2 ps at worst), the floorplan and scan check (23 passed, the starting utilization open), the scan shift through all eight chains, the reset run with the gated phases (2 of 2), the equivalence of the layout with its RTL and of the RTL with every gate open with release 1.1's RTL, the timing models and the power split.
+
+.. _signoff-14:
+
+Run 14: release 1.2 after the hold repair in scan shift
+-------------------------------------------------------
+
+This run judged the working build of release 1.2 after layout run LP-G (the RTL of 2694920, the flow of 39699b2), under ``signoff/blesbok_itr_lp.toml`` with ``--record``, in 40 minutes. Run 13's account above says that the flow's repair held shift mode to a 10 ps margin on its own extraction; that held only for paths between registers. The routed repair reads the functional constraints, which give the scan inputs no hold check, so the paths from ``scan_in`` had last been repaired at the clock tree stage (:doc:`17-release-1-2-layout`, LP-G). The new stage repaired three of them.
+
+.. code-block:: text
+
+   FAIL  slack        42 of 43 items passed
+           fail pending/hold/shift/FF: nothing fails under the pending row blesbok_itr_lp:slack:hold/shift/FF: remove the row
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        5 of 5 items passed
+   SIGNOFF FAIL blesbok_itr-lp (not signed off): 29 passed; failed: slack; not applicable: antenna, levels, faults, record
+
+The one failure was the pending row of run 13's miss, which sign-off asks to be removed once nothing fails under it. With the row removed, ``signoff run signoff/blesbok_itr_lp.toml --only slack`` on the same build passed 42 of 42 items. Shift hold at the fast corner is now +16.8 ps (run 13: -1.9 ps), and every functional figure is that of run 13, since the new buffers sit on scan paths only: setup +32.2 ps, functional hold +15.9 ps, 99.33 mW in all and 17.48 mW outside the macros, a static drop of 1.31% (9.2 mV), lines 97.7% and branches 96.5%, and 27 of 30 and 17 of 20 mutants. ``make lp-checks`` then passed every project check on this build (clock figures, latencies, SLVT share, floorplan and scan with the utilization open, scan shift, reset run, both equivalence proofs, timing models and the power split).
