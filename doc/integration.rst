@@ -63,12 +63,12 @@ Budget for each copy as follows. Each figure is sign-off's, on the testbench's w
      - 1.58% (11.0 mV)
      - 09
    * - 1.2
-     - 99.4 mW
-     - 17.6 mW
+     - 99.3 mW
+     - 17.5 mW
      - 1.31% (9.2 mV)
-     - 12
+     - 15
 
-With two copies of release 1.2, the SoC budgets about 199 mW for the pair, against 287 mW with release 1.1, and its grid may take up to 0.69% of the 2% static budget down to each copy's M9 straps.
+With two copies of release 1.2, the SoC budgets about 199 mW for the pair (2 x 99.33 mW), against 287 mW with release 1.1, and its grid may take up to 0.69% of the 2% static budget down to each copy's M9 straps.
 
 Clocks
 ------
@@ -90,7 +90,7 @@ Clocks
      - 300 MHz
      - Fabric clock. The AHB ports and ``irq`` have 1.5 ns of external delay against the mean arrival at the port registers
 
-The latencies in the table are those of release 1.0. Release 1.1 keeps the trunk, the regional gates and the regional plan of 290 ps. Its new registers hang on their clock's tree in small groups, each behind a leaf buffer of its own that copies the nearest existing leaf buffer, so they see the latency of their neighbours. Its regions span 283.9 to 308.2 ps at the slow corner (sign-off run 09's parasitics), and the mean arrival at the 430 LLR port registers is 291.0 ps slow and 167.5 ps fast, within 0.2 ps of release 1.0, so one balance of the decoder's LLR registers serves both releases. Release 1.2 has a new tree on the same plan, and its 436 LLR port registers see 292.7 ps slow and 179.1 ps fast on average (sign-off run 13's parasitics, :doc:`physical`), so a decoder balanced for release 1.1 must allow up to 11.6 ps more at the fast corner for release 1.2.
+The latencies in the table are those of release 1.0. Release 1.1 keeps the trunk, the regional gates and the regional plan of 290 ps. Its new registers hang on their clock's tree in small groups, each behind a leaf buffer of its own that copies the nearest existing leaf buffer, so they see the latency of their neighbours. Its regions span 283.9 to 308.2 ps at the slow corner (sign-off run 09's parasitics), and the mean arrival at the 430 LLR port registers is 291.0 ps slow and 167.5 ps fast, within 0.2 ps of release 1.0, so one balance of the decoder's LLR registers serves both releases. Release 1.2 has a new tree on the same plan, and its 436 LLR port registers see 292.7 ps slow and 179.1 ps fast on average (the parasitics of sign-off runs 13 and 15 give the same figures, :doc:`physical`), so a decoder balanced for release 1.1 must allow up to 11.6 ps more at the fast corner for release 1.2.
 
 The three clocks are asynchronous to each other, and every crossing is inside the block. In scan shift mode all three clocks run at 100 MHz. The latencies of each region at both corners are given in :doc:`physical`. The two copies have the same latencies, so one balance serves both.
 

@@ -565,10 +565,10 @@ The routed repair reads the functional constraints, under which the scan inputs 
 
    * - Figure
      - Release 1.1 (ECO run E)
-     - Release 1.2 (layout run LP-F)
+     - Release 1.2 (layout runs LP-F and LP-G)
    * - Placed cells, cell area
      - 55,940, 8,223 um2
-     - 57,294, 8,307 um2
+     - 57,294, 8,307 um2; 57,311, 8,308 um2 after LP-G's shift hold repair
    * - Region latencies, extracted, no derate
      - 283.9 to 308.2 ps
      - 271.7 to 302.1 ps
@@ -597,9 +597,9 @@ The routed repair reads the functional constraints, under which the scan inputs 
      - 53% (release 1.0's netlist)
      - 54.02%, listed open
 
-The release 1.2 figures come from the clock-figure script on LP-F's final database with its own extraction, and from the floorplan and scan check (23 passed, the utilization open) and the SLVT script on its DEF. The group registers stand in their regions' bands with the rest of their regions, since the script judges every sink below the gates inside a region with that region. The layout picture of release 1.2 is ``doc/layout_release_1_2.png`` (``make lp-image``).
+The release 1.2 figures come from the clock-figure script on LP-F's final database with its own extraction (LP-G added only 17 hold buffers on scan paths, and the same script on its database with sign-off run 14's parasitics gave the same sinks, skew and insertion as on LP-F's in run 13), and from the floorplan and scan check (23 passed, the utilization open) and the SLVT script on its DEF. The group registers stand in their regions' bands with the rest of their regions, since the script judges every sink below the gates inside a region with that region. The layout picture of release 1.2 is ``doc/layout_release_1_2.png`` (``make lp-image``).
 
-The latencies of release 1.2 at both corners, from ``scripts/clock_latencies.tcl`` on the database and sign-off parasitics of run 13 (the registers behind the gates inside a region count with their region):
+The latencies of release 1.2 at both corners, from ``scripts/clock_latencies.tcl`` on the database and sign-off parasitics of run 13, which the run 15 layout repeats to the tenth of a picosecond for every region and the LLR port registers (the registers behind the gates inside a region count with their region):
 
 .. code-block:: text
 

@@ -4,12 +4,12 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 of Blesbok-ITR recovers power with the function of release 1.1 unchanged. It is a new layout on release 1.0's floorplan and is delivered as a third set of views (:doc:`integration`, Views). The sign-off status of release 1.2 is in the README.
+Release 1.2 of Blesbok-ITR recovers power with the function of release 1.1 unchanged. It is a new layout on release 1.0's floorplan and is delivered as a third set of views (:doc:`integration`, Views). It is the commit tagged ``release-1.2`` (5bb6bcb), whose clean checkout built the layout of layout run LP-G and passed sign-off in sign-off run 15 (SIGNOFF PASS for all three releases) and the release run of the same build, sign-off run 16 (``--release``, SIGNOFF PASS). The sign-off status of every release is in the README.
 
 What is new
 ~~~~~~~~~~~
 
-Each of the fifteen 256x128 SRAMs now sees a clock edge only in the cycles in which it is accessed, through a bank gate in its wrapper whose enable is registered a cycle ahead beside it. The coefficient SRAM's write clock passes a gate that the fab side's write opens. Ten groups of registers that stay idle for most of a sector (2,070 flops: the estimator's datapath, the dropout interval bounds, the capture and replay read words, the skid buffer, the LLR write and stream words, the setting shadows, the status report and the replay results) are clocked through gates of their own inside their regions. Every new gate is forced open by its domain's synchronized reset and by scan_en. On the workload the block draws 99.4 mW against release 1.1's 143.5 mW, and 17.6 mW outside the macros against 21.3 mW (sign-off run 12), with the fifteen SRAM clock pins at 0.54 mW against 40.1 mW. The measures and their estimates are in :doc:`specification` (Power recovery).
+Each of the fifteen 256x128 SRAMs now sees a clock edge only in the cycles in which it is accessed, through a bank gate in its wrapper whose enable is registered a cycle ahead beside it. The coefficient SRAM's write clock passes a gate that the fab side's write opens. Ten groups of registers that stay idle for most of a sector (2,070 flops: the estimator's datapath, the dropout interval bounds, the capture and replay read words, the skid buffer, the LLR write and stream words, the setting shadows, the status report and the replay results) are clocked through gates of their own inside their regions. Every new gate is forced open by its domain's synchronized reset and by scan_en. On the workload the block draws 99.3 mW against release 1.1's 143.5 mW, and 17.5 mW outside the macros against 21.3 mW (sign-off run 15), with the fifteen SRAM clock pins at 0.54 mW against 40.1 mW. The measures and their estimates are in :doc:`specification` (Power recovery).
 
 What is unchanged
 ~~~~~~~~~~~~~~~~~
@@ -19,7 +19,7 @@ The ports, registers (ID included), reset values, loop latency, LLR format and t
 How it was built
 ~~~~~~~~~~~~~~~~
 
-The RTL change is a patch, ``lp/rtl.patch``, which make applies after release 1.1's to a copy, and release 1.2's layout runs the release flow's own stages on that copy. Releases 1.0 and 1.1 are built as before, byte for byte. Release 1.2 has its own sign-off configuration, ``signoff/blesbok_itr_lp.toml``, with the same limits, the two power goals and a frozen table against release 1.1. Its RTL with every new gate held open is proved equal to release 1.1's RTL, each gate carries an RTL assertion that the bench's runs hold, and the four-state reset run resets each domain alone behind closed gates.
+The RTL change is a patch, ``lp/rtl.patch``, which make applies after release 1.1's to a copy, and release 1.2's layout runs the release flow's own stages on that copy, with one stage more after the routed repair that repairs hold in scan shift on the extracted routed wires (``flow/shift_eco.tcl``). Releases 1.0 and 1.1 are built as before, byte for byte. Release 1.2 has its own sign-off configuration, ``signoff/blesbok_itr_lp.toml``, with the same limits, the two power goals and a frozen table against release 1.1. Its RTL with every new gate held open is proved equal to release 1.1's RTL, each gate carries an RTL assertion that the bench's runs hold, and the four-state reset run resets each domain alone behind closed gates.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +39,7 @@ The RTL change is a patch, ``lp/rtl.patch``, which make applies after release 1.
 Known limits
 ~~~~~~~~~~~~
 
-Release 1.2 is not signed off: in sign-off run 13 one endpoint, from ``scan_in[6]`` to the first flop of its chain, misses hold in scan shift mode at the fast corner by 1.9 ps, and the item stands in ``signoff/pending`` until a hold ECO on the routed database mends it. Functional timing, power, the register check and every other sign-off check passed. The netlist of release 1.2 starts at 54.02% of the fixed core, 1.02 points above the 53% target for which the outline was sized. The layout placed and routed with no overflow and met timing, and the item stands in ``signoff/pending`` as ``lp_start_utilization``. Bank 0 of the capture buffer also opens for every write that could carry a sector start, since the start flag is known only from the FIFO word, which costs about 0.12 mW. The mutant draw leaves two survivors in the restructured logic that assertions cannot catch (:doc:`verification`, Release 1.2). The open items of releases 1.0 and 1.1 hold for release 1.2 as well.
+The netlist of release 1.2 starts at 54.02% of the fixed core, 1.02 points above the 53% target for which the outline was sized. The layout placed and routed with no overflow and met timing, and the item stands in ``signoff/pending`` as ``lp_start_utilization``. Bank 0 of the capture buffer also opens for every write that could carry a sector start, since the start flag is known only from the FIFO word, which costs about 0.12 mW. The mutant draw leaves two survivors in the restructured logic that assertions cannot catch (:doc:`verification`, Release 1.2). The open items of releases 1.0 and 1.1 hold for release 1.2 as well.
 
 Release 1.1
 -----------

@@ -19,15 +19,7 @@ The legalizer moves cells that are LOCKED or FIRM, so 291 release cells moved by
 ECO run B: the estimator packed beside the capture writer
 ---------------------------------------------------------
 
-With its own 58 leaf buffers the layout reached global route at -32.2 ps, but the estimator's 2,400 cells had filled every free site beside the capture writer, and detailed routing did not converge:
-
-.. code-block:: text
-
-   [INFO DRT-0199]   Number of violations = 1690.
-   [INFO DRT-0199]   Number of violations = 1216.
-   [INFO DRT-0199]   Number of violations = 1276.
-
-The run was stopped at the twentieth iteration. The ECO now spreads the new cells by incremental global placement at the flow's density of 0.60, with every release cell held fixed, before it legalizes them. Global routing then left an overflow of 3 that its own passes removed, and detailed routing finished with no violation in one call.
+With its own 58 leaf buffers the layout reached global route at -32.2 ps, but the estimator's 2,400 cells had filled every free site beside the capture writer, and detailed routing did not converge: its violation count went from 1,690 to 1,216 and back up to 1,276 over its iterations (the router's lines are in ``tools/excerpts/15-eco-release-1-1.txt``). The run was stopped at the twentieth iteration. The ECO now spreads the new cells by incremental global placement at the flow's density of 0.60, with every release cell held fixed, before it legalizes them. Global routing then left an overflow of 3 that its own passes removed, and detailed routing finished with no violation in one call.
 
 ECO run C: routed and timed, but not equal to the RTL
 -----------------------------------------------------

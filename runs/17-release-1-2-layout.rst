@@ -105,10 +105,8 @@ LP-G (commit 39699b2) adds a stage between the routed repair and the final stage
 
    routed design: shift hold at the slow corner 18.1 ps
    routed design: shift hold at the fast corner 1.4 ps
-   [INFO RSZ-0046] Found 3 endpoints with hold violations.
-   [INFO RSZ-0032] Inserted 17 hold buffers.
    detailed route call 1: 0 violations
    after repair: shift hold at the slow corner 44.2 ps
    after repair: shift hold at the fast corner 17.0 ps
 
-The stage took under a minute. The design has 57,311 cells and 8,308 um2 (17 more cells and 1 um2), the abstract LEF is unchanged, and the two timing models are renewed. Release 1.0's final DEF and views rebuilt byte for byte with the final stage's new input variable; release 1.1 does not use that stage. Sign-off run 14 then passed shift hold at +16.8 ps, with the functional figures of LP-F unchanged (setup +32.2 ps, hold +15.9 ps, 99.33 mW), and every project check passed on LP-G: every sink 270.6 to 306.0 ps, skew 37.1 ps, insertion 321.3 ps, every gate enable met (91.2 ps at worst), the scan shift through all eight chains, and the power split (SRAM clock pins 0.543 mW).
+The repair found three endpoints under the margin and inserted 17 hold buffers (the repair's own lines are in ``tools/excerpts/17-release-1-2-layout.txt``). The stage took under a minute. The design has 57,311 cells and 8,308 um2 (17 more cells and 1 um2), the abstract LEF is unchanged, and the two timing models are renewed. Release 1.0's final DEF and views rebuilt byte for byte with the final stage's new input variable; release 1.1 does not use that stage. Sign-off run 14 then passed shift hold at +16.8 ps, with the functional figures of LP-F unchanged (setup +32.2 ps, hold +15.9 ps, 99.33 mW), and every project check passed on LP-G: every sink 270.6 to 306.0 ps, skew 37.1 ps, insertion 321.3 ps, every gate enable met (91.2 ps at worst), the scan shift through all eight chains, and the power split (SRAM clock pins 0.543 mW).

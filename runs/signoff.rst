@@ -91,6 +91,41 @@ Each row is one whole run of the sign-off command on a routed snapshot of the la
      - 1.58%
      - PASS
      - none
+   * - :ref:`signoff-12`
+     - release 1.2, layout run LP-E (466ecea, 26fcaa5)
+     - +10.4 ps
+     - +12.1 ps (func), +5.7 ps (shift)
+     - 1.31%
+     - FAIL
+     - rtl
+   * - :ref:`signoff-13`
+     - 386dd8d, clean checkout, three releases
+     - +19.6 / +19.6 / +32.2 ps
+     - +9.9 / +10.0 / +15.9 ps (func), +7.5 / +8.0 / -1.9 ps (shift)
+     - 1.57% / 1.58% / 1.31%
+     - PASS, PASS, FAIL
+     - release 1.2: slack, record
+   * - :ref:`signoff-14`
+     - release 1.2, layout run LP-G (39699b2)
+     - +32.2 ps
+     - +15.9 ps (func), +16.8 ps (shift)
+     - 1.31%
+     - FAIL
+     - slack (its pending row, then removed)
+   * - :ref:`signoff-15`
+     - 5bb6bcb, clean checkout, three releases
+     - +19.6 / +19.6 / +32.2 ps
+     - +9.9 / +10.0 / +15.9 ps (func), +7.5 / +8.0 / +16.8 ps (shift)
+     - 1.57% / 1.58% / 1.31%
+     - PASS, PASS, PASS
+     - none
+   * - :ref:`signoff-16`
+     - same build as run 15, release 1.2, ``--release``
+     - +32.2 ps
+     - +15.9 ps (func), +16.8 ps (shift)
+     - 1.31%
+     - PASS
+     - none
 
 .. _signoff-01:
 
@@ -461,3 +496,40 @@ This run judged the working build of release 1.2 after layout run LP-G (the RTL 
    SIGNOFF FAIL blesbok_itr-lp (not signed off): 29 passed; failed: slack; not applicable: antenna, levels, faults, record
 
 The one failure was the pending row of run 13's miss, which sign-off asks to be removed once nothing fails under it. With the row removed, ``signoff run signoff/blesbok_itr_lp.toml --only slack`` on the same build passed 42 of 42 items. Shift hold at the fast corner is now +16.8 ps (run 13: -1.9 ps), and every functional figure is that of run 13, since the new buffers sit on scan paths only: setup +32.2 ps, functional hold +15.9 ps, 99.33 mW in all and 17.48 mW outside the macros, a static drop of 1.31% (9.2 mV), lines 97.7% and branches 96.5%, and 27 of 30 and 17 of 20 mutants. ``make lp-checks`` then passed every project check on this build (clock figures, latencies, SLVT share, floorplan and scan with the utilization open, scan shift, reset run, both equivalence proofs, timing models and the power split).
+
+.. _signoff-15:
+
+Run 15: three releases from a clean checkout, release 1.2 signed off
+--------------------------------------------------------------------
+
+This run cloned commit 5bb6bcb beside the locked limits into an empty folder, made ``build`` a link to an empty folder outside it and ran ``make signoff``, which built the three releases and ran each release's whole sign-off and every project check, in 143 minutes (make's exit status 0):
+
+.. code-block:: text
+
+   SIGNOFF PASS blesbok_itr: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS blesbok_itr-eco: 31 passed; not applicable: antenna, levels, faults
+   PASS  slack        42 of 42 items passed, 375 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=99.333 period_ns=0.888 setup_slack_ns=0.032174 hold_slack_ns=0.015933 ... logic_power_mw=17.479
+   SIGNOFF PASS blesbok_itr-lp: 31 passed; not applicable: antenna, levels, faults
+
+The final DEFs of all three releases came out byte for byte equal to those of the working builds (release 1.2's to LP-G's), and the rebuilt check held every release's committed views to the rebuilt ones. Releases 1.0 and 1.1 passed with the figures of run 10. Release 1.2 passed with the figures of run 14: setup +32.2 ps, functional hold +15.9 ps, shift hold +16.8 ps (:doc:`paths_signoff_15`), 99.33 mW on the workload against at most 105 mW, 17.48 mW outside the macros against at most 19.14 mW, a static drop of 1.31% (9.2 mV), lines 97.7% and branches 96.5%, and 27 of 30 and 17 of 20 mutants. Every project check passed on each layout; on release 1.2's: every ``clk_dsp`` sink 270.6 to 306.0 ps, skew 37.1 ps, insertion 321.3 ps, every gate enable met, the floorplan and scan check (23 passed, the starting utilization open), the scan shift through all eight chains, the reset run (2 of 2), both equivalence proofs (the layout with its RTL; the RTL with every gate open with release 1.1's RTL, at 2,460 points), the timing models, and the power split with the fifteen SRAM clock pins at 0.543 mW against at most 1 mW.
+
+.. _signoff-16:
+
+Run 16: release 1.2, the release run
+------------------------------------
+
+On the build of run 15, ``signoff run signoff/blesbok_itr_lp.toml --release`` (with its own out folder) ran every check again under the release bars, in 35 minutes:
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed, 2 s
+   PASS  lock         2 of 2 items passed, 2 s
+   PASS  mutants      2 of 2 items passed, 2111 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS blesbok_itr-lp: 31 passed; not applicable: antenna, levels, faults
+
+Its figures are those of run 15. The commit that runs 15 and 16 built, 5bb6bcb, is tagged ``release-1.2``. The project's own open items (the model sweep's two misses, the acquisition range without a preload, STATUS after a command, and release 1.2's starting utilization) have keys of their own in ``signoff/pending`` and are not sign-off items.

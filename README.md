@@ -2,13 +2,13 @@
 
 Blesbok-ITR is the sector-retry detector of a disk read-channel SoC, one per actuator. When a sector fails, it captures the sector's 8-bit ADC samples (up to 40,960), replays them at one sample per cycle through a 10-tap LMS equalizer, an 8-tap MMSE interpolator with a decision-directed timing loop and a gain loop, and a 16-state soft-output trellis detector, rides through media dropouts, and streams 4-bit LLRs to the LDPC decoder. It is one flat hard block on ASAP7 with clk_dsp at 1.125 GHz, clk_fe and clk_fab asynchronous to it, about 52,000 placed cells and 16 SRAM macros.
 
-There are three releases. Release 1.0 (tag `release-1.0`) is the block as first signed off. Release 1.1 (tag `release-1.1`) adds a preamble estimator, so that a replay can start its timing loop from the block's own measurement of the sector's frequency offset and phase instead of from a preload that software supplies, and is built as a functional ECO on the routed layout of release 1.0. Release 1.2 keeps release 1.1's function and cuts its power on the workload from 143.5 to 99.4 mW, by clock gates on the SRAM banks, on the coefficient SRAM's write clock and on idle register groups, in a new layout on the same floorplan. All three are described in `doc/release_notes.rst`.
+There are three releases. Release 1.0 (tag `release-1.0`) is the block as first signed off. Release 1.1 (tag `release-1.1`) adds a preamble estimator, so that a replay can start its timing loop from the block's own measurement of the sector's frequency offset and phase instead of from a preload that software supplies, and is built as a functional ECO on the routed layout of release 1.0. Release 1.2 (tag `release-1.2`) keeps release 1.1's function and cuts its power on the workload from 143.5 to 99.3 mW, by clock gates on the SRAM banks, on the coefficient SRAM's write clock and on idle register groups, in a new layout on the same floorplan. All three are described in `doc/release_notes.rst`.
 
 <img src="doc/layout_release_1_2.png" alt="Floorplan of the routed block, release 1.2" width="440">
 
-The floorplan of release 1.2 (layout run LP-F, commit 2694920): the standard cells coloured by the regional clock gate that clocks them, the SRAMs labelled by bank, and the west-edge pins in the spine's order. Power straps are not drawn. `flow/layout_image.py` draws it from the final DEF (`make lp-image`); `doc/layout.png` is release 1.0's and `doc/layout_release_1_1.png` release 1.1's.
+The floorplan of release 1.2 (layout run LP-G, commit 39699b2): the standard cells coloured by the regional clock gate that clocks them, the SRAMs labelled by bank, and the west-edge pins in the spine's order. Power straps are not drawn. `flow/layout_image.py` draws it from the final DEF (`make lp-image`); `doc/layout.png` is release 1.0's and `doc/layout_release_1_1.png` release 1.1's.
 
-**Status: release 1.0 SIGNOFF PASS, release 1.1 SIGNOFF PASS, release 1.2 not signed off.** `make signoff` from a clean checkout of commit 386dd8d rebuilt all three releases, their final DEFs and release 1.2's views byte for byte equal to the working builds, and ended SIGNOFF PASS for release 1.0 (30 checks) and release 1.1 (31), with every project check passing on both (sign-off run 13). Release 1.2 passed 29 checks and every goal there: 99.3 mW on the workload against at most 105 mW, and 17.5 mW outside the macros against at most 19.14 mW (0.9 times release 1.1's 21.27 mW in sign-off run 09). It failed on one endpoint, which misses hold in scan shift mode by 1.9 ps (from `scan_in[6]` to the first flop of its chain), and on the record of its setup slack, which a run of the slack check alone then recorded anew. The hold miss stands in `signoff/pending`; a scripted hold ECO on the routed database is the next step, so release 1.2 is not tagged. Releases 1.0 and 1.1 are tagged `release-1.0` and `release-1.1` and unchanged; their own open items (the model sweep's two misses, the acquisition range without a preload, STATUS right after a command) stand in `signoff/pending`, with release 1.2's starting utilization (54.02% against 53%).
+**Status: release 1.0 SIGNOFF PASS, release 1.1 SIGNOFF PASS, release 1.2 SIGNOFF PASS.** `make signoff` from a clean checkout of commit 5bb6bcb rebuilt all three releases, their final DEFs byte for byte equal to the working builds, and ended SIGNOFF PASS for release 1.0 (30 checks), release 1.1 (31) and release 1.2 (31), with every project check passing on each layout (sign-off run 15). Release 1.2 met both power goals there: 99.3 mW on the workload against at most 105 mW, and 17.5 mW outside the macros against at most 19.14 mW (0.9 times release 1.1's 21.27 mW in sign-off run 09), with the fifteen SRAM clock pins at 0.54 mW against the project's 1 mW. `signoff run signoff/blesbok_itr_lp.toml --release` then passed on that build (sign-off run 16), and commit 5bb6bcb is tagged `release-1.2`. Releases 1.0 and 1.1 are tagged `release-1.0` and `release-1.1` and unchanged. The project's own open items (the model sweep's two misses, the acquisition range without a preload, STATUS right after a command, and release 1.2's starting utilization of 54.02% against 53%) stand in `signoff/pending`; none is a sign-off item.
 
 The RTL of release 1.0 was frozen at commit 4d8efb7, with two changes from reports (0ea060e and 17c3566). Release 1.1 changes the RTL and the bench only through `eco/rtl.patch` and `eco/tb.patch`, and release 1.2 the RTL only through `lp/rtl.patch`, which make applies to a copy after them. The outline is the SoC's reserved rectangle, 199.746 by 278.100 um, the same in all three releases.
 
@@ -16,34 +16,34 @@ The RTL of release 1.0 was frozen at commit 4d8efb7, with two changes from repor
 
 | Target | Limit | Release 1.2 | Release 1.1 | Release 1.0 | Source |
 | --- | --- | --- | --- | --- | --- |
-| clk_dsp setup, SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 888 ps | +32.2 ps | +19.6 ps | +19.6 ps | sign-off runs 13, 09 and 05 |
-| Hold, FF, functional and shift modes | slack >= 0 | +15.9 ps, -1.9 ps at one endpoint (open) | +10.0 ps, +8.0 ps | +9.9 ps, +7.5 ps | sign-off runs 13, 09 and 05 |
+| clk_dsp setup, SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 888 ps | +32.2 ps | +19.6 ps | +19.6 ps | sign-off runs 15, 09 and 05 |
+| Hold, FF, functional and shift modes | slack >= 0 | +15.9 ps, +16.8 ps | +10.0 ps, +8.0 ps | +9.9 ps, +7.5 ps | sign-off runs 15, 09 and 05 |
 | clk_dsp insertion delay, every flop and macro, with derate | <= 350 ps | 321.3 ps | 323.6 ps | 322.9 ps | clock-figure script, each run's database and parasitics |
 | clk_dsp skew | <= 80 ps | 37.1 ps | 25.5 ps | 25.5 ps | clock-figure script |
 | Each region's latency against the plan of 290 ps, every flop and SRAM clock pin | within 20 ps | 270.6 to 306.0 ps | 283.9 to 308.2 ps | 283.2 to 307.5 ps | clock-figure script |
 | clk_dsp flops behind a regional gate | >= 85% | 99.8% of 7,017 | 99.8% of 7,002 | 99.8% of 6,486 | clock-figure script |
 | Every gate enable, setup with propagated clocks | slack >= 0 | 91.2 ps or more, the 26 new gates included | 443.5 ps or more | 443.6 ps or more | clock-figure script |
 | SLVT share of cells | <= 25% | 13.7% | 15.4% | 15.1% | SLVT script, floorplan check |
-| Die area (locked goal) | 55,500 to 55,600 um2 | 55,549 um2 | 55,549 um2 | 55,549 um2 | sign-off runs 13, 09 and 05 |
+| Die area (locked goal) | 55,500 to 55,600 um2 | 55,549 um2 | 55,549 um2 | 55,549 um2 | sign-off runs 15, 09 and 05 |
 | Signals on M1 to M7, power on M8 and M9 | | M2 to M7, M9 supply pins | M2 to M7, M9 supply pins | M2 to M7, M9 supply pins | sign-off (routing), floorplan check |
-| Static IR drop per rail | <= 2% | 1.31% | 1.58% | 1.57% | sign-off runs 13, 09 and 05 |
+| Static IR drop per rail | <= 2% | 1.31% | 1.58% | 1.57% | sign-off runs 15, 09 and 05 |
 | Replay of a full sector | <= 41,128 cycles | 41,025 | 41,025 | 41,025 | testbench workload |
 | Timing loop latency | <= 18 cycles | 16, or 17 with a skip | 16, or 17 with a skip | 16, or 17 with a skip | reference model, matched word for word by the testbench |
-| Cells | about 50,000 | 49,443 synthesized, 57,304 placed | 50,060 synthesized, 55,950 placed | 44,839 synthesized, 51,978 placed | sign-off runs 13, 09 and 05 |
-| Test coverage, lines and branches | >= 90% | 97.7%, 96.5% | 97.5%, 96.4% | 97.0%, 95.4% | sign-off runs 13 and 10 |
-| Mutants caught, all and control | >= 26 of 30, >= 14 of 20 | 27 of 30, 17 of 20 | 28 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off runs 13 and 10 |
+| Cells | about 50,000 | 49,443 synthesized, 57,321 placed | 50,060 synthesized, 55,950 placed | 44,839 synthesized, 51,978 placed | sign-off runs 15, 09 and 05; release 1.2 placed: SLVT script |
+| Test coverage, lines and branches | >= 90% | 97.7%, 96.5% | 97.5%, 96.4% | 97.0%, 95.4% | sign-off runs 15 and 10 |
+| Mutants caught, all and control | >= 26 of 30, >= 14 of 20 | 27 of 30, 17 of 20 | 28 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off runs 15 and 10 |
 | Timing models against the routed block | within 3 ps or 1% | every arc within the tolerance | 32 of 32 | 32 of 32, within 0.8 ps | abstract check on each release's views |
 | Estimator size (plan 1,000 to 3,000 cells) | | | 2,399 cells alone | | `make eco-estimator-size` |
 | Cells added by the ECO (goal) | <= 2 x 2,399 | | 4,485; 513 removed, none moved or resized | | sign-off run 09 (frozen) |
-| Bench sweep cases that fail to lock or slip (goal) | 0 | 0 of 4 | 0 of 4 | | sign-off runs 13 and 09 |
+| Bench sweep cases that fail to lock or slip (goal) | 0 | 0 of 4 | 0 of 4 | | sign-off runs 15 and 09 |
 | Frequency estimate, model sweep of 513 cases | within 0.2% | as release 1.1 | 501 of 513 (worst 0.243%) | | `model/acquisition_sweep.py` |
 | Lock within the captured preamble, model sweep | every case | as release 1.1 | 504 of 513; no slip, P at start above 1.0042 in all | | `model/acquisition_sweep.py` |
-| Power on the workload, TT (goal) | <= 105 mW | 99.3 mW | 143.5 mW | 142.2 mW | sign-off runs 13, 09 and 05 |
-| Power outside the macros (goal) | <= 0.9 x 21.27 mW (release 1.1, run 09) | 17.5 mW | 21.3 mW | 20.0 mW | sign-off runs 13, 09 and 05 |
-| Fifteen 256x128 SRAM clock pins together | <= 1 mW | 0.543 mW | 40.1 mW | 40.1 mW | power split of runs 13, 09 and 05 |
+| Power on the workload, TT (goal) | <= 105 mW | 99.3 mW | 143.5 mW | 142.2 mW | sign-off runs 15, 09 and 05 |
+| Power outside the macros (goal) | <= 0.9 x 21.27 mW (release 1.1, run 09) | 17.5 mW | 21.3 mW | 20.0 mW | sign-off runs 15, 09 and 05 |
+| Fifteen 256x128 SRAM clock pins together | <= 1 mW | 0.543 mW | 40.1 mW | 40.1 mW | power split of runs 15, 09 and 05 |
 | Starting utilization of the scan netlist | 53%, within one point | 54.02% (open) | 53.0% | 53.0% | floorplan check |
 
-The SRAM views are typical-only, so every figure that involves the macros is an estimate. The IR drop is the block's own, fed at its M9 straps, and the SoC's share of the 2% budget comes on top of it. The critical paths of each sign-off run and what limits them are in `runs/signoff.rst`; in release 1.1 they are still the release logic's (trellis detector and timing loop). How the ECO was built and what each of its runs decided is in `runs/15-eco-release-1-1.rst`, the release 1.2 layout runs in `runs/17-release-1-2-layout.rst`, and the power split of each release in `runs/16-power-split.rst` and `runs/18-power-release-1-2.rst`. Release 1.2's figures are those of sign-off run 13 and of the project checks that ran with it, on the layout of run LP-F (commit 2694920).
+The SRAM views are typical-only, so every figure that involves the macros is an estimate. The IR drop is the block's own, fed at its M9 straps, and the SoC's share of the 2% budget comes on top of it. The critical paths of each sign-off run and what limits them are in `runs/signoff.rst`; in release 1.1 they are still the release logic's (trellis detector and timing loop). How the ECO was built and what each of its runs decided is in `runs/15-eco-release-1-1.rst`, the release 1.2 layout runs in `runs/17-release-1-2-layout.rst`, and the power split of each release in `runs/16-power-split.rst` and `runs/18-power-release-1-2.rst`. Release 1.2's figures are those of sign-off run 15 and of the project checks that ran with it, on the layout of run LP-G (commit 5bb6bcb, the RTL of 2694920 and the flow of 39699b2).
 
 ## Using the repository
 
