@@ -29,7 +29,7 @@ The RTL of release 1.0 was frozen at commit 4d8efb7, with two changes from repor
 | Static IR drop per rail | <= 2% | 1.31% | 1.58% | 1.57% | sign-off runs 15, 09 and 05 |
 | Replay of a full sector | <= 41,128 cycles | 41,025 | 41,025 | 41,025 | testbench workload |
 | Timing loop latency | <= 18 cycles | 16, or 17 with a skip | 16, or 17 with a skip | 16, or 17 with a skip | reference model, matched word for word by the testbench |
-| Cells | about 50,000 | 49,443 synthesized, 57,321 placed | 50,060 synthesized, 55,950 placed | 44,839 synthesized, 51,978 placed | sign-off runs 15, 09 and 05; release 1.2 placed: SLVT script |
+| Cells | about 50,000 | 49,443 synthesized, 57,321 placed (10 of them tie cells, which the flow's stage count of 57,311 leaves out) | 50,060 synthesized, 55,950 placed | 44,839 synthesized, 51,978 placed | sign-off runs 15, 09 and 05; release 1.2 placed: SLVT script |
 | Test coverage, lines and branches | >= 90% | 97.7%, 96.5% | 97.5%, 96.4% | 97.0%, 95.4% | sign-off runs 15 and 10 |
 | Mutants caught, all and control | >= 26 of 30, >= 14 of 20 | 27 of 30, 17 of 20 | 28 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off runs 15 and 10 |
 | Timing models against the routed block | within 3 ps or 1% | every arc within the tolerance | 32 of 32 | 32 of 32, within 0.8 ps | abstract check on each release's views |
