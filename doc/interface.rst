@@ -3,7 +3,7 @@ Blesbok-ITR interface
 
 Blesbok-ITR has three groups of ports on three asynchronous clocks and a test group. This page gives what you see at each port and register, so that you can write a testbench or driver from it alone. The datapath arithmetic that produces the LLRs is in the specification (:doc:`specification`), and the reference model implements it bit for bit.
 
-The page covers releases 1.0, 1.1 and 1.2, which have the same ports. Release 1.1 adds four registers and the preamble estimator, and text that names no release holds for all three. Release 1.2 changes nothing that this page describes: its ports, registers (ID included), reset values, timing at the ports and replay cycle count are those of release 1.1. It only adds clock gates inside the block, which cut its power (:doc:`specification`, Power recovery).
+The page covers releases 1.0 to 1.3, which have the same ports. Release 1.1 adds four registers and the preamble estimator, and text that names no release holds for all four. Release 1.2 changes nothing that this page describes: its ports, registers (ID included), reset values, timing at the ports and replay cycle count are those of release 1.1. It only adds clock gates inside the block, which cut its power (:doc:`specification`, Power recovery). Release 1.3 keeps release 1.2's registers and adds no port. It changes when a COMMAND write ends, so that STATUS is current at that point, and what the block does around resets (:doc:`specification`, Command completion).
 
 Ports
 -----
@@ -139,8 +139,9 @@ The slave decodes 12 address bits. It takes word transfers only (``ahb_hsize`` =
 
 Writes wait in some cases, always with ``ahb_hreadyout`` low and ``ahb_hresp`` low:
 
-- A write to COMMAND waits until the engine has accepted or refused the command, then ends OKAY (accepted) or ERROR (refused). With the clocks at their nominal frequencies the wait is at most 24 ``clk_fab`` cycles, including a status report that is still in flight, and about 8 cycles without one.
-- A write to COMMAND or to a setting register waits while the previous command's handshake is still returning to idle, at most 8 ``clk_fab`` cycles. Settings therefore never change while the engine copies them.
+- A write to COMMAND waits until the engine has accepted or refused the command, then ends OKAY (accepted) or ERROR (refused). With the clocks at their nominal frequencies the wait is at most 24 ``clk_fab`` cycles, including a status report that is still in flight, and about 8 cycles without one. In release 1.3 an accepted command ends OKAY only once the status report that carries its effect has arrived. The wait is then at most 19 ``clk_fab`` cycles at nominal clocks, 22 right after a refused command, and about 14 without a report in flight. With ``clk_dsp`` at 20 ns the bounds are 116 and 142 cycles.
+- A write to COMMAND or to a setting register waits while the previous command's handshake is still returning to idle, at most 8 ``clk_fab`` cycles. Settings therefore never change while the engine copies them. In release 1.3 this happens only after a refused command, because an accepted one ends with the handshake idle.
+- In release 1.3 a write to COMMAND after a reset of either side waits until the engine's first status report after that reset has arrived.
 - Any transfer that the slave saw while the fabric logic was in reset waits until the logic is out of reset, and then completes as if it had been seen then.
 
 Register map
@@ -330,7 +331,7 @@ A write to COMMAND hands one command to the engine over a four-phase handshake. 
      - No replay is running
      - Discards unread LLR words, so that ``llr_valid`` falls
 
-A COMMAND write while the engine is in reset gets ERROR (see Resets). A malformed COMMAND value and a COMMAND during an engine reset do not set REFUSED. The answer to a COMMAND write also waits for a status report that is still in flight, so that STATUS is current when the write ends. STATUS.REPLAYING is set in the cycle in which the engine accepts START.
+A COMMAND write while the engine is in reset gets ERROR (see Resets). A malformed COMMAND value and a COMMAND during an engine reset do not set REFUSED. The answer to a COMMAND write also waits for a status report that is still in flight, so that STATUS is current when the write ends. STATUS.REPLAYING is set in the cycle in which the engine accepts START. In releases 1.0 to 1.2, STATUS can still show the state from before an accepted command for a few cycles after the write ends. In release 1.3 the write ends OKAY only once a status report sent after the engine acted on the command has arrived, so STATUS, CAPTURE_WORDS, DROPOUT_MAP, ACQ_FREQ, ACQ_PHASE and the events in IRQ_STATUS show the command's effect in the first ``clk_fab`` cycle after the write, and BUSY reads 0. :doc:`specification` (STATUS when a command ends) lists the STATUS bits for each command.
 
 Capture
 -------
@@ -463,7 +464,7 @@ IRQ_STATUS bits are set by events and cleared by writing 1. An event in the same
 Resets
 ------
 
-Each reset port is active low and asynchronous at the pin. It is synchronized in its own domain, and the logic sees it two clock edges after the pin rises. A domain's port takes no transfer while the logic behind it is in reset.
+Each reset port is active low and asynchronous at the pin. It is synchronized in its own domain, and the logic sees it two clock edges after the pin rises. A domain's port takes no transfer while the logic behind it is in reset. In release 1.3, hold ``rst_fab_n`` low for at least 3 ``clk_fab`` cycles and 6 ``clk_dsp`` cycles, so that no status report from before the reset is taken after it.
 
 .. list-table::
    :header-rows: 1
@@ -474,8 +475,8 @@ Each reset port is active low and asynchronous at the pin. It is synchronized in
    * - ``rst_fe_n``
      - Words presented while it is low, and up to the fifth rising edge of ``clk_fe`` after it rises, are dropped, because the ARMED synchronizer restarts with the fe logic. An armed capture ends with IRQ_STATUS.CAPTURE_ABORTED and disarms, and no sector is held. In release 1.1 this holds until CAPTURED rises, and the estimate of that capture is not valid. A replay goes on unaffected, and so does the estimate that it started from.
    * - ``rst_dsp_n``
-     - Capture and replay stop, the captured sector and every unread LLR word are lost, and ``llr_valid`` is low from the first ``clk_dsp`` edge of the reset. Registers keep their values. IRQ_STATUS.ENGINE_RESET is set, and a COMMAND write gets ERROR from then until the clk_fab side sees the engine out of reset, at most 8 ``clk_fab`` cycles after ``rst_dsp_n`` rises. A COMMAND write in the first ``clk_fab`` cycle after ``rst_dsp_n`` rises therefore gets ERROR. STATUS.ENGINE_RESET shows that window. In release 1.1 the estimate and the fallback flag are cleared, during an estimate and during a replay alike, and ACQ_FREQ and ACQ_PHASE read 0 from the first status report after the reset.
+     - Capture and replay stop, the captured sector and every unread LLR word are lost, and ``llr_valid`` is low from the first ``clk_dsp`` edge of the reset. Registers keep their values. IRQ_STATUS.ENGINE_RESET is set, and a COMMAND write gets ERROR from then until the clk_fab side sees the engine out of reset, at most 8 ``clk_fab`` cycles after ``rst_dsp_n`` rises. A COMMAND write in the first ``clk_fab`` cycle after ``rst_dsp_n`` rises therefore gets ERROR. STATUS.ENGINE_RESET shows that window. In release 1.3 an accepted COMMAND write that is still waiting for its report when the reset comes also ends with ERROR, and the first COMMAND once ENGINE_RESET reads 0 waits for the engine's first report after its reset, at most 4 ``clk_fab`` cycles more. In release 1.1 the estimate and the fallback flag are cleared, during an estimate and during a replay alike, and ACQ_FREQ and ACQ_PHASE read 0 from the first status report after the reset.
    * - ``rst_fab_n``
-     - All registers return to their reset values and a command that has not been accepted is dropped. A capture or replay in progress finishes with the settings that it copied. Its LLRs stream out as usual, and once the fabric logic is out of reset the status registers show its results. ``ahb_hreadyout`` is low while the fabric logic is in reset. A transfer in its data phase when ``rst_fab_n`` falls ends with ERROR after the reset and has no effect, except that an ERROR response already in its first cycle completes its second cycle. A transfer whose address phase comes while the fabric logic is in reset, including the first cycle after ``rst_fab_n`` rises, waits, and completes normally once the logic is out of reset. Until the first status report after the reset arrives (about 16 ``clk_fab`` cycles), a coefficient write waits. ENGINE_RESET is not set when the engine is already in reset as the fabric logic leaves its own. In release 1.1 the engine keeps its estimate, which belongs to the captured sector. ACQ_FREQ and ACQ_PHASE read 0 until the first status report after the reset reloads them, and ACQ_CTRL and PREAMBLE return to their reset values. A replay in progress keeps its start values, and the engine's copy of PREAMBLE keeps its value until the next ARM.
+     - All registers return to their reset values and a command that has not been accepted is dropped. A capture or replay in progress finishes with the settings that it copied. Its LLRs stream out as usual, and once the fabric logic is out of reset the status registers show its results. ``ahb_hreadyout`` is low while the fabric logic is in reset. A transfer in its data phase when ``rst_fab_n`` falls ends with ERROR after the reset and has no effect, except that an ERROR response already in its first cycle completes its second cycle. A transfer whose address phase comes while the fabric logic is in reset, including the first cycle after ``rst_fab_n`` rises, waits, and completes normally once the logic is out of reset. Until the first status report after the reset arrives (about 16 ``clk_fab`` cycles), a coefficient write waits, and in release 1.3 so does a COMMAND write. A COMMAND write cut by the reset may still have been acted on by the engine, and STATUS shows its effect once that report has arrived. ENGINE_RESET is not set when the engine is already in reset as the fabric logic leaves its own. In release 1.1 the engine keeps its estimate, which belongs to the captured sector. ACQ_FREQ and ACQ_PHASE read 0 until the first status report after the reset reloads them, and ACQ_CTRL and PREAMBLE return to their reset values. A replay in progress keeps its start values, and the engine's copy of PREAMBLE keeps its value until the next ARM.
 
 In scan mode (``scan_mode`` high) every synchronized reset is held inactive and every SRAM is disabled.

@@ -590,3 +590,86 @@ The estimate was made from release 1.1's per-instance power and pin activity, an
      - about 99 mW, logic about 17.3 mW
 
 The targets are at most 105 mW in all, the logic at most 19.14 mW (0.9 times release 1.1's 21.27 mW in sign-off run 09) and the fifteen SRAM clock pins together at most 1 mW, measured by the power split on the sign-off run.
+
+Command completion (release 1.3)
+--------------------------------
+
+In releases 1.0 to 1.2 the answer to a COMMAND write waits for a status report that is already in flight, but not for the report that carries the command's own effect, so STATUS can show the state from before the command for a few ``clk_fab`` cycles after the write ends OKAY. Release 1.3 ends an accepted COMMAND write only once the fab side holds a status word that the engine sent after acting on it. The datapath, the replay cycle count, the registers, the clock gates and the power measures are release 1.2's.
+
+Sequence bit
+~~~~~~~~~~~~
+
+The engine's live status carries a command sequence bit. The dsp side inverts it in the cycle in which it acts on an accepted command (``command_act`` of an accepted command, four cycles after the copy), which is the cycle in which the command's effect enters the live status. The bit is reset with the dsp side only. A change of the bit sends a status report as any other change does, and the bit is copied into the held status word only when a report starts, together with the rest of the status. The held word does not change while the report request is high, and an RTL assertion checks this. A report that is already in flight when a command acts therefore carries the old bit, and the next report carries the new bit and the command's effect together.
+
+The command handshake still holds new reports off from the cycle in which the request is seen until the handshake is idle again, and still delays its acknowledge until a report that was in flight at the decision has been taken. The report with the command's effect therefore starts once the request has fallen.
+
+Fab side
+~~~~~~~~
+
+The fab side keeps the sequence bit of the last status word that it took, and a flag that this word is current. The flag is cleared by the fab side's own reset and while the fab side sees the engine in reset, and set by every status word taken. While the fab side sees the engine in reset it neither acknowledges nor takes a report, so only a report that the engine raised after its reset counts.
+
+A COMMAND write waits, as a write during a busy handshake does, until the flag is set. When the fab side sends the command, it records the inverse of the last received sequence bit as the bit that it expects. The write then ends:
+
+- ERROR, when the acknowledge says refused. A refused command changes nothing and does not wait for a report.
+- OKAY, once the acknowledge has said accepted, a status word with the expected bit has been taken, and the synchronized acknowledge has fallen again. STATUS.BUSY then reads 0.
+- ERROR, when the fab side sees the engine enter reset while the write waits for the acknowledge or for the report.
+- ERROR after the reset, when ``rst_fab_n`` falls while the write waits, as for any transfer in its data phase.
+
+Because the bit travels inside the status word, the result does not depend on the order in which the acknowledge and report synchronizers resolve. Back-to-back commands leave the fab side holding the engine's current bit after each OKAY, and a refused command leaves both bits unchanged.
+
+Reports after a reset
+~~~~~~~~~~~~~~~~~~~~~
+
+The dsp side sends one report when its own reset ends and one when its view of the ``clk_fab`` reset ends, whether or not the status has changed, and keeps the control region's clock open until the report is acknowledged. A COMMAND after a reset of either side therefore waits for that report, and takes its expected bit from a word that the engine sent after the reset.
+
+The fab side must not take a report after its reset that the engine raised before it saw the reset. The engine drops its request within 5 ``clk_dsp`` cycles of the fab side's reset, and the fab side's report synchronizer shows a level 1 to 2 ``clk_fab`` cycles after it. ``rst_fab_n`` must therefore be held low for at least 3 ``clk_fab`` cycles and 6 ``clk_dsp`` cycles. At a reset of the engine the fab side is idle until it sees the engine out of reset, at least 2 ``clk_fab`` cycles after the engine's reset ends, so that case sets no minimum beyond the synchronizers' two edges.
+
+STATUS when a command ends
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When an accepted COMMAND write ends, STATUS and the registers that the status report carries (CAPTURE_WORDS, DROPOUT_MAP, ACQ_FREQ, ACQ_PHASE and IRQ_STATUS events) show the engine as it was a few ``clk_dsp`` cycles after it acted on the command. SYMBOL_COUNT, LLR_WORDS and FREQ_STATUS change only with REPLAY_DONE, as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Command
+     - STATUS in the first ``clk_fab`` cycle after the write ends OKAY
+   * - ARM
+     - ARMED 1, CAPTURED 0, REPLAYING 0, BUSY 0. CAPTURING is 0 unless a sector start has already been taken after the ARM took effect. OUTPUT_PENDING is unchanged. In release 1.1 and later ACQ_FREQ.VALID is 0
+   * - START
+     - REPLAYING 1, CAPTURED 1, ARMED 0, CAPTURING 0, OUTPUT_PENDING 0, BUSY 0. ACQ_PHASE.FALLBACK shows this START's fallback
+   * - ABORT
+     - An armed capture or capture: ARMED 0, CAPTURING 0, CAPTURED 0. A replay: REPLAYING 0, OUTPUT_PENDING 0. Idle: unchanged. BUSY 0
+   * - CLEAR
+     - OUTPUT_PENDING 0, the rest unchanged, BUSY 0
+
+Longest COMMAND wait
+~~~~~~~~~~~~~~~~~~~~
+
+A two-stage synchronizer shows a level after two to three edges of its clock, and the logic acts on the next edge. The longest wait adds the steps below, each at its worst, with ``Tf`` and ``Td`` the ``clk_fab`` and ``clk_dsp`` periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Step
+     - Longest
+   * - Decision on the held COMMAND, request raised
+     - Tf
+   * - Request seen, control gate opened, command copied
+     - 5 Td
+   * - Count of four, answer. With a report in flight at the copy, its request seen and acknowledged on the fab side and the acknowledge seen
+     - 5 Td, or 4 Tf + 7 Td
+   * - Acknowledge seen on the fab side, request dropped
+     - 4 Tf
+   * - Request fall seen, handshake idle, report raised
+     - 5 Td
+   * - Report seen and taken on the fab side
+     - 4 Tf
+   * - Expected bit found, write ends
+     - Tf
+   * - After a refused command, the handshake's return to idle before the next decision
+     - 2 Tf + 4 Td
+
+The sum is 14 Tf + 17 Td with a report in flight, and 16 Tf + 21 Td right after a refused command. With the clocks at their nominal frequencies (``Tf`` = 3.33 ns, ``Td`` = 0.889 ns) a COMMAND write waits at most 19 ``clk_fab`` cycles, or 22 right after a refused command, and about 14 without a report in flight. With ``clk_dsp`` at 20 ns, the slowest that the testbench runs, the bounds are 116 and 142 ``clk_fab`` cycles. After a reset the first COMMAND also waits for the engine's first report: at most 5 ``clk_fab`` cycles and 4 ``clk_dsp`` cycles after the fab side leaves its reset, and at most 4 ``clk_fab`` cycles after the fab side sees the engine out of reset.

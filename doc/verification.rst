@@ -165,7 +165,7 @@ The twelve runs take 7.9 s in Verilator. The model's sweep over 513 sectors is t
 
 In the sign-off's mutant draw on release 1.1, the bench first left eight survivors. Three are now caught: the estimator's mean table for a three-word window (the ``acq_p30_w3`` replay), the capture region stopping during its tail (CAPTURE_DONE raised again after a short sector, which release 1.0 could not show), and the reported period latched in every cycle (ACQ_FREQ read with a period but without VALID). Five are argued unobservable, as in release 1.0: ``cfg_lms_enable`` without its reset (START copies it before any use), the capture gate's test enable stuck at 1 (power only), the coefficient write data loaded in every cycle, ``report_hold`` without its state term (a report one cycle earlier), and the FIFO read word loaded in every cycle, which is used only in cycles with a valid word, after a pop that loads the same word either way. These five verdicts come from reading the RTL and were not simulated.
 
-The bench found that STATUS can still show the state before an accepted START right after the COMMAND write ends OKAY, for a few cycles, where the interface says that STATUS is current when the write ends. It happens in release 1.0 too. The bench therefore requires STATUS to show the change only within the 16 cycles in which it follows the engine, and the item is listed in ``signoff/pending``.
+The bench found that STATUS can still show the state before an accepted START right after the COMMAND write ends OKAY, for a few cycles, where the interface says that STATUS is current when the write ends. It happens in release 1.0 too. The bench of releases 1.1 and 1.2 therefore requires STATUS to show the change only within the 16 cycles in which it follows the engine, and the item stays listed in ``signoff/pending`` for releases 1.0 to 1.2. The cause is that the answer waits for a report already in flight but not for the report of the command's own effect. Release 1.3 removes the cause, and its bench reads STATUS in the first ``clk_fab`` cycle after every COMMAND write that ends OKAY, with no tolerance.
 
 Release 1.2
 -----------
