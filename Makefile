@@ -4,6 +4,7 @@ include tools/tools.mk
 include flow/flow.mk
 include eco/eco.mk
 include lp/lp.mk
+include r13/r13.mk
 
 SIGNOFF_CONFIG = signoff/blesbok_itr.toml
 DESIGN_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files']))")
