@@ -23,7 +23,9 @@ command -v eqcheck > /dev/null || fail "eqcheck is not installed"
 
 # Work in the real folder, since eqcheck refuses a path through a link, with inputs one folder below
 mkdir -p "$root/build/checks"
-work=$(realpath "$root/build/checks")/equiv
+work=${EQUIV_WORK:-$(realpath "$root/build/checks")/equiv}
+mkdir -p "$(dirname "$work")"
+work=$(realpath -m "$work")
 rm -rf "$work"
 mkdir -p "$work/in"
 platform=$(realpath "$PLATFORM_DIR")
