@@ -1,8 +1,8 @@
-# Blesbok-ITR final database
+# Blesbok-ITR final database, written from the stage that make names as its input (STAGE_FROM)
 
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
-open_stage [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "12_eco"}]
+open_stage [file rootname [file tail $::env(STAGE_FROM)]]
 
 # Join every supply pin and check the placement
 global_connect

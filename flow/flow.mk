@@ -6,10 +6,12 @@ SYNTH_DIR ?= $(FLOW_DIR)/synth
 STAMP_DIR = $(FLOW_DIR)/stamps
 FINAL_DIR = $(FLOW_DIR)/final
 VIEWS_DIR ?= build/views
-# The final stage takes the routed repair's database, or a layout's own routed stage after it
-FINAL_FROM ?= 12_eco
+# The final stage takes the routed repair's database. Release 1.2's layout repairs scan-shift hold
+# after it, so its final stage takes that stage's database, whatever target runs the flow.
+LP_DIR ?= build/lp
+FINAL_FROM = $(if $(filter $(LP_DIR)/flow,$(FLOW_DIR)),12_shift_eco,12_eco)
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-export PLATFORM_DIR FLOW_DIR FINAL_FROM
+export PLATFORM_DIR FLOW_DIR
 
 FLOW_SCRIPTS = flow/load.tcl flow/settings.tcl constraints/common.sdc constraints/func.sdc constraints/shift.sdc \
     $(wildcard $(FLOW_HOOKS)/*.tcl)
@@ -39,7 +41,7 @@ $(SYNTH_DIR)/synth.v: $(STAMP_DIR)/synth.inputs
 	    $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	cat $(SYNTH_DIR)/summary.txt
 
-# Run one layout stage from the one before
+# Run one layout stage from the one before, which the stage script finds in STAGE_FROM
 # A fourth argument of "shift" repairs hold in scan shift on the stage's result, in a session
 # of its own that reads the shift constraints alone
 define stage_rule
@@ -48,7 +50,7 @@ $(STAMP_DIR)/$(1).inputs: | $(2)
 $(FLOW_DIR)/$(1).odb: $(STAMP_DIR)/$(1).inputs
 	mkdir -p $(FLOW_DIR)/logs
 	@echo "stage $(1) from $(2)"
-	env SYNTH_NETLIST=$(SYNTH_DIR)/synth.v $(PNR_CMD) flow/$(3).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
+	env SYNTH_NETLIST=$(SYNTH_DIR)/synth.v STAGE_FROM=$(2) $(PNR_CMD) flow/$(3).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
 	    || (tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1)
 	@grep -h "^stage summary" $(FLOW_DIR)/logs/$(1).log || true
 	$(if $(4),env FLOW_MODE=shift FLOW_STAGE=$(1) $(PNR_CMD) flow/shift_hold.tcl > $(FLOW_DIR)/logs/$(1)_shift.log 2>&1 \

@@ -5,12 +5,12 @@
 # repaired for hold on the clock tree stage's placement estimate. This stage opens the
 # routed design with the shift constraints alone, extracts the routed wires and repairs hold
 # where a shift path lies under the margin. Only the repair's new and resized cells move,
-# and only their nets are routed again.
+# and only their nets are routed again. The stage fails when a corner is still under the
+# margin after the repair. It opens the stage that make names as its input (STAGE_FROM).
 set ::env(FLOW_MODE) shift
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
-set from_stage [expr {[info exists ::env(SHIFT_ECO_FROM)] ? $::env(SHIFT_ECO_FROM) : "12_eco"}]
-open_stage $from_stage
+open_stage [file rootname [file tail $::env(STAGE_FROM)]]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 run_hook sram_clock_nets
@@ -53,7 +53,12 @@ if {[shift_hold_summary "routed design"]} {
     global_route -end_incremental
     route_until_clean [file join $report_dir 12_shift_eco_drc.rpt]
     extract_parasitics -ext_model_file $rules -for_timing
-    shift_hold_summary "after repair"
+    set still_under [shift_hold_summary "after repair"]
+    report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded \
+        > [file join $report_dir 12_shift_eco_hold.rpt]
+    if {$still_under} {
+        error "shift hold: $still_under corners still under the $hold_margin ps margin after the repair"
+    }
 }
 
 report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded \

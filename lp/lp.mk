@@ -10,10 +10,9 @@ LP_DESIGN = lp/design.json
 LP_CONFIG = signoff/blesbok_itr_lp.toml
 LP_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(LP_DESIGN)'))['files']))")
 
-# Run the release flow's own stages on the patched copy, with the routed hold repair in scan
-# shift between the routed repair and the final stage
-LP_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(LP_FLOW) VIEWS_DIR=$(LP_VIEWS) RTL_FILES="$(LP_RTL_FILES)" \
-    FINAL_FROM=12_shift_eco
+# Run the release flow's own stages on the patched copy; the flow puts the routed hold repair in
+# scan shift between the routed repair and the final stage of this layout
+LP_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(LP_FLOW) VIEWS_DIR=$(LP_VIEWS) RTL_FILES="$(LP_RTL_FILES)"
 
 .PHONY: lp-src lp-synth lp-place lp-cts lp-route lp lp-gds lp-views
 
