@@ -122,3 +122,13 @@ lp-power-split:
 	mkdir -p build/checks
 	python3 scripts/power_split.py $(LP_SIGNOFF_OUT) --netlist $(LP_FINAL)/blesbok_itr.v --target "sram_clock<=1" \
 	    -o build/checks/power_split_1_2.rst
+
+# Sum the scan netlists' cell area by unit and kind: release 1.0, release 1.1's RTL through the
+# release flow's first stages, and release 1.2
+LP_AREA_FLOW = build/area_1_1
+.PHONY: lp-area
+lp-area: eco-src lp-src
+	$(MAKE) --no-print-directory build/flow/5_scan_replace.odb
+	$(MAKE) --no-print-directory FLOW_DIR=$(LP_AREA_FLOW) RTL_FILES="$(ECO_RTL_FILES)" $(LP_AREA_FLOW)/5_scan_replace.odb
+	$(LP_MAKE) $(LP_FLOW)/5_scan_replace.odb
+	for def in build/flow $(LP_AREA_FLOW) $(LP_FLOW); do python3 scripts/area_by_unit.py $$def/5_scan_replace.def || exit 1; done
