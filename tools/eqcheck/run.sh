@@ -136,5 +136,20 @@ else
   run_job synthesis "synthesis netlist against the RTL"
   write_job in/synth.v in/net.v paired "" > "$work/layout/job.yaml"
   run_job layout "placed netlist against the synthesis netlist"
+
+  # Accept unpaired registers only as the layout's spare flops, which have no counterpart in
+  # synthesis and reach no compared point
+  python3 - "$work/layout/report.json" "$work/layout/in/net.v" <<'PAIRS' || fail "unpaired registers in the layout step"
+import json
+import re
+import sys
+
+report = json.load(open(sys.argv[1]))
+golden, candidate = report["registers"]["unpaired"]
+spares = len(re.findall(r"^\s*SDF\w*\s+\\?spare_\S+\s*\(", open(sys.argv[2]).read(), re.M))
+print(f"equivalence: {report['registers']['paired']} registers paired, unpaired {golden} in synthesis "
+      f"and {candidate} in the layout, which holds {spares} spare flops")
+sys.exit(0 if golden == 0 and candidate == spares else 1)
+PAIRS
   echo "PASS equivalence: placed netlist equals the RTL, through the synthesis netlist"
 fi
