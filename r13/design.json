@@ -94,9 +94,9 @@
       "+test=known_bits",
       "+test=reset_fe",
       "+test=reset_dsp",
-      "+test=reset_fab",
-      "+test=backpressure,coef_reload",
-      "+test=refused",
+      "+test=reset_fab,command_resets",
+      "+test=backpressure,coef_reload,arm_flush",
+      "+test=refused,command_status",
       "+test=acq_sweep",
       "+test=acq_capture,acq_registers",
       "+test=acq_resets"

@@ -7,7 +7,7 @@ R13_DESIGN = r13/design.json
 R13_CONFIG = signoff/blesbok_itr_r13.toml
 R13_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(R13_DESIGN)'))['files']))")
 
-.PHONY: r13-src r13-bench
+.PHONY: r13-src r13-bench r13-reset-sim
 
 r13-src: $(R13_SRC)/applied
 
@@ -32,6 +32,11 @@ $(R13_SRC)/applied: $(R13_STAMPS)/src.inputs
 # Run the release 1.3 testbench, its mutants and coverage under sign-off
 r13-bench: r13-src
 	signoff run $(R13_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/r13_bench
+
+# Run the four-state reset run on the release 1.3 RTL, with each domain reset alone behind closed
+# gates and with the command sequence flops unknown
+r13-reset-sim: r13-src
+	env DESIGN_JSON=$(R13_DESIGN) BUILD_DIR=build/checks/r13_reset SIM_CMD="$(SIM_CMD)" bash tests/reset/run.sh
 
 # The release 1.2 layout and netlists that the ECO starts from
 R13_START = $(LP_FLOW)/final
@@ -87,7 +92,7 @@ $(R13_FLOW)/$(1).odb: $(R13_STAMPS)/$(1).inputs
 	mkdir -p $(R13_FLOW)/logs
 	@echo "release 1.3 stage $(1) from $(2)"
 	env FLOW_DIR=$(R13_FLOW) ECO_START_DB=$(R13_START)/blesbok_itr.odb ECO_PATCH=$(R13_FLOW)/patch.tcl \
-	    SPARE_FROM=$(R13_FLOW)/3_repair.odb SHIFT_ECO_FROM=4_spares \
+	    STAGE_FROM=$(2) \
 	    $(PNR_CMD) $(3) > $(R13_FLOW)/logs/$(1).log 2>&1 || (tail -20 $(R13_FLOW)/logs/$(1).log; exit 1)
 	@grep -h "^eco\|^stage summary\|^routed ECO\|^after repair\|^spare\|shift hold" $(R13_FLOW)/logs/$(1).log || true
 endef

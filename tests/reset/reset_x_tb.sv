@@ -242,6 +242,10 @@ module reset_x_tb;
   `include "local_gates.svh"
 `endif
 
+`ifdef RESET_SEQUENCE_FLOPS
+  `include "sequence_flops.svh"
+`endif
+
   initial begin
     logic [31:0] value;
     int seed;
@@ -321,6 +325,10 @@ module reset_x_tb;
 
 `ifdef RESET_LOCAL_GATES
     gated_resets();
+`endif
+
+`ifdef RESET_SEQUENCE_FLOPS
+    sequence_resets();
 `endif
 
     $display("reset: %0d LLR words taken", words_taken);
