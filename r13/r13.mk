@@ -180,7 +180,8 @@ r13-checks:
 	        CLOCK_SPEF=$(R13_SIGNOFF_OUT)/parasitics/$${corner#*:}.spef $(PNR_CMD) scripts/clock_latencies.tcl || status=1; \
 	done; \
 	python3 scripts/slvt_share.py $(R13_FINAL)/blesbok_itr.def || status=1; \
-	python3 scripts/check_floorplan.py --placed-def $(R13_FINAL)/blesbok_itr.def || status=1; \
+	env FLOW_DIR=$(LP_FLOW) python3 scripts/check_floorplan.py --listed utilization=lp_start_utilization \
+	    --placed-def $(R13_FINAL)/blesbok_itr.def || status=1; \
 	python3 scripts/check_spares.py $(R13_FINAL)/blesbok_itr.def || status=1; \
 	env SCAN_DB=$(R13_FINAL)/blesbok_itr.odb BUILD_DIR=build/checks/r13_scan PNR_CMD="$(PNR_CMD)" SIM_CMD="$(SIM_CMD)" bash tests/scan/run.sh || status=1; \
 	env DESIGN_JSON=$(R13_DESIGN) BUILD_DIR=build/checks/r13_reset SIM_CMD="$(SIM_CMD)" bash tests/reset/run.sh || status=1; \

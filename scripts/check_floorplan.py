@@ -432,7 +432,12 @@ def check_scan(checker, design):
                       f"{', '.join(sorted(value or 'no clock' for value in clocks)) or 'nothing'}"
                       + ("" if ended else ", does not reach its output")
                       + ("" if last_ok else ", ends on a synchronizer's first stage"))
-    checker.judge("scan coverage", seen == scan, f"{len(seen)} of {len(scan)} scan flops on a chain")
+    # Spare flops stay off the chains, their scan pins tied with the rest
+    spares = {name for name in scan if name.startswith("spare_")}
+    checker.judge("scan coverage", seen == scan - spares,
+                  f"{len(seen - spares)} of {len(scan - spares)} scan flops on a chain"
+                  + (f", {len(spares - seen)} spare flops off the chains" if spares else "")
+                  + (f"; spare on a chain: {sorted(seen & spares)[0]}" if seen & spares else ""))
 
 
 def main():

@@ -76,12 +76,22 @@ dict for {region gate} $gates {
 # The registers behind the LLR stream ports, against which the decoder's tree balances
 set llr_registers [get_fanin -to [get_ports {llr_valid llr_last llr_data[*]}] -startpoints_only -only_cells]
 set llr_registers [concat $llr_registers [get_fanout -from [get_ports llr_ready] -endpoints_only -only_cells]]
+# A clock gate whose enable llr_ready drives stands ahead of its registers, so it gets a row of its own
 set llr_pins {}
+set llr_gate_pins {}
 foreach cell [lsort -unique $llr_registers] {
     set pin [get_pins -quiet [get_full_name $cell]/CLK]
-    if {[llength $pin]} { lappend llr_pins $pin }
+    if {![llength $pin]} continue
+    if {[string match ICG* [get_property $cell ref_name]]} {
+        lappend llr_gate_pins $pin
+    } else {
+        lappend llr_pins $pin
+    }
 }
 latency_row "clk_dsp LLR port registers" $llr_pins
+if {[llength $llr_gate_pins]} {
+    latency_row "clk_dsp LLR ready gate clock pins" $llr_gate_pins
+}
 
 # The two slower clocks, each over all its register and macro clock pins
 foreach clock {clk_fe clk_fab} {
