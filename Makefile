@@ -78,9 +78,9 @@ views-commit: views
 abstract-check: views
 	env VIEWS_DIR=$(VIEWS_DIR) sta -no_splash -exit scripts/check_abstract.tcl
 
-# Build the three releases from the checkout, then run each release's whole sign-off and own checks
+# Build the four releases from the checkout, then run each release's whole sign-off and own checks
 ECO_SIGNOFF_OUT = build/signoff/blesbok_itr-eco
-signoff: gds views eco-gds eco-views lp-gds lp-views
+signoff: gds views eco-gds eco-views lp-gds lp-views r13-gds r13-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
 	env CLOCK_DB=$(FINAL_DIR)/blesbok_itr.odb CLOCK_SPEF=build/signoff/blesbok_itr/parasitics/SS.spef $(PNR_CMD) scripts/clock_figures.tcl || status=1; \
@@ -110,6 +110,9 @@ signoff: gds views eco-gds eco-views lp-gds lp-views
 	echo "release 1.2"; \
 	signoff run $(LP_CONFIG) -j 8 || status=1; \
 	$(MAKE) --no-print-directory lp-checks || status=1; \
+	echo "release 1.3"; \
+	signoff run $(R13_CONFIG) -j 8 || status=1; \
+	$(MAKE) --no-print-directory r13-checks || status=1; \
 	exit $$status
 
 # Split the workload power of releases 1.0 and 1.1 by group and by unit, from their sign-off runs
@@ -128,8 +131,11 @@ SIGNOFF_OUT ?= build/signoff/blesbok_itr
 path-excerpt:
 	python3 scripts/path_excerpt.py $(SIGNOFF_OUT) $(if $(SIGNOFF_RUN),--run $(SIGNOFF_RUN) -o runs/paths_signoff_$(SIGNOFF_RUN).rst)
 
-# Checks of every landing: the lock and every release's testbench, and release 1.2 through placement
-ci: check-model eco-src lp-src
+# Checks of every landing: the lock, every release's testbench (release 1.3's with its mutants and
+# coverage), and release 1.2 through placement with its proof and early sign-off
+ci: check-model eco-src lp-src r13-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out build/signoff/ci_1_0
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j 4 --out build/signoff/ci_1_1
-	$(MAKE) --no-print-directory lp-bench lp-place lp-early lp-equiv lp-slvt lp-floorplan-check
+	signoff run $(LP_CONFIG) --only lock,design,bench -j 4 --out build/signoff/ci_1_2
+	signoff run $(R13_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_1_3
+	$(MAKE) --no-print-directory lp-place lp-early lp-equiv lp-slvt lp-floorplan-check

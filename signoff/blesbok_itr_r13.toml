@@ -1,6 +1,6 @@
 # Release 1.3: STATUS current at the end of a COMMAND write, and spare cells, as a functional ECO
 # on release 1.2's routed layout
-include = ["signoff/blesbok_itr.limits.toml"]
+include = ["signoff/blesbok_itr.limits.toml", "signoff/blesbok_itr_r13_frozen.toml"]
 name = "blesbok_itr-r13"
 design = "r13/design.json"
 patience = 3
@@ -87,27 +87,28 @@ names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "every transfer is a single word to a register, so the burst type and protection are ignored, and htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
 
 
-# The SoC sees release 1.1's abstract: the same ports, pins, outline and top straps
-[frozen]
-start = "$release/blesbok_itr.def"
-keep = ["ports", "pin_order", "pins", "outline"]
-layers = ["M8", "M9"]
-reason = "release 1.2 is a new layout of release 1.1's function on the same floorplan, so the SoC keeps release 1.1's abstract"
-
-# The small release 1.2 views are kept in views/release_1_2 and refreshed by make lp-views-commit
+# The small release 1.3 views are kept in views/release_1_3 and refreshed by make r13-views-commit
 [[rebuilt]]
-committed = "views/release_1_2/blesbok_itr.lef"
-built = "build/lp/views/blesbok_itr.lef"
+committed = "views/release_1_3/blesbok_itr.lef"
+built = "build/r13/views/blesbok_itr.lef"
 
 [[rebuilt]]
-committed = "views/release_1_2/blesbok_itr_*.lib"
-built = "build/lp/views/blesbok_itr_*.lib"
+committed = "views/release_1_3/blesbok_itr_*.lib"
+built = "build/r13/views/blesbok_itr_*.lib"
 
 [[rebuilt]]
-committed = "views/release_1_2/blesbok_itr_*.sdc"
-built = "build/lp/views/blesbok_itr_*.sdc"
+committed = "views/release_1_3/blesbok_itr_*.sdc"
+built = "build/r13/views/blesbok_itr_*.sdc"
 
-# Targets of the power recovery
+# The frozen table against release 1.2's final layout is written by the ECO's last stage, with
+# the removed release cells of each replaced cone, and kept beside this file. It keeps ports,
+# placement, pins, pin order, outline and the M8 and M9 layers, so the SoC keeps release 1.2's
+# abstract and supply straps.
+[[rebuilt]]
+committed = "signoff/blesbok_itr_r13_frozen.toml"
+built = "build/r13/flow/frozen.toml"
+
+# Power targets of release 1.2, carried over
 [[goal]]
 figure = "power_mw"
 max = 105
@@ -118,3 +119,10 @@ max = 105
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
 max = 19.14
+
+# The fix synthesizes to 131 new cells (126 gates and 5 flops, from the cone comparison of the
+# release 1.2 and release 1.3 netlists in build/r13/flow/patch_report.txt). The ECO may add twice
+# that, with its clock buffers and repair, plus the 832 planned spares (52 groups of 16).
+[[goal]]
+figure = "cells_added"
+max = 1094
