@@ -177,3 +177,43 @@ Release 1.2 recovers power with the function of release 1.1, by bank gates on th
      - Minor
      - Threshold choice is not a power measure. The group list was sized from release 1.1's per-instance clock power to an estimated 3.7 mW, recorded in the specification ahead of the RTL
      - The estimate in the specification against the measured split of release 1.2
+
+Release 1.3
+-----------
+
+Release 1.3 makes STATUS current at the end of an accepted COMMAND write and places spare cells for later metal fixes, both as a functional ECO on release 1.2's routed layout. Its plan was reviewed before the RTL, with cases worked at resets, back-to-back commands and the ECO's rules. Nothing was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The sequence bit sat in the held status word. With a report of an earlier change in flight (the end of a replay) when ARM acts, the bit inside the held word flips while ARM's effect stays out of it. The fab side then sees the expected bit, ends the write OKAY, and the next STATUS read shows no ARM. The held word also changes while the fab side samples it
+     - Serious
+     - The bit lives with the live status and enters the held word only when a report starts, with the rest of the status. The held word does not change while the report request is high, and an RTL assertion checks this in every testbench run
+     - The ``report_word_held`` assertion in every testbench run, and ``command_status`` (CLEAR and ARM accepted while the report of a replay's end is in flight, STATUS read in the first cycle after the write). A copy with the failing design passed the bench, because in simulation the report with the command's effect arrives with the acknowledge's fall (:doc:`verification`, Release 1.3)
+   * - S2
+     - No report after a reset. With the engine idle, a pulse on ``rst_fab_n`` and then ARM, the fab side waits for its first report after the reset, nothing changes on the dsp side, no report comes, and the bus hangs. The same follows ``rst_dsp_n`` alone, and a fab reset that drops the report carrying a command's bit
+     - Serious
+     - The dsp side sends one report when its own reset ends and one when its view of the fab reset ends, whatever the status, and keeps the control region's clock open until it completes. The fab side neither acknowledges nor counts a report while it sees the engine in reset, and ``rst_fab_n`` has a minimum pulse so that no report from before the fab reset is taken after it
+     - Release 1.3 testbench, ``command_resets`` (each reset alone while idle and at every cycle of a waiting ARM, then a COMMAND in the first cycle after it), and the four-state reset run with the sequence flops unknown (``make r13-reset-sim``)
+   * - S3
+     - Raised as serious: the new and spare cells can only stand where release 1.2's fill cells are. Release 1.1's ECO already removed and refilled fill around kept placement, and the sign-off placement comparison leaves fill out (its base-layer comparison counts it), so no exception is needed
+     - Minor
+     - Fill is removed only where new and spare cells go and placed again afterwards, and tap cells stay
+     - The [frozen] placement keep of release 1.3's sign-off
+   * - S4
+     - The [frozen] table was weaker than release 1.2's. Ports and the M8 and M9 layers were left out, so a changed strap or port list would pass
+     - Minor
+     - The table also keeps ports and the M8 and M9 layers
+     - Release 1.3's sign-off
+   * - S5
+     - ASAP7's scan flops have no reset pin to tie, one tie cell per group would drive about 32 inputs, and the spare flops have no counterpart in synthesis and no clock, so equivalence and timing could report them as unmatched or unclocked, and CI's check for unconstrained endpoints could fail
+     - Minor
+     - No reset pins in the plan, two tie cells per group with at most 16 inputs each (the locked limits set no fanout bar, so the project chose that one), and the treatment of the spare flops by each check is shown with that check's own settings and a written reason before the spares go in (:doc:`physical`, Spare cells)
+     - The spare check and its test on damaged DEFs (``tests/spares/run.sh``), the spare trial on a copy of release 1.2 (``runs/19-release-1-3-layout.rst``), and release 1.3's equivalence and sign-off runs

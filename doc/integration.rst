@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-Blesbok-ITR is delivered as one hard block, ``blesbok_itr``, with its GDS, an abstract LEF, a Liberty timing model for the slow and the fast corner, the routed netlist, SPEF for each corner and standalone constraints for each mode. The SoC carries two copies, one per actuator, each abutting the read-channel spine with its pin edge. Release 1.1 adds a preamble estimator, from which a replay can start its timing loop, and is built as a functional ECO on the routed layout of release 1.0. It keeps the ports, the pin order and pin shapes, the outline, the M8 and M9 power straps, the clock plan and the place of every cell that it does not replace, so both releases are placed, connected and powered alike. Release 1.2 has the function of release 1.1 and a new layout with clock gates inside the block that cut its power. It keeps the same ports, pins, outline and M8 and M9 straps, so all three releases are placed and connected alike. This page gives what you need to place, connect, power and time the block at the SoC top. The clock latencies of release 1.0 that the top's trees must meet are in :doc:`physical` (Trunk plan and measured latencies).
+Blesbok-ITR is delivered as one hard block, ``blesbok_itr``, with its GDS, an abstract LEF, a Liberty timing model for the slow and the fast corner, the routed netlist, SPEF for each corner and standalone constraints for each mode. The SoC carries two copies, one per actuator, each abutting the read-channel spine with its pin edge. Release 1.1 adds a preamble estimator, from which a replay can start its timing loop, and is built as a functional ECO on the routed layout of release 1.0. It keeps the ports, the pin order and pin shapes, the outline, the M8 and M9 power straps, the clock plan and the place of every cell that it does not replace, so both releases are placed, connected and powered alike. Release 1.2 has the function of release 1.1 and a new layout with clock gates inside the block that cut its power. It keeps the same ports, pins, outline and M8 and M9 straps. Release 1.3 ends an accepted COMMAND write only once STATUS shows the command's effect, and adds spare cells for later metal-only fixes, as a functional ECO on release 1.2's routed layout that keeps its ports, pins, outline, straps and every cell's place. All four releases are therefore placed and connected alike. This page gives what you need to place, connect, power and time the block at the SoC top. The clock latencies of release 1.0 that the top's trees must meet are in :doc:`physical` (Trunk plan and measured latencies).
 
 Views
 -----
 
-``make views`` writes every view of release 1.0 from its final database into ``build/views``, and the small ones are committed under ``views/``. Release 1.1 is delivered as a second set of views with the same file names. ``make eco-views`` writes them from the final database of the ECO into ``build/eco/views``, and the small ones (LEF, slow and fast Liberty, functional and shift SDC) are committed under ``views/release_1_1/``. Release 1.2's views are written by ``make lp-views`` into ``build/lp/views`` and the small ones are committed under ``views/release_1_2/``. The sign-off of each release compares its committed views with the rebuilt ones on every whole run.
+``make views`` writes every view of release 1.0 from its final database into ``build/views``, and the small ones are committed under ``views/``. Release 1.1 is delivered as a second set of views with the same file names. ``make eco-views`` writes them from the final database of the ECO into ``build/eco/views``, and the small ones (LEF, slow and fast Liberty, functional and shift SDC) are committed under ``views/release_1_1/``. Release 1.2's views are written by ``make lp-views`` into ``build/lp/views`` and the small ones are committed under ``views/release_1_2/``. Release 1.3's are written by ``make r13-views`` into ``build/r13/views`` and committed under ``views/release_1_3/``. The sign-off of each release compares its committed views with the rebuilt ones on every whole run.
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +97,7 @@ The three clocks are asynchronous to each other, and every crossing is inside th
 Resets
 ------
 
-``rst_fe_n``, ``rst_dsp_n`` and ``rst_fab_n`` are active low and may be asserted and released at any time and in any order, each on its own. The block synchronizes each one, and each domain's logic leaves reset two edges of its clock after the pin rises. At power-up, hold all three low until their clocks run. After ``rst_dsp_n`` rises, a COMMAND write gets ERROR for up to 8 ``clk_fab`` cycles, while STATUS.ENGINE_RESET is set, so poll that bit before the first command. A transfer presented while the fabric logic is in reset waits and completes after it. The effect of each reset alone is given in :doc:`interface` (Resets).
+``rst_fe_n``, ``rst_dsp_n`` and ``rst_fab_n`` are active low and may be asserted and released at any time and in any order, each on its own. The block synchronizes each one, and each domain's logic leaves reset two edges of its clock after the pin rises. At power-up, hold all three low until their clocks run. After ``rst_dsp_n`` rises, a COMMAND write gets ERROR for up to 8 ``clk_fab`` cycles, while STATUS.ENGINE_RESET is set, so poll that bit before the first command. In release 1.3, hold ``rst_fab_n`` low for at least 3 ``clk_fab`` cycles and 6 ``clk_dsp`` cycles, so that the fabric logic takes no status report that the engine raised before it saw the reset, and expect the first COMMAND after either reset to wait a few cycles longer for the engine's first report. A transfer presented while the fabric logic is in reset waits and completes after it. The effect of each reset alone is given in :doc:`interface` (Resets).
 
 Constraints
 -----------
@@ -121,7 +121,7 @@ The preamble estimator of release 1.1 relies on where the front end marks the st
 Software
 --------
 
-Before each replay, write the settings, then COMMAND = START (:doc:`interface`). ID reads 0x4254_0001 in release 1.0 and 0x4254_0002 in release 1.1.
+Before each replay, write the settings, then COMMAND = START (:doc:`interface`). ID reads 0x4254_0001 in release 1.0 and 0x4254_0002 in releases 1.1 to 1.3, whose registers are the same. In release 1.3 STATUS is current when an accepted COMMAND write ends, so you can read it in the next transfer. In releases 1.0 to 1.2 it can still show the state from before the command for a few ``clk_fab`` cycles, so poll it there until it shows the command's effect. A COMMAND write of release 1.3 waits at most 19 ``clk_fab`` cycles at the nominal clocks, or 22 right after a refused command, which your bus timeout must allow.
 
 In release 1.1, write ACQ_CTRL = 3 and leave PREAMBLE at its reset value. The block measures the symbol period and phase from each captured sector's preamble, the estimate is final before CAPTURE_DONE is raised, and START takes both as the start values of the timing loop, so the replay needs no estimate from the primary read channel. ACQ_FREQ shows the measured period and whether the estimate is valid, and ACQ_PHASE the start phase. If the estimate is not valid (a window word flagged as a dropout, a capture shorter than the window, or a window word whose correlation lies below PREAMBLE.FLOOR), the replay starts from FREQ_PRELOAD and NCO_PHASE and sets ACQ_PHASE.FALLBACK. Where the primary read channel has measured the offset, write FREQ_PRELOAD from it as well, as given below, so that a replay that falls back still starts close to lock. The registers and each case in which the estimate is not valid are given in :doc:`interface` (Acquisition from the preamble). In the reference model's sweep from -4.5% to +4.5% every estimate was valid and no sector slipped, while 12 of 513 frequency estimates missed the 0.2% target and 9 of 513 sectors missed the target of lock within the captured preamble (:doc:`model`, Sweep).
 
@@ -132,7 +132,12 @@ Test
 
 Hold ``scan_en`` and ``scan_mode`` low in functional mode. In shift mode, drive them high and shift eight chains through ``scan_in[7:0]`` and ``scan_out[7:0]``: chain 0 on ``clk_fe``, chain 1 on ``clk_fab`` and chains 2 to 7 on ``clk_dsp``. Scan mode holds every synchronized reset inactive and every SRAM disabled. Release 1.1 has the same eight chains, with its new registers stitched into the chains of their clock, so the chain lengths of the two releases differ.
 
+Spare cells
+-----------
+
+Release 1.3 holds 52 groups of spare cells, 48 spread over the standard-cell area on a regular grid and four beside the control and handshake logic (:doc:`physical`, Spare cells). Each group has two scan flops, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, four inverters and a buffer, with every input tied low through the group's two tie cells and every output open. A later fix that the metal layers alone can carry takes its gates from the nearest group: disconnect the spare's inputs from the tie net, connect them and its output to the logic to be changed, and route only the changed nets, keeping the base layers as they are. A spare flop needs its clock from the nearest leaf buffer of its domain, and its scan pins either tied or stitched into a chain, and the fix must then meet the regional clock plan like any new flop. Rename each spare that a fix uses, so that ``scripts/check_spares.py``, which lists the groups with their places on any DEF of the block, still holds every remaining spare to its ties and open outputs.
+
 Known limits of the views
 -------------------------
 
-The SRAM macros have typical-only Liberty views, so every figure that involves an SRAM path, in the block and in its timing models, is an estimate. The kit's SRAMs are abstract placeholders, and the GDS carries no layout for them. The timing models are functional-mode only. Sign-off's extraction takes the SRAM clock runs at the minimum M6 width, while the GDS draws them wider, so its SRAM clock latencies are about 10 ps pessimistic. The IR drop was fed over the block's own M9 pins, not from the SoC's bumps. The views of release 1.1 come from the same kit views and flow, and share these limits.
+The SRAM macros have typical-only Liberty views, so every figure that involves an SRAM path, in the block and in its timing models, is an estimate. The kit's SRAMs are abstract placeholders, and the GDS carries no layout for them. The timing models are functional-mode only. Sign-off's extraction takes the SRAM clock runs at the minimum M6 width, while the GDS draws them wider, so its SRAM clock latencies are about 10 ps pessimistic. The IR drop was fed over the block's own M9 pins, not from the SoC's bumps. The views of releases 1.1 to 1.3 come from the same kit views and flow, and share these limits.

@@ -161,7 +161,7 @@ Offsets are byte addresses. Registers marked 1.1 exist in release 1.1 only, and 
    * - 0x000
      - ID
      - RO
-     - 0x4254_0001 in release 1.0, 0x4254_0002 in release 1.1
+     - 0x4254_0001 in release 1.0, 0x4254_0002 in releases 1.1 to 1.3
      - Block identifier and version
    * - 0x004
      - COMMAND

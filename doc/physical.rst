@@ -645,3 +645,133 @@ The latencies of release 1.2 at both corners, from ``scripts/clock_latencies.tcl
    clk_fab registers and macros          567     81.1     82.2     83.6
 
 The mean arrival at the 436 LLR port registers is 292.7 ps slow and 179.1 ps fast, against 291.0 and 167.5 ps in release 1.1, so a decoder balanced to release 1.1 sees release 1.2's LLR registers up to 11.6 ps later at the fast corner. The earliest of those registers reads 197.3 ps; which register that is was not traced, and the clock-figure script, which judges every ``clk_dsp`` register of the regions, found none outside the band.
+
+Release 1.3: command completion and spare cells
+-----------------------------------------------
+
+Release 1.3 changes the two handshakes so that an accepted COMMAND write ends only once STATUS shows the command's effect, and it places spare cells for later metal-only fixes. Both go into release 1.2's final database (layout run LP-G) as a functional ECO, built like release 1.1's by ``make r13`` in ``build/r13/flow``. The outline, pins and pin order, macros, power grid, clock trunk, gate cluster and the place of every release 1.2 cell are kept, and the sign-off's frozen table holds them, the ports and the M8 and M9 layers to release 1.2's final layout.
+
+The synthesis of the patched RTL, with release 1.2's operator choices, differs from release 1.2's netlist at 21 endpoints (11 in the AHB slave, 5 in the register file, 3 in the status handshake, 2 in the command handshake), with 5 new flops and 126 new gates. The stages run as follows.
+
+- ``1_patch`` builds the new cones with release 1.1's ECO scripts, hangs the five new flops behind five new leaf buffers that copy their nearest leaf, stitches them into their clock's chains and removes 48 cells of release 1.2 that only the replaced cones read.
+- ``2_route`` routes the 206 changed nets, and ``3_repair`` found nothing to repair on the extracted wires.
+- ``4_spares`` places the spare cells (below) and routes their tie nets.
+- ``12_shift_eco``, the release flow's scan-shift hold stage, found both corners above the margin and changed nothing.
+- ``13_final`` writes the final database, its netlist, and the frozen table with the 48 removed cells and their reason.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout holds 52 groups of 16 spare cells: 48 on a regular grid of 4 columns by 12 rows over the standard-cell rows, and 4 at the inner grid points nearest the centre of the control and handshake cells, which lies at (29.7, 165.5) um. Each cell stands on the free sites nearest its group's point, so a group spreads over a few rows. Every group holds the cells below, all of the regular threshold flavor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Cell
+     - Per group
+     - Names
+   * - ``SDFHx1`` scan flop
+     - 2
+     - ``spare_gNN_flop_0``, ``_1``
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - ``spare_gNN_nand2_K``, ``spare_gNN_nor2_K``
+   * - ``AOI22x1``, ``OAI22x1``, ``XOR2x2``
+     - 1 each
+     - ``spare_gNN_aoi22_0``, ``spare_gNN_oai22_0``, ``spare_gNN_xor2_0``
+   * - ``INVx1``
+     - 4
+     - ``spare_gNN_inv_0`` to ``_3``
+   * - ``BUFx2``
+     - 1
+     - ``spare_gNN_buf_0``
+   * - ``TIELOx1``
+     - 2
+     - ``spare_gNN_tielo_0``, ``_1``, driving the nets ``spare_gNN_tie0_0`` and ``_1``
+
+That is 832 cells and 97.0 um2, 0.18 points of the core. The 32 inputs of a group, the flops' clock, data, scan data and scan enable pins among them, are shared by its two tie cells, 16 each, and every output is open. The spares therefore do not switch, are no clock sinks and are on no scan chain. The gates and tie cells are dont_touch, the flops are not, because the clock tree tools refuse a dont_touch flop. ``make r13-spares`` runs ``scripts/check_spares.py`` on the final DEF, which lists each group with its place, counts the spares by cell and checks the ties and open outputs, and ``tests/spares/run.sh`` shows it failing on five kinds of damage.
+
+The spare flops have no counterpart in synthesis and no clock. Before they went into the layout, the same spare stage was run on a copy of release 1.2's final database and judged as below (spare trial, ``runs/19-release-1-3-layout.rst``). No check needed a setting for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 36
+
+   * - Check
+     - How it treats the spare flops
+     - Result on the trial
+   * - Sign-off ``equiv`` and ``rtl``
+     - They compare outputs and the next state of registers from matching start states. The spare flops drive nothing, so no compared point depends on them
+     - Both passed with no open point; ``rtl`` rests on random runs for 1,216 points of the release logic
+   * - The project's two-step proof
+     - The layout step pairs registers one to one and reports those without a counterpart. ``tools/eqcheck/run.sh`` accepts unpaired registers only in the layout, and only as many as it holds spare flops
+     - 8,812 registers paired, 104 unpaired in the layout, equal
+   * - Sign-off ``structure``
+     - Tied inputs are driven and open outputs are no nets, so there is no undriven net, loop or unread input to list
+     - Passed with the release 1.2 list alone
+   * - Sign-off ``constrained`` and ``slack``
+     - The tie cells hold the clock pins at a constant, and the flops start and end no timed path. The router's own ``check_setup`` lists the 104 clock pins as unclocked register pins, which the sign-off check did not report
+     - Passed, setup +32.2 ps and hold +15.9 ps as on release 1.2
+   * - CI's unconstrained-endpoint check (``flow/placement_checks.tcl``)
+     - ``check_setup -unconstrained_endpoints`` lists no spare pin. CI runs it on release 1.2's placement, which has no spares, and the check was run on the trial's database by hand
+     - No spare endpoint among the 8 listed, which are scan data inputs that the check leaves out
+   * - Sign-off ``frozen``
+     - The placement keep compares the release cells and leaves fill out
+     - Passed, 832 cells added, none moved or removed
+
+A metal-only fix uses the spares as described in :doc:`integration` (Spare cells).
+
+Clocks of release 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+The two new ``clk_dsp`` flops, the command sequence bit and the held sequence bit, hang on the control gate behind new leaf buffers and arrive at 276.2 and 292.4 ps, and the three new ``clk_fab`` flops at 115.2 to 116.3 ps, which makes them the earliest ``clk_fab`` sinks by about 9 ps. Every other sink keeps release 1.2's tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2 (LP-G, run 15)
+     - Release 1.3 (R13-B, run 17)
+   * - Region latencies, sign-off's slow parasitics, no derate
+     - 270.6 to 306.0 ps
+     - 270.9 to 306.2 ps
+   * - Insertion with derate, skew
+     - 321.3 ps, 37.1 ps
+     - 321.5 ps, 37.1 ps
+   * - Gated share of ``clk_dsp`` flops (regional gates)
+     - 99.8% of 7,017
+     - 99.8% of 7,019
+   * - Worst gate enable setup, propagated clocks
+     - 91.2 ps (the skid group gate)
+     - 91.2 ps (the skid group gate)
+   * - SLVT share of cells
+     - 13.7%
+     - 13.5%
+   * - Scan chains 0 to 7
+     - 
+     - 1,193, 567, 1,169, 1,171, 1,169, 1,169, 1,169, 1,168
+
+The latencies of release 1.3 from ``scripts/clock_latencies.tcl`` on the final database and the parasitics of sign-off run 17 (min, mean and max in ps, without derate):
+
+.. code-block:: text
+
+   point                                pins   slow min  mean    max    fast min  mean    max
+   clk_dsp capture registers            1370    282.4   292.0   303.1    170.5   175.7   180.5
+   clk_dsp capture SRAM clock pins        10    284.9   297.6   306.2    176.2   184.0   193.2
+   clk_dsp filters registers            1105    280.4   285.3   288.1    165.3   169.6   172.3
+   clk_dsp filters SRAM clock pins         1    288.6   288.6   288.6    171.6   171.6   171.6
+   clk_dsp detector registers           3179    284.0   290.1   295.7    171.2   178.1   184.3
+   clk_dsp output registers              766    270.9   289.3   298.3    165.6   177.3   182.9
+   clk_dsp output SRAM clock pins          5    276.5   295.3   303.3    168.2   181.2   187.9
+   clk_dsp control registers             584    273.9   294.0   301.9    161.0   172.5   178.4
+   clk_dsp ungated registers              15    288.1   289.7   290.2    167.5   169.1   169.5
+   clk_dsp LLR port registers            435    271.2   293.1   298.3    166.0   179.3   182.9
+   clk_dsp LLR ready gate clock pins       1    197.5   197.5   197.5    124.1   124.1   124.1
+   clk_fe registers and macros          1196    110.7   112.4   114.0     68.7    70.4    73.3
+   clk_fab registers and macros          570    115.2   124.3   125.7     77.1    82.6    84.2
+
+The earliest of release 1.2's LLR port registers, at 197.3 ps, is no register. It is the clock pin of the output buffer's skid group gate (``u_output_buffer.u_group_gate_skid.u_icg``), whose enable ``llr_ready`` drives, so the latency script took it with the cells in ``llr_ready``'s fanout. Like every gate, it stands ahead of the tree of the registers that it clocks. Its enable is timed against its own early edge: on release 1.3's layout, which keeps that gate and its fan-in, the path from ``llr_ready``, whose input delay counts from the mean arrival at the port registers (295.1 ps), has 123.3 ps of setup slack at the slow corner without derate, and the worst path from ``llr_ready`` to a register (``output_pending``) has 79.1 ps. The decoder's tree therefore balances against the port registers alone, 271.2 to 298.3 ps with a mean of 293.1 ps at the slow corner, and the script now gives the gate's clock pin a row of its own.
+
+The release 1.3 figures come from ``make r13-checks`` on the final database with the parasitics of sign-off run 17: the clock-figure script, the latency script, the SLVT script, and the floorplan and scan check (23 passed, the starting utilization of release 1.2's scan netlist open). The layout picture of release 1.3 is ``doc/layout_release_1_3.png`` (``make r13-image``), in which the spare groups show as small grey clusters.

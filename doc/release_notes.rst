@@ -1,6 +1,52 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of Blesbok-ITR makes STATUS current when an accepted COMMAND write ends, as the interface has always said, and adds spare cells so that later fixes can be made in the metal layers alone. It is built as a functional ECO on the routed layout of release 1.2 and is delivered as a fourth set of views (:doc:`integration`, Views).
+
+What is new
+~~~~~~~~~~~
+
+The engine's live status carries a command sequence bit that flips as the engine acts on an accepted command, and a status report copies it with the rest of the status. An accepted COMMAND write ends OKAY only once the fab side has taken a report with the new bit and the acknowledge has fallen, so STATUS, IRQ_STATUS and the acquisition registers show the command's effect in the next transfer (:doc:`specification`, Command completion). After a reset of either side the engine sends one report, whatever its status, and the first COMMAND waits for it. A COMMAND write now waits at most 19 ``clk_fab`` cycles at the nominal clocks, or 22 right after a refused command, and the testbench measured at most 12 (sign-off run 17). A COMMAND write that waits while the engine is reset ends with ERROR, as before.
+
+The layout holds 52 groups of 16 spare cells (two scan flops, eleven gates, a buffer and two tie-low cells each), 832 cells and 97.0 um2 in all, with every input tied and every output open (:doc:`physical`, Spare cells).
+
+What is unchanged
+~~~~~~~~~~~~~~~~~
+
+The ports, registers (ID 0x4254_0002 included, so software cannot tell release 1.3 from releases 1.1 and 1.2 by it), reset values, datapath, loop latency, LLR format, the replay's cycle count and the power measures are those of release 1.2. So are the outline, the pins and pin order and shapes, the M8 and M9 straps, the macros, the clock trunk and gate cluster, and the place and size of every release 1.2 cell that the fix does not replace, which the sign-off's frozen table holds.
+
+One requirement on the SoC is new: hold ``rst_fab_n`` low for at least 3 ``clk_fab`` cycles and 6 ``clk_dsp`` cycles (:doc:`integration`, Resets).
+
+How it was built
+~~~~~~~~~~~~~~~~
+
+The RTL and testbench changes are patches, ``r13/rtl.patch`` and ``r13/tb.patch``, which make applies after release 1.2's to a copy. The patched RTL is synthesized with release 1.2's operator choices, and the cone comparison of release 1.1's ECO rebuilds the 21 endpoints that changed, with 5 new flops and 126 new gates. Scripted stages on release 1.2's routed database then add the fix, route the changed nets, repair timing with new cells only (nothing needed it), place the spare cells, check hold in scan shift and write the final database (:doc:`physical`, Release 1.3). The layout is proved in two steps, the patched synthesis against the patched RTL and then the layout against that synthesis register by register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Where
+   * - RTL and testbench changes
+     - ``r13/rtl.patch``, ``r13/tb.patch``, with the file list in ``r13/design.json``
+   * - ECO stages
+     - ``r13/r13.mk``, ``r13/final.tcl``, ``eco/spares.tcl`` and release 1.1's ECO scripts in ``eco/``
+   * - Spare check
+     - ``scripts/check_spares.py`` (``make r13-spares``)
+   * - Hand-off views: abstract LEF, slow and fast Liberty models, standalone SDC for each mode
+     - ``views/release_1_3/``
+   * - GDS, routed netlist, SPEF for each corner
+     - built by ``make r13-views`` into ``build/r13/views``
+
+Known limits
+~~~~~~~~~~~~
+
+The order in which a command's report and the fall of its acknowledge reach the fab side does not matter for the fix, but the testbench cannot show a design without the fix failing, because in simulation both arrive together (:doc:`verification`, Release 1.3). The rule on the ``rst_fab_n`` pulse rests on the synchronizers' delays and is not checked by the block. The testbench's flush test catches a two-cycle flush with no cycle to spare. Releases 1.0 to 1.2 keep their behaviour, in which STATUS can show the state from before an accepted command for a few ``clk_fab`` cycles after the write ends. The open items of release 1.2, its starting utilization among them, hold for release 1.3 as well.
+
 Release 1.2
 -----------
 

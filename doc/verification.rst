@@ -165,7 +165,7 @@ The twelve runs take 7.9 s in Verilator. The model's sweep over 513 sectors is t
 
 In the sign-off's mutant draw on release 1.1, the bench first left eight survivors. Three are now caught: the estimator's mean table for a three-word window (the ``acq_p30_w3`` replay), the capture region stopping during its tail (CAPTURE_DONE raised again after a short sector, which release 1.0 could not show), and the reported period latched in every cycle (ACQ_FREQ read with a period but without VALID). Five are argued unobservable, as in release 1.0: ``cfg_lms_enable`` without its reset (START copies it before any use), the capture gate's test enable stuck at 1 (power only), the coefficient write data loaded in every cycle, ``report_hold`` without its state term (a report one cycle earlier), and the FIFO read word loaded in every cycle, which is used only in cycles with a valid word, after a pop that loads the same word either way. These five verdicts come from reading the RTL and were not simulated.
 
-The bench found that STATUS can still show the state before an accepted START right after the COMMAND write ends OKAY, for a few cycles, where the interface says that STATUS is current when the write ends. It happens in release 1.0 too. The bench of releases 1.1 and 1.2 therefore requires STATUS to show the change only within the 16 cycles in which it follows the engine, and the item stays listed in ``signoff/pending`` for releases 1.0 to 1.2. The cause is that the answer waits for a report already in flight but not for the report of the command's own effect. Release 1.3 removes the cause, and its bench reads STATUS in the first ``clk_fab`` cycle after every COMMAND write that ends OKAY, with no tolerance.
+The bench found that STATUS can still show the state before an accepted START right after the COMMAND write ends OKAY, for a few cycles, where the interface says that STATUS is current when the write ends. It happens in release 1.0 too. The bench of releases 1.1 and 1.2 therefore requires STATUS to show the change only within the 16 cycles in which it follows the engine. The item stood in ``signoff/pending`` until release 1.3's bench passed on its RTL and, in sign-off's gate simulation, on its synthesized and final netlists (sign-off run 17); it remains a known limit of releases 1.0 to 1.2 (:doc:`release_notes`). The cause is that the answer waits for a report already in flight but not for the report of the command's own effect. Release 1.3 removes the cause, and its bench reads STATUS in the first ``clk_fab`` cycle after every COMMAND write that ends OKAY, with no tolerance.
 
 Release 1.2
 -----------
@@ -190,3 +190,33 @@ Each check was seen to fail on a bad copy. A bank enable flop fed with the chip 
 The first group gate of the estimator did not cover the FIFO reads during an ``rst_fe_n``, so the reset run failed its assertion 75 times on one seed. The estimator's correlation half sums and window counter (42 flops) were moved back to the capture clock.
 
 In the sign-off's mutant draw on release 1.2 the bench catches 27 of 30 and 17 of 20 control mutants. Two survivors lie in the restructured logic: the estimator's multiplier decode (mutant 0) and ``copy_settings`` stuck at 1 in the LMS step shadow (mutant 104), which reloads the shadow at every command instead of only at START. The mutants are drawn on a netlist that carries no assertion, so a better assertion cannot catch them, and they stay listed as survivors.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the bench through ``r13/tb.patch``, applied after release 1.1's patch, and ``r13/design.json`` names the patched sources in ``build/r13/src`` (``make r13-src``) for ``signoff/blesbok_itr_r13.toml``. Every COMMAND write of every test now goes out with reads of STATUS, IRQ_STATUS, ACQ_FREQ, ACQ_PHASE and LLR_WORDS in the transfers right behind it, with no idle cycle, and an accepted write is judged by the STATUS of the first of them against what the specification says the command fixes (Command completion). The same holds with ``clk_dsp`` at 20 ns. Each wait is held to the interface's bounds of 19 ``clk_fab`` cycles at nominal clocks and 22 right after a refused command, or 116 and 142 at 20 ns, with the engine's first report after a reset added for the first COMMAND after it. Three tests are new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Test
+     - What it shows
+   * - ``command_status``
+     - Back-to-back commands with no idle cycle, refused ones among them (ARM then ABORT, ARM, ARM, CLEAR, a refused START then ARM, a malformed value). START 6 to 8 cycles after a sector's last word, retried until accepted, with CAPTURE_DONE in the IRQ_STATUS read right behind it. CLEAR and ARM retried from the START of a replay on, so that an accepted one meets the report of the replay's end in flight (finding S1): REPLAY_DONE and LLR_WORDS must come with the command's own STATUS. A new LMS step written during a replay and three refused commands, which must not copy it. The same commands with ``clk_dsp`` at 20 ns
+   * - ``command_resets``
+     - ``rst_dsp_n`` alone while idle, with ARMs and STATUS reads queued into the first cycles after it: an ARM is refused while STATUS shows ENGINE_RESET and accepted in the first cycle in which it does not. ``rst_dsp_n`` at every cycle of a waiting ARM, which must end ERROR unless it had already ended. ``rst_fab_n`` alone while idle and while armed, with ARM or CLEAR in the first cycle after it. ``rst_fab_n`` at every cycle of a waiting ARM, with a CLEAR behind it whose STATUS must show whether the cut ARM acted (finding S2)
+   * - ``arm_flush``
+     - With ``clk_dsp`` at 20 ns, re-ARMs, which do not flush, each with a sector start sent K cycles after the write begins, find the first K that the engine keeps. An ARM from idle must then drop a start at K + 3, inside the four-cycle flush, and keep one at K + 6
+   * - Changed checks
+     - The ARM write across ``rst_dsp_n`` in ``reset_dsp`` must end ERROR. The sector start inside the ARM flush of ``backpressure`` is sent during the ARM write, since the write now ends after the flush. START's FALLBACK bit read right behind it must match ACQ_PHASE after the replay
+
+The RTL assertion ``report_word_held`` checks in every run that the held status word does not change while the report request is high. The four-state reset run (``make r13-reset-sim``) also makes the five sequence flops unknown, resets each domain alone and writes ABORT at once, which must end OKAY with every sequence flop known.
+
+On the release 1.3 RTL the bench passed all twelve runs. In sign-off run 17 the longest COMMAND waits that it measured were 12 ``clk_fab`` cycles at nominal clocks and 12 right after a refused command, against bounds of 19 and 22, and 76 and 89 with ``clk_dsp`` at 20 ns, against 116 and 142. The first COMMAND after a reset waited at most 20 cycles at nominal clocks (``command_resets``) and 80 with ``clk_dsp`` at 20 ns. The specification's figure of about 14 cycles without a report in flight is an estimate from the synchronizers' worst cases, and the bench's common case is 10 to 11.
+
+Each new check was seen to fail on a bad input. The patched bench on release 1.2's RTL failed every run at the STATUS check after the first ARM (STATUS 0x40 right after COMMAND 0x1, expected ARMED). A copy of the status handshake whose held sequence bit follows the live bit while the report request is high, behind a gate held open for it, failed ``report_word_held`` in the ``acq_capture`` run, and with the gate left as it is, the gate assertion ``report_gate_open`` failed first. The reset run with the sequence bit's reset removed failed both seeds, because the first replay hung before its sequence phase was reached. The flush test fails on mutant 102 (below).
+
+The bench does not show finding S1's failing design. A copy in which the sequence bit flips inside the held word as the engine acts passed all twelve runs. In this design the report that carries a command's effect starts in the ``clk_dsp`` cycle in which the command handshake returns to idle, so in simulation it reached the fab side in time for the STATUS read behind every write, since the write also waits for the fall of the acknowledge, which leaves the engine in the same cycle. That order rests on the two synchronizers resolving alike, which silicon does not promise, so the fix is held by ``report_word_held`` and not by the bench.
+
+In the sign-off's mutant draw on release 1.3 the bench catches 26 of 30 and 18 of 20 control mutants. Release 1.2's survivor ``copy_settings`` stuck at 1 in the LMS step shadow is caught by ``command_status``, and the ARM flush cut to two cycles (mutant 102), which release 1.2's bench caught by the write's end and the longer write no longer does, by ``arm_flush``. That test catches it with no cycle to spare: the mutant keeps the start at exactly K + 3. Two survivors are argued unobservable at the ports from the RTL, without a proof. The estimator's multiplier decode (mutant 0) lets the idle state load the multiplier, which every multiply reloads at its step 0 before any use. ``start_accepted`` stuck at 0 (mutant 13) never locks the coefficient window from START to the next report, but the write of an accepted START now ends only after a report that shows REPLAYING, which locks it by itself, and the bus is stalled until then. Mutants 91 and 98 are release 1.0's survivors 91 and 95 in this draw's numbering, argued above. Mutant 19 (the coefficient SRAM's read enable no longer masked by ``scan_mode``) changes nothing while ``scan_mode`` is low, as it is in every functional run. Mutant 29 (the capture gate's clock inverted at the gate cell) moves the capture region's edges by half a ``clk_dsp`` cycle, which a simulation without delays does not show. Neither of these two was proved or analysed further.

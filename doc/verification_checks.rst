@@ -39,6 +39,12 @@ Run the checks through make, which sets the tool commands and ``PLATFORM_DIR``. 
    * - ``lp-equiv-rtl``
      - the RTL-to-RTL job in ``tools/``
      - The RTL of ``lp/design.json`` and of ``eco/design.json``
+   * - ``r13-spares``
+     - ``scripts/check_spares.py``, tested by ``tests/spares/run.sh``
+     - A final DEF with spare cells
+   * - ``lp-area``
+     - ``scripts/area_by_unit.py``
+     - The scan-replaced DEF of each release (reports only)
    * - ``clock-latencies``
      - ``scripts/clock_latencies.tcl``
      - The final database and sign-off's SPEF of each corner (reports only)
@@ -49,6 +55,8 @@ Run the checks through make, which sets the tool commands and ``PLATFORM_DIR``. 
 For release 1.1, ``make signoff`` runs every one of these checks again on the ECO's final database in ``build/eco/flow/final`` and its views in ``build/eco/views``, with sign-off's parasitics of the release 1.1 run. The reset simulation reads the patched RTL (``DESIGN_JSON=eco/design.json``), the floorplan check reads the ECO's DEF as the placed DEF, and the equivalence job proves the ECO netlist in two steps (below). ``make eco-equiv`` and ``make eco-abstract-check`` run those two alone, and ``make eco-forced`` runs ``eco/find_forced.sh``, which proves the patch after its first stage and adds each endpoint that still differs to ``eco/forced_endpoints.txt``.
 
 For release 1.2, ``make lp-checks`` runs them on the final database in ``build/lp/flow/final`` and its views in ``build/lp/views``, with sign-off's parasitics of the release 1.2 run. The clock figures also judge the enable setup of every gate below the regional gates, the reset simulation adds its gated phases (below), the floorplan check reads release 1.2's own scan netlist and takes its starting utilization as open while ``lp_start_utilization`` stands in ``signoff/pending`` (``--listed utilization=lp_start_utilization``; a miss of a listed item without its row fails as before), and ``make lp-equiv-rtl`` and ``make lp-power-split`` run as well.
+
+For release 1.3, ``make r13-checks`` runs them on the ECO's final database in ``build/r13/flow/final`` and its views in ``build/r13/views``, with sign-off's parasitics of the release 1.3 run, as for release 1.2, and adds the spare check. The floorplan check reads release 1.2's scan netlist, from which the ECO starts, with the same listed utilization, and leaves the 104 spare flops out of the scan coverage, but fails if one of them is on a chain. The two-step proof accepts unpaired registers in the layout only as the spare flops. The latency table gives the clock pin of a gate whose enable ``llr_ready`` drives (the output buffer's skid gate) a row of its own, apart from the LLR port registers. The reset simulation also makes the five command sequence flops unknown and resets each domain alone (``make r13-reset-sim``).
 
 Power split
 -----------

@@ -44,3 +44,19 @@ blesbok_itr-lp,setup_slack_ns,0.032174
 blesbok_itr-lp,synth_cells,49443
 blesbok_itr-lp,timed_endpoints,39914
 blesbok_itr-lp,wire_length_um,621729
+blesbok_itr-r13,bench_acq_sweep_failures,0
+blesbok_itr-r13,bench_replay_cycles,41025
+blesbok_itr-r13,cell_area_um2,8418.21
+blesbok_itr-r13,core_area_um2,24039
+blesbok_itr-r13,die_area_um2,55549.4
+blesbok_itr-r13,excepted_endpoints,2588
+blesbok_itr-r13,exceptions,20
+blesbok_itr-r13,hold_slack_ns,0.015992
+blesbok_itr-r13,logic_power_mw,17.506
+blesbok_itr-r13,max_delays_ns,18.221
+blesbok_itr-r13,period_ns,0.888
+blesbok_itr-r13,power_mw,99.3622
+blesbok_itr-r13,setup_slack_ns,0.032316
+blesbok_itr-r13,synth_cells,49554
+blesbok_itr-r13,timed_endpoints,39934
+blesbok_itr-r13,wire_length_um,624087

@@ -126,6 +126,13 @@ Each row is one whole run of the sign-off command on a routed snapshot of the la
      - 1.31%
      - PASS
      - none
+   * - :ref:`signoff-17`
+     - working build of bc6f434, release 1.3 (R13-B), ``--record``
+     - +32.3 ps
+     - +16.0 ps (func), +16.0 ps (shift)
+     - 1.31%
+     - PASS
+     - none
 
 .. _signoff-01:
 
@@ -533,3 +540,24 @@ On the build of run 15, ``signoff run signoff/blesbok_itr_lp.toml --release`` (w
    SIGNOFF PASS blesbok_itr-lp: 31 passed; not applicable: antenna, levels, faults
 
 Its figures are those of run 15. The commit that runs 15 and 16 built, 5bb6bcb, is tagged ``release-1.2``. The project's own open items (the model sweep's two misses, the acquisition range without a preload, STATUS after a command, and release 1.2's starting utilization) have keys of their own in ``signoff/pending`` and are not sign-off items.
+
+.. _signoff-17:
+
+Run 17: release 1.3 on the working build
+----------------------------------------
+
+This run judged release 1.3's ECO layout (run R13-B: the RTL of 2bc2a72, the testbench of 9ffdfd8, the ECO stages of bc6f434) under ``signoff/blesbok_itr_r13.toml`` with ``--record``, in 51 minutes. The configuration includes the locked limits and the frozen table that the ECO's final stage wrote against release 1.2's final layout.
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 437 s
+   PASS  gatesim      24 of 24 items passed, 2277 s
+   PASS  mutants      2 of 2 items passed, 3042 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_replay_cycles=41025 bench_acq_sweep_failures=0 synth_cells=49554 die_area_um2=55549 core_area_um2=24039 cell_area_um2=8418.2 wire_length_um=6.2409e+05 power_mw=99.362 period_ns=0.888 setup_slack_ns=0.032316 hold_slack_ns=0.015992 timed_endpoints=39934 exceptions=20 excepted_endpoints=2588 max_delays_ns=18.221 logic_power_mw=17.506
+   SIGNOFF PASS blesbok_itr-r13: 30 passed; not applicable: antenna, levels, faults, record
+
+The frozen table held the ports, placement, pins, pin order, outline and the M8 and M9 layers to release 1.2's final layout, with the 48 removed cells listed: 989 cells added, 48 removed, none resized or moved, 606 nets rerouted. The goals held: ``cells_added`` 989 against at most 1,094, ``power_mw`` 99.36 against at most 105 and ``logic_power_mw`` 17.51 against at most 19.14. Setup slack was +32.3 ps at the slow corner, hold +16.0 ps at the fast corner in both modes, the static drop 1.31% (9.2 mV), lines 98.1% and branches 97.1%, and the mutant draw caught 26 of 30 and 18 of 20. The gate simulation ran all twelve bench runs on the synthesized and the final netlist, so the STATUS checks after every accepted COMMAND passed on the RTL and on both netlists, and ``status_after_command`` left ``signoff/pending``.
+
+``make r13-checks`` on the same database passed every project check except the floorplan check, which counted the 104 spare flops as scan flops off the chains, and the power split, which ran before the sign-off had written its report. With the spares left out of the scan coverage (0e1ec7f) the floorplan check passed 23 items with the utilization of release 1.2's scan netlist open, and the power split then passed: the fifteen SRAM clock pins at 0.543 mW against at most 1 mW. The other checks: every ``clk_dsp`` sink 270.9 to 306.2 ps, skew 37.1 ps, insertion 321.5 ps, every gate enable met (91.2 ps or more), the SLVT share 13.5%, the spare check, the scan shift through all eight chains, the reset run (2 of 2, with the sequence flops), the two-step equivalence (8,817 registers paired, the 104 spare flops unpaired in the layout) and the timing models against the block.
