@@ -27,7 +27,7 @@ Views
    * - ``blesbok_itr_func.sdc``, ``blesbok_itr_shift.sdc``
      - Standalone constraints of each mode
 
-GDS, netlist and SPEF are built by ``make views`` and ``make eco-views`` and are not committed.
+GDS, netlist and SPEF are built by each release's views target (``make views``, ``make eco-views``, ``make lp-views`` and ``make r13-views``) and are not committed.
 
 Placement
 ---------
@@ -130,7 +130,7 @@ In release 1.0, and in release 1.1 with ACQ_CTRL = 0, the replay starts from FRE
 Test
 ----
 
-Hold ``scan_en`` and ``scan_mode`` low in functional mode. In shift mode, drive them high and shift eight chains through ``scan_in[7:0]`` and ``scan_out[7:0]``: chain 0 on ``clk_fe``, chain 1 on ``clk_fab`` and chains 2 to 7 on ``clk_dsp``. Scan mode holds every synchronized reset inactive and every SRAM disabled. Release 1.1 has the same eight chains, with its new registers stitched into the chains of their clock, so the chain lengths of the two releases differ.
+Hold ``scan_en`` and ``scan_mode`` low in functional mode. In shift mode, drive them high and shift eight chains through ``scan_in[7:0]`` and ``scan_out[7:0]``: chain 0 on ``clk_fe``, chain 1 on ``clk_fab`` and chains 2 to 7 on ``clk_dsp``. Scan mode holds every synchronized reset inactive and every SRAM disabled. Release 1.1 has the same eight chains, with its new registers stitched into the chains of their clock, so the chain lengths of the two releases differ. Releases 1.2 and 1.3 have the same eight chains too. Release 1.3's five new registers are stitched into the chains of their clock, and its 104 spare flops are on no chain.
 
 Spare cells
 -----------

@@ -133,6 +133,13 @@ Each row is one whole run of the sign-off command on a routed snapshot of the la
      - 1.31%
      - PASS
      - none
+   * - :ref:`signoff-18`
+     - 3d3bcbb, clean checkout, four releases
+     - +19.6 / +19.6 / +32.2 / +32.3 ps
+     - +9.9 / +10.0 / +15.9 / +16.0 ps (func), +7.5 / +8.0 / +16.8 / +16.0 ps (shift)
+     - 1.57% / 1.58% / 1.31% / 1.31%
+     - PASS, PASS, PASS, PASS
+     - none
 
 .. _signoff-01:
 
@@ -561,3 +568,22 @@ This run judged release 1.3's ECO layout (run R13-B: the RTL of 2bc2a72, the tes
 The frozen table held the ports, placement, pins, pin order, outline and the M8 and M9 layers to release 1.2's final layout, with the 48 removed cells listed: 989 cells added, 48 removed, none resized or moved, 606 nets rerouted. The goals held: ``cells_added`` 989 against at most 1,094, ``power_mw`` 99.36 against at most 105 and ``logic_power_mw`` 17.51 against at most 19.14. Setup slack was +32.3 ps at the slow corner, hold +16.0 ps at the fast corner in both modes, the static drop 1.31% (9.2 mV), lines 98.1% and branches 97.1%, and the mutant draw caught 26 of 30 and 18 of 20. The gate simulation ran all twelve bench runs on the synthesized and the final netlist, so the STATUS checks after every accepted COMMAND passed on the RTL and on both netlists, and ``status_after_command`` left ``signoff/pending``.
 
 ``make r13-checks`` on the same database passed every project check except the floorplan check, which counted the 104 spare flops as scan flops off the chains, and the power split, which ran before the sign-off had written its report. With the spares left out of the scan coverage (0e1ec7f) the floorplan check passed 23 items with the utilization of release 1.2's scan netlist open, and the power split then passed: the fifteen SRAM clock pins at 0.543 mW against at most 1 mW. The other checks: every ``clk_dsp`` sink 270.9 to 306.2 ps, skew 37.1 ps, insertion 321.5 ps, every gate enable met (91.2 ps or more), the SLVT share 13.5%, the spare check, the scan shift through all eight chains, the reset run (2 of 2, with the sequence flops), the two-step equivalence (8,817 registers paired, the 104 spare flops unpaired in the layout) and the timing models against the block.
+
+.. _signoff-18:
+
+Run 18: all four releases from a clean checkout
+-----------------------------------------------
+
+This run cloned commit 3d3bcbb beside the locked limits into an empty folder, made ``build`` a link to an empty folder outside it and ran ``make signoff``, which built the four releases, ran each release's whole sign-off and every project check, in 213 minutes with make's exit status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS blesbok_itr: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS blesbok_itr-eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS blesbok_itr-lp: 31 passed; not applicable: antenna, levels, faults
+   PASS  frozen       8 of 8 items passed, 289 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS blesbok_itr-r13: 31 passed; not applicable: antenna, levels, faults
+
+The rebuilt check held every release's committed views to the rebuilt ones, and release 1.3's frozen table to the one that its final stage wrote. Release 1.2's final DEF came out byte for byte equal to the working build's (sha256 7e1c13a7...bdc3df), whose views equal those of run 15, and release 1.3's to that of run R13-B, which run 17 judged (ce6623cf...e48e3e). Releases 1.0 to 1.2 passed with the figures of run 15, and release 1.3 with those of run 17, which its record check compared (18 of 18). The project checks passed on every layout; on release 1.3's: every ``clk_dsp`` sink within the band (insertion 321.5 ps, skew 37.1 ps), 99.8% of 7,019 flops gated, SLVT 13.5%, the floorplan and scan check (23 passed, the starting utilization of release 1.2's scan netlist open), the spare check, the scan shift through all eight chains, the reset run with the sequence flops (2 of 2), the two-step equivalence (8,817 registers paired, the 104 spare flops unpaired in the layout; release 1.1's layout step paired 8,771 with none unpaired), the timing models, and the power split with the fifteen SRAM clock pins at 0.543 mW. Commit 3d3bcbb is tagged ``release-1.3``.
