@@ -4,7 +4,7 @@ Release notes
 Release 1.3
 -----------
 
-Release 1.3 of Blesbok-ITR makes STATUS current when an accepted COMMAND write ends, as the interface has always said, and adds spare cells so that later fixes can be made in the metal layers alone. It is built as a functional ECO on the routed layout of release 1.2 and is delivered as a fourth set of views (:doc:`integration`, Views). It is the commit tagged ``release-1.3`` (3d3bcbb), whose clean checkout built the layout of ECO run R13-B and passed sign-off in sign-off run 18 (SIGNOFF PASS for all four releases). The sign-off status of every release is in the README.
+Release 1.3 of Blesbok-ITR makes STATUS current when an accepted COMMAND write ends, as the interface has always said, and adds spare cells so that later fixes can be made in the metal layers alone. It is built as a functional ECO on the routed layout of release 1.2 and is delivered as a fourth set of views (:doc:`integration`, Views). It is the commit tagged ``release-1.3`` (3d3bcbb), whose clean checkout built the layout of ECO run R13-B and passed sign-off in sign-off run 18 (SIGNOFF PASS for all four releases) and the release run of the same build, sign-off run 19 (``--release``, SIGNOFF PASS). The sign-off status of every release is in the README.
 
 What is new
 ~~~~~~~~~~~

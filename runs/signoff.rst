@@ -140,6 +140,13 @@ Each row is one whole run of the sign-off command on a routed snapshot of the la
      - 1.57% / 1.58% / 1.31% / 1.31%
      - PASS, PASS, PASS, PASS
      - none
+   * - :ref:`signoff-19`
+     - same build as run 18, release 1.3, ``--release``
+     - +32.3 ps
+     - +16.0 ps (func), +16.0 ps (shift)
+     - 1.31%
+     - PASS
+     - none
 
 .. _signoff-01:
 
@@ -587,3 +594,20 @@ This run cloned commit 3d3bcbb beside the locked limits into an empty folder, ma
    SIGNOFF PASS blesbok_itr-r13: 31 passed; not applicable: antenna, levels, faults
 
 The rebuilt check held every release's committed views to the rebuilt ones, and release 1.3's frozen table to the one that its final stage wrote. Release 1.2's final DEF came out byte for byte equal to the working build's (sha256 7e1c13a7...bdc3df), whose views equal those of run 15, and release 1.3's to that of run R13-B, which run 17 judged (ce6623cf...e48e3e). Releases 1.0 to 1.2 passed with the figures of run 15, and release 1.3 with those of run 17, which its record check compared (18 of 18). The project checks passed on every layout; on release 1.3's: every ``clk_dsp`` sink within the band (insertion 321.5 ps, skew 37.1 ps), 99.8% of 7,019 flops gated, SLVT 13.5%, the floorplan and scan check (23 passed, the starting utilization of release 1.2's scan netlist open), the spare check, the scan shift through all eight chains, the reset run with the sequence flops (2 of 2), the two-step equivalence (8,817 registers paired, the 104 spare flops unpaired in the layout; release 1.1's layout step paired 8,771 with none unpaired), the timing models, and the power split with the fifteen SRAM clock pins at 0.543 mW. Commit 3d3bcbb is tagged ``release-1.3``.
+
+.. _signoff-19:
+
+Run 19: release 1.3, the release run
+------------------------------------
+
+On the build of run 18, ``signoff run signoff/blesbok_itr_r13.toml --release`` (with its own out folder) ran every check again under the release bars, in 41 minutes:
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  mutants      2 of 2 items passed, 2428 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS blesbok_itr-r13: 31 passed; not applicable: antenna, levels, faults
+
+Its figures are those of runs 17 and 18. The commit that runs 18 and 19 built, 3d3bcbb, is tagged ``release-1.3``.
