@@ -5,6 +5,7 @@ include flow/flow.mk
 include eco/eco.mk
 include lp/lp.mk
 include r13/r13.mk
+include r14/r14.mk
 
 SIGNOFF_CONFIG = signoff/blesbok_itr.toml
 DESIGN_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files']))")

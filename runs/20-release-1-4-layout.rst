@@ -1,0 +1,145 @@
+Release 1.4 layout
+==================
+
+Release 1.4 is a new layout of release 1.3's RTL, unchanged, on the fixed outline, with the 52 spare groups of release 1.3 placed before global placement. Its starting utilization must come back from about 54.2% to between 52.0% and 53.0% of the core (53,504 um2, with 21,301 um2 of macros), so the standard cells with their spares may take between 6,521 and 7,056 um2.
+
+Area record
+-----------
+
+``make r14-area`` takes release 1.3's patched RTL through the release flow's first five stages with release 1.2's synthesis settings (``build/area_1_3``) and splits the scan netlist with ``scripts/area_record.py``. Cells whose names carry no unit (the synthesized logic) are given the unit of the nearest register that they feed. The spares are release 1.3's 52 groups, as its final layout holds them.
+
+.. code-block:: text
+
+   unit                      flops  clock gates    logic  buffers  spares    total
+   u_trellis_detector        951.4          0.0   1624.6    168.6     0.0   2744.5
+   u_timing_loop             208.1          0.0    460.9     45.1     0.0    714.2
+   u_lms_equalizer           191.7          0.0    407.1     49.1     0.0    647.9
+   u_fe_sample_port          433.4          0.0    157.1      2.9     0.0    593.4
+   u_mmse_interpolator       206.0          0.0    283.0     37.4     0.0    526.3
+   u_output_buffer           219.1          2.2    147.5     29.1     0.0    397.9
+   u_preamble_estimator      165.2          0.3    192.5     23.5     0.0    381.5
+   u_register_file           196.1          0.0    108.4     19.2     0.0    323.7
+   u_capture_writer          155.3          0.3     65.6     20.9     0.0    242.0
+   u_command_handshake       129.5          0.3     63.9     30.5     0.0    224.2
+   u_capture_buffer           54.3          3.0    109.8      8.1     0.0    175.3
+   u_sample_fifo_read         54.3          0.3     92.0      6.1     0.0    152.7
+   u_replay_reader            70.3          0.0     67.7      9.8     0.0    147.8
+   u_llr_packer               60.1          0.0     31.2      8.7     0.0    100.0
+   u_status_handshake         53.6          0.3     21.4      1.7     0.0     77.0
+   other units and ties (18) 55.1          2.4     77.8     12.6     0.0    147.9
+   spare groups                0.0          0.0      0.0      0.0    97.0     97.0
+   all                      3203.4          8.9   3910.4    473.3    97.0   7693.2
+   area: 49,554 cells, 7,596.2 um2 without the spares (54.01%), 7,693.2 um2 with them (54.19%)
+
+The flops (8,780 scan flops at 0.365 um2) stay, since full scan stays. The recovery must come from the 4,393 um2 of logic, buffers and gates, and about 70% of it lies in the four critical units (detector, timing loop, equalizer, interpolator).
+
+Barred cell classes
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's synthesis bars the kit flow's stock list: every xp33, xp5 and xp67 size, the x1p5 sizes, and, for reasons of the design, the scan flops, clock gates, DFFHQx4, negative-edge flops, set-reset flops and latches. The script first priced a one-for-one swap of each cell in use for the narrowest barred cell of the same function and flavor, from the kit's LEF widths at a row height of 0.27 um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 12 56
+
+   * - Class
+     - Cells that could swap
+     - Saving at most (um2)
+     - Functions in use, and functions that exist only in this class
+   * - xp33
+     - 4,808
+     - 213.6
+     - AOI21, AOI22, INV, NAND2, NAND3, NOR2, NOR3, OAI21, OAI22; only here: A2O1A1I, O2A1O1I, AOI31/32/33, OAI31/32/33 and their three-level forms, AOI222, OAI222
+   * - xp5
+     - 5,371
+     - 231.6
+     - AOI21, AOI211, AOI22, AOI221, NAND2, OAI21, OAI22, XOR2, XNOR2; only here: HA, MAJI, OAI211, OAI221, AOI322, O2A1O1I
+   * - xp67
+     - 336
+     - 9.0
+     - INV, NAND2, NOR2; only here: AOI31, OAI31 and the HB delay buffers
+   * - xp2, xp25, xp75
+     - 0
+     - 0
+     - only here: NAND4, NOR4, NAND5, NOR5, A2O1A1O1I
+   * - x1p5
+     - 4
+     - 0.1
+     - NAND2, NOR2 (wider than x1; only a step between x1 and x2)
+   * - any class
+     - 6,618
+     - 267.9
+     - each cell at its narrowest barred size
+
+The small inverters are as wide as INVx1 and save nothing by a swap. A swap alone therefore recovers at most 268 um2, well short of the 637 um2 needed to reach 53.0%.
+
+The larger share is a change of form that only the inverting compound gates allow. Every register with a load enable or synchronous reset has a hold multiplexer ahead of D: in the release 1.2 settings an AO32x1 (0.432 um wide, 8,497 in the netlist), fed from QN through an INVx1 (0.162 um; 9,876 inverters in all). An OAI22xp33 (0.324 um) takes QN directly and needs neither the non-inverting gate nor the inverter, 0.270 um narrower per register, about 0.073 um2, or about 620 um2 over the 8,500 registers. Together with the swaps the classes are estimated at about 890 um2.
+
+Measures and where they act
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Measure
+     - Acts on
+     - Estimate (um2)
+     - Order
+   * - M1: allow the xp and x1p5 classes in synthesis and in the layout's repair
+     - scan netlist
+     - 890
+     - first
+   * - M2: area recovery in synthesis on paths with slack (higher effort or the area goal)
+     - scan netlist
+     - 60 to 110 (from the trial syntheses below)
+     - only if M1 leaves the start above 53.0%
+   * - M3: the layout's repair with the same cell list, buffering only where a load needs it
+     - placed layout only
+     - counted in the placed-area goal
+     - always
+
+Trial syntheses
+~~~~~~~~~~~~~~~
+
+Each class was then tried in synthesis on its own and together, with the scan netlist area computed from the LEF (every DFFHQNx at its scan twin's area) plus the 97.0 um2 of spares. These trials ran in a scratch folder with release 1.2's synthesis script and only the cell list or the effort changed; release 1.2's settings gave release 1.3's netlist again, byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 16 16
+
+   * - Trial
+     - Cells
+     - Scan netlist with spares (um2)
+     - Start
+   * - R14-S1: release 1.2's list
+     - 49,554
+     - 7,693.2
+     - 54.19%
+   * - R14-S2: xp33 allowed
+     - 48,197
+     - 6,867.9
+     - 52.65%
+   * - R14-S3: xp5 allowed
+     - 49,838
+     - 6,952.2
+     - 52.81%
+   * - R14-S4: every xp and x1p5 class allowed (M1)
+     - 48,022
+     - 6,815.7
+     - 52.55%
+   * - R14-S5: as S4, area goal (M2)
+     - 47,254
+     - 6,766.8
+     - 52.46%
+   * - R14-S6: as S4, high effort (M2)
+     - 46,367
+     - 6,706.4
+     - 52.35%
+
+M1 recovers 877.5 um2 against its estimate of about 890 um2; in R14-S4 the netlist holds 9,574 OAI22xp33, 3,626 INVxp33 and 828 INVxp67, and no AO32x1. It brings the start inside the window, so M2 is not taken, as the target asks. The high-effort and area-goal trials stay in this record as the next measures, if the layout's repair should lose the window.
+
+Placed area
+~~~~~~~~~~~
+
+Release 1.3's layout adds 725 um2 to its scan netlist and spares (8,418.2 um2 at sign-off run 17 against 7,693.2 um2): port, scan and clock buffers, repair and hold buffers. The narrower cells drive less, so the repair is expected to give some of M1 back on the critical units. The placed recovery is estimated at three quarters of M1's, 650 um2, which sets the goal on the placed cell area at 8,418.2 - 650 = 7,768.2 um2.
