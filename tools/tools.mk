@@ -1,7 +1,9 @@
 # Blesbok-ITR tool commands
 
 # Synthesis, layout, simulation and equivalence
-SYNTH_CMD ?= gatesyn tools/synth.tcl
+SYNTH_SCRIPT ?= tools/synth.tcl
+SYNTH_CMD ?= gatesyn $(SYNTH_SCRIPT)
+SYNTH_R14_SCRIPT = tools/synth_r14.tcl
 PNR_CMD ?= laypnr -exit
 SIM_CMD ?= poppy sim
 EQUIV_CMD ?= eqcheck --config
