@@ -8,13 +8,20 @@ FINAL_DIR = $(FLOW_DIR)/final
 VIEWS_DIR ?= build/views
 # The final stage takes the routed repair's database. Release 1.2's layout repairs scan-shift hold
 # after it, so its final stage takes that stage's database, whatever target runs the flow.
+# Release 1.4's layout does the same, and places its spare cells before global placement.
 LP_DIR ?= build/lp
-FINAL_FROM = $(if $(filter $(LP_DIR)/flow,$(FLOW_DIR)),12_shift_eco,12_eco)
+R14_DIR ?= build/r14
+FINAL_FROM = $(if $(filter $(LP_DIR)/flow $(R14_DIR)/flow,$(FLOW_DIR)),12_shift_eco,12_eco)
+PLACE_FROM = $(if $(filter $(R14_DIR)/flow,$(FLOW_DIR)),5_spares,5_scan_replace)
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-export PLATFORM_DIR FLOW_DIR
+# A release may take its own settings over the flow's (FLOW_SETTINGS), and place spare cells
+# from another layout (SPARE_SOURCE)
+FLOW_SETTINGS ?=
+SPARE_SOURCE ?=
+export PLATFORM_DIR FLOW_DIR FLOW_SETTINGS SPARE_SOURCE
 
-FLOW_SCRIPTS = flow/load.tcl flow/settings.tcl constraints/common.sdc constraints/func.sdc constraints/shift.sdc \
-    $(wildcard $(FLOW_HOOKS)/*.tcl)
+FLOW_SCRIPTS = flow/load.tcl flow/settings.tcl $(FLOW_SETTINGS) constraints/common.sdc constraints/func.sdc \
+    constraints/shift.sdc $(wildcard $(FLOW_HOOKS)/*.tcl)
 
 .PHONY: synth floorplan place cts route final gds image views FORCE
 
@@ -34,7 +41,7 @@ $(STAMP_DIR)/%.inputs: FORCE
 	@scripts/fingerprint $@ $(INPUTS_$*)
 
 # Synthesize at the slow corner
-INPUTS_synth = $(RTL_FILES) tools/synth.tcl constraints/common.sdc constraints/func.sdc
+INPUTS_synth = $(RTL_FILES) $(SYNTH_SCRIPT) $(FLOW_SETTINGS) constraints/common.sdc constraints/func.sdc
 $(SYNTH_DIR)/synth.v: $(STAMP_DIR)/synth.inputs
 	mkdir -p $(SYNTH_DIR)
 	env SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/func.sdc \
@@ -64,7 +71,9 @@ $(eval $(call stage_rule,2_macros,$(FLOW_DIR)/1_floorplan.odb,macros))
 $(eval $(call stage_rule,3_pins,$(FLOW_DIR)/2_macros.odb,pins))
 $(eval $(call stage_rule,4_power_grid,$(FLOW_DIR)/3_pins.odb,power_grid))
 $(eval $(call stage_rule,5_scan_replace,$(FLOW_DIR)/4_power_grid.odb,scan_replace))
-$(eval $(call stage_rule,6_place_global,$(FLOW_DIR)/5_scan_replace.odb,place_global))
+$(eval $(call stage_rule,5_spares,$(FLOW_DIR)/5_scan_replace.odb,spares))
+INPUTS_5_spares += $(SPARE_SOURCE)
+$(eval $(call stage_rule,6_place_global,$(FLOW_DIR)/$(PLACE_FROM).odb,place_global))
 INPUTS_6_place_global += flow/placement_checks.tcl
 $(eval $(call stage_rule,7_scan_stitch,$(FLOW_DIR)/6_place_global.odb,scan_stitch))
 $(eval $(call stage_rule,8_place_detail,$(FLOW_DIR)/7_scan_stitch.odb,place_detail))

@@ -2,6 +2,11 @@
 
 set flow_root [file normalize [file join [file dirname [info script]] ..]]
 source [file join $flow_root flow settings.tcl]
+
+# Take a release's own settings over the flow's
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}
 set out_dir [file normalize [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]]
 file mkdir $out_dir
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]

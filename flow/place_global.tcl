@@ -1,7 +1,7 @@
 # Blesbok-ITR global placement
 
 source [file join [file dirname [info script]] load.tcl]
-open_stage 5_scan_replace
+open_stage [file rootname [file tail $::env(STAGE_FROM)]]
 
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 

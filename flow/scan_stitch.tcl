@@ -30,8 +30,9 @@ proc net_source {net} {
 # Sort the scan flops into clock domains
 set domains [dict create clk_fe {} clk_fab {} clk_dsp {}]
 set domain_of [dict create]
+# Spare flops have every input tied and stay off the chains.
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     lassign [net_source [[$inst findITerm CLK] getNet]] kind port
     if {$kind ne "port" || ![dict exists $domains $port]} {
         error "scan flop [$inst getName] has no clock port behind it"
