@@ -79,11 +79,18 @@ views-commit: views
 abstract-check: views
 	env VIEWS_DIR=$(VIEWS_DIR) sta -no_splash -exit scripts/check_abstract.tcl
 
-# Build the four releases from the checkout, then run each release's whole sign-off and own checks
+# Build the five releases from the checkout, then run each release's whole sign-off and own checks
+# The releases are separate targets, so make -j 3 signoff runs three of them side by side. Each
+# ECO release builds once the layout that it starts from is built. Every layout keeps its eight
+# threads and every sign-off its four, so that each result repeats exactly.
 ECO_SIGNOFF_OUT = build/signoff/blesbok_itr-eco
-signoff: gds views eco-gds eco-views lp-gds lp-views r13-gds r13-views
+SIGNOFF_JOBS = 4
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
+signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
+
+signoff-1.0: gds views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	env CLOCK_DB=$(FINAL_DIR)/blesbok_itr.odb CLOCK_SPEF=build/signoff/blesbok_itr/parasitics/SS.spef $(PNR_CMD) scripts/clock_figures.tcl || status=1; \
 	for corner in slow:SS fast:FF; do \
 	    env CLOCK_CORNER=$${corner%:*} CLOCK_DB=$(FINAL_DIR)/blesbok_itr.odb \
@@ -92,10 +99,15 @@ signoff: gds views eco-gds eco-views lp-gds lp-views r13-gds r13-views
 	python3 scripts/slvt_share.py $(FINAL_DIR)/blesbok_itr.def || status=1; \
 	env SCAN_DB=$(FINAL_DIR)/blesbok_itr.odb PNR_CMD="$(PNR_CMD)" SIM_CMD="$(SIM_CMD)" bash tests/scan/run.sh || status=1; \
 	env SIM_CMD="$(SIM_CMD)" bash tests/reset/run.sh || status=1; \
-	env EQUIV_DB=$(FINAL_DIR)/blesbok_itr.odb $(EQUIV_JOB) || status=1; \
+	env EQUIV_DB=$(FINAL_DIR)/blesbok_itr.odb EQUIV_WORK=build/checks/equiv_1_0 $(EQUIV_JOB) || status=1; \
 	env VIEWS_DIR=$(VIEWS_DIR) sta -no_splash -exit scripts/check_abstract.tcl || status=1; \
-	echo "release 1.1"; \
-	signoff run $(ECO_CONFIG) -j 8 || status=1; \
+	echo "release 1.0: sign-off and own checks exit $$status"; \
+	exit $$status
+
+signoff-1.1: gds views
+	$(MAKE) --no-print-directory eco-gds eco-views
+	status=0; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	env CLOCK_DB=$(ECO_FINAL)/blesbok_itr.odb CLOCK_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/SS.spef $(PNR_CMD) scripts/clock_figures.tcl || status=1; \
 	for corner in slow:SS fast:FF; do \
 	    env CLOCK_CORNER=$${corner%:*} CLOCK_DB=$(ECO_FINAL)/blesbok_itr.odb \
@@ -106,14 +118,31 @@ signoff: gds views eco-gds eco-views lp-gds lp-views r13-gds r13-views
 	env SCAN_DB=$(ECO_FINAL)/blesbok_itr.odb BUILD_DIR=build/checks/eco_scan PNR_CMD="$(PNR_CMD)" SIM_CMD="$(SIM_CMD)" bash tests/scan/run.sh || status=1; \
 	env DESIGN_JSON=$(ECO_DESIGN) BUILD_DIR=build/checks/eco_reset SIM_CMD="$(SIM_CMD)" bash tests/reset/run.sh || status=1; \
 	env DESIGN_JSON=$(ECO_DESIGN) EQUIV_DB=$(ECO_FINAL)/blesbok_itr.odb EQUIV_STAGES=$(ECO_DIR)/synth/stages \
-	    EQUIV_SYNTH=$(ECO_DIR)/synth/synth.v $(EQUIV_JOB) || status=1; \
+	    EQUIV_SYNTH=$(ECO_DIR)/synth/synth.v EQUIV_WORK=build/checks/equiv_1_1 $(EQUIV_JOB) || status=1; \
 	env VIEWS_DIR=$(ECO_VIEWS) sta -no_splash -exit scripts/check_abstract.tcl || status=1; \
-	echo "release 1.2"; \
-	signoff run $(LP_CONFIG) -j 8 || status=1; \
+	echo "release 1.1: sign-off and own checks exit $$status"; \
+	exit $$status
+
+signoff-1.2: lp-gds lp-views
+	status=0; \
+	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory lp-checks || status=1; \
-	echo "release 1.3"; \
-	signoff run $(R13_CONFIG) -j 8 || status=1; \
+	echo "release 1.2: sign-off and own checks exit $$status"; \
+	exit $$status
+
+signoff-1.3: lp-gds lp-views
+	$(MAKE) --no-print-directory r13-gds r13-views
+	status=0; \
+	signoff run $(R13_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory r13-checks || status=1; \
+	echo "release 1.3: sign-off and own checks exit $$status"; \
+	exit $$status
+
+signoff-1.4: r14-gds r14-views
+	status=0; \
+	signoff run $(R14_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory r14-checks || status=1; \
+	echo "release 1.4: sign-off and own checks exit $$status"; \
 	exit $$status
 
 # Split the workload power of releases 1.0 and 1.1 by group and by unit, from their sign-off runs
@@ -127,16 +156,28 @@ power-split:
 power-split-test:
 	bash tests/power_split/run.sh $(ECO_SIGNOFF_OUT) $(ECO_FINAL)/blesbok_itr.v
 
+# Show that the timing model comparison fails on damaged models
+.PHONY: compare-models-test
+compare-models-test:
+	bash tests/compare_models/run.sh views/release_1_2 views/release_1_3
+
 # Excerpt the worst paths of the last whole sign-off run (SIGNOFF_RUN=05 writes runs/paths_signoff_05.rst)
 SIGNOFF_OUT ?= build/signoff/blesbok_itr
 path-excerpt:
 	python3 scripts/path_excerpt.py $(SIGNOFF_OUT) $(if $(SIGNOFF_RUN),--run $(SIGNOFF_RUN) -o runs/paths_signoff_$(SIGNOFF_RUN).rst)
 
-# Checks of every landing: the lock, every release's testbench (release 1.3's with its mutants and
-# coverage), and release 1.2 through placement with its proof and early sign-off
+# Checks of every landing: the lock, every release's testbench (release 1.3's, which release 1.4
+# keeps, with its mutants and coverage), and release 1.4 through placement with its proof, early
+# sign-off, SLVT count, floorplan and spare checks, the three side by side
+.PHONY: ci ci-benches ci-bench-1.4 ci-place-1.4
 ci: check-model eco-src lp-src r13-src
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out build/signoff/ci_1_0
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j 4 --out build/signoff/ci_1_1
-	signoff run $(LP_CONFIG) --only lock,design,bench -j 4 --out build/signoff/ci_1_2
-	signoff run $(R13_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_1_3
-	$(MAKE) --no-print-directory lp-place lp-early lp-equiv lp-slvt lp-floorplan-check
+	$(MAKE) --no-print-directory -j 3 ci-benches ci-bench-1.4 ci-place-1.4
+ci-benches:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 2 --out build/signoff/ci_1_0
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j 2 --out build/signoff/ci_1_1
+	signoff run $(LP_CONFIG) --only lock,design,bench -j 2 --out build/signoff/ci_1_2
+	signoff run $(R13_CONFIG) --only lock,design,bench -j 2 --out build/signoff/ci_1_3
+ci-bench-1.4:
+	signoff run $(R14_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_1_4
+ci-place-1.4:
+	$(MAKE) --no-print-directory r14-place r14-early r14-equiv r14-slvt r14-floorplan-check r14-spares-stitched

@@ -110,7 +110,7 @@ lp-checks:
 	    --placed-def $(LP_FINAL)/blesbok_itr.def || status=1; \
 	env SCAN_DB=$(LP_FINAL)/blesbok_itr.odb BUILD_DIR=build/checks/lp_scan PNR_CMD="$(PNR_CMD)" SIM_CMD="$(SIM_CMD)" bash tests/scan/run.sh || status=1; \
 	env DESIGN_JSON=$(LP_DESIGN) BUILD_DIR=build/checks/lp_reset SIM_CMD="$(SIM_CMD)" bash tests/reset/run.sh || status=1; \
-	env DESIGN_JSON=$(LP_DESIGN) EQUIV_DB=$(LP_FINAL)/blesbok_itr.odb EQUIV_STAGES=$(LP_FLOW)/synth/stages $(EQUIV_JOB) || status=1; \
+	env DESIGN_JSON=$(LP_DESIGN) EQUIV_DB=$(LP_FINAL)/blesbok_itr.odb EQUIV_STAGES=$(LP_FLOW)/synth/stages EQUIV_WORK=build/checks/equiv_lp $(EQUIV_JOB) || status=1; \
 	$(MAKE) --no-print-directory lp-equiv-rtl || status=1; \
 	env VIEWS_DIR=$(LP_VIEWS) sta -no_splash -exit scripts/check_abstract.tcl || status=1; \
 	$(MAKE) --no-print-directory lp-power-split || status=1; \

@@ -186,7 +186,7 @@ r13-checks:
 	env SCAN_DB=$(R13_FINAL)/blesbok_itr.odb BUILD_DIR=build/checks/r13_scan PNR_CMD="$(PNR_CMD)" SIM_CMD="$(SIM_CMD)" bash tests/scan/run.sh || status=1; \
 	env DESIGN_JSON=$(R13_DESIGN) BUILD_DIR=build/checks/r13_reset SIM_CMD="$(SIM_CMD)" bash tests/reset/run.sh || status=1; \
 	env DESIGN_JSON=$(R13_DESIGN) EQUIV_DB=$(R13_FINAL)/blesbok_itr.odb EQUIV_STAGES=$(R13_DIR)/synth/stages \
-	    EQUIV_SYNTH=$(R13_DIR)/synth/synth.v $(EQUIV_JOB) || status=1; \
+	    EQUIV_SYNTH=$(R13_DIR)/synth/synth.v EQUIV_WORK=build/checks/equiv_r13 $(EQUIV_JOB) || status=1; \
 	env VIEWS_DIR=$(R13_VIEWS) sta -no_splash -exit scripts/check_abstract.tcl || status=1; \
 	$(MAKE) --no-print-directory r13-power-split || status=1; \
 	exit $$status
