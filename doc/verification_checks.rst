@@ -127,9 +127,13 @@ The testbench starts the RTL with every register unknown. It holds all three res
    * - ``ahb_hrdata``
      - At the end of every read that is not an ERROR
    * - ``scan_out``
-     - At every ``clk_dsp`` cycle (tied low in the RTL)
+     - At every ``clk_dsp`` cycle (tied low in the RTL, and by the wrapper of a netlist)
 
-For a design with local clock gates (release 1.2) the run then brings every new gate closed and checks it closed through a probe on each gate's latch, makes the reset registers behind the gates unknown, and resets each domain alone for four cycles. That domain's gates must be open during its reset, the registers behind them known after it, the estimator's valid flag clear, and every gate closed again. The run also fails if no LLR word is delivered. You can replace any RTL file by a copy (``RTL_OVERRIDE``), which is how a fault is tried out without editing the design. Note that a four-state simulator takes an unknown condition as false, so an ``if`` on an unknown value can hide it. The run covers the RTL only. On the placed netlist, from an unknown start, the fabric outputs stay unknown, because the AHB slave's state register has no reset term of its own and reaches its reset state only through its next-state logic, which gate-level simulation cannot resolve from unknown values. From a random known start the same testbench passes on the netlist.
+For a design with local clock gates (release 1.2) the run then brings every new gate closed and checks it closed through a probe on each gate's latch, makes the reset registers behind the gates unknown, and resets each domain alone for four cycles. That domain's gates must be open during its reset, the registers behind them known after it, the estimator's valid flag clear, and every gate closed again. The run also fails if no LLR word is delivered. You can replace any RTL file by a copy (``RTL_OVERRIDE``), which is how a fault is tried out without editing the design. Note that a four-state simulator takes an unknown condition as false, so an ``if`` on an unknown value can hide it.
+
+With ``RESET_NETLIST`` set to a routed netlist, the run simulates that netlist in place of the RTL that ``DESIGN_JSON`` names, without timing, with the cell models of the scan shift run and the project's SRAM models. A wrapper holds ``scan_out`` low, because with ``scan_en`` low each scan output carries a data flop that no reset clears. The gate probes and the registers that the run makes unknown are found in the netlist under their RTL names (``tests/reset/netlist_probes.py``). A probe that the netlist lacks is left out, and the run prints a line that names it. The output checks are those of the RTL run.
+
+On the routed netlists of releases 1.3 and 1.4, from an unknown start, the fabric outputs stay unknown and the run fails on both seeds. The AHB slave's state register has no reset term of its own and reaches its reset state only through its next-state logic, which gate-level simulation cannot resolve from unknown values. The RTL run passes because the simulator takes the unknown state into the ``default`` branch. With that register started in BUS_RESET, both netlists pass every check on both seeds, with the same lines as the RTL run. From a random known start the same testbench passes on the netlist.
 
 Equivalence
 -----------

@@ -97,7 +97,7 @@ r14-checks:
 	env SCAN_DB=$(R14_FINAL)/blesbok_itr.odb BUILD_DIR=build/checks/r14_scan PNR_CMD="$(PNR_CMD)" SIM_CMD="$(SIM_CMD)" bash tests/scan/run.sh || status=1; \
 	env DESIGN_JSON=$(R14_DESIGN) BUILD_DIR=build/checks/r14_reset SIM_CMD="$(SIM_CMD)" bash tests/reset/run.sh || status=1; \
 	env DESIGN_JSON=$(R14_DESIGN) EQUIV_DB=$(R14_FINAL)/blesbok_itr.odb EQUIV_STAGES=$(R14_FLOW)/synth/stages \
-	    EQUIV_SYNTH=$(R14_FLOW)/synth/synth.v $(EQUIV_JOB) || status=1; \
+	    EQUIV_SYNTH=$(R14_FLOW)/synth/synth.v EQUIV_WORK=build/checks/equiv_r14 $(EQUIV_JOB) || status=1; \
 	env VIEWS_DIR=$(R14_VIEWS) sta -no_splash -exit scripts/check_abstract.tcl || status=1; \
 	$(MAKE) --no-print-directory r14-power-split || status=1; \
 	exit $$status
@@ -124,3 +124,23 @@ r14-spare-map: r13
 	mkdir -p $(R14_DIR)
 	python3 scripts/spare_map.py $(R13_FINAL)/blesbok_itr.def -o $(R14_DIR)/spare_map.txt
 	cmp $(R14_DIR)/spare_map.txt r14/spare_map.txt
+
+# Run the four-state reset run on the routed netlist of release 1.4, and of release 1.3 beside it
+# Both fail: the AHB slave's state register has no reset term of its own, which a gate-level
+# simulation from unknown values cannot resolve. The miss is listed in the release notes.
+.PHONY: r14-reset-netlist r13-reset-netlist
+r14-reset-netlist: r13-src
+	env DESIGN_JSON=$(R14_DESIGN) BUILD_DIR=build/checks/r14_reset_netlist RESET_NETLIST=$(R14_FINAL)/blesbok_itr.v \
+	    SIM_CMD="$(SIM_CMD)" bash tests/reset/run.sh
+r13-reset-netlist: r13-src
+	env DESIGN_JSON=$(R13_DESIGN) BUILD_DIR=build/checks/r13_reset_netlist RESET_NETLIST=$(R13_FINAL)/blesbok_itr.v \
+	    SIM_CMD="$(SIM_CMD)" bash tests/reset/run.sh
+
+# Compare release 1.4's timing models with release 1.3's, port arc by port arc, at each corner
+.PHONY: r14-model-changes
+r14-model-changes:
+	mkdir -p build/checks
+	for corner in slow fast; do \
+	    python3 scripts/compare_models.py views/release_1_3/blesbok_itr_$$corner.lib views/release_1_4/blesbok_itr_$$corner.lib \
+	        --rst build/checks/model_changes_1_4_$$corner.rst --title "Release 1.3 to 1.4, $$corner corner" || exit 1; \
+	done
