@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it. Each row gives a case that failed on the plan as it stood, its severity, what was changed, and the test or run that covers it. Rows R1 to R11 come from the first review of the plan, and rows S1 to S5 from a second one. Release 1.1 changes the architecture, so its plan was reviewed in the same way, and its rows E1 to E8 are in the second table.
+The plan was reviewed before design work by working concrete cases through it. Each row gives a case that failed on the plan as it stood, its severity, what was changed, and the test or run that covers it. Rows R1 to R11 come from the first review of the plan, and rows S1 to S5 from a second one. Each later release had its plan reviewed in the same way and has a table of its own: rows E1 to E8 for release 1.1, P1 to P3 for release 1.2, C1 to C5 for release 1.3 and A1 to A6 for release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -192,28 +192,73 @@ Release 1.3 makes STATUS current at the end of an accepted COMMAND write and pla
      - Severity
      - Fix, or reason for none
      - Covered by
-   * - S1
+   * - C1
      - The sequence bit sat in the held status word. With a report of an earlier change in flight (the end of a replay) when ARM acts, the bit inside the held word flips while ARM's effect stays out of it. The fab side then sees the expected bit, ends the write OKAY, and the next STATUS read shows no ARM. The held word also changes while the fab side samples it
      - Serious
      - The bit lives with the live status and enters the held word only when a report starts, with the rest of the status. The held word does not change while the report request is high, and an RTL assertion checks this in every testbench run
      - The ``report_word_held`` assertion in every testbench run, and ``command_status`` (CLEAR and ARM accepted while the report of a replay's end is in flight, STATUS read in the first cycle after the write). A copy with the failing design passed the bench, because in simulation the report with the command's effect arrives with the acknowledge's fall (:doc:`verification`, Release 1.3)
-   * - S2
+   * - C2
      - No report after a reset. With the engine idle, a pulse on ``rst_fab_n`` and then ARM, the fab side waits for its first report after the reset, nothing changes on the dsp side, no report comes, and the bus hangs. The same follows ``rst_dsp_n`` alone, and a fab reset that drops the report carrying a command's bit
      - Serious
      - The dsp side sends one report when its own reset ends and one when its view of the fab reset ends, whatever the status, and keeps the control region's clock open until it completes. The fab side neither acknowledges nor counts a report while it sees the engine in reset, and ``rst_fab_n`` has a minimum pulse so that no report from before the fab reset is taken after it
      - Release 1.3 testbench, ``command_resets`` (each reset alone while idle and at every cycle of a waiting ARM, then a COMMAND in the first cycle after it), and the four-state reset run with the sequence flops unknown (``make r13-reset-sim``)
-   * - S3
+   * - C3
      - Raised as serious: the new and spare cells can only stand where release 1.2's fill cells are. Release 1.1's ECO already removed and refilled fill around kept placement, and the sign-off placement comparison leaves fill out (its base-layer comparison counts it), so no exception is needed
      - Minor
      - Fill is removed only where new and spare cells go and placed again afterwards, and tap cells stay
      - The [frozen] placement keep of release 1.3's sign-off
-   * - S4
+   * - C4
      - The [frozen] table was weaker than release 1.2's. Ports and the M8 and M9 layers were left out, so a changed strap or port list would pass
      - Minor
      - The table also keeps ports and the M8 and M9 layers
      - Release 1.3's sign-off
-   * - S5
+   * - C5
      - ASAP7's scan flops have no reset pin to tie, one tie cell per group would drive about 32 inputs, and the spare flops have no counterpart in synthesis and no clock, so equivalence and timing could report them as unmatched or unclocked, and CI's check for unconstrained endpoints could fail
      - Minor
      - No reset pins in the plan, two tie cells per group with at most 16 inputs each (the locked limits set no fanout bar, so the project chose that one), and the treatment of the spare flops by each check is shown with that check's own settings and a written reason before the spares go in (:doc:`physical`, Spare cells)
      - The spare check and its test on damaged DEFs (``tests/spares/run.sh``), the spare trial on a copy of release 1.2 (``runs/19-release-1-3-layout.rst``), and release 1.3's equivalence and sign-off runs
+
+Release 1.4
+-----------
+
+Release 1.4 recovers standard-cell area, so that the scan netlist with its spares starts at 52.0% to 53.0% of the fixed core. It is a new layout of release 1.3's RTL on the same outline, with the spare groups placed and fixed before global placement. Its plan was reviewed before the work, by recomputing the area budget from the kit's cell widths and working cases through the build and check rules. The area arithmetic was found sound: release 1.3 starts at about 54.2%, the cells may take at most 7,056 um2 at 53.0%, and about 650 um2 must come out, about 15% of the area that is not scan flops. Nothing was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A1
+     - An RTL patch for area adds mutation sites and branches. A survivor or an uncovered branch in a patched line cannot get a test while release 1.3's testbench is locked, as release 1.2's two survivors showed
+     - Serious
+     - Release 1.4 keeps release 1.3's RTL and testbench exactly. RTL measures that the area report points to are named for a later release
+     - To be run
+   * - A2
+     - Measures after the scan netlist cannot move the target, because the floorplan check reads the scan netlist with its spares. If 150 um2 of the 650 um2 came from sizing and buffering after placement, the start would read (7,708 - 500 + 21,301) / 53,504 = 53.28%. The layout's repair, still on the stock cell list, could also only size an xp cell up to x1
+     - Serious
+     - Only measures that act on the scan netlist count toward the target (the cell classes that synthesis may use, and area recovery in synthesis). The layout's repair uses the same cell list as synthesis, and measures after placement count toward the placed-area goal only
+     - To be run
+   * - A3
+     - With the 52 groups fixed before global placement, stitching sees 104 more scan flops with CLK, SI and SE tied. Taken into a chain, a spare flop never shifts and the scan shift fails. If stitching cuts its ties, the spare check fails, and a chain with no scan port can also appear
+     - Serious
+     - Scan replacement, stitching and the chain counts leave out every ``spare_`` cell, and the spare check runs after stitching and on the final layout
+     - To be run
+   * - A4
+     - The plan's cell facts were wrong. The small inverters are as wide as INVx1, AOI211 exists at x1, and the stock list also bars the x1p5 sizes, which are wider than x1
+     - Minor
+     - The plan names the classes that exist only in the barred sizes, and the saving of each class is estimated from the kit's widths
+     - To be run
+   * - A5
+     - The utilization target had no lower bound. A recovery of more than about 1,190 um2 falls below the floorplan check's one-point band, and only padding would bring it back
+     - Minor
+     - The target is a window of 52.0% to 53.0%, and no further measure is taken once the start is inside it
+     - To be run
+   * - A6
+     - The same abstract held only for the physical view. In a new layout the output region's latency may move inside its band, for example from 272 to 308 ps, so the LLR output arcs move by about 36 ps against the decoder's timing
+     - Minor
+     - Release 1.4 issues new timing models. The integration notes give each port arc's change against release 1.3's models, and the SoC top times the block again
+     - To be run

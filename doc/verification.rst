@@ -203,9 +203,9 @@ Release 1.3 changes the bench through ``r13/tb.patch``, applied after release 1.
    * - Test
      - What it shows
    * - ``command_status``
-     - Back-to-back commands with no idle cycle, refused ones among them (ARM then ABORT, ARM, ARM, CLEAR, a refused START then ARM, a malformed value). START 6 to 8 cycles after a sector's last word, retried until accepted, with CAPTURE_DONE in the IRQ_STATUS read right behind it. CLEAR and ARM retried from the START of a replay on, so that an accepted one meets the report of the replay's end in flight (finding S1): REPLAY_DONE and LLR_WORDS must come with the command's own STATUS. A new LMS step written during a replay and three refused commands, which must not copy it. The same commands with ``clk_dsp`` at 20 ns
+     - Back-to-back commands with no idle cycle, refused ones among them (ARM then ABORT, ARM, ARM, CLEAR, a refused START then ARM, a malformed value). START 6 to 8 cycles after a sector's last word, retried until accepted, with CAPTURE_DONE in the IRQ_STATUS read right behind it. CLEAR and ARM retried from the START of a replay on, so that an accepted one meets the report of the replay's end in flight (finding C1): REPLAY_DONE and LLR_WORDS must come with the command's own STATUS. A new LMS step written during a replay and three refused commands, which must not copy it. The same commands with ``clk_dsp`` at 20 ns
    * - ``command_resets``
-     - ``rst_dsp_n`` alone while idle, with ARMs and STATUS reads queued into the first cycles after it: an ARM is refused while STATUS shows ENGINE_RESET and accepted in the first cycle in which it does not. ``rst_dsp_n`` at every cycle of a waiting ARM, which must end ERROR unless it had already ended. ``rst_fab_n`` alone while idle and while armed, with ARM or CLEAR in the first cycle after it. ``rst_fab_n`` at every cycle of a waiting ARM, with a CLEAR behind it whose STATUS must show whether the cut ARM acted (finding S2)
+     - ``rst_dsp_n`` alone while idle, with ARMs and STATUS reads queued into the first cycles after it: an ARM is refused while STATUS shows ENGINE_RESET and accepted in the first cycle in which it does not. ``rst_dsp_n`` at every cycle of a waiting ARM, which must end ERROR unless it had already ended. ``rst_fab_n`` alone while idle and while armed, with ARM or CLEAR in the first cycle after it. ``rst_fab_n`` at every cycle of a waiting ARM, with a CLEAR behind it whose STATUS must show whether the cut ARM acted (finding C2)
    * - ``arm_flush``
      - With ``clk_dsp`` at 20 ns, re-ARMs, which do not flush, each with a sector start sent K cycles after the write begins, find the first K that the engine keeps. An ARM from idle must then drop a start at K + 3, inside the four-cycle flush, and keep one at K + 6
    * - Changed checks
@@ -217,6 +217,30 @@ On the release 1.3 RTL the bench passed all twelve runs. In sign-off run 17 the 
 
 Each new check was seen to fail on a bad input. The patched bench on release 1.2's RTL failed every run at the STATUS check after the first ARM (STATUS 0x40 right after COMMAND 0x1, expected ARMED). A copy of the status handshake whose held sequence bit follows the live bit while the report request is high, behind a gate held open for it, failed ``report_word_held`` in the ``acq_capture`` run, and with the gate left as it is, the gate assertion ``report_gate_open`` failed first. The reset run with the sequence bit's reset removed failed both seeds, because the first replay hung before its sequence phase was reached. The flush test fails on mutant 102 (below).
 
-The bench does not show finding S1's failing design. A copy in which the sequence bit flips inside the held word as the engine acts passed all twelve runs. In this design the report that carries a command's effect starts in the ``clk_dsp`` cycle in which the command handshake returns to idle, so in simulation it reached the fab side in time for the STATUS read behind every write, since the write also waits for the fall of the acknowledge, which leaves the engine in the same cycle. That order rests on the two synchronizers resolving alike, which silicon does not promise, so the fix is held by ``report_word_held`` and not by the bench.
+The bench does not show finding C1's failing design. A copy in which the sequence bit flips inside the held word as the engine acts passed all twelve runs. In this design the report that carries a command's effect starts in the ``clk_dsp`` cycle in which the command handshake returns to idle, so in simulation it reached the fab side in time for the STATUS read behind every write, since the write also waits for the fall of the acknowledge, which leaves the engine in the same cycle. That order rests on the two synchronizers resolving alike, which silicon does not promise, so the fix is held by ``report_word_held`` and not by the bench.
 
-In the sign-off's mutant draw on release 1.3 the bench catches 26 of 30 and 18 of 20 control mutants. Release 1.2's survivor ``copy_settings`` stuck at 1 in the LMS step shadow is caught by ``command_status``, and the ARM flush cut to two cycles (mutant 102), which release 1.2's bench caught by the write's end and the longer write no longer does, by ``arm_flush``. That test catches it with no cycle to spare: the mutant keeps the start at exactly K + 3. Two survivors are argued unobservable at the ports from the RTL, without a proof. The estimator's multiplier decode (mutant 0) lets the idle state load the multiplier, which every multiply reloads at its step 0 before any use. ``start_accepted`` stuck at 0 (mutant 13) never locks the coefficient window from START to the next report, but the write of an accepted START now ends only after a report that shows REPLAYING, which locks it by itself, and the bus is stalled until then. Mutants 91 and 98 are release 1.0's survivors 91 and 95 in this draw's numbering, argued above. Mutant 19 (the coefficient SRAM's read enable no longer masked by ``scan_mode``) changes nothing while ``scan_mode`` is low, as it is in every functional run. Mutant 29 (the capture gate's clock inverted at the gate cell) moves the capture region's edges by half a ``clk_dsp`` cycle, which a simulation without delays does not show. Neither of these two was proved or analysed further.
+In the sign-off's mutant draw on release 1.3 the bench catches 26 of 30 and 18 of 20 control mutants. Release 1.2's survivor ``copy_settings`` stuck at 1 in the LMS step shadow is caught by ``command_status``, and the ARM flush cut to two cycles (mutant 102), which release 1.2's bench caught by the write's end and the longer write no longer does, by ``arm_flush``. That test catches it with no cycle to spare: the mutant keeps the start at exactly K + 3. Two survivors are argued unobservable at the ports from the RTL, without a proof. The estimator's multiplier decode (mutant 0) lets the idle state load the multiplier, which every multiply reloads at its step 0 before any use. ``start_accepted`` stuck at 0 (mutant 13) never locks the coefficient window from START to the next report, but the write of an accepted START now ends only after a report that shows REPLAYING, which locks it by itself, and the bus is stalled until then. Mutants 91 and 98 are release 1.0's survivors 91 and 95 in this draw's numbering, argued above. Mutants 19 and 29 are analysed below.
+
+Mutant 19: coefficient reads in scan mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant drops the ``~scan_mode`` term from the macro's read enable in ``coef_ram_64x64``, so the macro is read whenever the interpolator asks for a phase (``coef_read_enable`` is the NCO's ``symbol_emit``), also in scan mode. Writes keep their mask. With ``scan_mode`` low the logic is the same, so no traffic, reset or clock ratio in functional mode can show it. With ``scan_mode`` high and ``scan_en`` low the interpolator reads only during a replay. Every chip enable is held low in scan mode, and a macro holds its read data while it is not enabled (:doc:`specification`, Memories and Bank gates). The unmutated macro therefore returns the word of its last read in functional mode at every phase, while the mutant returns the table. The taps drive the gain and timing loops, so SYMBOL_COUNT and FREQ_STATUS of a replay in scan mode depend on the table. The taps register loads only in the cycle after a read, so nothing of a scan-mode read is left once ``scan_mode`` falls (argued), and resets are held inactive in scan mode. With ``scan_en`` high as well, the RTL behaves the same with every gate open. On the stitched netlist the NCO flops then hold shift data and the macro is read at random addresses, which costs power, but no chain passes through the macro, so the shift itself is unchanged (argued).
+
+The specification gives no results for a replay in scan mode, and the model has no scan mode, so the bench cannot compare one with the model. A case does follow from the two rules above: two replays of one capture with ``scan_mode`` high must report the same results even when a different table is written between them with ``scan_mode`` low, because every coefficient read returns the same held word. This was shown with a scratch run of ``coef_reload`` on the sign-off's mutant netlist, with ``scan_mode`` raised from outside the bench at the third and fourth START and lowered for the table write between them (``scan_en`` low, nominal clocks). Without the mutant both replays reported SYMBOL_COUNT 0x2D4, LLR_WORDS 23 and FREQ_STATUS 0x00FE_F204. With mutant 19 they reported 0x2D4 and 0x2D6, and FREQ_STATUS 0x00FF_A656 and 0x00FC_3518. Such a bench case would catch the mutant. No other check can (argued). An assertion in the wrapper fires only in a run that reads in scan mode, and the mutants are simulated on a netlist that carries no assertion. Functional timing holds ``scan_mode`` at 0 by case analysis, where both designs are the same, and in shift mode the extra read enable path is easily met at 100 MHz. The gate-level runs repeat the bench, and equivalence compares the netlist with RTL that carries the same change.
+
+Mutant 29: capture gate on the falling edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant inverts ``clk_dsp`` at the CLK pin of ``u_cg_capture.u_icg``. The gate's latch is then open while ``clk_dsp`` is high, and the gated clock rises on the falling edge. The enable flop beside the gate still runs on the rising edge of the ungated branch, so the capture region (FIFO read side, capture writer and dropout map, preamble estimator, the ten capture SRAMs behind their bank gates, and the replay reader) gets exactly the edges that it would get, each half a cycle early. The same holds in shift mode, where ``scan_en`` opens the latch.
+
+In a simulation without delays the region samples its inputs half a cycle after they change, which gives the values that the next rising edge would see, so it runs through the same states. The other ``clk_dsp`` regions see its outputs one cycle earlier. This was shown by running all twelve bench runs outside sign-off on the sign-off's mutant netlist, with and without the mutant, with a trace of every port. Both pass. Every LLR word is the same in value and order in every run, and in the workload each word moves one ``clk_dsp`` cycle earlier (replay cycle figure 41,024 against 41,025). The register reads differ only where the interface lets a value depend on timing, such as an IRQ_STATUS poll that ends one read sooner, an estimate seen one read earlier during a capture, or a retried command accepted one attempt sooner. The runs cover nominal clocks, ``clk_dsp`` at 20 ns, and a reset of each domain alone. The specification fixes none of these cycle counts, because START and every status report cross clock domains and the replay cycle count is a bound, so no bench case that it allows can tell the two designs apart, at any clock ratio (argued).
+
+Two checks do catch the mutant. Both were run on a scratch copy of release 1.3's final netlist with the capture gate's clock pin inverted:
+
+- Sign-off timing. Every path between the capture region and the rest of ``clk_dsp`` gets half a period. Static timing at SS, with the final SS parasitics and the functional constraints, reports 1,198 failing setup endpoints with the inversion and none without it (worst slack +32 ps). The worst path misses by 409 ps, from ``u_preamble_estimator.period_estimate`` to ``u_command_handshake.cfg_freq_preload``. The replay reader's ``sample_valid`` into the equalizer misses by 133 ps, and the capture gate's own enable check by 7 ps, because the gate sees the trunk early and now closes at the falling edge. Hold is met. The inserted inverter had no parasitics and the tree was not rebuilt, but the worst failing paths are adder chains that fill most of a cycle today, so a layout built from the mutated RTL would fail sign-off's setup check too (argued).
+- The scan shift simulation (``tests/scan/run.sh``, without delays). The ``clk_dsp`` chains mix capture-region flops with flops of other regions, and each run of capture-region flops in a chain lets a bit through one cycle sooner than the traced length expects. Chains 2, 3, 4 and 6, which hold capture-region flops, failed with 136 to 143 of about 280 compared bits wrong. Chains 0, 1, 5 and 7 passed.
+
+The clock figures would not show it, because they measure latency and skew and not the edge (argued). The gate-level runs behave as the RTL, and equivalence compares the netlist with RTL that carries the same change.
+
+Both mutants stay listed as survivors until a release whose testbench may change.
+
