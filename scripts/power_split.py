@@ -110,7 +110,10 @@ def read_instances(path):
             internal, switching, leakage, total = (float(value) for value in fields[2:])
         except ValueError:
             raise InputError(f"{path} line {number} has a field that is not a number")
-        if not all(math.isfinite(value) and value >= 0 for value in (internal, switching, leakage, total)):
+        # Internal power may dip just below zero, as the kit's tables of some small cells do at
+        # low slew, but no other part and no total may.
+        if not all(math.isfinite(value) for value in (internal, switching, leakage, total)) \
+                or min(switching, leakage, total) < 0:
             raise InputError(f"{path} line {number} has a negative or non-finite power")
         if abs(total - internal - switching - leakage) > 1e-5 * total + 1e-12:
             raise InputError(f"{path} line {number}: total_w is not the sum of its parts")
