@@ -144,3 +144,9 @@ r14-model-changes:
 	    python3 scripts/compare_models.py views/release_1_3/blesbok_itr_$$corner.lib views/release_1_4/blesbok_itr_$$corner.lib \
 	        --rst build/checks/model_changes_1_4_$$corner.rst --title "Release 1.3 to 1.4, $$corner corner" || exit 1; \
 	done
+
+# Draw the global routes' edges over capacity of releases 1.2 and 1.4 side by side
+.PHONY: r14-congestion-map
+r14-congestion-map:
+	python3 scripts/congestion_map.py $(LP_FLOW)/reports/10_global_route_congestion.rpt \
+	    $(R14_FLOW)/reports/10_global_route_congestion.rpt -o doc/congestion_release_1_4.png

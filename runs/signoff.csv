@@ -60,3 +60,19 @@ blesbok_itr-r13,setup_slack_ns,0.032316
 blesbok_itr-r13,synth_cells,49554
 blesbok_itr-r13,timed_endpoints,39934
 blesbok_itr-r13,wire_length_um,624087
+blesbok_itr-r14,bench_acq_sweep_failures,0
+blesbok_itr-r14,bench_replay_cycles,41025
+blesbok_itr-r14,cell_area_um2,7502.05
+blesbok_itr-r14,core_area_um2,24039
+blesbok_itr-r14,die_area_um2,55549.4
+blesbok_itr-r14,excepted_endpoints,2588
+blesbok_itr-r14,exceptions,20
+blesbok_itr-r14,hold_slack_ns,0.013524
+blesbok_itr-r14,logic_power_mw,15.2554
+blesbok_itr-r14,max_delays_ns,18.221
+blesbok_itr-r14,period_ns,0.888
+blesbok_itr-r14,power_mw,97.1094
+blesbok_itr-r14,setup_slack_ns,0.021021
+blesbok_itr-r14,synth_cells,48022
+blesbok_itr-r14,timed_endpoints,39934
+blesbok_itr-r14,wire_length_um,630621
