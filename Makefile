@@ -80,13 +80,13 @@ abstract-check: views
 	env VIEWS_DIR=$(VIEWS_DIR) sta -no_splash -exit scripts/check_abstract.tcl
 
 # Build the five releases from the checkout, then run each release's whole sign-off and own checks
-# The releases are separate targets, so make -j 3 signoff runs three of them side by side. Each
-# ECO release builds once the layout that it starts from is built. Every layout keeps its eight
+# The releases are separate targets, so make -j 2 signoff runs two of them side by side, the newest
+# first. Each ECO release builds once the layout that it starts from is built. Every layout keeps its eight
 # threads and every sign-off its four, so that each result repeats exactly.
 ECO_SIGNOFF_OUT = build/signoff/blesbok_itr-eco
 SIGNOFF_JOBS = 4
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
-signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
+signoff: signoff-1.4 signoff-1.0 signoff-1.2 signoff-1.1 signoff-1.3
 
 signoff-1.0: gds views
 	status=0; \
