@@ -85,8 +85,14 @@ abstract-check: views
 # threads and every sign-off its four, so that each result repeats exactly.
 ECO_SIGNOFF_OUT = build/signoff/blesbok_itr-eco
 SIGNOFF_JOBS = 4
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 lp-build r14-build
 signoff: signoff-1.4 signoff-1.0 signoff-1.2 signoff-1.1 signoff-1.3
+
+# Build a new layout's GDS and views in one call, so that no two calls run its stages at once
+lp-build: lp-src
+	$(LP_MAKE) gds views
+r14-build: r13-src
+	$(R14_MAKE) gds views
 
 signoff-1.0: gds views
 	status=0; \
@@ -123,14 +129,14 @@ signoff-1.1: gds views
 	echo "release 1.1: sign-off and own checks exit $$status"; \
 	exit $$status
 
-signoff-1.2: lp-gds lp-views
+signoff-1.2: lp-build
 	status=0; \
 	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory lp-checks || status=1; \
 	echo "release 1.2: sign-off and own checks exit $$status"; \
 	exit $$status
 
-signoff-1.3: lp-gds lp-views
+signoff-1.3: lp-build
 	$(MAKE) --no-print-directory r13-gds r13-views
 	status=0; \
 	signoff run $(R13_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
@@ -138,7 +144,7 @@ signoff-1.3: lp-gds lp-views
 	echo "release 1.3: sign-off and own checks exit $$status"; \
 	exit $$status
 
-signoff-1.4: r14-gds r14-views
+signoff-1.4: r14-build
 	status=0; \
 	signoff run $(R14_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory r14-checks || status=1; \
