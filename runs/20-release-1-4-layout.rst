@@ -160,7 +160,6 @@ R14-A: the layout with every drive class allowed
    clock tree: register mean +33.5 ps off the plan
    clock tree: 108 of 378 buffers taken to SLVT, register mean now +3.5 ps off the plan
    clock clk_dsp 7035 pins, insertion 296.2 to 317.4 ps, skew 21.3 ps
-   [INFO GRT-9038] Overflow: 344 tracks on 317 gcell edges, 0 edges short of tracks.
    detailed route call 1: 0 violations
    stage summary 12_eco: 57417 cells, 7496 um2, slow setup 11.6 ps (total 0.0) hold 41.7 ps, fast setup 232.0 ps (total 0.0) hold 17.6 ps
    routed design: shift hold at the fast corner 9.5 ps
