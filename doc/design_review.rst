@@ -236,29 +236,29 @@ Release 1.4 recovers standard-cell area, so that the scan netlist with its spare
      - An RTL patch for area adds mutation sites and branches. A survivor or an uncovered branch in a patched line cannot get a test while release 1.3's testbench is locked, as release 1.2's two survivors showed
      - Serious
      - Release 1.4 keeps release 1.3's RTL and testbench exactly. RTL measures that the area report points to are named for a later release
-     - To be run
+     - Release 1.4's sign-off (run 20): bench 17 of 17, coverage 98.1/97.1% and mutants 26 of 30 and 18 of 20, the same figures as release 1.3's, on the same patched sources (``r13/design.json``); the RTL and bench patches are unchanged
    * - A2
      - Measures after the scan netlist cannot move the target, because the floorplan check reads the scan netlist with its spares. If 150 um2 of the 650 um2 came from sizing and buffering after placement, the start would read (7,708 - 500 + 21,301) / 53,504 = 53.28%. The layout's repair, still on the stock cell list, could also only size an xp cell up to x1
      - Serious
      - Only measures that act on the scan netlist count toward the target (the cell classes that synthesis may use, and area recovery in synthesis). The layout's repair uses the same cell list as synthesis, and measures after placement count toward the placed-area goal only
-     - To be run
+     - The floorplan check on release 1.4's scan netlist with its spares (52.55%, run R14-A); the area record per measure in ``runs/20-release-1-4-layout.rst``; the repair reads the synthesis cell list from ``r14/settings.tcl``
    * - A3
      - With the 52 groups fixed before global placement, stitching sees 104 more scan flops with CLK, SI and SE tied. Taken into a chain, a spare flop never shifts and the scan shift fails. If stitching cuts its ties, the spare check fails, and a chain with no scan port can also appear
      - Serious
      - Scan replacement, stitching and the chain counts leave out every ``spare_`` cell, and the spare check runs after stitching and on the final layout
-     - To be run
+     - Stitching skips ``spare_`` flops (``flow/scan_stitch.tcl``); the spare check after stitching and on the final layout, the scan coverage (8,775 of 8,775 on a chain, 104 spares off), and the scan shift through all eight chains (run R14-A, ``make r14-checks``)
    * - A4
      - The plan's cell facts were wrong. The small inverters are as wide as INVx1, AOI211 exists at x1, and the stock list also bars the x1p5 sizes, which are wider than x1
      - Minor
      - The plan names the classes that exist only in the barred sizes, and the saving of each class is estimated from the kit's widths
-     - To be run
+     - The area record's estimate per class from the kit's LEF widths (``scripts/area_record.py``, ``make r14-area``)
    * - A5
      - The utilization target had no lower bound. A recovery of more than about 1,190 um2 falls below the floorplan check's one-point band, and only padding would bring it back
      - Minor
      - The target is a window of 52.0% to 53.0%, and no further measure is taken once the start is inside it
-     - To be run
+     - The floorplan check (52.55%); no measure after the first was taken (run R14-A)
    * - A6
      - The same abstract held only for the physical view. In a new layout the output region's latency may move inside its band, for example from 272 to 308 ps, so the LLR output arcs move by about 36 ps against the decoder's timing
      - Minor
      - Release 1.4 issues new timing models. The integration notes give each port arc's change against release 1.3's models, and the SoC top times the block again
-     - To be run
+     - ``make r14-model-changes`` (``scripts/compare_models.py``) and :doc:`integration` (Release 1.4's timing models); the abstract check on release 1.4's views and the locked port budgets in sign-off run 20

@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-Blesbok-ITR is delivered as one hard block, ``blesbok_itr``, with its GDS, an abstract LEF, a Liberty timing model for the slow and the fast corner, the routed netlist, SPEF for each corner and standalone constraints for each mode. The SoC carries two copies, one per actuator, each abutting the read-channel spine with its pin edge. Release 1.1 adds a preamble estimator, from which a replay can start its timing loop, and is built as a functional ECO on the routed layout of release 1.0. It keeps the ports, the pin order and pin shapes, the outline, the M8 and M9 power straps, the clock plan and the place of every cell that it does not replace, so both releases are placed, connected and powered alike. Release 1.2 has the function of release 1.1 and a new layout with clock gates inside the block that cut its power. It keeps the same ports, pins, outline and M8 and M9 straps. Release 1.3 ends an accepted COMMAND write only once STATUS shows the command's effect, and adds spare cells for later metal-only fixes, as a functional ECO on release 1.2's routed layout that keeps its ports, pins, outline, straps and every cell's place. All four releases are therefore placed and connected alike. This page gives what you need to place, connect, power and time the block at the SoC top. The clock latencies of release 1.0 that the top's trees must meet are in :doc:`physical` (Trunk plan and measured latencies).
+Blesbok-ITR is delivered as one hard block, ``blesbok_itr``, with its GDS, an abstract LEF, a Liberty timing model for the slow and the fast corner, the routed netlist, SPEF for each corner and standalone constraints for each mode. The SoC carries two copies, one per actuator, each abutting the read-channel spine with its pin edge. Release 1.1 adds a preamble estimator, from which a replay can start its timing loop, and is built as a functional ECO on the routed layout of release 1.0. It keeps the ports, the pin order and pin shapes, the outline, the M8 and M9 power straps, the clock plan and the place of every cell that it does not replace, so both releases are placed, connected and powered alike. Release 1.2 has the function of release 1.1 and a new layout with clock gates inside the block that cut its power. It keeps the same ports, pins, outline and M8 and M9 straps. Release 1.3 ends an accepted COMMAND write only once STATUS shows the command's effect, and adds spare cells for later metal-only fixes, as a functional ECO on release 1.2's routed layout that keeps its ports, pins, outline, straps and every cell's place. Release 1.4 has release 1.3's function and a new layout with smaller cells on the same outline, pins, straps and spare map, so all five releases are placed and connected alike, while release 1.4's timing models are new. This page gives what you need to place, connect, power and time the block at the SoC top. The clock latencies of release 1.0 that the top's trees must meet are in :doc:`physical` (Trunk plan and measured latencies).
 
 Views
 -----
 
-``make views`` writes every view of release 1.0 from its final database into ``build/views``, and the small ones are committed under ``views/``. Release 1.1 is delivered as a second set of views with the same file names. ``make eco-views`` writes them from the final database of the ECO into ``build/eco/views``, and the small ones (LEF, slow and fast Liberty, functional and shift SDC) are committed under ``views/release_1_1/``. Release 1.2's views are written by ``make lp-views`` into ``build/lp/views`` and the small ones are committed under ``views/release_1_2/``. Release 1.3's are written by ``make r13-views`` into ``build/r13/views`` and committed under ``views/release_1_3/``. The sign-off of each release compares its committed views with the rebuilt ones on every whole run.
+``make views`` writes every view of release 1.0 from its final database into ``build/views``, and the small ones are committed under ``views/``. Release 1.1 is delivered as a second set of views with the same file names. ``make eco-views`` writes them from the final database of the ECO into ``build/eco/views``, and the small ones (LEF, slow and fast Liberty, functional and shift SDC) are committed under ``views/release_1_1/``. Release 1.2's views are written by ``make lp-views`` into ``build/lp/views`` and the small ones are committed under ``views/release_1_2/``. Release 1.3's are written by ``make r13-views`` into ``build/r13/views`` and committed under ``views/release_1_3/``. Release 1.4's are written by ``make r14-views`` into ``build/r14/views`` and committed under ``views/release_1_4/``. The sign-off of each release compares its committed views with the rebuilt ones on every whole run.
 
 .. list-table::
    :header-rows: 1
@@ -27,14 +27,14 @@ Views
    * - ``blesbok_itr_func.sdc``, ``blesbok_itr_shift.sdc``
      - Standalone constraints of each mode
 
-GDS, netlist and SPEF are built by each release's views target (``make views``, ``make eco-views``, ``make lp-views`` and ``make r13-views``) and are not committed.
+GDS, netlist and SPEF are built by each release's views target (``make views``, ``make eco-views``, ``make lp-views``, ``make r13-views`` and ``make r14-views``) and are not committed.
 
 Placement
 ---------
 
 Each copy abuts the spine with its pin edge. The copy east of the spine stands in R0, and the copy west of it in MY, mirrored about its vertical axis, so that its pins face the spine. Both keep the pins in the spine's order from north to south. The pins lie on the block's horizontal M4 tracks, which start 0.012 um above its origin at a pitch of 0.048 um, so place each copy at a y origin on a multiple of the top's M4 pitch with the same offset, and every pin lands on a track of the top. The outline is 199.746 by 278.100 um.
 
-Every signal pin is on M4 on the west edge, 0.672 um apart, from north to south: the sample group, the LLR group, the AHB group, then the test ports. Each bus runs in ascending bit order from north. ``clk_dsp`` stands inside the LLR data bus, between ``llr_data[63]`` and ``llr_data[64]``, and the other clock and reset pins inside their own groups. The block routes its signals on M1 to M7 and keeps M8 and M9 for its power straps. All of this holds for both releases.
+Every signal pin is on M4 on the west edge, 0.672 um apart, from north to south: the sample group, the LLR group, the AHB group, then the test ports. Each bus runs in ascending bit order from north. ``clk_dsp`` stands inside the LLR data bus, between ``llr_data[63]`` and ``llr_data[64]``, and the other clock and reset pins inside their own groups. The block routes its signals on M1 to M7 and keeps M8 and M9 for its power straps. All of this holds for every release.
 
 Power
 -----
@@ -97,7 +97,7 @@ The three clocks are asynchronous to each other, and every crossing is inside th
 Resets
 ------
 
-``rst_fe_n``, ``rst_dsp_n`` and ``rst_fab_n`` are active low and may be asserted and released at any time and in any order, each on its own. The block synchronizes each one, and each domain's logic leaves reset two edges of its clock after the pin rises. At power-up, hold all three low until their clocks run. After ``rst_dsp_n`` rises, a COMMAND write gets ERROR for up to 8 ``clk_fab`` cycles, while STATUS.ENGINE_RESET is set, so poll that bit before the first command. In release 1.3, hold ``rst_fab_n`` low for at least 3 ``clk_fab`` cycles and 6 ``clk_dsp`` cycles, so that the fabric logic takes no status report that the engine raised before it saw the reset, and expect the first COMMAND after either reset to wait a few cycles longer for the engine's first report. A transfer presented while the fabric logic is in reset waits and completes after it. The effect of each reset alone is given in :doc:`interface` (Resets).
+``rst_fe_n``, ``rst_dsp_n`` and ``rst_fab_n`` are active low and may be asserted and released at any time and in any order, each on its own. The block synchronizes each one, and each domain's logic leaves reset two edges of its clock after the pin rises. At power-up, hold all three low until their clocks run. After ``rst_dsp_n`` rises, a COMMAND write gets ERROR for up to 8 ``clk_fab`` cycles, while STATUS.ENGINE_RESET is set, so poll that bit before the first command. In releases 1.3 and 1.4, hold ``rst_fab_n`` low for at least 3 ``clk_fab`` cycles and 6 ``clk_dsp`` cycles, so that the fabric logic takes no status report that the engine raised before it saw the reset, and expect the first COMMAND after either reset to wait a few cycles longer for the engine's first report. A transfer presented while the fabric logic is in reset waits and completes after it. The effect of each reset alone is given in :doc:`interface` (Resets).
 
 Constraints
 -----------
@@ -113,6 +113,189 @@ The model carries no hold arc on the resets or the scan inputs, because the func
 
 ``make abstract-check`` (``scripts/check_abstract.tcl``) times each model inside a one-cell top, and the routed netlist with its SPEF, at 30 ps of input slew and 5 fF of load. It compares the setup, hold, and latest and earliest clock-to-output times of the sample bus, the LLR stream, the AHB port with ``irq``, the resets and the scan ports, and the earliest and latest ``clk_dsp`` insertion. They must agree within 3 ps, or 1% of the block's figure on the long arcs. The model interpolates its tables linearly where the block's delays curve, and it takes the derate as one factor over a whole clock-to-output path, and each is worth about a picosecond, well inside the 8 ps hold and 30 ps setup uncertainty of ``clk_dsp``. On the layout of sign-off run 05 every one of the 32 figures agreed within 0.8 ps. ``make eco-abstract-check`` makes the same comparison for the views of release 1.1, where all 32 figures agreed too (ECO run E).
 
+Release 1.4's timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is a new layout, so every region's latency and every port path moved inside its band, and its models differ from release 1.3's. Time the block again at the top with release 1.4's models; the ports, pins and straps do not change. The table gives each group's worst figure in release 1.3's and release 1.4's models at 30 ps of input and clock slew and 5 fF of load, and the largest change of any one bit at the slow corner, in ps. ``make r14-model-changes`` writes the full tables for each corner from the committed models (``scripts/compare_models.py``, which fails if an arc is in one model and not the other; none is).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 9 9 9 9 9 9 14
+
+   * - Group
+     - Arc
+     - Slow, 1.3
+     - Slow, 1.4
+     - Change
+     - Fast, 1.3
+     - Fast, 1.4
+     - Change
+     - Largest bit change, slow
+   * - Sample bus
+     - setup
+     - 61.5
+     - 100.9
+     - +39.4
+     - 14.5
+     - 26.3
+     - +11.8
+     - +68.2 (``fe_data[31]``)
+   * - Sample bus
+     - hold
+     - 28.3
+     - 18.2
+     - -10.1
+     - 31.4
+     - 28.9
+     - -2.5
+     - -41.2 (``fe_data[31]``)
+   * - LLR stream
+     - setup (``llr_ready``)
+     - 117.6
+     - 123.3
+     - +5.7
+     - 39.5
+     - 46.6
+     - +7.1
+     - +5.7
+   * - LLR stream
+     - hold (``llr_ready``)
+     - 166.1
+     - 146.3
+     - -19.8
+     - 116.0
+     - 108.2
+     - -7.9
+     - -19.8
+   * - LLR stream
+     - clock to output, late
+     - 495.3
+     - 480.0
+     - -15.3
+     - 276.3
+     - 271.7
+     - -4.6
+     - -50.3 (``llr_data[61]``)
+   * - LLR stream
+     - clock to output, early
+     - 393.6
+     - 389.4
+     - -4.2
+     - 237.3
+     - 233.6
+     - -3.7
+     - -40.2 (``llr_data[46]``)
+   * - AHB-Lite port
+     - setup
+     - 630.5
+     - 562.8
+     - -67.6
+     - 278.6
+     - 242.7
+     - -35.9
+     - +189.1 (``ahb_hwdata[13]``)
+   * - AHB-Lite port
+     - hold
+     - 32.3
+     - -2.6
+     - -34.9
+     - 36.1
+     - 20.0
+     - -16.1
+     - -151.5 (``ahb_haddr[4]``)
+   * - AHB-Lite port
+     - clock to output, late
+     - 932.3
+     - 949.4
+     - +17.1
+     - 477.3
+     - 483.2
+     - +5.9
+     - +111.1 (``ahb_hrdata[30]``)
+   * - AHB-Lite port
+     - clock to output, early
+     - 303.5
+     - 304.9
+     - +1.4
+     - 174.0
+     - 176.0
+     - +2.0
+     - -124.4 (``ahb_hreadyout``)
+   * - Resets
+     - setup
+     - 10.0
+     - -14.2
+     - -24.2
+     - -11.2
+     - -20.4
+     - -9.2
+     - +32.8 (``rst_dsp_n``)
+   * - Scan ports
+     - setup
+     - 51.5
+     - 45.6
+     - -5.9
+     - 19.1
+     - 21.0
+     - +1.9
+     - -93.6 (``scan_in[2]``)
+   * - Scan ports
+     - clock to output, late
+     - 504.0
+     - 503.1
+     - -0.8
+     - 288.6
+     - 296.4
+     - +7.8
+     - +65.9 (``scan_out[5]``)
+   * - Scan ports
+     - clock to output, early
+     - 285.1
+     - 300.4
+     - +15.3
+     - 172.1
+     - 182.3
+     - +10.1
+     - +52.8 (``scan_out[5]``)
+   * - ``clk_dsp``
+     - insertion, early
+     - 241.3
+     - 244.5
+     - +3.2
+     - 150.2
+     - 151.2
+     - +0.9
+     - 
+   * - ``clk_dsp``
+     - insertion, late
+     - 305.9
+     - 302.8
+     - -3.1
+     - 185.0
+     - 189.2
+     - +4.1
+     - 
+   * - ``clk_fe``, ``clk_fab``
+     - insertion, early
+     - 86.9
+     - 83.1
+     - -3.7
+     - 60.0
+     - 57.9
+     - -2.1
+     - 
+   * - ``clk_fe``, ``clk_fab``
+     - insertion, late
+     - 130.7
+     - 129.6
+     - -1.1
+     - 88.5
+     - 87.4
+     - -1.0
+     - 
+
+The input arcs are setup and hold times that the top must meet, and the output arcs are the block's clock-to-output delays. The sample bus needs up to 39 ps more setup at the slow corner and 12 ps more at the fast corner, and its worst bit up to 68 ps more. The LLR outputs come up to 15 ps earlier, and the AHB read data up to 17 ps later. The AHB setup times are shorter, while single bits move by up to 189 ps either way, because the paths behind each bit were synthesized anew. The block's own minimum period at the slow corner rose from 863.6 to 876.4 ps, against the 888 ps clock, with the sign-off's setup slack of +21.0 ps at the worst endpoint (sign-off run 20). Every port path passed the locked port budgets in sign-off run 20.
+
 Sector start
 ------------
 
@@ -121,7 +304,7 @@ The preamble estimator of release 1.1 relies on where the front end marks the st
 Software
 --------
 
-Before each replay, write the settings, then COMMAND = START (:doc:`interface`). ID reads 0x4254_0001 in release 1.0 and 0x4254_0002 in releases 1.1 to 1.3, whose registers are the same. In release 1.3 STATUS is current when an accepted COMMAND write ends, so you can read it in the next transfer. In releases 1.0 to 1.2 it can still show the state from before the command for a few ``clk_fab`` cycles, so poll it there until it shows the command's effect. A COMMAND write of release 1.3 waits at most 19 ``clk_fab`` cycles at the nominal clocks, or 22 right after a refused command, which your bus timeout must allow.
+Before each replay, write the settings, then COMMAND = START (:doc:`interface`). ID reads 0x4254_0001 in release 1.0 and 0x4254_0002 in releases 1.1 to 1.4, whose registers are the same. In releases 1.3 and 1.4 STATUS is current when an accepted COMMAND write ends, so you can read it in the next transfer. In releases 1.0 to 1.2 it can still show the state from before the command for a few ``clk_fab`` cycles, so poll it there until it shows the command's effect. A COMMAND write of releases 1.3 and 1.4 waits at most 19 ``clk_fab`` cycles at the nominal clocks, or 22 right after a refused command, which your bus timeout must allow.
 
 In release 1.1, write ACQ_CTRL = 3 and leave PREAMBLE at its reset value. The block measures the symbol period and phase from each captured sector's preamble, the estimate is final before CAPTURE_DONE is raised, and START takes both as the start values of the timing loop, so the replay needs no estimate from the primary read channel. ACQ_FREQ shows the measured period and whether the estimate is valid, and ACQ_PHASE the start phase. If the estimate is not valid (a window word flagged as a dropout, a capture shorter than the window, or a window word whose correlation lies below PREAMBLE.FLOOR), the replay starts from FREQ_PRELOAD and NCO_PHASE and sets ACQ_PHASE.FALLBACK. Where the primary read channel has measured the offset, write FREQ_PRELOAD from it as well, as given below, so that a replay that falls back still starts close to lock. The registers and each case in which the estimate is not valid are given in :doc:`interface` (Acquisition from the preamble). In the reference model's sweep from -4.5% to +4.5% every estimate was valid and no sector slipped, while 12 of 513 frequency estimates missed the 0.2% target and 9 of 513 sectors missed the target of lock within the captured preamble (:doc:`model`, Sweep).
 
@@ -130,14 +313,14 @@ In release 1.0, and in release 1.1 with ACQ_CTRL = 0, the replay starts from FRE
 Test
 ----
 
-Hold ``scan_en`` and ``scan_mode`` low in functional mode. In shift mode, drive them high and shift eight chains through ``scan_in[7:0]`` and ``scan_out[7:0]``: chain 0 on ``clk_fe``, chain 1 on ``clk_fab`` and chains 2 to 7 on ``clk_dsp``. Scan mode holds every synchronized reset inactive and every SRAM disabled. Release 1.1 has the same eight chains, with its new registers stitched into the chains of their clock, so the chain lengths of the two releases differ. Releases 1.2 and 1.3 have the same eight chains too. Release 1.3's five new registers are stitched into the chains of their clock, and its 104 spare flops are on no chain.
+Hold ``scan_en`` and ``scan_mode`` low in functional mode. In shift mode, drive them high and shift eight chains through ``scan_in[7:0]`` and ``scan_out[7:0]``: chain 0 on ``clk_fe``, chain 1 on ``clk_fab`` and chains 2 to 7 on ``clk_dsp``. Scan mode holds every synchronized reset inactive and every SRAM disabled. Release 1.1 has the same eight chains, with its new registers stitched into the chains of their clock, so the chain lengths of the two releases differ. Releases 1.2 and 1.3 have the same eight chains too. Release 1.3's five new registers are stitched into the chains of their clock, and its 104 spare flops are on no chain. Release 1.4 has release 1.3's registers on eight chains of its own stitching (1,193, 567, 1,170, 1,170, 1,170, 1,170, 1,170 and 1,165 flops), and its 104 spare flops are on no chain.
 
 Spare cells
 -----------
 
-Release 1.3 holds 52 groups of spare cells, 48 spread over the standard-cell area on a regular grid and four beside the control and handshake logic (:doc:`physical`, Spare cells). Each group has two scan flops, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, four inverters and a buffer, with every input tied low through the group's two tie cells and every output open. A later fix that the metal layers alone can carry takes its gates from the nearest group: disconnect the spare's inputs from the tie net, connect them and its output to the logic to be changed, and route only the changed nets, keeping the base layers as they are. A spare flop needs its clock from the nearest leaf buffer of its domain, and its scan pins either tied or stitched into a chain, and the fix must then meet the regional clock plan like any new flop. Rename each spare that a fix uses, so that ``scripts/check_spares.py``, which lists the groups with their places on any DEF of the block, still holds every remaining spare to its ties and open outputs.
+Releases 1.3 and 1.4 hold the same 52 groups of spare cells, at the same places, 48 spread over the standard-cell area on a regular grid and four beside the control and handshake logic (:doc:`physical`, Spare cells). Each group has two scan flops, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, four inverters and a buffer, with every input tied low through the group's two tie cells and every output open. A later fix that the metal layers alone can carry takes its gates from the nearest group: disconnect the spare's inputs from the tie net, connect them and its output to the logic to be changed, and route only the changed nets, keeping the base layers as they are. A spare flop needs its clock from the nearest leaf buffer of its domain, and its scan pins either tied or stitched into a chain, and the fix must then meet the regional clock plan like any new flop. Rename each spare that a fix uses, so that ``scripts/check_spares.py``, which lists the groups with their places on any DEF of the block, still holds every remaining spare to its ties and open outputs.
 
 Known limits of the views
 -------------------------
 
-The SRAM macros have typical-only Liberty views, so every figure that involves an SRAM path, in the block and in its timing models, is an estimate. The kit's SRAMs are abstract placeholders, and the GDS carries no layout for them. The timing models are functional-mode only. Sign-off's extraction takes the SRAM clock runs at the minimum M6 width, while the GDS draws them wider, so its SRAM clock latencies are about 10 ps pessimistic. The IR drop was fed over the block's own M9 pins, not from the SoC's bumps. The views of releases 1.1 to 1.3 come from the same kit views and flow, and share these limits.
+The SRAM macros have typical-only Liberty views, so every figure that involves an SRAM path, in the block and in its timing models, is an estimate. The kit's SRAMs are abstract placeholders, and the GDS carries no layout for them. The timing models are functional-mode only. Sign-off's extraction takes the SRAM clock runs at the minimum M6 width, while the GDS draws them wider, so its SRAM clock latencies are about 10 ps pessimistic. The IR drop was fed over the block's own M9 pins, not from the SoC's bumps. The views of releases 1.1 to 1.4 come from the same kit views and flow, and share these limits.

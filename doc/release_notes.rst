@@ -1,6 +1,50 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 of Blesbok-ITR recovers standard-cell area on the fixed outline with the function of release 1.3 unchanged. It is a new layout of release 1.3's RTL on the same floorplan, with release 1.3's spare cells placed from the start, and is delivered as a fifth set of views (:doc:`integration`, Views). It is the commit tagged ``release-1.4`` (53b8c27), whose clean checkout built the layout of layout run R14-A and passed sign-off in sign-off run 21 (SIGNOFF PASS for all five releases) and the release run of the same build, sign-off run 22 (``--release``, SIGNOFF PASS). The sign-off status of every release is in the README.
+
+What is new
+~~~~~~~~~~~
+
+Synthesis and the layout's repair now take every drive class of the kit's logic cells, the small xp sizes included, which lets a register's hold multiplexer take its own inverted output directly. The scan netlist with its spares starts at 6,815.7 um2 of cells, 52.55% of the core, against 54.19% for the same function with the former cell list, inside the window of 52.0% to 53.0%. The placed cells take 7,502.1 um2 against release 1.3's 8,418.2 um2, and the block draws 97.1 mW on the workload and 15.3 mW outside the macros, against 99.4 and 17.5 mW (sign-off run 20). Synthesis gives 48,038 cells against 49,570.
+
+The timing models are new: every port arc moved inside its band, by up to 39 ps on the sample bus's setup and 15 ps on the LLR outputs at the slow corner, so the SoC top must time the block again with release 1.4's models (:doc:`integration`, Release 1.4's timing models).
+
+What is unchanged
+~~~~~~~~~~~~~~~~~
+
+The RTL and testbench are release 1.3's, so the ports, registers (ID 0x4254_0002), reset values, behaviour, replay cycle count, mutants and coverage are release 1.3's. So are the outline, the pins and pin order and shapes, the M8 and M9 straps, the macros, the clock trunk, gate cluster and regional plan, the bank and group gates, and the spare groups with their places, masters and ties. The eight scan chains have the same ports and clocks, with lengths of their own.
+
+How it was built
+~~~~~~~~~~~~~~~~
+
+The area was split first, by unit, cell kind and barred cell class, with an estimate for each measure, before any setting changed (``runs/20-release-1-4-layout.rst``). One measure, the cell classes, brought the start inside the window, so no other was taken. Release 1.4's synthesis script and the flow's repair read one cell list, ``r14/settings.tcl``, with a reason for each class that stays barred. The release flow's stages then ran on release 1.3's patched sources, with a new stage that places the spare map before global placement, and stitching that leaves the spare flops off the chains (:doc:`physical`, Release 1.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Where
+   * - Cell list and settings
+     - ``r14/settings.tcl``, and the synthesis script in ``tools/``
+   * - Spare map
+     - ``r14/spare_map.txt``, from release 1.3's final layout by ``scripts/spare_map.py``
+   * - Layout targets and checks
+     - ``r14/r14.mk`` (``make r14``, ``make r14-checks``)
+   * - Hand-off views: abstract LEF, slow and fast Liberty models, standalone SDC for each mode
+     - ``views/release_1_4/``
+   * - GDS, routed netlist, SPEF for each corner
+     - built by ``make r14-views`` into ``build/r14/views``
+
+Known limits
+~~~~~~~~~~~~
+
+The worst setup slack fell from +32.3 to +21.0 ps, in the interpolator's tap products, and the skid group gate's enable from 91.2 to 72.3 ps; both hold every locked margin. The four-state reset run on the routed netlist, new in this release, fails on release 1.4 and on release 1.3 alike, because the AHB slave's state register has no reset term of its own and reaches its reset state only through its next-state logic, which a gate-level simulation from unknown values cannot resolve; the RTL run passes, and with that register started known both netlists pass. From a power-up state that has the slave waiting on a transfer, the first fabric reset ends with a two-cycle ERROR response although no transfer is pending; an AHB-Lite interconnect passes a slave's response only for a transfer that selected it, so the master does not see it (argued, not checked). Release 1.4 keeps release 1.3's RTL, so neither is changed. The starting utilization of releases 1.2 and 1.3 stays open, and the other open items of release 1.3 hold for release 1.4 as well.
+
 Release 1.3
 -----------
 

@@ -287,9 +287,21 @@ Each row is one run of the layout flow on Blesbok-ITR. Slacks are the flow's own
      - 0
      - 8,413
      - 58,148
+   * - R14-A (:doc:`20-release-1-4-layout`)
+     - 2bc2a72, b1fad1d
+     - GDS, whole sign-off (run 20)
+     - +11.6 ps
+     - 0
+     - +17.6 ps
+     - 0
+     - 0
+     - 7,497
+     - 57,435
 
 ECO runs start again each from the routed database of run 14 and report the whole release 1.1 layout; ECO D was the search for forced endpoints that led to E, and is not a layout of its own. Runs 06 and later report the hold slack as sign-off reads it, over both modes and all corners, where sign-off judged them, and their setup slack as the flow extracts it. Runs 11 and 12 report the flow's own hold slack, and run 09 sign-off's figures alone, because its flow logs were not kept. Run 03 reports its slacks at global routing, and run 01 its area at the clock tree and its cells after placement. Run 01 predates these records, and its figures come from the physical design page of that time.
 
 Release 1.2 runs (LP) build a new layout from the release 1.2 sources and report the flow's own slacks at the routed repair. LP-B, between LP-A and LP-C, stopped in detailed routing with one violation and is described in its record only. LP-G starts from LP-F's routed database and adds the hold repair in scan shift.
 
 Release 1.3 runs (R13) are functional ECO stages on LP-G's final database and report the flow's own slacks on its extraction after the routed repair. R13-T ran the spare stage alone on a copy of LP-G's database, to see how the checks treat the spare flops before the spares went into the release 1.3 layout. R13-B continues from R13-A's database.
+
+Release 1.4 runs (R14) build a new layout of release 1.3's sources with release 1.4's cell list and the spare map, and report the flow's own slacks at the routed repair. The trial syntheses R14-S1 to R14-S6 of its area record stopped after synthesis and are described in its record only.

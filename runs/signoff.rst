@@ -147,6 +147,13 @@ Each row is one whole run of the sign-off command on a routed snapshot of the la
      - 1.31%
      - PASS
      - none
+   * - :ref:`signoff-20`
+     - 423832d, release 1.4 (R14-A: the settings and flow of b1fad1d)
+     - +21.0 ps
+     - +13.5 ps (func), +16.8 ps (shift)
+     - 1.31%
+     - PASS
+     - none
 
 .. _signoff-01:
 
@@ -611,3 +618,27 @@ On the build of run 18, ``signoff run signoff/blesbok_itr_r13.toml --release`` (
    SIGNOFF PASS blesbok_itr-r13: 31 passed; not applicable: antenna, levels, faults
 
 Its figures are those of runs 17 and 18. The commit that runs 18 and 19 built, 3d3bcbb, is tagged ``release-1.3``.
+
+.. _signoff-20:
+
+Run 20: release 1.4 on the working build
+----------------------------------------
+
+This run judged release 1.4's layout (run R14-A: release 1.3's RTL and testbench, the cell list and flow of b1fad1d) under ``signoff/blesbok_itr_r14.toml`` with ``--record``, in 82 minutes at four jobs, while other runs shared the machine. The configuration includes the locked limits, the frozen table against release 1.3's final layout (ports, pin order, pins, outline, M8 and M9), the power goals of release 1.2 and the goal on the placed cell area.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 412 s
+   PASS  equiv        6 of 6 items passed, 990 s
+   PASS  slack        42 of 42 items passed, 1451 s
+   PASS  gatesim      24 of 24 items passed, 3219 s
+   PASS  mutants      2 of 2 items passed, 4633 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_replay_cycles=41025 bench_acq_sweep_failures=0 synth_cells=48022 die_area_um2=55549 core_area_um2=24039 cell_area_um2=7502.1 wire_length_um=6.3062e+05 power_mw=97.109 period_ns=0.888 setup_slack_ns=0.021021 hold_slack_ns=0.013524 timed_endpoints=39934 exceptions=20 excepted_endpoints=2588 max_delays_ns=18.221 logic_power_mw=15.255
+   SIGNOFF PASS blesbok_itr-r14: 30 passed; not applicable: antenna, levels, faults, record
+
+The goals held: ``cell_area_um2`` 7,502.1 against at most 7,768.2, ``power_mw`` 97.11 against at most 105 and ``logic_power_mw`` 15.26 against at most 19.14. Setup slack was +21.0 ps at the slow corner, from the interpolator's tap register to its product (``runs/paths_signoff_20.rst``), hold +13.5 ps at the fast corner in functional mode (a bank enable flop to its SRAM's chip enable) and +16.8 ps in shift, the static drop 1.31% (9.2 mV), lines 98.1% and branches 97.1%, and the mutant draw caught 26 of 30 and 18 of 20. The gate simulation ran all twelve bench runs on the synthesized and the final netlist.
+
+``make r14-checks`` on the same database passed every project check once the power split accepted a small negative internal power (12e8d65): every ``clk_dsp`` sink 277.1 to 304.2 ps, skew 28.5 ps, insertion 319.4 ps, every gate enable met (72.3 ps or more), the SLVT share 11.6%, the floorplan and scan check on the scan netlist with its spares (24 passed, 52.6%), the spare check after stitching and on the final layout, the scan shift through all eight chains, the reset run (2 of 2), the two-step equivalence (8,817 registers paired, the 104 spare flops unpaired in the layout), the timing models against the block, and the power split with the fifteen SRAM clock pins at 0.543 mW.
+

@@ -2,49 +2,52 @@
 
 Blesbok-ITR is the sector-retry detector of a disk read-channel SoC, one per actuator. When a sector fails, it captures the sector's 8-bit ADC samples (up to 40,960), replays them at one sample per cycle through a 10-tap LMS equalizer, an 8-tap MMSE interpolator with a decision-directed timing loop and a gain loop, and a 16-state soft-output trellis detector, rides through media dropouts, and streams 4-bit LLRs to the LDPC decoder. It is one flat hard block on ASAP7 with clk_dsp at 1.125 GHz, clk_fe and clk_fab asynchronous to it, about 58,000 placed cells and 16 SRAM macros.
 
-There are four releases. Release 1.0 (tag `release-1.0`) is the block as first signed off. Release 1.1 (tag `release-1.1`) adds a preamble estimator, so that a replay can start its timing loop from the block's own measurement of the sector's frequency offset and phase instead of from a preload that software supplies, and is built as a functional ECO on the routed layout of release 1.0. Release 1.2 (tag `release-1.2`) keeps release 1.1's function and cuts its power on the workload from 143.5 to 99.3 mW, by clock gates on the SRAM banks, on the coefficient SRAM's write clock and on idle register groups, in a new layout on the same floorplan. Release 1.3 (tag `release-1.3`) makes STATUS current when an accepted COMMAND write ends and adds 52 groups of spare cells for later metal-only fixes, as a functional ECO on the routed layout of release 1.2. All four are described in `doc/release_notes.rst`.
+There are five releases. Release 1.0 (tag `release-1.0`) is the block as first signed off. Release 1.1 (tag `release-1.1`) adds a preamble estimator, so that a replay can start its timing loop from the block's own measurement of the sector's frequency offset and phase instead of from a preload that software supplies, and is built as a functional ECO on the routed layout of release 1.0. Release 1.2 (tag `release-1.2`) keeps release 1.1's function and cuts its power on the workload from 143.5 to 99.3 mW, by clock gates on the SRAM banks, on the coefficient SRAM's write clock and on idle register groups, in a new layout on the same floorplan. Release 1.3 (tag `release-1.3`) makes STATUS current when an accepted COMMAND write ends and adds 52 groups of spare cells for later metal-only fixes, as a functional ECO on the routed layout of release 1.2. Release 1.4 (tag `release-1.4`) keeps release 1.3's RTL and brings the standard cells back from 54.2% to 52.55% of the fixed core at the start of layout, with every drive class of the kit's cells allowed, in a new layout on the same floorplan with release 1.3's spare cells placed from the start. All five are described in `doc/release_notes.rst`.
 
-<img src="doc/layout_release_1_3.png" alt="Floorplan of the routed block, release 1.3" width="440">
+<img src="doc/layout_release_1_4.png" alt="Floorplan of the routed block, release 1.4" width="440">
 
-The floorplan of release 1.3 (ECO run R13-B, commit bc6f434): the standard cells coloured by the regional clock gate that clocks them, the SRAMs labelled by bank, and the west-edge pins in the spine's order. The spare groups show as small grey clusters on a regular grid. Power straps are not drawn. `flow/layout_image.py` draws it from the final DEF (`make r13-image`); `doc/layout.png` is release 1.0's, `doc/layout_release_1_1.png` release 1.1's and `doc/layout_release_1_2.png` release 1.2's.
+The floorplan of release 1.4 (layout run R14-A, commit 423832d, the flow of b1fad1d): the standard cells coloured by the regional clock gate that clocks them, the SRAMs labelled by bank, and the west-edge pins in the spine's order. The spare groups show as small grey clusters on a regular grid. Power straps are not drawn. `flow/layout_image.py` draws it from the final DEF (`make r14-image`); `doc/layout.png` is release 1.0's, and `doc/layout_release_1_1.png` to `doc/layout_release_1_3.png` those of releases 1.1 to 1.3.
 
 **Status: release 1.0 SIGNOFF PASS, release 1.1 SIGNOFF PASS, release 1.2 SIGNOFF PASS, release 1.3 SIGNOFF PASS.** `make signoff` from a clean checkout of commit 3d3bcbb rebuilt all four releases, release 1.2's and release 1.3's final DEFs byte for byte equal to the working builds, and ended SIGNOFF PASS for release 1.0 (30 checks), release 1.1 (31), release 1.2 (31) and release 1.3 (31), with every project check passing on each layout (sign-off run 18, 213 minutes). Release 1.3 met its goals there: 989 cells added against at most 1,094, 99.4 mW on the workload against at most 105 mW, and 17.5 mW outside the macros against at most 19.14 mW, with the fifteen SRAM clock pins at 0.54 mW against the project's 1 mW. `signoff run signoff/blesbok_itr_r13.toml --release` then passed on that build (sign-off run 19), and commit 3d3bcbb is tagged `release-1.3`; releases 1.0 to 1.2 are tagged `release-1.0`, `release-1.1` and `release-1.2` and unchanged. The project's own open items (the model sweep's two misses, the acquisition range without a preload, and the starting utilization of 54.03% against 53% of the scan netlist of release 1.2, from which release 1.3 starts) stand in `signoff/pending`; none is a sign-off item.
 
-The RTL of release 1.0 was frozen at commit 4d8efb7, with two changes from reports (0ea060e and 17c3566). Release 1.1 changes the RTL and the bench only through `eco/rtl.patch` and `eco/tb.patch`, release 1.2 the RTL only through `lp/rtl.patch`, and release 1.3 the RTL and the bench only through `r13/rtl.patch` and `r13/tb.patch`, which make applies to a copy after them. The outline is the SoC's reserved rectangle, 199.746 by 278.100 um, the same in all four releases.
+The RTL of release 1.0 was frozen at commit 4d8efb7, with two changes from reports (0ea060e and 17c3566). Release 1.1 changes the RTL and the bench only through `eco/rtl.patch` and `eco/tb.patch`, release 1.2 the RTL only through `lp/rtl.patch`, and release 1.3 the RTL and the bench only through `r13/rtl.patch` and `r13/tb.patch`, which make applies to a copy after them. Release 1.4 keeps release 1.3's RTL and bench. The outline is the SoC's reserved rectangle, 199.746 by 278.100 um, the same in all five releases.
 
 ## Targets
 
-| Target | Limit | Release 1.3 | Release 1.2 | Release 1.1 | Release 1.0 | Source |
-| --- | --- | --- | --- | --- | --- | --- |
-| clk_dsp setup, SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 888 ps | +32.3 ps | +32.2 ps | +19.6 ps | +19.6 ps | sign-off runs 17, 15, 09 and 05 |
-| Hold, FF, functional and shift modes | slack >= 0 | +16.0 ps, +16.0 ps | +15.9 ps, +16.8 ps | +10.0 ps, +8.0 ps | +9.9 ps, +7.5 ps | sign-off runs 17, 15, 09 and 05 |
-| clk_dsp insertion delay, every flop and macro, with derate | <= 350 ps | 321.5 ps | 321.3 ps | 323.6 ps | 322.9 ps | clock-figure script, each run's database and parasitics |
-| clk_dsp skew | <= 80 ps | 37.1 ps | 37.1 ps | 25.5 ps | 25.5 ps | clock-figure script |
-| Each region's latency against the plan of 290 ps, every flop and SRAM clock pin | within 20 ps | 270.9 to 306.2 ps, the new flops at 276.2 and 292.4 ps | 270.6 to 306.0 ps | 283.9 to 308.2 ps | 283.2 to 307.5 ps | clock-figure script |
-| clk_dsp flops behind a regional gate | >= 85% | 99.8% of 7,019 | 99.8% of 7,017 | 99.8% of 7,002 | 99.8% of 6,486 | clock-figure script |
-| Every gate enable, setup with propagated clocks | slack >= 0 | 91.2 ps or more | 91.2 ps or more, the 26 new gates included | 443.5 ps or more | 443.6 ps or more | clock-figure script |
-| SLVT share of cells | <= 25% | 13.5% | 13.7% | 15.4% | 15.1% | SLVT script, floorplan check |
-| Die area (locked goal) | 55,500 to 55,600 um2 | 55,549 um2 | 55,549 um2 | 55,549 um2 | 55,549 um2 | sign-off runs 17, 15, 09 and 05 |
-| Signals on M1 to M7, power on M8 and M9 | | M2 to M7, M9 supply pins | M2 to M7, M9 supply pins | M2 to M7, M9 supply pins | M2 to M7, M9 supply pins | sign-off (routing), floorplan check |
-| Static IR drop per rail | <= 2% | 1.31% | 1.31% | 1.58% | 1.57% | sign-off runs 17, 15, 09 and 05 |
-| Replay of a full sector | <= 41,128 cycles | 41,025 | 41,025 | 41,025 | 41,025 | testbench workload |
-| Timing loop latency | <= 18 cycles | 16, or 17 with a skip | 16, or 17 with a skip | 16, or 17 with a skip | 16, or 17 with a skip | reference model, matched word for word by the testbench |
-| Cells | about 50,000 | 49,554 synthesized, 58,262 placed (832 of them spares) | 49,443 synthesized, 57,321 placed (10 of them tie cells, which the flow's stage count of 57,311 leaves out) | 50,060 synthesized, 55,950 placed | 44,839 synthesized, 51,978 placed | sign-off runs 17, 15, 09 and 05; release 1.2 placed: SLVT script |
-| Test coverage, lines and branches | >= 90% | 98.1%, 97.1% | 97.7%, 96.5% | 97.5%, 96.4% | 97.0%, 95.4% | sign-off runs 17, 15 and 10 |
-| Mutants caught, all and control | >= 26 of 30, >= 14 of 20 | 26 of 30, 18 of 20 | 27 of 30, 17 of 20 | 28 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off runs 17, 15 and 10 |
-| Timing models against the routed block | within 3 ps or 1% | every arc within the tolerance | every arc within the tolerance | 32 of 32 | 32 of 32, within 0.8 ps | abstract check on each release's views |
-| Estimator size (plan 1,000 to 3,000 cells) | | |  | 2,399 cells alone | | `make eco-estimator-size` |
-| Cells added by the ECO (goal) | release 1.1: <= 2 x 2,399; release 1.3: <= 2 x 131 + 832 = 1,094 (twice the fix's synthesized cells, plus the spares) | 989; 48 removed, none moved or resized | | 4,485; 513 removed, none moved or resized | | sign-off run 09 (frozen) |
-| Bench sweep cases that fail to lock or slip (goal) | 0 | 0 of 4 | 0 of 4 | 0 of 4 | | sign-off runs 17, 15 and 09 |
-| Frequency estimate, model sweep of 513 cases | within 0.2% | as release 1.1 | as release 1.1 | 501 of 513 (worst 0.243%) | | `model/acquisition_sweep.py` |
-| Lock within the captured preamble, model sweep | every case | as release 1.1 | as release 1.1 | 504 of 513; no slip, P at start above 1.0042 in all | | `model/acquisition_sweep.py` |
-| Power on the workload, TT (goal) | <= 105 mW | 99.4 mW | 99.3 mW | 143.5 mW | 142.2 mW | sign-off runs 17, 15, 09 and 05 |
-| Power outside the macros (goal) | <= 0.9 x 21.27 mW (release 1.1, run 09) | 17.5 mW | 17.5 mW | 21.3 mW | 20.0 mW | sign-off runs 17, 15, 09 and 05 |
-| Fifteen 256x128 SRAM clock pins together | <= 1 mW | 0.543 mW | 0.543 mW | 40.1 mW | 40.1 mW | power split of runs 17, 15, 09 and 05 |
-| Starting utilization of the scan netlist | 53%, within one point | as release 1.2 (its scan netlist) | 54.03% (open) | 53.0% | 53.0% | floorplan check |
-| STATUS after an accepted COMMAND write | current in the next transfer (interface) | every accepted write, at every clock ratio | within 16 clk_fab cycles | as release 1.2 | as release 1.2 | testbench of each release |
-| Longest COMMAND wait, nominal clocks | <= 19 clk_fab cycles, 22 after a refused command (release 1.3) | 12, 12 | | | | testbench, sign-off run 17 |
-| Spare cells | about 50 groups | 52 groups, 832 cells, 97.0 um2 | | | | `make r13-spares` |
+| Target | Limit | Release 1.4 | Release 1.3 | Release 1.2 | Release 1.1 | Release 1.0 | Source |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| clk_dsp setup, SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 888 ps | +21.0 ps | +32.3 ps | +32.2 ps | +19.6 ps | +19.6 ps | sign-off runs 20, 17, 15, 09 and 05 |
+| Hold, FF, functional and shift modes | slack >= 0 | +13.5 ps, +16.8 ps | +16.0 ps, +16.0 ps | +15.9 ps, +16.8 ps | +10.0 ps, +8.0 ps | +9.9 ps, +7.5 ps | sign-off runs 20, 17, 15, 09 and 05 |
+| clk_dsp insertion delay, every flop and macro, with derate | <= 350 ps | 319.4 ps | 321.5 ps | 321.3 ps | 323.6 ps | 322.9 ps | clock-figure script, each run's database and parasitics |
+| clk_dsp skew | <= 80 ps | 28.5 ps | 37.1 ps | 37.1 ps | 25.5 ps | 25.5 ps | clock-figure script |
+| Each region's latency against the plan of 290 ps, every flop and SRAM clock pin | within 20 ps | 277.1 to 304.2 ps | 270.9 to 306.2 ps, the new flops at 276.2 and 292.4 ps | 270.6 to 306.0 ps | 283.9 to 308.2 ps | 283.2 to 307.5 ps | clock-figure script |
+| clk_dsp flops behind a regional gate | >= 85% | 99.8% of 7,019 | 99.8% of 7,019 | 99.8% of 7,017 | 99.8% of 7,002 | 99.8% of 6,486 | clock-figure script |
+| Every gate enable, setup with propagated clocks | slack >= 0 | 72.3 ps or more | 91.2 ps or more | 91.2 ps or more, the 26 new gates included | 443.5 ps or more | 443.6 ps or more | clock-figure script |
+| SLVT share of cells | <= 25% | 11.6% | 13.5% | 13.7% | 15.4% | 15.1% | SLVT script, floorplan check |
+| Die area (locked goal) | 55,500 to 55,600 um2 | 55,549 um2 | 55,549 um2 | 55,549 um2 | 55,549 um2 | 55,549 um2 | sign-off runs 20, 17, 15, 09 and 05 |
+| Signals on M1 to M7, power on M8 and M9 | | M2 to M7, M9 supply pins | M2 to M7, M9 supply pins | M2 to M7, M9 supply pins | M2 to M7, M9 supply pins | M2 to M7, M9 supply pins | sign-off (routing), floorplan check |
+| Static IR drop per rail | <= 2% | 1.31% | 1.31% | 1.31% | 1.58% | 1.57% | sign-off runs 20, 17, 15, 09 and 05 |
+| Replay of a full sector | <= 41,128 cycles | 41,025 | 41,025 | 41,025 | 41,025 | 41,025 | testbench workload |
+| Timing loop latency | <= 18 cycles | 16, or 17 with a skip | 16, or 17 with a skip | 16, or 17 with a skip | 16, or 17 with a skip | 16, or 17 with a skip | reference model, matched word for word by the testbench |
+| Cells | about 50,000 | 48,022 synthesized (49,554 with release 1.2's cell list), 57,553 placed (832 of them spares) | 49,554 synthesized, 58,262 placed (832 of them spares) | 49,443 synthesized, 57,321 placed (10 of them tie cells, which the flow's stage count of 57,311 leaves out) | 50,060 synthesized, 55,950 placed | 44,839 synthesized, 51,978 placed | sign-off runs 20, 17, 15, 09 and 05; release 1.2 placed: SLVT script |
+| Placed cell area (goal, release 1.4) | <= 8,418.2 - 650 = 7,768.2 um2 (release 1.3 less the recovery that the area record estimates) | 7,502.1 um2 | 8,418.2 um2 | 8,308.5 um2 | 8,223.1 um2 | 7,659.3 um2 | sign-off runs 20, 17, 15, 09 and 05 |
+| Test coverage, lines and branches | >= 90% | 98.1%, 97.1% | 98.1%, 97.1% | 97.7%, 96.5% | 97.5%, 96.4% | 97.0%, 95.4% | sign-off runs 20, 17, 15 and 10 |
+| Mutants caught, all and control | >= 26 of 30, >= 14 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 27 of 30, 17 of 20 | 28 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off runs 20, 17, 15 and 10 |
+| Timing models against the routed block | within 3 ps or 1% | every arc within the tolerance | every arc within the tolerance | every arc within the tolerance | 32 of 32 | 32 of 32, within 0.8 ps | abstract check on each release's views |
+| Estimator size (plan 1,000 to 3,000 cells) | | |  |  | 2,399 cells alone | | `make eco-estimator-size` |
+| Cells added by the ECO (goal) | release 1.1: <= 2 x 2,399; release 1.3: <= 2 x 131 + 832 = 1,094 (twice the fix's synthesized cells, plus the spares) |  | 989; 48 removed, none moved or resized | | 4,485; 513 removed, none moved or resized | | sign-off run 09 (frozen) |
+| Bench sweep cases that fail to lock or slip (goal) | 0 | 0 of 4 | 0 of 4 | 0 of 4 | 0 of 4 | | sign-off runs 20, 17, 15 and 09 |
+| Frequency estimate, model sweep of 513 cases | within 0.2% | as release 1.1 | as release 1.1 | as release 1.1 | 501 of 513 (worst 0.243%) | | `model/acquisition_sweep.py` |
+| Lock within the captured preamble, model sweep | every case | as release 1.1 | as release 1.1 | as release 1.1 | 504 of 513; no slip, P at start above 1.0042 in all | | `model/acquisition_sweep.py` |
+| Power on the workload, TT (goal) | <= 105 mW | 97.1 mW | 99.4 mW | 99.3 mW | 143.5 mW | 142.2 mW | sign-off runs 20, 17, 15, 09 and 05 |
+| Power outside the macros (goal) | <= 0.9 x 21.27 mW (release 1.1, run 09) | 15.3 mW | 17.5 mW | 17.5 mW | 21.3 mW | 20.0 mW | sign-off runs 20, 17, 15, 09 and 05 |
+| Fifteen 256x128 SRAM clock pins together | <= 1 mW | 0.543 mW | 0.543 mW | 0.543 mW | 40.1 mW | 40.1 mW | power split of runs 20, 17, 15, 09 and 05 |
+| Starting utilization of the scan netlist | 53%, within one point; release 1.4: 52.0% to 53.0% with the spares | 52.55% with the spares | as release 1.2 (its scan netlist) | 54.03% (open) | 53.0% | 53.0% | floorplan check |
+| STATUS after an accepted COMMAND write | current in the next transfer (interface) | as release 1.3 | every accepted write, at every clock ratio | within 16 clk_fab cycles | as release 1.2 | as release 1.2 | testbench of each release |
+| Longest COMMAND wait, nominal clocks | <= 19 clk_fab cycles, 22 after a refused command (release 1.3) | 12, 12 | 12, 12 | | | | testbench, sign-off runs 20 and 17 |
+| Spare cells | about 50 groups | the same 52 groups, at the same places | 52 groups, 832 cells, 97.0 um2 | | | | `make r13-spares`, spare check of `make r14-checks` |
+
+Release 1.4's synthesis gives 48,022 standard cells with the soft-output depth at its limit of 32, about 4% under the size that the statement of work names, because the smaller inverting gates take each register's hold multiplexer and output inverter into one cell; the count was not padded. Release 1.4's figures are those of sign-off run 20 on the working build and of `make r14-checks` on the same database, the layout of run R14-A (commit 423832d, the settings and flow of b1fad1d); how its area was split and recovered, measure by measure against the estimates, is in `runs/20-release-1-4-layout.rst`.
 
 The SRAM views are typical-only, so every figure that involves the macros is an estimate. The IR drop is the block's own, fed at its M9 straps, and the SoC's share of the 2% budget comes on top of it. The critical paths of each sign-off run and what limits them are in `runs/signoff.rst`; in release 1.1 they are still the release logic's (trellis detector and timing loop). How the ECO was built and what each of its runs decided is in `runs/15-eco-release-1-1.rst`, the release 1.2 layout runs in `runs/17-release-1-2-layout.rst`, and the power split of each release in `runs/16-power-split.rst` and `runs/18-power-release-1-2.rst`. Release 1.2's figures are those of sign-off run 15 and of the project checks that ran with it, on the layout of run LP-G (commit 5bb6bcb, the RTL of 2694920 and the flow of 39699b2). How release 1.3's ECO was built and what each of its runs decided is in `runs/19-release-1-3-layout.rst`. Release 1.3's figures are those of sign-off run 17 on the working build, which run 18 repeated from a clean checkout, and of `make r13-checks` on the same database, the layout of run R13-B (the RTL of 2bc2a72 and the ECO stages of bc6f434); the longest COMMAND waits are those that the bench printed in run 17.
 
@@ -56,7 +59,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It checks the model against its cases and the lock, runs the testbench of each release under that release's sign-off configuration (release 1.3's with its mutants and coverage), takes release 1.2's sources through synthesis and placement, proves the placed netlist equal to its RTL, runs the early sign-off on the placed DEF, counts the SLVT share, and holds the placed design to the floorplan and scan targets.
+It checks the model against its cases and the lock, and runs three jobs side by side: the testbench of releases 1.0 to 1.3 under each release's sign-off configuration, release 1.4's testbench (release 1.3's) with its mutants and coverage, and release 1.4's sources through synthesis and placement, with the proof of the placed netlist against its RTL, the early sign-off on the placed DEF, the SLVT share, the floorplan and scan targets on the scan netlist with its spares, and the spare check on the stitched design. From a clean clone it took 12 minutes on the working machine while a sign-off ran beside it.
 
 | Target | Result |
 | --- | --- |
@@ -68,9 +71,12 @@ It checks the model against its cases and the lock, runs the testbench of each r
 | `make lp-bench`, `make lp-equiv`, `make lp-equiv-rtl`, `make lp-reset-sim`, `make lp-checks` | Release 1.2's bench under sign-off, its placed netlist against its RTL, its RTL with the gates held open against release 1.1's RTL, the reset run with gates closed, and every own check on its layout |
 | `make r13`, `make r13-gds`, `make r13-views`, `make r13-image` | Release 1.3: the patched sources in `build/r13/src`, the patched synthesis, the cone comparison and the ECO stages on the release 1.2 database under `build/r13/flow` (the fix, routing, repair, spares, scan-shift hold and final), its views (`make r13-views-commit` copies the small ones into `views/release_1_3/`, `make r13-frozen-commit` the frozen table into `signoff/`) and its picture |
 | `make r13-bench`, `make r13-equiv`, `make r13-reset-sim`, `make r13-spares`, `make r13-checks` | Release 1.3's bench under sign-off with its mutants and coverage, its two-step equivalence, the reset run with the sequence flops, the spare check, and every own check on its layout |
+| `make r14`, `make r14-gds`, `make r14-views`, `make r14-image` | Release 1.4: release 1.3's patched sources through the release flow's stages with release 1.4's cell list and the spare map under `build/r14/flow`, its views (`make r14-views-commit` copies the small ones into `views/release_1_4/`) and its picture |
+| `make r14-place`, `make r14-early`, `make r14-equiv`, `make r14-slvt`, `make r14-floorplan-check`, `make r14-spares-stitched`, `make r14-checks` | Release 1.4 placed, its early sign-off, its placed netlist against its RTL, the SLVT share, the floorplan and scan check on the scan netlist with its spares, the spare check after stitching, and every own check on its layout |
+| `make r14-area`, `make r14-area-placed`, `make r14-congestion-map`, `make r14-model-changes`, `make r14-spare-map`, `make r14-reset-netlist` | Release 1.4's area record and placed split, its congestion map beside release 1.2's, its timing models against release 1.3's, the spare map checked against release 1.3's layout, and the reset run on its routed netlist (a listed miss) |
 | `make lp-area` | The scan netlists' cell area by unit and kind, for releases 1.0, 1.1 and 1.2 |
-| `make power-split`, `make lp-power-split`, `make power-split-test` | The workload power by group and by unit from each release's sign-off run, and the split's own test on damaged inputs |
-| `make signoff` | Rebuilds the four releases from the checkout and runs each one's whole sign-off and the project's own checks |
+| `make power-split`, `make lp-power-split`, `make power-split-test`, `make compare-models-test` | The workload power by group and by unit from each release's sign-off run, and the tests of the split and of the model comparison on damaged inputs |
+| `make -j 2 signoff` | Rebuilds the five releases from the checkout and runs each one's whole sign-off and the project's own checks, two releases side by side |
 | `make bench`, `make check-model`, `make unit` | The testbench with its mutants, the model against its cases, the unit testbenches |
 | `make clock-figures`, `make slvt`, `make scan-shift`, `make reset-sim`, `make equiv`, `make abstract-check` | The project's own checks |
 | `make clock-latencies`, `make path-excerpt` | The trunk plan's latencies at both corners, and the critical paths of the last sign-off run |
@@ -82,10 +88,11 @@ It checks the model against its cases and the lock, runs the testbench of each r
 - `doc/physical.rst`: floorplan, pins, macros, power grid, clock trunk and scan, and the trunk plan with measured latencies
 - `doc/integration.rst`: notes for the SoC top: views, placement, power, clocks, resets, constraints and the timing models
 - `doc/release_notes.rst`: what each release contains and leaves open
-- `views/`, `views/release_1_1/`, `views/release_1_2/` and `views/release_1_3/`: the committed LEF, Liberty models and standalone SDC of each release
+- `views/` and `views/release_1_1/` to `views/release_1_4/`: the committed LEF, Liberty models and standalone SDC of each release
 - `eco/`: the release 1.1 patches and the ECO's scripts
 - `lp/`: the release 1.2 RTL patch and its make file
 - `r13/`: the release 1.3 patches, its make file and final stage; the spare stage is `eco/spares.tcl`
+- `r14/`: release 1.4's settings with its cell list, its spare map and its make file; its spare stage is `flow/spares.tcl`
 - `doc/model.rst`: the reference model, its default settings and loop studies
 - `doc/verification.rst` and `doc/verification_checks.rst`: the test plan and the project's own checks
 - `doc/design_review.rst`: the review of the plan and what covers each finding
