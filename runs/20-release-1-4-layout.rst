@@ -167,7 +167,7 @@ R14-A: the layout with every drive class allowed
 
 The floorplan check (the stage's stage-summary area leaves out the 104 tie cells) puts the scan netlist with its spares at 6,816 um2, 52.55% of the core, inside the window at the first measure. Every chain check passed with the 104 spare flops left off the chains, and the spare check passed on the stitched DEF.
 
-The new classes were judged at global and detailed route. Global routing ends with 0 gcell edges short of real tracks, as release 1.2 did, and 344 tracks over the reduced capacity (release 1.2: 216), with at most 4 horizontal and 3 vertical tracks over on one edge (release 1.2: 3 and 3). The detailed router started from 5,708 violations in its first pass (release 1.2: 5,155) and ended with none in its first call; no pin of an xp or x1p5 cell was reported unreachable. The classes therefore stay allowed. The smaller cells cost little repair: the layout added 686 um2 from the scan netlist to the final stage (port, scan and clock buffers, repair and hold), against 702 um2 in release 1.2.
+The new classes were judged at global and detailed route. Global routing ends with 0 gcell edges short of real tracks, as release 1.2 did, and 344 tracks over the reduced capacity (release 1.2: 216), with at most 4 horizontal and 3 vertical tracks over on one edge (release 1.2: 3 and 3). The detailed router started from 5,708 violations in its first pass (release 1.2: 5,155) and ended with none in its first call; no pin of an xp or x1p5 cell was reported unreachable. The classes were judged together in this one layout, where the final DEF holds 25,392 xp33, 5,252 xp5, 5,040 xp67, 295 xp25, 103 xp2, 5 xp75 and 6 x1p5 cells, which is at least as hard on the router as any class alone. They therefore stay allowed, and none had to be barred again. The smaller cells cost little repair: the layout added 686 um2 from the scan netlist to the final stage (port, scan and clock buffers, repair and hold), against 702 um2 in release 1.2.
 
 The tree came out 33.5 ps later than the plan before its threshold choice (release 1.2: 37.7 ps), and the flow took 108 of its 378 buffers to SLVT (release 1.2: 168 of 423), which left the register mean 3.5 ps off the plan. The threshold choice and the region trims were derived again by the flow for this tree, not copied.
 
