@@ -244,3 +244,12 @@ The clock figures would not show it, because they measure latency and skew and n
 
 Both mutants stay listed as survivors until a release whose testbench may change.
 
+
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of release 1.3's RTL, so its testbench, its file list (``r13/design.json``) and its sources are release 1.3's, unchanged, and ``signoff/blesbok_itr_r14.toml`` names them. In sign-off run 20 the bench passed all twelve runs on the RTL, the gate simulation ran them on the synthesized and the final netlist, lines and branches were covered at 98.1% and 97.1%, and the mutant draw caught 26 of 30 and 18 of 20, the figures of release 1.3. The survivors are release 1.3's and are analysed above.
+
+What a new layout can break is checked on the layout: the two-step proof of the final netlist against the RTL, the scan shift through all eight chains, the spare check after stitching and on the final layout, the floorplan and scan check on the scan netlist with its spares, and the timing models against the routed block (``make r14-checks``). The reset run on the RTL is release 1.3's.
+
+The four-state reset run can now also run on a routed netlist (``RESET_NETLIST``, :doc:`verification_checks`). On release 1.4's final netlist, and on release 1.3's alike, it fails both seeds: the AHB outputs stay unknown from an unknown start, because the AHB slave's state register reaches its reset state only through its next-state logic. With that register started in its reset state both netlists pass every check of the run, and a copy with the ``clk_dsp`` reset synchronizer's output cut fails. The miss stays listed, since release 1.4 keeps release 1.3's RTL.

@@ -231,3 +231,12 @@ The spare check passed on the stitched DEF and on the final one. The reset run p
 The power split first failed on the layout: sign-off's per-instance table gives an internal power of -5.8e-15 W for one NOR4xp25 and -5.2e-17 W for one NOR2xp33, which the split took for a damaged file. The kit's tables for some small cells dip below zero at low slew, so the split now accepts a negative internal power and still fails on a negative switching, leakage or total power, with a new damaged case for that (12e8d65).
 
 The four-state reset run on the routed netlist (``make r14-reset-netlist``, new in this release) fails on both seeds, on release 1.4 and on release 1.3 alike (``make r13-reset-netlist``): ``ahb_hreadyout`` and ``ahb_hresp`` stay unknown from an unknown start, because the AHB slave's state register has no reset term of its own and reaches BUS_RESET only through its next-state logic, which a gate-level simulation cannot resolve from unknown values. With that register started in BUS_RESET both netlists pass every check of the run, and a copy with the ``clk_dsp`` reset synchronizer's output cut fails. The miss is listed in the release notes; release 1.4 keeps release 1.3's RTL.
+
+RTL measures for a later release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 reached the window without touching the RTL. The area record points to these RTL measures for a release whose testbench may change; none of them was estimated beyond the figures given here.
+
+- The trellis detector holds 2,382.8 of the 6,815.7 um2 of release 1.4's scan netlist (951.0 um2 of flops, 1,329.9 um2 of logic), about 41% of all logic. Its add-compare-select and survivor logic is the largest single target.
+- About 8,500 registers carry a hold multiplexer for their load enable, about 0.087 um2 each after M1 (an OAI22xp33). Registers that load together could hang on a group clock gate instead, as release 1.2's idle groups do, which removes the multiplexer and saves clock power.
+- The preamble estimator (381.5 um2 before M1) runs once per sector and could share one multiplier across its in-phase and quadrature sums.
