@@ -239,4 +239,3 @@ Release 1.4 reached the window without touching the RTL. The area record points 
 
 - The trellis detector holds 2,382.8 of the 6,815.7 um2 of release 1.4's scan netlist (951.0 um2 of flops, 1,329.9 um2 of logic), about 41% of all logic. Its add-compare-select and survivor logic is the largest single target.
 - About 8,500 registers carry a hold multiplexer for their load enable, about 0.087 um2 each after M1 (an OAI22xp33). Registers that load together could hang on a group clock gate instead, as release 1.2's idle groups do, which removes the multiplexer and saves clock power.
-- The preamble estimator (381.5 um2 before M1) runs once per sector and could share one multiplier across its in-phase and quadrature sums.
