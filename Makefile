@@ -80,21 +80,28 @@ abstract-check: views
 	env VIEWS_DIR=$(VIEWS_DIR) sta -no_splash -exit scripts/check_abstract.tcl
 
 # Build the five releases from the checkout, then run each release's whole sign-off and own checks
-# The releases are separate targets, so make -j 2 signoff runs two of them side by side, the newest
-# first. Each ECO release builds once the layout that it starts from is built. Every layout keeps its eight
-# threads and every sign-off its four, so that each result repeats exactly.
+# The releases are separate targets, so make -j 3 signoff runs three of them side by side, the
+# newest first. Each ECO release builds once the layout that it starts from is built, and each
+# sign-off waits for the layout that its frozen table compares against. Every layout keeps its
+# eight threads and every sign-off its four, so that each result repeats exactly.
 ECO_SIGNOFF_OUT = build/signoff/blesbok_itr-eco
 SIGNOFF_JOBS = 4
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 lp-build r14-build
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
+.PHONY: build-1.0 build-1.1 build-1.2 build-1.3 build-1.4
 signoff: signoff-1.4 signoff-1.0 signoff-1.2 signoff-1.1 signoff-1.3
 
-# Build a new layout's GDS and views in one call, so that no two calls run its stages at once
-lp-build: lp-src
+# Build each release's GDS and views in one call, so that no two calls run a layout's stages at once
+build-1.0: gds views
+build-1.1: build-1.0
+	$(MAKE) --no-print-directory eco-gds eco-views
+build-1.2: lp-src
 	$(LP_MAKE) gds views
-r14-build: r13-src
+build-1.3: build-1.2
+	$(MAKE) --no-print-directory r13-gds r13-views
+build-1.4: r13-src
 	$(R14_MAKE) gds views
 
-signoff-1.0: gds views
+signoff-1.0: build-1.0
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	env CLOCK_DB=$(FINAL_DIR)/blesbok_itr.odb CLOCK_SPEF=build/signoff/blesbok_itr/parasitics/SS.spef $(PNR_CMD) scripts/clock_figures.tcl || status=1; \
@@ -110,8 +117,7 @@ signoff-1.0: gds views
 	echo "release 1.0: sign-off and own checks exit $$status"; \
 	exit $$status
 
-signoff-1.1: gds views
-	$(MAKE) --no-print-directory eco-gds eco-views
+signoff-1.1: build-1.1
 	status=0; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	env CLOCK_DB=$(ECO_FINAL)/blesbok_itr.odb CLOCK_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/SS.spef $(PNR_CMD) scripts/clock_figures.tcl || status=1; \
@@ -129,22 +135,21 @@ signoff-1.1: gds views
 	echo "release 1.1: sign-off and own checks exit $$status"; \
 	exit $$status
 
-signoff-1.2: lp-build
+signoff-1.2: build-1.2 build-1.1
 	status=0; \
 	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory lp-checks || status=1; \
 	echo "release 1.2: sign-off and own checks exit $$status"; \
 	exit $$status
 
-signoff-1.3: lp-build
-	$(MAKE) --no-print-directory r13-gds r13-views
+signoff-1.3: build-1.3
 	status=0; \
 	signoff run $(R13_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory r13-checks || status=1; \
 	echo "release 1.3: sign-off and own checks exit $$status"; \
 	exit $$status
 
-signoff-1.4: r14-build
+signoff-1.4: build-1.4 build-1.3
 	status=0; \
 	signoff run $(R14_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory r14-checks || status=1; \

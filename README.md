@@ -76,7 +76,7 @@ It checks the model against its cases and the lock, and runs three jobs side by 
 | `make r14-area`, `make r14-area-placed`, `make r14-congestion-map`, `make r14-model-changes`, `make r14-spare-map`, `make r14-reset-netlist` | Release 1.4's area record and placed split, its congestion map beside release 1.2's, its timing models against release 1.3's, the spare map checked against release 1.3's layout, and the reset run on its routed netlist (a listed miss) |
 | `make lp-area` | The scan netlists' cell area by unit and kind, for releases 1.0, 1.1 and 1.2 |
 | `make power-split`, `make lp-power-split`, `make power-split-test`, `make compare-models-test` | The workload power by group and by unit from each release's sign-off run, and the tests of the split and of the model comparison on damaged inputs |
-| `make -j 2 signoff` | Rebuilds the five releases from the checkout and runs each one's whole sign-off and the project's own checks, two releases side by side |
+| `make -j 3 signoff` | Rebuilds the five releases from the checkout and runs each one's whole sign-off and the project's own checks, three releases side by side |
 | `make bench`, `make check-model`, `make unit` | The testbench with its mutants, the model against its cases, the unit testbenches |
 | `make clock-figures`, `make slvt`, `make scan-shift`, `make reset-sim`, `make equiv`, `make abstract-check` | The project's own checks |
 | `make clock-latencies`, `make path-excerpt` | The trunk plan's latencies at both corners, and the critical paths of the last sign-off run |
