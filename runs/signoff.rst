@@ -154,6 +154,20 @@ Each row is one whole run of the sign-off command on a routed snapshot of the la
      - 1.31%
      - PASS
      - none
+   * - :ref:`signoff-21`
+     - 4c97984, clean checkout, all five releases
+     - +19.6, +19.6, +32.2, +32.3, +21.0 ps
+     - as runs 05, 09, 15, 17 and 20
+     - as those runs
+     - PASS
+     - none
+   * - :ref:`signoff-22`
+     - same build as run 21, release 1.4, ``--release``
+     - +21.0 ps
+     - +13.5 ps (func), +16.8 ps (shift)
+     - 1.31%
+     - PASS
+     - none
 
 .. _signoff-01:
 
@@ -641,4 +655,44 @@ This run judged release 1.4's layout (run R14-A: release 1.3's RTL and testbench
 The goals held: ``cell_area_um2`` 7,502.1 against at most 7,768.2, ``power_mw`` 97.11 against at most 105 and ``logic_power_mw`` 15.26 against at most 19.14. Setup slack was +21.0 ps at the slow corner, from the interpolator's tap register to its product (``runs/paths_signoff_20.rst``), hold +13.5 ps at the fast corner in functional mode (a bank enable flop to its SRAM's chip enable) and +16.8 ps in shift, the static drop 1.31% (9.2 mV), lines 98.1% and branches 97.1%, and the mutant draw caught 26 of 30 and 18 of 20. The gate simulation ran all twelve bench runs on the synthesized and the final netlist.
 
 ``make r14-checks`` on the same database passed every project check once the power split accepted a small negative internal power (12e8d65): every ``clk_dsp`` sink 277.1 to 304.2 ps, skew 28.5 ps, insertion 319.4 ps, every gate enable met (72.3 ps or more), the SLVT share 11.6%, the floorplan and scan check on the scan netlist with its spares (24 passed, 52.6%), the spare check after stitching and on the final layout, the scan shift through all eight chains, the reset run (2 of 2), the two-step equivalence (8,817 registers paired, the 104 spare flops unpaired in the layout), the timing models against the block, and the power split with the fifteen SRAM clock pins at 0.543 mW.
+
+.. _signoff-21:
+
+Run 21: all five releases from a clean checkout
+-----------------------------------------------
+
+This run cloned commit 4c97984 beside the locked limits into an empty folder, made ``build`` a link to an empty folder outside it and ran ``make -j 3 signoff``, which built the five releases, three at a time, and ran each release's whole sign-off at four jobs and every project check, in 154 minutes with make's exit status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS blesbok_itr: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS blesbok_itr-lp: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS blesbok_itr-eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS blesbok_itr-r13: 31 passed; not applicable: antenna, levels, faults
+   PASS  frozen       6 of 6 items passed, 317 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS blesbok_itr-r14: 31 passed; not applicable: antenna, levels, faults
+
+Every final DEF came out byte for byte as before: releases 1.0 and 1.1 (sha256 392e8dce... and 872ac2cd...) equal to a build of the commit of run 18 (3d3bcbb), made beside this run in a separate folder, since run 18's build folder was not kept; releases 1.2 and 1.3 equal to run 18's (7e1c13a7... and ce6623cf...); release 1.4 equal to the working build of run 20 (22e51dec...). The rebuilt check held every release's committed views to the rebuilt ones, and the record check held each release to its recorded figures. The project checks passed on every layout; on release 1.4's, those of run 20 with the same figures.
+
+Two earlier starts of this run were stopped and are not counted. At commit dd367ae, ``make -j 2 signoff`` ran release 1.4's GDS and views targets as two calls that built the same layout stages at once; it was stopped after a minute, and each layout is now built in one call (53b8c27). At 53b8c27, ``make -j 2 signoff``, restarted as ``make -j 3 signoff`` on the same build folder, built every layout byte for byte as above, but the sign-offs of releases 1.2 and 1.4 started before the final layouts of releases 1.1 and 1.3, against which their frozen tables compare, existed, and their frozen checks ended in errors (SIGNOFF FAIL, 30 passed, failed: frozen). Each release now has a build target, and each sign-off depends on the build that its frozen table names (4c97984). During this run three sign-offs at once reached 44.3 GB of the machine's 47 GB for a moment, while release 1.4's release run (run 22) ran beside releases 1.3 and 1.4.
+
+.. _signoff-22:
+
+Run 22: release 1.4, the release run
+------------------------------------
+
+On the build of run 21, once release 1.3's layout was built, ``signoff run signoff/blesbok_itr_r14.toml --release`` (with its own out folder) ran every check again under the release bars, beside the last two sign-offs of run 21, in 66 minutes:
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed, 2 s
+   PASS  frozen       6 of 6 items passed, 356 s
+   PASS  mutants      2 of 2 items passed, 3950 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS blesbok_itr-r14: 31 passed; not applicable: antenna, levels, faults
+
+Its figures are those of runs 20 and 21. The commit that runs 21 and 22 built, 4c97984, is tagged ``release-1.4``.
 

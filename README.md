@@ -8,7 +8,7 @@ There are five releases. Release 1.0 (tag `release-1.0`) is the block as first s
 
 The floorplan of release 1.4 (layout run R14-A, commit 423832d, the flow of b1fad1d): the standard cells coloured by the regional clock gate that clocks them, the SRAMs labelled by bank, and the west-edge pins in the spine's order. The spare groups show as small grey clusters on a regular grid. Power straps are not drawn. `flow/layout_image.py` draws it from the final DEF (`make r14-image`); `doc/layout.png` is release 1.0's, and `doc/layout_release_1_1.png` to `doc/layout_release_1_3.png` those of releases 1.1 to 1.3.
 
-**Status: release 1.0 SIGNOFF PASS, release 1.1 SIGNOFF PASS, release 1.2 SIGNOFF PASS, release 1.3 SIGNOFF PASS.** `make signoff` from a clean checkout of commit 3d3bcbb rebuilt all four releases, release 1.2's and release 1.3's final DEFs byte for byte equal to the working builds, and ended SIGNOFF PASS for release 1.0 (30 checks), release 1.1 (31), release 1.2 (31) and release 1.3 (31), with every project check passing on each layout (sign-off run 18, 213 minutes). Release 1.3 met its goals there: 989 cells added against at most 1,094, 99.4 mW on the workload against at most 105 mW, and 17.5 mW outside the macros against at most 19.14 mW, with the fifteen SRAM clock pins at 0.54 mW against the project's 1 mW. `signoff run signoff/blesbok_itr_r13.toml --release` then passed on that build (sign-off run 19), and commit 3d3bcbb is tagged `release-1.3`; releases 1.0 to 1.2 are tagged `release-1.0`, `release-1.1` and `release-1.2` and unchanged. The project's own open items (the model sweep's two misses, the acquisition range without a preload, and the starting utilization of 54.03% against 53% of the scan netlist of release 1.2, from which release 1.3 starts) stand in `signoff/pending`; none is a sign-off item.
+**Status: release 1.0 SIGNOFF PASS, release 1.1 SIGNOFF PASS, release 1.2 SIGNOFF PASS, release 1.3 SIGNOFF PASS, release 1.4 SIGNOFF PASS.** `make -j 3 signoff` from a clean checkout of commit 4c97984 rebuilt all five releases, every final DEF byte for byte equal to the earlier builds, and ended SIGNOFF PASS for release 1.0 (30 checks), release 1.1 (31), release 1.2 (31), release 1.3 (31) and release 1.4 (31), with every project check passing on each layout (sign-off run 21, 154 minutes). Release 1.4 met its goals there: 7,502.1 um2 of placed cells against at most 7,768.2, 97.1 mW on the workload against at most 105 mW, and 15.3 mW outside the macros against at most 19.14 mW, with the fifteen SRAM clock pins at 0.54 mW against the project's 1 mW, and its scan netlist with its spares starts at 52.55% of the core. `signoff run signoff/blesbok_itr_r14.toml --release` then passed on that build (sign-off run 22), and commit 4c97984 is tagged `release-1.4`; releases 1.0 to 1.3 are tagged `release-1.0` to `release-1.3` and unchanged. The project's own open items (the model sweep's two misses, the acquisition range without a preload, and the starting utilization of 54.03% of release 1.2's scan netlist, from which release 1.3 starts, which release 1.4 closes for itself) stand in `signoff/pending`; none is a sign-off item. The four-state reset run on the routed netlists of releases 1.3 and 1.4 fails and is listed in the release notes.
 
 The RTL of release 1.0 was frozen at commit 4d8efb7, with two changes from reports (0ea060e and 17c3566). Release 1.1 changes the RTL and the bench only through `eco/rtl.patch` and `eco/tb.patch`, release 1.2 the RTL only through `lp/rtl.patch`, and release 1.3 the RTL and the bench only through `r13/rtl.patch` and `r13/tb.patch`, which make applies to a copy after them. Release 1.4 keeps release 1.3's RTL and bench. The outline is the SoC's reserved rectangle, 199.746 by 278.100 um, the same in all five releases.
 
