@@ -4,7 +4,7 @@ Release notes
 Release 1.4
 -----------
 
-Release 1.4 of Blesbok-ITR recovers standard-cell area on the fixed outline with the function of release 1.3 unchanged. It is a new layout of release 1.3's RTL on the same floorplan, with release 1.3's spare cells placed from the start, and is delivered as a fifth set of views (:doc:`integration`, Views). It is the commit tagged ``release-1.4`` (53b8c27), whose clean checkout built the layout of layout run R14-A and passed sign-off in sign-off run 21 (SIGNOFF PASS for all five releases) and the release run of the same build, sign-off run 22 (``--release``, SIGNOFF PASS). The sign-off status of every release is in the README.
+Release 1.4 of Blesbok-ITR recovers standard-cell area on the fixed outline with the function of release 1.3 unchanged. It is a new layout of release 1.3's RTL on the same floorplan, with release 1.3's spare cells placed from the start, and is delivered as a fifth set of views (:doc:`integration`, Views). It is the commit tagged ``release-1.4`` (4c97984), whose clean checkout built the layout of layout run R14-A and passed sign-off in sign-off run 21 (SIGNOFF PASS for all five releases) and the release run of the same build, sign-off run 22 (``--release``, SIGNOFF PASS). The sign-off status of every release is in the README.
 
 What is new
 ~~~~~~~~~~~
