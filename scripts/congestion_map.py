@@ -10,25 +10,25 @@ import zlib
 DIE = (199.746, 278.100)
 SCALE = 2.0
 COLOURS = {1: (255, 200, 0), 2: (255, 120, 0), 3: (230, 0, 0)}
+OUTLINE = (160, 160, 160)
 
 
 def read_report(path):
     edges = []
-    kind = None
-    amount = 0
+    amount = None
     with open(path) as handle:
         for line in handle:
             line = line.strip()
-            if line.startswith("violation type:"):
-                kind = "H" if "Horizontal" in line else "V"
-            elif line.startswith("comment:"):
+            if line.startswith("comment:"):
                 match = re.search(r"congestion:(-?\d+)", line)
-                amount = int(match.group(1)) if match else 0
+                if not match:
+                    raise ValueError(f"{path}: no congestion figure in: {line}")
+                amount = int(match.group(1))
             elif line.startswith("bbox"):
                 numbers = [float(value) for value in re.findall(r"-?\d+\.\d+", line)]
-                if len(numbers) != 4:
+                if len(numbers) != 4 or amount is None:
                     raise ValueError(f"{path}: unreadable line: {line}")
-                edges.append((kind, amount, numbers))
+                edges.append((amount, numbers))
     return edges
 
 
@@ -55,26 +55,29 @@ def main():
     width = len(args.reports) * panel_width + (len(args.reports) - 1) * gap
     pixels = bytearray([255]) * (width * panel_height * 3)
 
+    def paint(x, y, colour):
+        offset = (y * width + x) * 3
+        pixels[offset:offset + 3] = bytes(colour)
+
     # Draw each report in a panel of its own, the die outline in grey
     for index, report in enumerate(args.reports):
         edges = read_report(report)
         left = index * (panel_width + gap)
         for x in range(panel_width):
-            for y in (0, panel_height - 1):
-                pixels[(y * width + left + x) * 3:(y * width + left + x) * 3 + 3] = bytes((160, 160, 160))
+            paint(left + x, 0, OUTLINE)
+            paint(left + x, panel_height - 1, OUTLINE)
         for y in range(panel_height):
-            for x in (0, panel_width - 1):
-                pixels[(y * width + left + x) * 3:(y * width + left + x) * 3 + 3] = bytes((160, 160, 160))
+            paint(left, y, OUTLINE)
+            paint(left + panel_width - 1, y, OUTLINE)
         counts = {}
-        for _, amount, (x0, y0, x1, y1) in edges:
+        for amount, (x0, y0, x1, y1) in edges:
             level = max(1, min(3, amount))
             counts[level] = counts.get(level, 0) + 1
             for y in range(int(y0 * SCALE), max(int(y1 * SCALE), int(y0 * SCALE) + 1)):
                 for x in range(int(x0 * SCALE), max(int(x1 * SCALE), int(x0 * SCALE) + 1)):
                     row = panel_height - 1 - y
                     if 0 <= row < panel_height and 0 <= x < panel_width:
-                        offset = (row * width + left + x) * 3
-                        pixels[offset:offset + 3] = bytes(COLOURS[level])
+                        paint(left + x, row, COLOURS[level])
         summary = ", ".join(f"{counts.get(level, 0)} edges at {level}{'+' if level == 3 else ''}" for level in (1, 2, 3))
         print(f"congestion map: {report}: {len(edges)} edges over capacity ({summary})")
     write_png(args.output, width, panel_height, pixels)
