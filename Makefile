@@ -6,6 +6,7 @@ include eco/eco.mk
 include lp/lp.mk
 include r13/r13.mk
 include r14/r14.mk
+include r15/r15.mk
 
 SIGNOFF_CONFIG = signoff/blesbok_itr.toml
 DESIGN_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files']))")
