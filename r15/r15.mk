@@ -46,3 +46,63 @@ r15-gds: r15-src
 	$(R15_MAKE) gds
 r15-views: r15-src
 	$(R15_MAKE) views
+
+.PHONY: r15-views-commit r15-image r15-checks r15-power-split r15-reset-netlist r15-model-changes
+
+# Copy the small release 1.5 views into views/release_1_5/
+r15-views-commit: r15-views
+	mkdir -p views/release_1_5
+	cp $(addprefix $(R15_VIEWS)/,$(COMMITTED_VIEWS)) views/release_1_5/
+	@echo "copied $(COMMITTED_VIEWS) from $(R15_VIEWS) to views/release_1_5/"
+
+# Draw the release 1.5 floorplan, with the cells coloured by clock region
+R15_INPUTS_image = $(R15_FINAL)/blesbok_itr.def $(R15_SRC)/rtl/blesbok_itr.sv flow/layout_image.py
+$(R15_STAMPS)/image.inputs: | $(R15_FINAL)/blesbok_itr.def
+doc/layout_release_1_5.png: $(R15_STAMPS)/image.inputs
+	klayout -zz -rd in_def=$(R15_FINAL)/blesbok_itr.def -rd top_rtl=$(R15_SRC)/rtl/blesbok_itr.sv -rd platform_dir=$(PLATFORM_DIR) \
+	    -rd out_png=$@ -r flow/layout_image.py > $(R15_FLOW)/logs/image.log 2>&1 || (tail -20 $(R15_FLOW)/logs/image.log; exit 1)
+	@echo "wrote $@"
+r15-image: doc/layout_release_1_5.png
+
+# Run the four-state reset run on the routed netlist of release 1.5
+r15-reset-netlist: r15-src
+	env DESIGN_JSON=$(R15_DESIGN) BUILD_DIR=build/checks/r15_reset_netlist RESET_NETLIST=$(R15_FINAL)/blesbok_itr.v \
+	    SIM_CMD="$(SIM_CMD)" bash tests/reset/run.sh
+
+# Compare release 1.5's timing models with release 1.4's, port arc by port arc, at each corner
+r15-model-changes:
+	mkdir -p build/checks
+	for corner in slow fast; do \
+	    python3 scripts/compare_models.py views/release_1_4/blesbok_itr_$$corner.lib views/release_1_5/blesbok_itr_$$corner.lib \
+	        --rst build/checks/model_changes_1_5_$$corner.rst --title "Release 1.4 to 1.5, $$corner corner" || exit 1; \
+	done
+
+# Run every own check on the release 1.5 layout, after its sign-off run
+R15_SIGNOFF_OUT = build/signoff/blesbok_itr-r15
+r15-checks:
+	status=0; \
+	env CLOCK_DB=$(R15_FINAL)/blesbok_itr.odb CLOCK_SPEF=$(R15_SIGNOFF_OUT)/parasitics/SS.spef $(PNR_CMD) scripts/clock_figures.tcl || status=1; \
+	for corner in slow:SS fast:FF; do \
+	    env CLOCK_CORNER=$${corner%:*} CLOCK_DB=$(R15_FINAL)/blesbok_itr.odb \
+	        CLOCK_SPEF=$(R15_SIGNOFF_OUT)/parasitics/$${corner#*:}.spef $(PNR_CMD) scripts/clock_latencies.tcl || status=1; \
+	done; \
+	python3 scripts/slvt_share.py $(R15_FINAL)/blesbok_itr.def || status=1; \
+	env FLOW_DIR=$(R15_FLOW) python3 scripts/check_floorplan.py --scan-def $(R15_FLOW)/5_spares.def \
+	    --placed-def $(R15_FINAL)/blesbok_itr.def || status=1; \
+	python3 scripts/check_spares.py $(R15_FLOW)/7_scan_stitch.def || status=1; \
+	python3 scripts/check_spares.py $(R15_FINAL)/blesbok_itr.def || status=1; \
+	env SCAN_DB=$(R15_FINAL)/blesbok_itr.odb BUILD_DIR=build/checks/r15_scan PNR_CMD="$(PNR_CMD)" SIM_CMD="$(SIM_CMD)" bash tests/scan/run.sh || status=1; \
+	env DESIGN_JSON=$(R15_DESIGN) BUILD_DIR=build/checks/r15_reset SIM_CMD="$(SIM_CMD)" bash tests/reset/run.sh || status=1; \
+	env DESIGN_JSON=$(R15_DESIGN) BUILD_DIR=build/checks/r15_reset_netlist RESET_NETLIST=$(R15_FINAL)/blesbok_itr.v \
+	    SIM_CMD="$(SIM_CMD)" bash tests/reset/run.sh || status=1; \
+	env DESIGN_JSON=$(R15_DESIGN) EQUIV_DB=$(R15_FINAL)/blesbok_itr.odb EQUIV_STAGES=$(R15_FLOW)/synth/stages \
+	    EQUIV_SYNTH=$(R15_FLOW)/synth/synth.v EQUIV_WORK=build/checks/equiv_r15 $(EQUIV_JOB) || status=1; \
+	env VIEWS_DIR=$(R15_VIEWS) sta -no_splash -exit scripts/check_abstract.tcl || status=1; \
+	$(MAKE) --no-print-directory r15-power-split || status=1; \
+	exit $$status
+
+# Split the release 1.5 workload power and hold the fifteen SRAM clock pins to 1 mW
+r15-power-split:
+	mkdir -p build/checks
+	python3 scripts/power_split.py $(R15_SIGNOFF_OUT) --netlist $(R15_FINAL)/blesbok_itr.v --target "sram_clock<=1" \
+	    -o build/checks/power_split_1_5.rst
