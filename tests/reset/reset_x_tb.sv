@@ -37,6 +37,8 @@ module reset_x_tb;
   logic         ahb_hwrite = 1'b0;
   logic [31:0]  ahb_hwdata = '0;
   logic         ahb_hreadyout;
+  logic         ahb_hready;
+  logic         bus_selected = 1'b0;
   logic         ahb_hresp;
   logic [31:0]  ahb_hrdata;
   logic         irq;
@@ -65,7 +67,7 @@ module reset_x_tb;
     .ahb_hburst      (3'd0),
     .ahb_hprot       (4'b0011),
     .ahb_hwdata      (ahb_hwdata),
-    .ahb_hready      (ahb_hreadyout),
+    .ahb_hready      (ahb_hready),
     .ahb_hreadyout   (ahb_hreadyout),
     .ahb_hresp       (ahb_hresp),
     .ahb_hrdata      (ahb_hrdata),
@@ -75,6 +77,12 @@ module reset_x_tb;
     .scan_in         (8'h00),
     .scan_out        (scan_out)
   );
+
+  // Model the bus multiplexor: HREADY is the slave's own only while its data phase is open
+  assign ahb_hready = bus_selected ? ahb_hreadyout : 1'b1;
+  always @(posedge clk_fab) begin
+    if (ahb_hready === 1'b1) bus_selected <= ahb_hsel && ahb_htrans[1];
+  end
 
   // Count the clock edges with each reset pin low
   // An output is judged once its domain's reset has been low for eight edges of its clock, which
