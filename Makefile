@@ -80,16 +80,16 @@ views-commit: views
 abstract-check: views
 	env VIEWS_DIR=$(VIEWS_DIR) sta -no_splash -exit scripts/check_abstract.tcl
 
-# Build the five releases from the checkout, then run each release's whole sign-off and own checks
-# The releases are separate targets, so make -j 3 signoff runs three of them side by side, the
-# newest first. Each ECO release builds once the layout that it starts from is built, and each
-# sign-off waits for the layout that its frozen table compares against. Every layout keeps its
-# eight threads and every sign-off its four, so that each result repeats exactly.
+# Build release 1.5 and release 1.4, whose layout its frozen table compares against, then run
+# release 1.5's whole sign-off and own checks. The layouts are separate targets, so make -j 2
+# signoff builds them side by side. Every layout keeps its eight threads and the sign-off its
+# four, so that each result repeats exactly. Releases 1.0 to 1.4 are signed off at the commit
+# tagged release-1.4, with the targets signoff-1.0 to signoff-1.4, which stay outside make signoff.
 ECO_SIGNOFF_OUT = build/signoff/blesbok_itr-eco
 SIGNOFF_JOBS = 4
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
-.PHONY: build-1.0 build-1.1 build-1.2 build-1.3 build-1.4
-signoff: signoff-1.4 signoff-1.0 signoff-1.2 signoff-1.1 signoff-1.3
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5
+.PHONY: build-1.0 build-1.1 build-1.2 build-1.3 build-1.4 build-1.5
+signoff: signoff-1.5
 
 # Build each release's GDS and views in one call, so that no two calls run a layout's stages at once
 build-1.0: gds views
@@ -101,6 +101,15 @@ build-1.3: build-1.2
 	$(MAKE) --no-print-directory r13-gds r13-views
 build-1.4: r13-src
 	$(R14_MAKE) gds views
+build-1.5: r15-src
+	$(R15_MAKE) gds views
+
+signoff-1.5: build-1.5 build-1.4
+	status=0; \
+	signoff run $(R15_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory r15-checks || status=1; \
+	echo "release 1.5: sign-off and own checks exit $$status"; \
+	exit $$status
 
 signoff-1.0: build-1.0
 	status=0; \
@@ -178,18 +187,14 @@ SIGNOFF_OUT ?= build/signoff/blesbok_itr
 path-excerpt:
 	python3 scripts/path_excerpt.py $(SIGNOFF_OUT) $(if $(SIGNOFF_RUN),--run $(SIGNOFF_RUN) -o runs/paths_signoff_$(SIGNOFF_RUN).rst)
 
-# Checks of every landing: the lock, every release's testbench (release 1.3's, which release 1.4
-# keeps, with its mutants and coverage), and release 1.4 through placement with its proof, early
-# sign-off, SLVT count, floorplan and spare checks, the three side by side
-.PHONY: ci ci-benches ci-bench-1.4 ci-place-1.4
-ci: check-model eco-src lp-src r13-src
-	$(MAKE) --no-print-directory -j 3 ci-benches ci-bench-1.4 ci-place-1.4
-ci-benches:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 2 --out build/signoff/ci_1_0
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j 2 --out build/signoff/ci_1_1
-	signoff run $(LP_CONFIG) --only lock,design,bench -j 2 --out build/signoff/ci_1_2
-	signoff run $(R13_CONFIG) --only lock,design,bench -j 2 --out build/signoff/ci_1_3
-ci-bench-1.4:
-	signoff run $(R14_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_1_4
-ci-place-1.4:
-	$(MAKE) --no-print-directory r14-place r14-early r14-equiv r14-slvt r14-floorplan-check r14-spares-stitched
+# Checks of every landing: the lock, release 1.5's testbench with its mutants and coverage and
+# its reset run, and release 1.5 through placement with its proof, early sign-off, SLVT count,
+# floorplan and spare checks, side by side
+.PHONY: ci ci-bench-1.5 ci-place-1.5
+ci: check-model r15-src
+	$(MAKE) --no-print-directory -j 2 ci-bench-1.5 ci-place-1.5
+ci-bench-1.5:
+	signoff run $(R15_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_1_5
+	$(MAKE) --no-print-directory r15-reset-sim
+ci-place-1.5:
+	$(MAKE) --no-print-directory r15-place r15-early r15-equiv r15-slvt r15-floorplan-check r15-spares-stitched

@@ -106,3 +106,32 @@ r15-power-split:
 	mkdir -p build/checks
 	python3 scripts/power_split.py $(R15_SIGNOFF_OUT) --netlist $(R15_FINAL)/blesbok_itr.v --target "sram_clock<=1" \
 	    -o build/checks/power_split_1_5.rst
+
+.PHONY: r15-early r15-equiv r15-slvt r15-floorplan-check r15-spares-stitched r15-bench r15-reset-sim
+
+# Hold the placed release 1.5 design to its constraints before routing
+r15-early: r15-place
+	signoff run $(R15_CONFIG) --early $(R15_FLOW)/8_place_detail.def --out build/signoff/r15_early
+
+# Prove the placed release 1.5 netlist equal to its RTL
+r15-equiv: r15-place
+	env DESIGN_JSON=$(R15_DESIGN) EQUIV_DB=$(R15_FLOW)/8_place_detail.odb EQUIV_STAGES=$(R15_FLOW)/synth/stages \
+	    EQUIV_SYNTH=$(R15_FLOW)/synth/synth.v EQUIV_WORK=build/checks/equiv_r15_placed $(EQUIV_JOB)
+
+# Count the SLVT share, and check the floorplan and scan targets on the scan netlist with its spares
+r15-slvt: r15-place
+	python3 scripts/slvt_share.py $(R15_FLOW)/8_place_detail.def
+r15-floorplan-check: r15-place
+	env FLOW_DIR=$(R15_FLOW) python3 scripts/check_floorplan.py --scan-def $(R15_FLOW)/5_spares.def
+
+# Check the spare groups once the chains are stitched
+r15-spares-stitched: r15-place
+	python3 scripts/check_spares.py $(R15_FLOW)/7_scan_stitch.def
+
+# Run the release 1.5 testbench with its mutants and coverage under sign-off
+r15-bench: r15-src
+	signoff run $(R15_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/r15_bench
+
+# Run the four-state reset run on the release 1.5 RTL
+r15-reset-sim: r15-src
+	env DESIGN_JSON=$(R15_DESIGN) BUILD_DIR=build/checks/r15_reset SIM_CMD="$(SIM_CMD)" bash tests/reset/run.sh
