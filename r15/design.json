@@ -99,7 +99,10 @@
       "+test=refused,command_status",
       "+test=acq_sweep",
       "+test=acq_capture,acq_registers",
-      "+test=acq_resets"
+      "+test=acq_resets",
+      "+test=fab_reset_data_phase,engine_reset_accept",
+      "+test=engine_reset_short",
+      "+test=abort_race"
     ],
     "timescale": "1ns/1ps"
   },

@@ -93,6 +93,7 @@ r15-checks:
 	python3 scripts/check_spares.py $(R15_FINAL)/blesbok_itr.def || status=1; \
 	env SCAN_DB=$(R15_FINAL)/blesbok_itr.odb BUILD_DIR=build/checks/r15_scan PNR_CMD="$(PNR_CMD)" SIM_CMD="$(SIM_CMD)" bash tests/scan/run.sh || status=1; \
 	env DESIGN_JSON=$(R15_DESIGN) BUILD_DIR=build/checks/r15_reset SIM_CMD="$(SIM_CMD)" bash tests/reset/run.sh || status=1; \
+	$(MAKE) --no-print-directory r15-powerup || status=1; \
 	env DESIGN_JSON=$(R15_DESIGN) BUILD_DIR=build/checks/r15_reset_netlist RESET_NETLIST=$(R15_FINAL)/blesbok_itr.v \
 	    SIM_CMD="$(SIM_CMD)" bash tests/reset/run.sh || status=1; \
 	env DESIGN_JSON=$(R15_DESIGN) EQUIV_DB=$(R15_FINAL)/blesbok_itr.odb EQUIV_STAGES=$(R15_FLOW)/synth/stages \
@@ -135,3 +136,9 @@ r15-bench: r15-src
 # Run the four-state reset run on the release 1.5 RTL
 r15-reset-sim: r15-src
 	env DESIGN_JSON=$(R15_DESIGN) BUILD_DIR=build/checks/r15_reset SIM_CMD="$(SIM_CMD)" bash tests/reset/run.sh
+
+# Run release 1.5's power-up tests from random start states of every flop
+.PHONY: r15-powerup
+r15-powerup: r15-src
+	env DESIGN_JSON=$(R15_DESIGN) BUILD_DIR=build/checks/r15_powerup SIM_CMD="$(SIM_CMD)" \
+	    SIM_RANDOM_START="$(SIM_RANDOM_START)" bash tests/powerup/run.sh
