@@ -97,7 +97,9 @@ The three clocks are asynchronous to each other, and every crossing is inside th
 Resets
 ------
 
-``rst_fe_n``, ``rst_dsp_n`` and ``rst_fab_n`` are active low and may be asserted and released at any time and in any order, each on its own. The block synchronizes each one, and each domain's logic leaves reset two edges of its clock after the pin rises. At power-up, hold all three low until their clocks run. After ``rst_dsp_n`` rises, a COMMAND write gets ERROR for up to 8 ``clk_fab`` cycles, while STATUS.ENGINE_RESET is set, so poll that bit before the first command. In releases 1.3 and 1.4, hold ``rst_fab_n`` low for at least 3 ``clk_fab`` cycles and 6 ``clk_dsp`` cycles, so that the fabric logic takes no status report that the engine raised before it saw the reset, and expect the first COMMAND after either reset to wait a few cycles longer for the engine's first report. A transfer presented while the fabric logic is in reset waits and completes after it. The effect of each reset alone is given in :doc:`interface` (Resets).
+``rst_fe_n``, ``rst_dsp_n`` and ``rst_fab_n`` are active low and may be asserted and released at any time and in any order, each on its own. The block synchronizes each one, and each domain's logic leaves reset two edges of its clock after the pin rises. At power-up, hold all three low until their clocks run. After ``rst_dsp_n`` rises, a COMMAND write gets ERROR for up to 8 ``clk_fab`` cycles, while STATUS.ENGINE_RESET is set, so poll that bit before the first command. In releases 1.3 to 1.5, hold ``rst_fab_n`` low for at least 3 ``clk_fab`` cycles and 6 ``clk_dsp`` cycles, so that the fabric logic takes no status report that the engine raised before it saw the reset, and expect the first COMMAND after either reset to wait a few cycles longer for the engine's first report. A transfer presented while the fabric logic is in reset waits and completes after it. The effect of each reset alone is given in :doc:`interface` (Resets).
+
+Connect ``ahb_hready`` to the bus's HREADY from the slave multiplexor, which is high whenever no data phase of this block is open, during the bus's reset too. Release 1.5's slave clears its power-up state at the first edge of the power-up reset with ``ahb_hready`` high. Do not tie ``ahb_hready`` to ``ahb_hreadyout``: the slave then sees no such edge, and a power-up state can still complete a transfer that nobody made after the first reset. Releases 1.0 to 1.4 have that fault with either connection.
 
 Constraints
 -----------

@@ -3,7 +3,7 @@ Blesbok-ITR interface
 
 Blesbok-ITR has three groups of ports on three asynchronous clocks and a test group. This page gives what you see at each port and register, so that you can write a testbench or driver from it alone. The datapath arithmetic that produces the LLRs is in the specification (:doc:`specification`), and the reference model implements it bit for bit.
 
-The page covers releases 1.0 to 1.4, which have the same ports. Release 1.1 adds four registers and the preamble estimator, and text that names no release holds for all four. Release 1.2 changes nothing that this page describes: its ports, registers (ID included), reset values, timing at the ports and replay cycle count are those of release 1.1. It only adds clock gates inside the block, which cut its power (:doc:`specification`, Power recovery). Release 1.3 keeps release 1.2's registers and adds no port. It changes when a COMMAND write ends, so that STATUS is current at that point, and what the block does around resets (:doc:`specification`, Command completion). Release 1.4 has release 1.3's RTL, so everything on this page holds for it as for release 1.3, except the port timing, which its new layout moves (:doc:`integration`, Release 1.4's timing models).
+The page covers releases 1.0 to 1.4, which have the same ports. Release 1.1 adds four registers and the preamble estimator, and text that names no release holds for all four. Release 1.2 changes nothing that this page describes: its ports, registers (ID included), reset values, timing at the ports and replay cycle count are those of release 1.1. It only adds clock gates inside the block, which cut its power (:doc:`specification`, Power recovery). Release 1.3 keeps release 1.2's registers and adds no port. It changes when a COMMAND write ends, so that STATUS is current at that point, and what the block does around resets (:doc:`specification`, Command completion). Release 1.4 has release 1.3's RTL, so everything on this page holds for it as for release 1.3, except the port timing, which its new layout moves (:doc:`integration`, Release 1.4's timing models). Release 1.5 keeps release 1.4's registers and ports and mends what the block does when a reset or an ABORT meets work in progress. Text that names release 1.3 holds for releases 1.4 and 1.5 as well. The faults that releases 1.0 to 1.4 keep are listed in :doc:`release_notes`.
 
 Ports
 -----
@@ -326,7 +326,7 @@ A write to COMMAND hands one command to the engine over a four-phase handshake. 
      - Copies every setting register but PREAMBLE and replays the captured sector
    * - ABORT
      - Always
-     - Ends an armed capture (CAPTURE_ABORTED), in release 1.1 any capture until CAPTURED rises, or a running replay (REPLAY_ABORTED), and discards unread LLR words of that replay
+     - Ends an armed capture (CAPTURE_ABORTED), in release 1.1 any capture until CAPTURED rises, or a running replay (REPLAY_ABORTED), and discards unread LLR words of that replay. In release 1.5 an ABORT that meets the end of the capture or replay either ends it or finds it ended, and never both
    * - CLEAR
      - No replay is running
      - Discards unread LLR words, so that ``llr_valid`` falls
@@ -477,6 +477,6 @@ Each reset port is active low and asynchronous at the pin. It is synchronized in
    * - ``rst_dsp_n``
      - Capture and replay stop, the captured sector and every unread LLR word are lost, and ``llr_valid`` is low from the first ``clk_dsp`` edge of the reset. Registers keep their values. IRQ_STATUS.ENGINE_RESET is set, and a COMMAND write gets ERROR from then until the clk_fab side sees the engine out of reset, at most 8 ``clk_fab`` cycles after ``rst_dsp_n`` rises. A COMMAND write in the first ``clk_fab`` cycle after ``rst_dsp_n`` rises therefore gets ERROR. STATUS.ENGINE_RESET shows that window. In release 1.3 an accepted COMMAND write that is still waiting for its report when the reset comes also ends with ERROR, and the first COMMAND once ENGINE_RESET reads 0 waits for the engine's first report after its reset, at most 4 ``clk_fab`` cycles more. In release 1.1 the estimate and the fallback flag are cleared, during an estimate and during a replay alike, and ACQ_FREQ and ACQ_PHASE read 0 from the first status report after the reset.
    * - ``rst_fab_n``
-     - All registers return to their reset values and a command that has not been accepted is dropped. A capture or replay in progress finishes with the settings that it copied. Its LLRs stream out as usual, and once the fabric logic is out of reset the status registers show its results. ``ahb_hreadyout`` is low while the fabric logic is in reset. A transfer in its data phase when ``rst_fab_n`` falls ends with ERROR after the reset and has no effect, except that an ERROR response already in its first cycle completes its second cycle. A transfer whose address phase comes while the fabric logic is in reset, including the first cycle after ``rst_fab_n`` rises, waits, and completes normally once the logic is out of reset. Until the first status report after the reset arrives (about 16 ``clk_fab`` cycles), a coefficient write waits, and in release 1.3 so does a COMMAND write. A COMMAND write cut by the reset may still have been acted on by the engine, and STATUS shows its effect once that report has arrived. ENGINE_RESET is not set when the engine is already in reset as the fabric logic leaves its own. In release 1.1 the engine keeps its estimate, which belongs to the captured sector. ACQ_FREQ and ACQ_PHASE read 0 until the first status report after the reset reloads them, and ACQ_CTRL and PREAMBLE return to their reset values. A replay in progress keeps its start values, and the engine's copy of PREAMBLE keeps its value until the next ARM.
+     - All registers return to their reset values and a command that has not been accepted is dropped. A capture or replay in progress finishes with the settings that it copied. Its LLRs stream out as usual, and once the fabric logic is out of reset the status registers show its results. ``ahb_hreadyout`` is low while the fabric logic is in reset. A transfer in its data phase when ``rst_fab_n`` falls ends with ERROR after the reset and has no effect, except that an ERROR response already in its first cycle completes its second cycle. In releases 1.0 to 1.4 a transfer in the last cycle of its data phase ends OKAY instead and is lost. In release 1.5 the slave takes an address phase on every edge with ``ahb_hready`` high, and relies on the bus's HREADY to clear its power-up state (:doc:`integration`, Resets). A transfer whose address phase comes while the fabric logic is in reset, including the first cycle after ``rst_fab_n`` rises, waits, and completes normally once the logic is out of reset. Until the first status report after the reset arrives (about 16 ``clk_fab`` cycles), a coefficient write waits, and in release 1.3 so does a COMMAND write. A COMMAND write cut by the reset may still have been acted on by the engine, and STATUS shows its effect once that report has arrived. ENGINE_RESET is not set when the engine is already in reset as the fabric logic leaves its own. In release 1.1 the engine keeps its estimate, which belongs to the captured sector. ACQ_FREQ and ACQ_PHASE read 0 until the first status report after the reset reloads them, and ACQ_CTRL and PREAMBLE return to their reset values. A replay in progress keeps its start values, and the engine's copy of PREAMBLE keeps its value until the next ARM.
 
 In scan mode (``scan_mode`` high) every synchronized reset is held inactive and every SRAM is disabled.

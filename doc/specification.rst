@@ -673,3 +673,34 @@ A two-stage synchronizer shows a level after two to three edges of its clock, an
      - 2 Tf + 4 Td
 
 The sum is 14 Tf + 17 Td with a report in flight, and 16 Tf + 21 Td right after a refused command. With the clocks at their nominal frequencies (``Tf`` = 3.33 ns, ``Td`` = 0.889 ns) a COMMAND write waits at most 19 ``clk_fab`` cycles, or 22 right after a refused command, and about 14 without a report in flight. With ``clk_dsp`` at 20 ns, the slowest that the testbench runs, the bounds are 116 and 142 ``clk_fab`` cycles. After a reset the first COMMAND also waits for the engine's first report: at most 5 ``clk_fab`` cycles and 4 ``clk_dsp`` cycles after the fab side leaves its reset, and at most 4 ``clk_fab`` cycles after the fab side sees the engine out of reset.
+
+Resets and command races (release 1.5)
+--------------------------------------
+
+Release 1.5 keeps release 1.4's function and changes how the block behaves when a reset or an ABORT meets work in progress. Its datapath, registers (ID included), replay cycle count, clock gates and spare cells are release 1.4's.
+
+AHB slave
+~~~~~~~~~
+
+The slave takes an address phase on every ``clk_fab`` edge with ``ahb_hready`` high. While a data phase of its own is open, ``ahb_hready`` is its own ``ahb_hreadyout``, which is then low in every waiting state, so ``ahb_hready`` high in a waiting state means that the state does not belong to a transfer, and it is dropped. An AHB-Lite bus gives ``ahb_hready`` high from its multiplexor whenever no data phase of this slave is open, during the bus's own reset too, so the first such edge of the power-up reset clears whatever state the slave powered up in. This is the only way that the slave can tell a power-up state from a transfer, because a reset must not cancel a transfer that it meets.
+
+``ahb_hreadyout`` is low from the asynchronous assertion of the synchronized fabric reset until the logic is out of reset, except in the second cycle of an ERROR response. At every edge in the reset a data phase of the slave's own that was open before the reset is held and marked faulted, so it ends with ERROR after the reset and has no effect, whatever state it was in (waiting, waiting for the command handshake or for the report, or in its last cycle). A transfer whose address phase is taken during the reset is marked as such, carried through the reset and decided afterwards like any new transfer.
+
+Clock gates
+~~~~~~~~~~~
+
+A regional gate takes its reset straight into the gate's enable as well as through its registered enable, so the region's registers take the first ``clk_dsp`` edge of a reset even when the registered enable powered up low. ``llr_valid`` is therefore low from the first edge of the engine's reset at power-up too.
+
+Handshakes across an engine reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fab side sees the engine enter reset two to three ``clk_fab`` edges after its synchronized reset asserts, and still sees the acknowledge and the report request for up to two edges after the engine drops them. The engine's accept bit and its held status word therefore change only with a new decision or a new report, and keep their values through the reset, so that the fab side never reads a word that changes under it.
+
+While the fab side sees the engine in reset it neither acknowledges nor takes a report, and it ignores the engine's acknowledge: a COMMAND write ends with ERROR at once, and a setting write does not wait for the handshake. At power-up the engine's handshake flops keep their power-up values until ``clk_dsp`` runs, so this holds even before the engine has taken its reset.
+
+After its own reset the engine raises no report until it has seen the fab side's view of the engine reset, brought back through a two-stage synchronizer on the ungated branch, go high and low again, and the fab side's acknowledge low. An acknowledge from before the reset can therefore never end the first report after it, however short the reset, and the first COMMAND after the reset always finds that report.
+
+ABORT and the end of a replay or capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An ABORT that the engine acts on in the cycle in which the replay completes finds the replay ended: REPLAY_DONE is raised, the results are stored, and the unread words stay. The capture writer takes an ABORT one cycle after the engine acts on it, and the ABORT ends the capture, with CAPTURE_ABORTED, only if the capture is still armed or running in that cycle. A capture that finished in the cycle before keeps its sector and raises CAPTURE_DONE alone. Each race thus ends in one of its two orders, never in both.
