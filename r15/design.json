@@ -93,16 +93,13 @@
       "+test=dropout,dropout_overflow",
       "+test=known_bits",
       "+test=reset_fe",
-      "+test=reset_dsp",
-      "+test=reset_fab,command_resets",
-      "+test=backpressure,coef_reload,arm_flush",
+      "+test=reset_dsp,engine_reset_accept,engine_reset_short",
+      "+test=reset_fab,command_resets,fab_reset_data_phase",
+      "+test=backpressure,coef_reload,arm_flush,abort_race",
       "+test=refused,command_status",
       "+test=acq_sweep",
       "+test=acq_capture,acq_registers",
-      "+test=acq_resets",
-      "+test=fab_reset_data_phase,engine_reset_accept",
-      "+test=engine_reset_short",
-      "+test=abort_race"
+      "+test=acq_resets"
     ],
     "timescale": "1ns/1ps"
   },
