@@ -1,6 +1,70 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 of Blesbok-ITR mends seven faults at resets and at command races that releases 1.0 to 1.4 have, in the RTL, and is a new layout of the mended RTL with release 1.4's flow, cell list and spare groups on the same floorplan. It is delivered as a sixth set of views (:doc:`integration`, Views). The sign-off status is in the README.
+
+Faults mended
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 14 42
+
+   * - 
+     - Fault in releases 1.0 to 1.4
+     - Releases
+     - Release 1.5
+   * - 1
+     - A transfer in the last cycle of its data phase when ``rst_fab_n`` falls ends OKAY, and a write or COMMAND in it is lost or acted on unseen
+     - 1.0 to 1.4
+     - ``ahb_hreadyout`` is low from the reset's assertion, and the transfer ends with ERROR after the reset with no effect
+   * - 2
+     - The AHB slave's bus state powers up arbitrary and survives the first reset, so that a write or a command that nobody made can be committed, or the first transfer answered with a two-cycle ERROR
+     - 1.0 to 1.4
+     - The slave takes an address phase on every edge with ``ahb_hready`` high, which drops its power-up state at the bus's HREADY during the power-up reset (:doc:`integration`, Resets)
+   * - 3
+     - ``llr_valid`` can stay high through the first ``clk_dsp`` edge of the power-up reset
+     - 1.0 to 1.4
+     - The reset opens each regional gate directly
+   * - 4
+     - An engine reset clears the accept bit and the held status word while the fab side still reads them, so that a COMMAND cut by the reset can set REFUSED and a report of zeros or of a half-cleared word can be taken
+     - 1.0 to 1.4
+     - Both keep their values through the engine reset
+   * - 5
+     - After an ``rst_dsp_n`` pulse shorter than the fab side's view of it, an acknowledge from before the reset can end the first report after it, and the next COMMAND write never ends
+     - 1.3, 1.4
+     - The engine raises no report after its reset until the fab side has seen it in and out of reset
+   * - 6
+     - While the fab side sees the engine in reset, it still acts on the engine's handshake flops, which keep their power-up values until ``clk_dsp`` runs, so a COMMAND can wait until then and events and results can appear that never happened
+     - 1.0 to 1.4
+     - The fab side ignores the acknowledge and takes no report while it sees the engine in reset
+   * - 7
+     - An ABORT that meets the end of a replay or capture both completes and aborts it
+     - 1.0 to 1.4
+     - The ABORT either ends it or finds it ended (:doc:`specification`, Resets and command races)
+
+What is unchanged
+~~~~~~~~~~~~~~~~~
+
+The ports, registers (ID 0x4254_0002 included), reset values, datapath, replay cycle count and the rest of the behaviour are release 1.4's, and so are the outline, the pins and pin order and shapes, the M8 and M9 straps, the macros, the clock trunk, gate cluster and regional plan, the bank and group gates, the cell list and the spare groups with their places. The testbench is release 1.3's with release 1.5's tests added.
+
+One requirement on the SoC is new: connect ``ahb_hready`` to the bus's HREADY from the slave multiplexor, and not to ``ahb_hreadyout`` (:doc:`integration`, Resets).
+
+How it was built
+~~~~~~~~~~~~~~~~
+
+The RTL and testbench changes are patches, ``r15/rtl.patch`` and ``r15/tb.patch``, which make applies after release 1.3's to a copy. The testbench patch adds a test for each fault, which fails on release 1.4's RTL and passes on release 1.5's, and a power-up bench that ``tests/powerup/run.sh`` starts from random flop states (:doc:`verification`, Release 1.5). Release 1.4's flow then ran on the patched sources with release 1.4's cell list and spare map. ``make signoff`` builds release 1.5 and release 1.4, whose layout the frozen table compares against, and signs off release 1.5. The four-state reset run on the routed netlist is part of ``make r15-checks`` and passes.
+
+The ECO scripts and patches of releases 1.1 and 1.3 (``eco/``, ``r13/``), release 1.2's make file and the sign-off targets of releases 1.0 to 1.4 stay in the tree for the record. ``make signoff`` and CI no longer run them, and they run at the commit tagged ``release-1.4`` (4c97984).
+
+Known limits
+~~~~~~~~~~~~
+
+The slave cannot tell a power-up state from a transfer without the bus's HREADY. With ``ahb_hready`` tied to ``ahb_hreadyout`` a power-up state can still complete a transfer that nobody made, and the four-state reset run on the routed netlist then fails. Every fabric reset ends a transfer that it meets with ERROR, including one whose address phase an interconnect took in the cycle in which the reset asserted. The power-up run starts every flop from a random two-state value, 16 seeds a case, and cannot show the phantom write that release 1.4 commits in about 1 of 400 to 800 power-up states. The open items of release 1.4 hold for release 1.5 as well.
+
 Release 1.4
 -----------
 
@@ -43,7 +107,7 @@ The area was split first, by unit, cell kind and barred cell class, with an esti
 Known limits
 ~~~~~~~~~~~~
 
-The worst setup slack fell from +32.3 to +21.0 ps, in the interpolator's tap products, and the skid group gate's enable from 91.2 to 72.3 ps; both hold every locked margin. The four-state reset run on the routed netlist, new in this release, fails on release 1.4 and on release 1.3 alike, because the AHB slave's state register has no reset term of its own and reaches its reset state only through its next-state logic, which a gate-level simulation from unknown values cannot resolve; the RTL run passes, and with that register started known both netlists pass. From a power-up state that has the slave waiting on a transfer, the first fabric reset ends with a two-cycle ERROR response although no transfer is pending; an AHB-Lite interconnect passes a slave's response only for a transfer that selected it, so the master does not see it (argued, not checked). Release 1.4 keeps release 1.3's RTL, so neither is changed. The starting utilization of releases 1.2 and 1.3 stays open, and the other open items of release 1.3 hold for release 1.4 as well.
+The worst setup slack fell from +32.3 to +21.0 ps, in the interpolator's tap products, and the skid group gate's enable from 91.2 to 72.3 ps; both hold every locked margin. Release 1.4 has faults 1 to 7 of the table in Release 1.5 (Faults mended). The four-state reset run on its routed netlist fails, for fault 2. The starting utilization of releases 1.2 and 1.3 stays open, and the other open items of release 1.3 hold for release 1.4 as well.
 
 Release 1.3
 -----------
@@ -89,7 +153,7 @@ The RTL and testbench changes are patches, ``r13/rtl.patch`` and ``r13/tb.patch`
 Known limits
 ~~~~~~~~~~~~
 
-The order in which a command's report and the fall of its acknowledge reach the fab side does not matter for the fix, but the testbench cannot show a design without the fix failing, because in simulation both arrive together (:doc:`verification`, Release 1.3). The rule on the ``rst_fab_n`` pulse rests on the synchronizers' delays and is not checked by the block. The testbench's flush test catches a two-cycle flush with no cycle to spare. Releases 1.0 to 1.2 keep their behaviour, in which STATUS can show the state from before an accepted command for a few ``clk_fab`` cycles after the write ends. The open items of release 1.2, its starting utilization among them, hold for release 1.3 as well.
+The order in which a command's report and the fall of its acknowledge reach the fab side does not matter for the fix, but the testbench cannot show a design without the fix failing, because in simulation both arrive together (:doc:`verification`, Release 1.3). The rule on the ``rst_fab_n`` pulse rests on the synchronizers' delays and is not checked by the block. The testbench's flush test catches a two-cycle flush with no cycle to spare. Releases 1.0 to 1.2 keep their behaviour, in which STATUS can show the state from before an accepted command for a few ``clk_fab`` cycles after the write ends. The open items of release 1.2, its starting utilization among them, hold for release 1.3 as well. Release 1.3 has faults 1 to 7 of the table in Release 1.5 (Faults mended).
 
 Release 1.2
 -----------
@@ -129,7 +193,7 @@ The RTL change is a patch, ``lp/rtl.patch``, which make applies after release 1.
 Known limits
 ~~~~~~~~~~~~
 
-The netlist of release 1.2 starts at 54.02% of the fixed core, 1.02 points above the 53% target for which the outline was sized. The layout placed and routed with no overflow and met timing, and the item stands in ``signoff/pending`` as ``lp_start_utilization``. Bank 0 of the capture buffer also opens for every write that could carry a sector start, since the start flag is known only from the FIFO word, which costs about 0.12 mW. The mutant draw leaves two survivors in the restructured logic that assertions cannot catch (:doc:`verification`, Release 1.2). The open items of releases 1.0 and 1.1 hold for release 1.2 as well.
+The netlist of release 1.2 starts at 54.02% of the fixed core, 1.02 points above the 53% target for which the outline was sized. The layout placed and routed with no overflow and met timing, and the item stands in ``signoff/pending`` as ``lp_start_utilization``. Bank 0 of the capture buffer also opens for every write that could carry a sector start, since the start flag is known only from the FIFO word, which costs about 0.12 mW. The mutant draw leaves two survivors in the restructured logic that assertions cannot catch (:doc:`verification`, Release 1.2). The open items of releases 1.0 and 1.1 hold for release 1.2 as well. Release 1.2 has faults 1 to 4, 6 and 7 of the table in Release 1.5 (Faults mended).
 
 Release 1.1
 -----------
@@ -213,7 +277,7 @@ The reference model's acquisition sweep (:doc:`model`, Sweep) replays 513 sector
 - 12 of 513 frequency estimates are off by more than 0.2%, the worst by 0.243% at -2.5%. The error is noise over the six-word window (0.060% to 0.083% rms in a separate trial), close to the Cramer-Rao bound for a tone of 96 samples at this SNR. A seventh word would take data samples at +4.5%.
 - 9 of 513 sectors miss the target of lock within the captured preamble. Each starts within 0.11 sample of the locked phase. In eight of them (seed 5 at +1% and +2%) the phase leaves the 0.2-sample band between symbols 640 and 730, in tracking, and does the same in a replay from the exact frequency, so the cause lies in the loop and the data, not in the estimate. The ninth (0%, phase 0.75, seed 3) touches the band at symbol 237 by less than 0.01 sample.
 
-Both stand in ``signoff/pending``, together with the release 1.0 limit of acquisition without a preload. The open items of release 1.0 on the SRAM views, the IR drop feed, the functional-only timing models and the extraction of the SRAM clock runs hold for release 1.1 as well.
+Both stand in ``signoff/pending``, together with the release 1.0 limit of acquisition without a preload. The open items of release 1.0 on the SRAM views, the IR drop feed, the functional-only timing models and the extraction of the SRAM clock runs hold for release 1.1 as well. Release 1.1 has faults 1 to 4, 6 and 7 of the table in Release 1.5 (Faults mended), and its ABORT race at the end of a capture falls when the estimate becomes final.
 
 Release 1.0
 -----------
@@ -270,4 +334,4 @@ Open items
 - The IR drop was analysed with the block's M9 straps as ideal sources, not from the SoC's bumps.
 - The timing models are functional-mode only. Scan shift is timed at the top from the netlist and SPEF.
 - Sign-off's extraction takes the wide SRAM clock runs at the minimum M6 width, which reads those pins about 10 ps late. The latest, output bank 4's, lies 2.5 ps inside the regional limit in that reading.
-- The netlist's four-state reset simulation from an unknown start does not resolve the AHB slave's state register, although the RTL run passes.
+- The netlist's four-state reset simulation from an unknown start does not resolve the AHB slave's state register, although the RTL run passes. Release 1.0 has faults 1 to 4, 6 and 7 of the table in Release 1.5 (Faults mended), the second of which is the cause, and its ABORT race at the end of a capture falls at the last word.
