@@ -253,3 +253,26 @@ Release 1.4 is a new layout of release 1.3's RTL, so its testbench, its file lis
 What a new layout can break is checked on the layout: the two-step proof of the final netlist against the RTL, the scan shift through all eight chains, the spare check after stitching and on the final layout, the floorplan and scan check on the scan netlist with its spares, and the timing models against the routed block (``make r14-checks``). The reset run on the RTL is release 1.3's.
 
 The four-state reset run can now also run on a routed netlist (``RESET_NETLIST``, :doc:`verification_checks`). On release 1.4's final netlist, and on release 1.3's alike, it fails both seeds: the AHB outputs stay unknown from an unknown start, because the AHB slave's state register reaches its reset state only through its next-state logic. With that register started in its reset state both netlists pass every check of the run, and a copy with the ``clk_dsp`` reset synchronizer's output cut fails. The miss stays listed, since release 1.4 keeps release 1.3's RTL.
+
+Release 1.5
+-----------
+
+Release 1.5 adds its tests through ``r15/tb.patch``, applied after release 1.3's patch, and ``r15/design.json`` names the patched sources in ``build/r15/src`` (``make r15-src``) for ``signoff/blesbok_itr_r15.toml``. Four tests join three of release 1.3's runs, which stay at twelve, and each failed on release 1.4's RTL and passes on release 1.5's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Test
+     - What it does
+   * - ``fab_reset_data_phase``
+     - Drops ``rst_fab_n`` inside the last cycle of the data phase of a coefficient write, an ID read and a COMMAND, at several points of the cycle, and expects ``ahb_hreadyout`` low at the next edge, ERROR after the reset and no effect (18 failed checks on release 1.4)
+   * - ``engine_reset_accept``
+     - Sweeps the fall of ``rst_dsp_n`` over the cycles in which an accepted START's acknowledge crosses, and expects the write to end with ERROR and IRQ_STATUS 0x200 without REFUSED, then checks the results after a 1 ns engine reset while reports flow (64 failed checks)
+   * - ``engine_reset_short``
+     - Pulses ``rst_dsp_n`` for 0.07 to 3 ns during captures with restarts and during replays to a decoder that takes words at random, then writes CLEAR, which must end within its bound (20 failed checks)
+   * - ``abort_race``
+     - Sweeps ABORT across the cycle in which a replay completes and the cycle in which a capture's estimate becomes final, and expects exactly one of the two orders, with every word of a completed replay still leaving (3 failed checks)
+
+The power-up faults need a random start state, which the sign-off's bench does not give, so the power-up bench of the same patch runs through ``make r15-powerup`` (:doc:`verification_checks`, Power-up run). The four-state reset run on the routed netlist passes with the bus multiplexor model.
+

@@ -133,7 +133,12 @@ For a design with local clock gates (release 1.2) the run then brings every new 
 
 With ``RESET_NETLIST`` set to a routed netlist, the run simulates that netlist in place of the RTL that ``DESIGN_JSON`` names, without timing, with the cell models of the scan shift run and the project's SRAM models. A wrapper holds ``scan_out`` low, because with ``scan_en`` low each scan output carries a data flop that no reset clears. The gate probes and the registers that the run makes unknown are found in the netlist under their RTL names (``tests/reset/netlist_probes.py``). A probe that the netlist lacks is left out, and the run prints a line that names it. The output checks are those of the RTL run.
 
-On the routed netlists of releases 1.3 and 1.4, from an unknown start, the fabric outputs stay unknown and the run fails on both seeds. The AHB slave's state register has no reset term of its own and reaches its reset state only through its next-state logic, which gate-level simulation cannot resolve from unknown values. The RTL run passes because the simulator takes the unknown state into the ``default`` branch. With that register started in BUS_RESET, both netlists pass every check on both seeds, with the same lines as the RTL run. From a random known start the same testbench passes on the netlist.
+The testbench drives ``ahb_hready`` from a model of the bus's slave multiplexor, which gives the block's ``ahb_hreadyout`` while a transfer to it is in its data phase and is high otherwise, during the power-up reset too. Release 1.5's slave clears its power-up state at such an edge, and its routed netlist passes on both seeds (``make r15-reset-netlist``, part of ``make r15-checks``). On the routed netlists of releases 1.3 and 1.4 the fabric outputs stay unknown from the unknown start and the run fails, because their slave keeps a power-up state through the reset (fault 2 of release 1.5's release notes).
+
+Power-up run
+------------
+
+``tests/powerup/run.sh`` (``make r15-powerup``) runs release 1.5's power-up bench, ``tb/blesbok_itr_powerup_tb.sv`` of its testbench patch, from a random two-state value in every flop of the design, drawn from a seed, with the bus multiplexor model above. It runs each test and case for 16 seeds, four at a time: ``powerup_llr`` (``llr_valid`` low after the first ``clk_dsp`` edge of the reset), ``powerup_bus`` with the bus idle, with an ID read presented before the first ``clk_fab`` edge of the reset and with one presented as ``rst_fab_n`` rises (every register at its reset value, the read OKAY with the ID), and ``powerup_engine_reset`` with ``clk_dsp`` stopped, released later or with a COMMAND first (ERROR at once, no event or result that the engine never sent). It prints each run and a count per case, and fails on any failed or missing run. On release 1.4's RTL (with the same bench through ``POWERUP_BENCH``) 33 of the 96 runs failed, in every case but the idle bus.
 
 Equivalence
 -----------
