@@ -297,6 +297,16 @@ Each row is one run of the layout flow on Blesbok-ITR. Slacks are the flow's own
      - 0
      - 7,497
      - 57,435
+   * - R15-A (:doc:`21-release-1-5-layout`)
+     - d28f994, d28f994
+     - GDS, whole sign-off (run 23)
+     - +20.7 ps
+     - 0
+     - +16.6 ps
+     - 0
+     - 0
+     - 7,528
+     - 57,849
 
 ECO runs start again each from the routed database of run 14 and report the whole release 1.1 layout; ECO D was the search for forced endpoints that led to E, and is not a layout of its own. Runs 06 and later report the hold slack as sign-off reads it, over both modes and all corners, where sign-off judged them, and their setup slack as the flow extracts it. Runs 11 and 12 report the flow's own hold slack, and run 09 sign-off's figures alone, because its flow logs were not kept. Run 03 reports its slacks at global routing, and run 01 its area at the clock tree and its cells after placement. Run 01 predates these records, and its figures come from the physical design page of that time.
 
