@@ -81,23 +81,23 @@ Clocks
      - Frequency
      - Notes
    * - ``clk_dsp``
-     - 1.125 GHz
+     - Up to 1.125 GHz, and at least the frequency of ``clk_fe``
      - From the SoC PLL. The block's trunk and regional gates give 283 to 308 ps of latency at the slow corner and 158 to 187 ps at the fast corner (sign-off run 05). The LLR stream is timed against the mean arrival at the port registers, 290.8 ps slow and 167.4 ps fast, so balance the decoder's LLR registers to that arrival
    * - ``clk_fe``
      - up to 250 MHz
      - Forwarded with the sample bus. The sample inputs are timed at the pin against this clock, with 0.2 ns minimum and 1.8 ns maximum input delay
    * - ``clk_fab``
-     - 300 MHz
+     - Up to 300 MHz
      - Fabric clock. The AHB ports and ``irq`` have 1.5 ns of external delay against the mean arrival at the port registers
 
 The latencies in the table are those of release 1.0. Release 1.1 keeps the trunk, the regional gates and the regional plan of 290 ps. Its new registers hang on their clock's tree in small groups, each behind a leaf buffer of its own that copies the nearest existing leaf buffer, so they see the latency of their neighbours. Its regions span 283.9 to 308.2 ps at the slow corner (sign-off run 09's parasitics), and the mean arrival at the 430 LLR port registers is 291.0 ps slow and 167.5 ps fast, within 0.2 ps of release 1.0, so one balance of the decoder's LLR registers serves both releases. Release 1.2 has a new tree on the same plan, and its 436 LLR port registers see 292.7 ps slow and 179.1 ps fast on average (the parasitics of sign-off runs 13 and 15 give the same figures, :doc:`physical`), so a decoder balanced for release 1.1 must allow up to 11.6 ps more at the fast corner for release 1.2.
 
-The three clocks are asynchronous to each other, and every crossing is inside the block. In scan shift mode all three clocks run at 100 MHz. The latencies of each region at both corners are given in :doc:`physical`. The two copies have the same latencies, so one balance serves both.
+The three clocks are asynchronous to each other, and every crossing is inside the block. The nominal frequencies are the upper limits. The design sets no lower limit beyond ``clk_dsp`` at least as fast as ``clk_fe``, below which the sample FIFO can overflow (:doc:`specification`, Capture): every crossing is a handshake or a synchronizer, and the waits at the bus are given in ``clk_fab`` and ``clk_dsp`` periods (:doc:`specification`, Longest COMMAND wait). The testbench runs ``clk_dsp`` from 1.125 GHz down to 50 MHz, and ``clk_fab`` and ``clk_fe`` at their nominal frequencies only. In scan shift mode all three clocks run at 100 MHz. The latencies of each region at both corners are given in :doc:`physical`. The two copies have the same latencies, so one balance serves both.
 
 Resets
 ------
 
-``rst_fe_n``, ``rst_dsp_n`` and ``rst_fab_n`` are active low and may be asserted and released at any time and in any order, each on its own. The block synchronizes each one, and each domain's logic leaves reset two edges of its clock after the pin rises. At power-up, hold all three low until their clocks run. After ``rst_dsp_n`` rises, a COMMAND write gets ERROR for up to 8 ``clk_fab`` cycles, while STATUS.ENGINE_RESET is set, so poll that bit before the first command. In releases 1.3 to 1.5, hold ``rst_fab_n`` low for at least 3 ``clk_fab`` cycles and 6 ``clk_dsp`` cycles, so that the fabric logic takes no status report that the engine raised before it saw the reset, and expect the first COMMAND after either reset to wait a few cycles longer for the engine's first report. A transfer presented while the fabric logic is in reset waits and completes after it. The effect of each reset alone is given in :doc:`interface` (Resets).
+``rst_fe_n``, ``rst_dsp_n`` and ``rst_fab_n`` are active low and may be asserted and released at any time and in any order, each on its own. The block synchronizes each one, and each domain's logic leaves reset two edges of its clock after the pin rises. At power-up, hold each reset low until its own clock runs; the others may be released before it. After ``rst_dsp_n`` rises, a COMMAND write gets ERROR for up to 8 ``clk_fab`` cycles at the nominal clocks and 3 ``clk_dsp`` plus 4 ``clk_fab`` cycles at any frequencies, while STATUS.ENGINE_RESET is set, so poll that bit before the first command. In releases 1.3 to 1.5, hold ``rst_fab_n`` low for at least 3 ``clk_fab`` cycles and 6 ``clk_dsp`` cycles, so that the fabric logic takes no status report that the engine raised before it saw the reset, and expect the first COMMAND after either reset to wait a few cycles longer for the engine's first report. A transfer presented while the fabric logic is in reset waits and completes after it. The effect of each reset alone is given in :doc:`interface` (Resets).
 
 Connect ``ahb_hready`` to the bus's HREADY from the slave multiplexor, which is high whenever no data phase of this block is open, during the bus's reset too. Release 1.5's slave clears its power-up state at the first edge of the power-up reset with ``ahb_hready`` high. Do not tie ``ahb_hready`` to ``ahb_hreadyout``: the slave then sees no such edge, and a power-up state can still complete a transfer that nobody made after the first reset. Releases 1.0 to 1.4 have that fault with either connection.
 

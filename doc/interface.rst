@@ -130,7 +130,7 @@ A word is taken on a rising edge of ``clk_fe`` when ``fe_valid`` is high and the
 LLR stream
 ----------
 
-A word moves when ``llr_valid`` and ``llr_ready`` are both high on a rising edge of ``clk_dsp``. Once ``llr_valid`` is high, the word and ``llr_last`` stay unchanged until it moves. Words leave in order, word 0 first, and each word leaves exactly once. The stream can start while the replay is still writing later words. ``llr_ready`` may be held low for any time, and the replay is never stalled by it.
+A word moves when ``llr_valid`` and ``llr_ready`` are both high on a rising edge of ``clk_dsp``. Once ``llr_valid`` is high, the word and ``llr_last`` stay unchanged until it moves, or until CLEAR, ABORT of the replay or ``rst_dsp_n`` discards it. Words leave in order, word 0 first, and each word leaves exactly once. The stream can start while the replay is still writing later words. ``llr_ready`` may be held low for any time, and the replay is never stalled by it.
 
 AHB-Lite slave
 --------------
@@ -140,7 +140,7 @@ The slave decodes 12 address bits. It takes word transfers only (``ahb_hsize`` =
 Writes wait in some cases, always with ``ahb_hreadyout`` low and ``ahb_hresp`` low:
 
 - A write to COMMAND waits until the engine has accepted or refused the command, then ends OKAY (accepted) or ERROR (refused). With the clocks at their nominal frequencies the wait is at most 24 ``clk_fab`` cycles, including a status report that is still in flight, and about 8 cycles without one. In release 1.3 an accepted command ends OKAY only once the status report that carries its effect has arrived. The wait is then at most 19 ``clk_fab`` cycles at nominal clocks, 22 right after a refused command, and about 14 without a report in flight. With ``clk_dsp`` at 20 ns the bounds are 116 and 142 cycles.
-- A write to COMMAND or to a setting register waits while the previous command's handshake is still returning to idle, at most 8 ``clk_fab`` cycles. Settings therefore never change while the engine copies them. In release 1.3 this happens only after a refused command, because an accepted one ends with the handshake idle.
+- A write to COMMAND or to a setting register waits while the previous command's handshake is still returning to idle, at most 8 ``clk_fab`` cycles at the nominal clocks, and at most 3 Tf + 4 Td after an accepted command or 2 Tf + 4 Td after a refused one, with ``Tf`` and ``Td`` the ``clk_fab`` and ``clk_dsp`` periods. Settings therefore never change while the engine copies them. In release 1.3 this happens only after a refused command, because an accepted one ends with the handshake idle.
 - In release 1.3 a write to COMMAND after a reset of either side waits until the engine's first status report after that reset has arrived.
 - Any transfer that the slave saw while the fabric logic was in reset waits until the logic is out of reset, and then completes as if it had been seen then.
 
@@ -192,7 +192,7 @@ Offsets are byte addresses. Registers marked 1.1 exist in release 1.1 only, and 
      - CAPTURE_WORDS
      - RO
      - 0
-     - [11:0] words in the captured sector
+     - [11:0] words in the captured sector. Counts the capture as it goes, and keeps the count of a capture ended by ABORT, ``rst_fe_n`` or a FIFO overflow until the next ARM or engine reset, which clear it
    * - 0x01C
      - SYMBOL_COUNT
      - RO
@@ -207,7 +207,7 @@ Offsets are byte addresses. Registers marked 1.1 exist in release 1.1 only, and 
      - DROPOUT_MAP
      - RO
      - 0
-     - [4:0] intervals in the dropout map, [8] map overflow
+     - [4:0] intervals in the dropout map, [8] map overflow. Follows the capture as it goes, and keeps the map of a capture ended by ABORT, ``rst_fe_n`` or a FIFO overflow until the next ARM or engine reset, which clear it
    * - 0x028
      - FREQ_STATUS
      - RO
@@ -336,7 +336,7 @@ A COMMAND write while the engine is in reset gets ERROR (see Resets). A malforme
 Capture
 -------
 
-Once armed, the engine takes the first valid word with ``fe_sector_start`` high as word 0, and then every valid word, until it holds SECTOR_WORDS words. It then disarms, sets STATUS.CAPTURED and IRQ_STATUS.CAPTURE_DONE. In release 1.1 the engine disarms at the last word as before, but sets CAPTURED and CAPTURE_DONE only once the preamble estimate is final, and STATUS.CAPTURING stays high until then. Words that reach the engine after that are dropped. The captured samples stay until the next ARM or an engine reset, so a sector can be replayed again.
+Once armed, the engine takes the first valid word with ``fe_sector_start`` high as word 0, and then every valid word, until it holds SECTOR_WORDS words. It then disarms, sets STATUS.CAPTURED and IRQ_STATUS.CAPTURE_DONE. CAPTURE_DONE can arrive one status report (about four ``clk_fab`` cycles) after CAPTURED, while the end of a replay always brings REPLAYING, REPLAY_DONE and the results together. In release 1.1 the engine disarms at the last word as before, but sets CAPTURED and CAPTURE_DONE only once the preamble estimate is final, and STATUS.CAPTURING stays high until then. Words that reach the engine after that are dropped. The captured samples stay until the next ARM or an engine reset, so a sector can be replayed again.
 
 Requests that meet during capture:
 
@@ -473,9 +473,9 @@ Each reset port is active low and asynchronous at the pin. It is synchronized in
    * - Reset alone
      - What you see
    * - ``rst_fe_n``
-     - Words presented while it is low, and up to the fifth rising edge of ``clk_fe`` after it rises, are dropped, because the ARMED synchronizer restarts with the fe logic. An armed capture ends with IRQ_STATUS.CAPTURE_ABORTED and disarms, and no sector is held. In release 1.1 this holds until CAPTURED rises, and the estimate of that capture is not valid. A replay goes on unaffected, and so does the estimate that it started from.
+     - Words presented while it is low, and at the first three rising edges of ``clk_fe`` after it rises, are dropped, because the ARMED synchronizer restarts with the fe logic. An armed capture ends with IRQ_STATUS.CAPTURE_ABORTED and disarms, and no sector is held. In release 1.1 this holds until CAPTURED rises, and the estimate of that capture is not valid. An ARM written while it is low is accepted and the engine stays armed, and the capture starts at the first sector start after that window. A replay goes on unaffected, and so does the estimate that it started from.
    * - ``rst_dsp_n``
-     - Capture and replay stop, the captured sector and every unread LLR word are lost, and ``llr_valid`` is low from the first ``clk_dsp`` edge of the reset. Registers keep their values. IRQ_STATUS.ENGINE_RESET is set, and a COMMAND write gets ERROR from then until the clk_fab side sees the engine out of reset, at most 8 ``clk_fab`` cycles after ``rst_dsp_n`` rises. A COMMAND write in the first ``clk_fab`` cycle after ``rst_dsp_n`` rises therefore gets ERROR. STATUS.ENGINE_RESET shows that window. In release 1.3 an accepted COMMAND write that is still waiting for its report when the reset comes also ends with ERROR, and the first COMMAND once ENGINE_RESET reads 0 waits for the engine's first report after its reset, at most 4 ``clk_fab`` cycles more. In release 1.1 the estimate and the fallback flag are cleared, during an estimate and during a replay alike, and ACQ_FREQ and ACQ_PHASE read 0 from the first status report after the reset.
+     - Capture and replay stop, the captured sector and every unread LLR word are lost, and ``llr_valid`` is low from the first ``clk_dsp`` edge of the reset. Registers keep their values. IRQ_STATUS.ENGINE_RESET is set, and a COMMAND write gets ERROR from then until the clk_fab side sees the engine out of reset, at most 3 Td + 4 Tf after ``rst_dsp_n`` rises, 8 ``clk_fab`` cycles at the nominal clocks. A COMMAND write in the first ``clk_fab`` cycle after ``rst_dsp_n`` rises therefore gets ERROR. STATUS.ENGINE_RESET shows that window. In release 1.3 an accepted COMMAND write that is still waiting for its report when the reset comes also ends with ERROR, and the first COMMAND once ENGINE_RESET reads 0 waits for the engine's first report after its reset, at most 4 ``clk_fab`` cycles more in releases 1.3 and 1.4 at the nominal clocks, and at most 4 Tf + 5 Td more in release 1.5 (6 ``clk_fab`` cycles at the nominal clocks). CAPTURE_WORDS and DROPOUT_MAP read 0 from the first status report after the reset. In release 1.1 the estimate and the fallback flag are cleared, during an estimate and during a replay alike, and ACQ_FREQ and ACQ_PHASE read 0 from the first status report after the reset.
    * - ``rst_fab_n``
      - All registers return to their reset values and a command that has not been accepted is dropped. A capture or replay in progress finishes with the settings that it copied. Its LLRs stream out as usual, and once the fabric logic is out of reset the status registers show its results. ``ahb_hreadyout`` is low while the fabric logic is in reset. A transfer in its data phase when ``rst_fab_n`` falls ends with ERROR after the reset and has no effect, except that an ERROR response already in its first cycle completes its second cycle. In releases 1.0 to 1.4 a transfer in the last cycle of its data phase ends OKAY instead and is lost. In release 1.5 the slave takes an address phase on every edge with ``ahb_hready`` high, and relies on the bus's HREADY to clear its power-up state (:doc:`integration`, Resets). A transfer whose address phase comes while the fabric logic is in reset, including the first cycle after ``rst_fab_n`` rises, waits, and completes normally once the logic is out of reset. Until the first status report after the reset arrives (about 16 ``clk_fab`` cycles), a coefficient write waits, and in release 1.3 so does a COMMAND write. A COMMAND write cut by the reset may still have been acted on by the engine, and STATUS shows its effect once that report has arrived. ENGINE_RESET is not set when the engine is already in reset as the fabric logic leaves its own. In release 1.1 the engine keeps its estimate, which belongs to the captured sector. ACQ_FREQ and ACQ_PHASE read 0 until the first status report after the reset reloads them, and ACQ_CTRL and PREAMBLE return to their reset values. A replay in progress keeps its start values, and the engine's copy of PREAMBLE keeps its value until the next ARM.
 

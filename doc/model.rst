@@ -449,7 +449,7 @@ The remaining steps are:
 
 1. A 14-step CORDIC gives the angle a_k of (I_k, Q_k) in 2^-16 turns and the magnitude m_k, with 4 guard bits.
 2. The estimate is valid only if m_k >= 16 FLOOR in every window word and no window word carries the dropout flag.
-3. The angles are unwrapped (u_0 = a_0, then the signed 16-bit difference of each pair is added), and S0 = sum u_k and S1 = sum (2k - W + 1) u_k are formed.
+3. The angles are unwrapped (u_0 = wrap_16(a_0), then the signed 16-bit difference of each pair is added), and S0 = sum u_k and S1 = sum (2k - W + 1) u_k are formed.
 4. The slope sF = (S1 SLOPE_SCALE[W]) >>> 14 in turns a word and the mean mF = (S0 MEAN_SCALE[W]) >>> 14 are formed with F = 4 extra fraction bits.
 5. The period is P_est = floor(2^42 / (2^22 + sF)) in NCO_PERIOD units.
 6. The phase of the symbol grid at sample 0 gives v16 = ((2^19 - 4 mF + ((sF (16W - 1)) >>> 3)) mod 2^20) >> 4, and tau = ((P_est v16) >> 16) + K is reduced into [0, P_est).

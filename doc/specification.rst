@@ -64,7 +64,7 @@ Every stage after the replay reader carries a valid bit. Within a replay the rea
 Capture
 -------
 
-The fe side registers the sample bus at the pins. It writes a word into the FIFO when the word is valid, the synchronized ARMED level is high, the fe logic is out of reset, and the word either has ``fe_sector_start`` or follows one in the same armed period. The FIFO word holds the 128 data bits, the sector-start bit and the dropout bit. The pointers are 4-bit Gray counts, each passed through a two-stage synchronizer. The dsp side reads a word in every cycle in which the synchronized write pointer differs from its read pointer, so the eight words never fill at 250 MHz against 1.125 GHz. A full FIFO on a write ends the capture with CAPTURE_ABORTED.
+The fe side registers the sample bus at the pins. It writes a word into the FIFO when the word is valid, the synchronized ARMED level is high, the fe logic is out of reset, and the word either has ``fe_sector_start`` or follows one in the same armed period. The FIFO word holds the 128 data bits, the sector-start bit and the dropout bit. The pointers are 4-bit Gray counts, each passed through a two-stage synchronizer. The dsp side reads a word in every cycle in which the synchronized write pointer differs from its read pointer, so the eight words never fill while ``clk_dsp`` runs at least as fast as ``clk_fe`` (a frequency ratio of 1 or more), whatever the phase. Below that ratio a long sector of back-to-back words fills them. A full FIFO on a write ends the capture with CAPTURE_ABORTED.
 
 The capture writer takes each word in order. A word with the sector-start bit makes it word 0 (and, during a capture, sets CAPTURE_RESTART and clears the dropout map). Word w goes to capture SRAM w >> 8 at address w & 255. When SECTOR_WORDS words are in, the writer drops ARMED and reports CAPTURE_DONE. Words that arrive after that are read and dropped. In release 1.1 the report waits for the preamble estimator (see Preamble estimator).
 
@@ -672,7 +672,7 @@ A two-stage synchronizer shows a level after two to three edges of its clock, an
    * - After a refused command, the handshake's return to idle before the next decision
      - 2 Tf + 4 Td
 
-The sum is 14 Tf + 17 Td with a report in flight, and 16 Tf + 21 Td right after a refused command. With the clocks at their nominal frequencies (``Tf`` = 3.33 ns, ``Td`` = 0.889 ns) a COMMAND write waits at most 19 ``clk_fab`` cycles, or 22 right after a refused command, and about 14 without a report in flight. With ``clk_dsp`` at 20 ns, the slowest that the testbench runs, the bounds are 116 and 142 ``clk_fab`` cycles. After a reset the first COMMAND also waits for the engine's first report: at most 5 ``clk_fab`` cycles and 4 ``clk_dsp`` cycles after the fab side leaves its reset, and at most 4 ``clk_fab`` cycles after the fab side sees the engine out of reset.
+The sum is 14 Tf + 17 Td with a report in flight, and 16 Tf + 21 Td right after a refused command. With the clocks at their nominal frequencies (``Tf`` = 3.33 ns, ``Td`` = 0.889 ns) a COMMAND write waits at most 19 ``clk_fab`` cycles, or 22 right after a refused command, and about 14 without a report in flight. With ``clk_dsp`` at 20 ns, the slowest that the testbench runs, the bounds are 116 and 142 ``clk_fab`` cycles. After a reset the first COMMAND also waits for the engine's first report: at most 5 ``clk_fab`` cycles and 4 ``clk_dsp`` cycles after the fab side leaves its reset, and at most 4 Tf + 5 Td after the fab side sees the engine out of reset in release 1.5 (4 ``clk_fab`` cycles in releases 1.3 and 1.4 at the nominal clocks).
 
 Resets and command races (release 1.5)
 --------------------------------------
