@@ -142,3 +142,12 @@ r15-reset-sim: r15-src
 r15-powerup: r15-src
 	env DESIGN_JSON=$(R15_DESIGN) BUILD_DIR=build/checks/r15_powerup SIM_CMD="$(SIM_CMD)" \
 	    SIM_RANDOM_START="$(SIM_RANDOM_START)" bash tests/powerup/run.sh
+
+# Measure the bus wait bounds and the sample FIFO's clock ratio on the release 1.5 RTL, and on
+# release 1.0's RTL for the wait behind a command handshake
+.PHONY: r15-bounds
+r15-bounds: r15-src
+	status=0; \
+	env DESIGN_JSON=$(R15_DESIGN) BUILD_DIR=build/checks/r15_bounds SIM_CMD="$(SIM_CMD)" bash tests/bounds/run.sh || status=1; \
+	env DESIGN_JSON=design.json BUILD_DIR=build/checks/r10_bounds FIFO_RUNS= SIM_CMD="$(SIM_CMD)" bash tests/bounds/run.sh || status=1; \
+	exit $$status
