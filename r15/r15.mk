@@ -151,3 +151,18 @@ r15-bounds: r15-src
 	env DESIGN_JSON=$(R15_DESIGN) BUILD_DIR=build/checks/r15_bounds SIM_CMD="$(SIM_CMD)" bash tests/bounds/run.sh || status=1; \
 	env DESIGN_JSON=design.json BUILD_DIR=build/checks/r10_bounds FIFO_RUNS= SIM_CMD="$(SIM_CMD)" bash tests/bounds/run.sh || status=1; \
 	exit $$status
+
+# Run release 1.5's new tests on release 1.4's RTL (release 1.3's patched sources), where each
+# must fail: the four bench tests, and the power-up run, which must fail in some of its cases
+.PHONY: r15-before
+r15-before: r15-src r13-src
+	status=0; \
+	env DESIGN_JSON=r13/design.json BENCH_DIR=build/r15/src/tb BUILD_DIR=build/checks/r15_before \
+	    SIM_CMD="$(SIM_CMD)" bash tests/before/run.sh || status=1; \
+	if env DESIGN_JSON=r13/design.json POWERUP_BENCH=build/r15/src/tb/blesbok_itr_powerup_tb.sv \
+	    BUILD_DIR=build/checks/r15_before_powerup SIM_CMD="$(SIM_CMD)" SIM_RANDOM_START="$(SIM_RANDOM_START)" \
+	    bash tests/powerup/run.sh > build/checks/r15_before_powerup.log 2>&1; then \
+	    echo "FAIL: the power-up run passes on release 1.4's RTL"; status=1; \
+	fi; \
+	grep -E "^powerup: |passed" build/checks/r15_before_powerup.log; \
+	exit $$status
