@@ -187,14 +187,15 @@ SIGNOFF_OUT ?= build/signoff/blesbok_itr
 path-excerpt:
 	python3 scripts/path_excerpt.py $(SIGNOFF_OUT) $(if $(SIGNOFF_RUN),--run $(SIGNOFF_RUN) -o runs/paths_signoff_$(SIGNOFF_RUN).rst)
 
-# Checks of every landing: the lock, release 1.5's testbench with its mutants and coverage and
-# its reset and power-up runs, and release 1.5 through placement with its proof, early sign-off, SLVT count,
+# Checks of every landing: the lock, release 1.5's testbench with its mutants and coverage, its
+# reset, power-up and bound runs, and its new tests on release 1.4's RTL, where each must fail,
+# and release 1.5 through placement with its proof, early sign-off, SLVT count,
 # floorplan and spare checks, side by side
 .PHONY: ci ci-bench-1.5 ci-place-1.5
 ci: check-model r15-src
 	$(MAKE) --no-print-directory -j 2 ci-bench-1.5 ci-place-1.5
 ci-bench-1.5:
 	signoff run $(R15_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_1_5
-	$(MAKE) --no-print-directory r15-reset-sim r15-powerup
+	$(MAKE) --no-print-directory r15-reset-sim r15-powerup r15-bounds r15-before
 ci-place-1.5:
 	$(MAKE) --no-print-directory r15-place r15-early r15-equiv r15-slvt r15-floorplan-check r15-spares-stitched
