@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-Blesbok-ITR is delivered as one hard block, ``blesbok_itr``, with its GDS, an abstract LEF, a Liberty timing model for the slow and the fast corner, the routed netlist, SPEF for each corner and standalone constraints for each mode. The SoC carries two copies, one per actuator, each abutting the read-channel spine with its pin edge. Release 1.1 adds a preamble estimator, from which a replay can start its timing loop, and is built as a functional ECO on the routed layout of release 1.0. It keeps the ports, the pin order and pin shapes, the outline, the M8 and M9 power straps, the clock plan and the place of every cell that it does not replace, so both releases are placed, connected and powered alike. Release 1.2 has the function of release 1.1 and a new layout with clock gates inside the block that cut its power. It keeps the same ports, pins, outline and M8 and M9 straps. Release 1.3 ends an accepted COMMAND write only once STATUS shows the command's effect, and adds spare cells for later metal-only fixes, as a functional ECO on release 1.2's routed layout that keeps its ports, pins, outline, straps and every cell's place. Release 1.4 has release 1.3's function and a new layout with smaller cells on the same outline, pins, straps and spare map, so all five releases are placed and connected alike, while release 1.4's timing models are new. This page gives what you need to place, connect, power and time the block at the SoC top. The clock latencies of release 1.0 that the top's trees must meet are in :doc:`physical` (Trunk plan and measured latencies).
+Blesbok-ITR is delivered as one hard block, ``blesbok_itr``, with its GDS, an abstract LEF, a Liberty timing model for the slow and the fast corner, the routed netlist, SPEF for each corner and standalone constraints for each mode. The SoC carries two copies, one per actuator, each abutting the read-channel spine with its pin edge. Release 1.1 adds a preamble estimator, from which a replay can start its timing loop, and is built as a functional ECO on the routed layout of release 1.0. It keeps the ports, the pin order and pin shapes, the outline, the M8 and M9 power straps, the clock plan and the place of every cell that it does not replace, so both releases are placed, connected and powered alike. Release 1.2 has the function of release 1.1 and a new layout with clock gates inside the block that cut its power. It keeps the same ports, pins, outline and M8 and M9 straps. Release 1.3 ends an accepted COMMAND write only once STATUS shows the command's effect, and adds spare cells for later metal-only fixes, as a functional ECO on release 1.2's routed layout that keeps its ports, pins, outline, straps and every cell's place. Release 1.4 has release 1.3's function and a new layout with smaller cells on the same outline, pins, straps and spare map, while release 1.4's timing models are new. Release 1.5 mends faults at resets and command races in the RTL and is a new layout of it with release 1.4's flow on the same outline, pins, straps and spare map, so all six releases are placed and connected alike, while release 1.5's timing models are new and its bus HREADY connection is a new requirement (Resets). This page gives what you need to place, connect, power and time the block at the SoC top. The clock latencies of release 1.0 that the top's trees must meet are in :doc:`physical` (Trunk plan and measured latencies).
 
 Views
 -----
 
-``make views`` writes every view of release 1.0 from its final database into ``build/views``, and the small ones are committed under ``views/``. Release 1.1 is delivered as a second set of views with the same file names. ``make eco-views`` writes them from the final database of the ECO into ``build/eco/views``, and the small ones (LEF, slow and fast Liberty, functional and shift SDC) are committed under ``views/release_1_1/``. Release 1.2's views are written by ``make lp-views`` into ``build/lp/views`` and the small ones are committed under ``views/release_1_2/``. Release 1.3's are written by ``make r13-views`` into ``build/r13/views`` and committed under ``views/release_1_3/``. Release 1.4's are written by ``make r14-views`` into ``build/r14/views`` and committed under ``views/release_1_4/``. The sign-off of each release compares its committed views with the rebuilt ones on every whole run.
+``make views`` writes every view of release 1.0 from its final database into ``build/views``, and the small ones are committed under ``views/``. Release 1.1 is delivered as a second set of views with the same file names. ``make eco-views`` writes them from the final database of the ECO into ``build/eco/views``, and the small ones (LEF, slow and fast Liberty, functional and shift SDC) are committed under ``views/release_1_1/``. Release 1.2's views are written by ``make lp-views`` into ``build/lp/views`` and the small ones are committed under ``views/release_1_2/``. Release 1.3's are written by ``make r13-views`` into ``build/r13/views`` and committed under ``views/release_1_3/``. Release 1.4's are written by ``make r14-views`` into ``build/r14/views`` and committed under ``views/release_1_4/``, and release 1.5's by ``make r15-views`` into ``build/r15/views`` and under ``views/release_1_5/``. The sign-off of each release compares its committed views with the rebuilt ones on every whole run.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ Views
    * - ``blesbok_itr_func.sdc``, ``blesbok_itr_shift.sdc``
      - Standalone constraints of each mode
 
-GDS, netlist and SPEF are built by each release's views target (``make views``, ``make eco-views``, ``make lp-views``, ``make r13-views`` and ``make r14-views``) and are not committed.
+GDS, netlist and SPEF are built by each release's views target (``make views``, ``make eco-views``, ``make lp-views``, ``make r13-views``, ``make r14-views`` and ``make r15-views``) and are not committed.
 
 Placement
 ---------
@@ -298,6 +298,189 @@ Release 1.4 is a new layout, so every region's latency and every port path moved
 
 The input arcs are setup and hold times that the top must meet, and the output arcs are the block's clock-to-output delays. The sample bus needs up to 39 ps more setup at the slow corner and 12 ps more at the fast corner, and its worst bit up to 68 ps more. The LLR outputs come up to 15 ps earlier, and the AHB read data up to 17 ps later. The AHB setup times are shorter, while single bits move by up to 189 ps either way, because the paths behind each bit were synthesized anew. The block's own minimum period at the slow corner rose from 863.6 to 876.4 ps, against the 888 ps clock, with the sign-off's setup slack of +21.0 ps at the worst endpoint (sign-off run 20). Every port path passed the locked port budgets in sign-off run 20.
 
+Release 1.5's timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is a new layout of the mended RTL, so its models differ from release 1.4's in the same way, and the top must time the block again with them; the ports, pins and straps do not change. The table gives each group's worst figure in release 1.4's and release 1.5's models, as the table above does, from ``make r15-model-changes``, which found every arc in both models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 9 9 9 9 9 9 14
+
+   * - Group
+     - Arc
+     - Slow, 1.4
+     - Slow, 1.5
+     - Change
+     - Fast, 1.4
+     - Fast, 1.5
+     - Change
+     - Largest bit change, slow
+   * - Sample bus
+     - setup
+     - 100.9
+     - 86.6
+     - -14.3
+     - 26.3
+     - 18.9
+     - -7.4
+     - -75.5 (``fe_data[88]``)
+   * - Sample bus
+     - hold
+     - 18.2
+     - 70.9
+     - +52.7
+     - 28.9
+     - 57.4
+     - +28.4
+     - +79.2 (``fe_data[112]``)
+   * - LLR stream
+     - setup (``llr_ready``)
+     - 123.3
+     - 147.5
+     - +24.2
+     - 46.6
+     - 59.9
+     - +13.3
+     - +24.2
+   * - LLR stream
+     - hold (``llr_ready``)
+     - 146.3
+     - 126.3
+     - -20.0
+     - 108.2
+     - 92.3
+     - -15.8
+     - -20.0
+   * - LLR stream
+     - clock to output, late
+     - 480.0
+     - 486.7
+     - +6.7
+     - 271.7
+     - 275.4
+     - +3.6
+     - +59.1 (``llr_data[105]``)
+   * - LLR stream
+     - clock to output, early
+     - 389.4
+     - 385.5
+     - -3.9
+     - 233.6
+     - 231.3
+     - -2.3
+     - -51.6 (``llr_data[72]``)
+   * - AHB-Lite port
+     - setup
+     - 562.8
+     - 485.5
+     - -77.3
+     - 242.7
+     - 214.0
+     - -28.6
+     - -228.2 (``ahb_hwdata[4]``)
+   * - AHB-Lite port
+     - hold
+     - -2.6
+     - 51.5
+     - +54.1
+     - 20.0
+     - 43.7
+     - +23.7
+     - +148.3 (``ahb_hwdata[4]``)
+   * - AHB-Lite port
+     - clock to output, late
+     - 949.4
+     - 966.2
+     - +16.8
+     - 483.2
+     - 471.5
+     - -11.7
+     - -205.1 (``ahb_hresp``)
+   * - AHB-Lite port
+     - clock to output, early
+     - 304.9
+     - 276.2
+     - -28.7
+     - 176.0
+     - 156.5
+     - -19.5
+     - -70.8 (``ahb_hrdata[31]``)
+   * - Resets
+     - setup
+     - -14.2
+     - 80.8
+     - +94.9
+     - -20.4
+     - 18.1
+     - +38.5
+     - +94.9 (``rst_fe_n``)
+   * - Scan ports
+     - setup
+     - 45.6
+     - 30.5
+     - -15.1
+     - 21.0
+     - 10.2
+     - -10.8
+     - +59.1 (``scan_in[6]``)
+   * - Scan ports
+     - clock to output, late
+     - 503.1
+     - 500.1
+     - -3.0
+     - 296.4
+     - 291.5
+     - -5.0
+     - -55.4 (``scan_out[1]``)
+   * - Scan ports
+     - clock to output, early
+     - 300.4
+     - 264.6
+     - -35.8
+     - 182.3
+     - 149.1
+     - -33.2
+     - -51.6 (``scan_out[1]``)
+   * - ``clk_dsp``
+     - insertion, early
+     - 244.5
+     - 247.1
+     - +2.6
+     - 151.2
+     - 157.9
+     - +6.8
+     - 
+   * - ``clk_dsp``
+     - insertion, late
+     - 302.8
+     - 305.3
+     - +2.5
+     - 189.2
+     - 187.5
+     - -1.6
+     - 
+   * - ``clk_fe``, ``clk_fab``
+     - insertion, early
+     - 83.1
+     - 111.7
+     - +28.5
+     - 57.9
+     - 75.8
+     - +17.9
+     - +31.1 (``clk_fe``)
+   * - ``clk_fe``, ``clk_fab``
+     - insertion, late
+     - 129.6
+     - 135.5
+     - +5.9
+     - 87.4
+     - 92.9
+     - +5.4
+     - +37.0 (``clk_fe``)
+
+The sample bus needs up to 14 ps less setup and 53 ps more hold at the slow corner, and its worst bit up to 79 ps more hold. The LLR outputs move by under 7 ps, and ``llr_ready`` needs 24 ps more setup. The AHB port needs 77 ps less setup and 54 ps more hold, while single bits move by up to 228 ps either way, because the slave's logic changed and was synthesized anew. ``clk_fe``'s insertion is up to 28.5 ps later at the slow corner. The block's own minimum period at the slow corner fell from 876.4 to 863.5 ps, against the 888 ps clock, with the sign-off's setup slack of +24.0 ps at the worst endpoint, ``llr_ready`` to the output buffer (sign-off run 23). Every port path passed the locked port budgets in sign-off run 23.
+
 Sector start
 ------------
 
@@ -306,7 +489,7 @@ The preamble estimator of release 1.1 relies on where the front end marks the st
 Software
 --------
 
-Before each replay, write the settings, then COMMAND = START (:doc:`interface`). ID reads 0x4254_0001 in release 1.0 and 0x4254_0002 in releases 1.1 to 1.4, whose registers are the same. In releases 1.3 and 1.4 STATUS is current when an accepted COMMAND write ends, so you can read it in the next transfer. In releases 1.0 to 1.2 it can still show the state from before the command for a few ``clk_fab`` cycles, so poll it there until it shows the command's effect. A COMMAND write of releases 1.3 and 1.4 waits at most 19 ``clk_fab`` cycles at the nominal clocks, or 22 right after a refused command, which your bus timeout must allow.
+Before each replay, write the settings, then COMMAND = START (:doc:`interface`). ID reads 0x4254_0001 in release 1.0 and 0x4254_0002 in releases 1.1 to 1.5, whose registers are the same. In releases 1.3 to 1.5 STATUS is current when an accepted COMMAND write ends, so you can read it in the next transfer. In releases 1.0 to 1.2 it can still show the state from before the command for a few ``clk_fab`` cycles, so poll it there until it shows the command's effect. A COMMAND write of releases 1.3 to 1.5 waits at most 19 ``clk_fab`` cycles at the nominal clocks, or 22 right after a refused command, which your bus timeout must allow.
 
 In release 1.1, write ACQ_CTRL = 3 and leave PREAMBLE at its reset value. The block measures the symbol period and phase from each captured sector's preamble, the estimate is final before CAPTURE_DONE is raised, and START takes both as the start values of the timing loop, so the replay needs no estimate from the primary read channel. ACQ_FREQ shows the measured period and whether the estimate is valid, and ACQ_PHASE the start phase. If the estimate is not valid (a window word flagged as a dropout, a capture shorter than the window, or a window word whose correlation lies below PREAMBLE.FLOOR), the replay starts from FREQ_PRELOAD and NCO_PHASE and sets ACQ_PHASE.FALLBACK. Where the primary read channel has measured the offset, write FREQ_PRELOAD from it as well, as given below, so that a replay that falls back still starts close to lock. The registers and each case in which the estimate is not valid are given in :doc:`interface` (Acquisition from the preamble). In the reference model's sweep from -4.5% to +4.5% every estimate was valid and no sector slipped, while 12 of 513 frequency estimates missed the 0.2% target and 9 of 513 sectors missed the target of lock within the captured preamble (:doc:`model`, Sweep).
 
@@ -315,14 +498,14 @@ In release 1.0, and in release 1.1 with ACQ_CTRL = 0, the replay starts from FRE
 Test
 ----
 
-Hold ``scan_en`` and ``scan_mode`` low in functional mode. In shift mode, drive them high and shift eight chains through ``scan_in[7:0]`` and ``scan_out[7:0]``: chain 0 on ``clk_fe``, chain 1 on ``clk_fab`` and chains 2 to 7 on ``clk_dsp``. Scan mode holds every synchronized reset inactive and every SRAM disabled. Release 1.1 has the same eight chains, with its new registers stitched into the chains of their clock, so the chain lengths of the two releases differ. Releases 1.2 and 1.3 have the same eight chains too. Release 1.3's five new registers are stitched into the chains of their clock, and its 104 spare flops are on no chain. Release 1.4 has release 1.3's registers on eight chains of its own stitching (1,193, 567, 1,170, 1,170, 1,170, 1,170, 1,170 and 1,165 flops), and its 104 spare flops are on no chain.
+Hold ``scan_en`` and ``scan_mode`` low in functional mode. In shift mode, drive them high and shift eight chains through ``scan_in[7:0]`` and ``scan_out[7:0]``: chain 0 on ``clk_fe``, chain 1 on ``clk_fab`` and chains 2 to 7 on ``clk_dsp``. Scan mode holds every synchronized reset inactive and every SRAM disabled. Release 1.1 has the same eight chains, with its new registers stitched into the chains of their clock, so the chain lengths of the two releases differ. Releases 1.2 and 1.3 have the same eight chains too. Release 1.3's five new registers are stitched into the chains of their clock, and its 104 spare flops are on no chain. Release 1.4 has release 1.3's registers on eight chains of its own stitching (1,193, 567, 1,170, 1,170, 1,170, 1,170, 1,170 and 1,165 flops), and its 104 spare flops are on no chain. Release 1.5 has the same registers on eight chains of its own stitching (1,193, 567, 1,170, 1,170, 1,170, 1,170, 1,170 and 1,168 flops), with the 104 spare flops on no chain.
 
 Spare cells
 -----------
 
-Releases 1.3 and 1.4 hold the same 52 groups of spare cells, at the same places, 48 spread over the standard-cell area on a regular grid and four beside the control and handshake logic (:doc:`physical`, Spare cells). Each group has two scan flops, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, four inverters and a buffer, with every input tied low through the group's two tie cells and every output open. A later fix that the metal layers alone can carry takes its gates from the nearest group: disconnect the spare's inputs from the tie net, connect them and its output to the logic to be changed, and route only the changed nets, keeping the base layers as they are. A spare flop needs its clock from the nearest leaf buffer of its domain, and its scan pins either tied or stitched into a chain, and the fix must then meet the regional clock plan like any new flop. Rename each spare that a fix uses, so that ``scripts/check_spares.py``, which lists the groups with their places on any DEF of the block, still holds every remaining spare to its ties and open outputs.
+Releases 1.3 to 1.5 hold the same 52 groups of spare cells, at the same places, 48 spread over the standard-cell area on a regular grid and four beside the control and handshake logic (:doc:`physical`, Spare cells). Each group has two scan flops, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, four inverters and a buffer, with every input tied low through the group's two tie cells and every output open. A later fix that the metal layers alone can carry takes its gates from the nearest group: disconnect the spare's inputs from the tie net, connect them and its output to the logic to be changed, and route only the changed nets, keeping the base layers as they are. A spare flop needs its clock from the nearest leaf buffer of its domain, and its scan pins either tied or stitched into a chain, and the fix must then meet the regional clock plan like any new flop. Rename each spare that a fix uses, so that ``scripts/check_spares.py``, which lists the groups with their places on any DEF of the block, still holds every remaining spare to its ties and open outputs.
 
 Known limits of the views
 -------------------------
 
-The SRAM macros have typical-only Liberty views, so every figure that involves an SRAM path, in the block and in its timing models, is an estimate. The kit's SRAMs are abstract placeholders, and the GDS carries no layout for them. The timing models are functional-mode only. Sign-off's extraction takes the SRAM clock runs at the minimum M6 width, while the GDS draws them wider, so its SRAM clock latencies are about 10 ps pessimistic. The IR drop was fed over the block's own M9 pins, not from the SoC's bumps. The views of releases 1.1 to 1.4 come from the same kit views and flow, and share these limits.
+The SRAM macros have typical-only Liberty views, so every figure that involves an SRAM path, in the block and in its timing models, is an estimate. The kit's SRAMs are abstract placeholders, and the GDS carries no layout for them. The timing models are functional-mode only. Sign-off's extraction takes the SRAM clock runs at the minimum M6 width, while the GDS draws them wider, so its SRAM clock latencies are about 10 ps pessimistic. The IR drop was fed over the block's own M9 pins, not from the SoC's bumps. The views of releases 1.1 to 1.5 come from the same kit views and flow, and share these limits.

@@ -3,7 +3,7 @@ Blesbok-ITR interface
 
 Blesbok-ITR has three groups of ports on three asynchronous clocks and a test group. This page gives what you see at each port and register, so that you can write a testbench or driver from it alone. The datapath arithmetic that produces the LLRs is in the specification (:doc:`specification`), and the reference model implements it bit for bit.
 
-The page covers releases 1.0 to 1.4, which have the same ports. Release 1.1 adds four registers and the preamble estimator, and text that names no release holds for all four. Release 1.2 changes nothing that this page describes: its ports, registers (ID included), reset values, timing at the ports and replay cycle count are those of release 1.1. It only adds clock gates inside the block, which cut its power (:doc:`specification`, Power recovery). Release 1.3 keeps release 1.2's registers and adds no port. It changes when a COMMAND write ends, so that STATUS is current at that point, and what the block does around resets (:doc:`specification`, Command completion). Release 1.4 has release 1.3's RTL, so everything on this page holds for it as for release 1.3, except the port timing, which its new layout moves (:doc:`integration`, Release 1.4's timing models). Release 1.5 keeps release 1.4's registers and ports and mends what the block does when a reset or an ABORT meets work in progress. Text that names release 1.3 holds for releases 1.4 and 1.5 as well. The faults that releases 1.0 to 1.4 keep are listed in :doc:`release_notes`.
+The page covers releases 1.0 to 1.5, which have the same ports. Release 1.1 adds four registers and the preamble estimator, and text that names no release holds for all six. Release 1.2 changes nothing that this page describes: its ports, registers (ID included), reset values, timing at the ports and replay cycle count are those of release 1.1. It only adds clock gates inside the block, which cut its power (:doc:`specification`, Power recovery). Release 1.3 keeps release 1.2's registers and adds no port. It changes when a COMMAND write ends, so that STATUS is current at that point, and what the block does around resets (:doc:`specification`, Command completion). Release 1.4 has release 1.3's RTL, so everything on this page holds for it as for release 1.3, except the port timing, which its new layout moves (:doc:`integration`, Release 1.4's timing models). Release 1.5 keeps release 1.4's registers and ports and mends what the block does when a reset or an ABORT meets work in progress. Text that names release 1.3 holds for releases 1.4 and 1.5 as well. The faults that releases 1.0 to 1.4 keep are listed in :doc:`release_notes`.
 
 Ports
 -----
@@ -161,7 +161,7 @@ Offsets are byte addresses. Registers marked 1.1 exist in release 1.1 only, and 
    * - 0x000
      - ID
      - RO
-     - 0x4254_0001 in release 1.0, 0x4254_0002 in releases 1.1 to 1.4
+     - 0x4254_0001 in release 1.0, 0x4254_0002 in releases 1.1 to 1.5
      - Block identifier and version
    * - 0x004
      - COMMAND

@@ -849,3 +849,71 @@ The latencies of release 1.4 from ``scripts/clock_latencies.tcl`` on the final d
 The LLR port registers arrive at a mean of 288.4 ps slow and 177.0 ps fast, against 293.1 and 179.3 ps in release 1.3, so a decoder balanced to release 1.3 sees them up to 4.7 ps earlier. The timing models carry the change (:doc:`integration`, Release 1.4's timing models).
 
 The release 1.4 figures come from ``make r14-checks`` on the final database with the parasitics of sign-off run 20: the clock-figure script, the latency script, the SLVT script, the floorplan and scan check on the scan netlist with its spares (24 passed), the spare check after stitching and on the final layout, the scan shift, the reset run, the two-step equivalence, the timing models against the block and the power split. The layout picture of release 1.4 is ``doc/layout_release_1_4.png`` (``make r14-image``).
+
+Release 1.5: resets and command races
+-------------------------------------
+
+Release 1.5 is a new layout of the mended RTL (``make r15``, in ``build/r15/flow``) by release 1.4's flow, with release 1.4's cell list (``r14/settings.tcl``) and spare map (``r14/spare_map.txt``), on the same outline, pins and pin order, macro placement, power grid, clock trunk, gate cluster, bank and group gates and 290 ps regional plan. Stage ``5_spares`` places the 52 spare groups before global placement as in release 1.4. Its sign-off holds the ports, pin order, pins, outline and the M8 and M9 straps to release 1.4's final layout. The RTL change adds 290 cells to synthesis (48,312 against 48,022) and touches the bus slave, both handshakes, the replay controller and the regional gates' enables, so the flow's own stages, rather than an ECO, placed and timed it.
+
+The scan netlist with its spares starts at 6,828 um2 of cells, 52.6% of the core. Global routing left no gcell edge short of real tracks, and the detailed router ended with no violation in its first call. The tree was balanced again to the plan: the register mean came out 36.8 ps late before the threshold choice, and 176 of the tree's 440 buffers were taken to SLVT, which left it 2.9 ps off the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4 (R14-A, run 20)
+     - Release 1.5 (R15-A, run 23)
+   * - Starting utilization of the scan netlist with spares
+     - 52.55%
+     - 52.6% (6,828 um2)
+   * - Placed cells, cell area (sign-off)
+     - 57,553, 7,502.1 um2
+     - 57,967, 7,533.6 um2
+   * - Region latencies, sign-off's slow parasitics, no derate
+     - 277.1 to 304.2 ps
+     - 277.6 to 306.7 ps
+   * - Insertion with derate, skew
+     - 319.4 ps, 28.5 ps
+     - 322.1 ps, 30.5 ps
+   * - Gated share of ``clk_dsp`` flops (regional gates)
+     - 99.8% of 7,019
+     - 99.8% of 7,022
+   * - Worst gate enable setup, propagated clocks
+     - 72.3 ps (the skid group gate)
+     - 79.6 ps (the skid group gate)
+   * - Delay buffers ahead of the SRAM clock drivers
+     - 16
+     - 16
+   * - Clock buffers in SLVT after the tree stage
+     - 108 of 378
+     - 176 of 440
+   * - SLVT share of cells
+     - 11.6%
+     - 12.4%
+   * - Scan chains 0 to 7
+     - 1,193, 567, 1,170, 1,170, 1,170, 1,170, 1,170, 1,165
+     - 1,193, 567, 1,170, 1,170, 1,170, 1,170, 1,170, 1,168
+
+The latencies of release 1.5 from ``scripts/clock_latencies.tcl`` on the final database and the parasitics of sign-off run 23 (min, mean and max in ps, without derate):
+
+.. code-block:: text
+
+   point                                pins   slow min  mean    max    fast min  mean    max
+   clk_dsp capture registers            1370    281.5   291.9   300.7    178.5   183.3   188.3
+   clk_dsp capture SRAM clock pins        10    285.7   296.7   306.7    178.0   187.4   196.1
+   clk_dsp filters registers            1105    283.0   288.7   292.8    174.1   178.6   182.2
+   clk_dsp filters SRAM clock pins         1    297.9   297.9   297.9    185.8   185.8   185.8
+   clk_dsp detector registers           3179    285.4   289.7   294.5    171.0   177.2   183.4
+   clk_dsp output registers              766    281.2   289.8   298.8    174.1   179.7   187.4
+   clk_dsp output SRAM clock pins          5    284.2   296.1   303.4    177.0   185.9   189.9
+   clk_dsp control registers             585    277.6   289.3   301.6    173.8   177.0   182.2
+   clk_dsp ungated registers              17    287.0   288.6   290.3    170.7   172.0   173.4
+   clk_dsp LLR port registers            435    281.6   290.9   298.8    174.1   179.3   187.4
+   clk_dsp LLR ready gate clock pins       1    195.2   195.2   195.2    123.3   123.3   123.3
+   clk_fe registers and macros          1196    124.6   129.2   131.3     83.6    86.0    88.7
+   clk_fab registers and macros          570    119.4   121.0   122.2     78.7    79.9    81.3
+
+The LLR port registers arrive at a mean of 290.9 ps slow and 179.3 ps fast, against 288.4 and 177.0 ps in release 1.4, so a decoder balanced to release 1.4 sees them up to 2.5 ps later. The ``clk_fe`` registers arrive about 19 ps later than in release 1.4. The timing models carry both changes (:doc:`integration`, Release 1.5's timing models).
+
+The release 1.5 figures come from ``make r15-checks`` on the final database with the parasitics of sign-off run 23: the clock-figure script, the latency script, the SLVT script, the floorplan and scan check on the scan netlist with its spares (24 passed), the spare check after stitching and on the final layout, the scan shift (8 chains), the reset run on the RTL (2 of 2), the power-up run (96 of 96), the four-state reset run on the routed netlist (2 of 2), the two-step equivalence (8,820 registers paired, the 104 spare flops unpaired in the layout), the timing models against the block and the power split, with the fifteen SRAM clock pins at 0.544 mW. The layout picture of release 1.5 is ``doc/layout_release_1_5.png`` (``make r15-image``).

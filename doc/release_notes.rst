@@ -58,6 +58,8 @@ How it was built
 
 The RTL and testbench changes are patches, ``r15/rtl.patch`` and ``r15/tb.patch``, which make applies after release 1.3's to a copy. The testbench patch adds a test for each fault, which fails on release 1.4's RTL and passes on release 1.5's, and a power-up bench that ``tests/powerup/run.sh`` starts from random flop states (:doc:`verification`, Release 1.5). Release 1.4's flow then ran on the patched sources with release 1.4's cell list and spare map. ``make signoff`` builds release 1.5 and release 1.4, whose layout the frozen table compares against, and signs off release 1.5. The four-state reset run on the routed netlist is part of ``make r15-checks`` and passes.
 
+The layout of layout run R15-A places 57,967 cells in 7,533.6 um2, against release 1.4's 57,553 cells in 7,502.1 um2, and the block draws 97.4 mW on the workload and 15.5 mW outside the macros, against 97.1 and 15.3 mW, within the power goals of release 1.2 (sign-off run 23). Synthesis gives 48,312 cells against 48,022. The timing models are new, as with any new layout: the AHB setup times are up to 77 ps shorter and the sample bus's hold times up to 53 ps longer at the slow corner, so the SoC top must time the block again with release 1.5's models (:doc:`integration`, Release 1.5's timing models).
+
 The ECO scripts and patches of releases 1.1 and 1.3 (``eco/``, ``r13/``), release 1.2's make file and the sign-off targets of releases 1.0 to 1.4 stay in the tree for the record. ``make signoff`` and CI no longer run them, and they run at the commit tagged ``release-1.4`` (4c97984).
 
 Known limits

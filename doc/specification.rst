@@ -3,7 +3,7 @@ Blesbok-ITR specification
 
 Blesbok-ITR is the sector-retry detector of the read-channel SoC. When a sector fails, the SoC replays its buffered ADC samples through this block, which has its own equalizer, interpolated timing recovery, gain loop and soft-output trellis detector, and rides through media dropouts. The block captures one 4-KB sector of 8-bit samples (up to 40,960 samples at 5% oversampling) and replays it at one sample per ``clk_dsp`` cycle. The 4-bit LLRs go to an output buffer that the LDPC decoder reads over a 128-bit stream. The ports and registers are in :doc:`interface`. The interpolation filter and the timing loop follow "Performance of Interpolated Timing Recovery in Perpendicular Magnetic Recording Channel" (Sections 2 and 3).
 
-This page covers releases 1.0 to 1.4. Release 1.1 adds a preamble estimator, which measures the symbol period and phase from the sector's preamble during capture, so that a replay can start its timing loop from them instead of from software's settings. Release 1.2 adds clock gates that cut the power, release 1.3 ends an accepted COMMAND write only once STATUS shows its effect (Command completion), and release 1.4 is a smaller layout of release 1.3's RTL, with the same function. Text that names no release holds for all of them. The ID register tells release 1.0 from the later ones, which share their registers.
+This page covers releases 1.0 to 1.5. Release 1.1 adds a preamble estimator, which measures the symbol period and phase from the sector's preamble during capture, so that a replay can start its timing loop from them instead of from software's settings. Release 1.2 adds clock gates that cut the power, release 1.3 ends an accepted COMMAND write only once STATUS shows its effect (Command completion), release 1.4 is a smaller layout of release 1.3's RTL, with the same function, and release 1.5 mends how the block behaves when a reset or an ABORT meets work in progress (Resets and command races). Text that names no release holds for all of them. The ID register tells release 1.0 from the later ones, which share their registers.
 
 Notation
 --------

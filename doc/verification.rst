@@ -276,3 +276,7 @@ Release 1.5 adds its tests through ``r15/tb.patch``, applied after release 1.3's
 
 The power-up faults need a random start state, which the sign-off's bench does not give, so the power-up bench of the same patch runs through ``make r15-powerup`` (:doc:`verification_checks`, Power-up run). The four-state reset run on the routed netlist passes with the bus multiplexor model.
 
+``make r15-before`` runs the four tests and the power-up run on release 1.4's RTL with release 1.5's bench, and passes only when each test fails there and the power-up run fails: the four tests fail with the counts above, and the power-up run fails in 33 of its 96 runs, in every case but the idle bus (:doc:`verification_checks`, Power-up run). CI runs it.
+
+``make r15-bounds`` (``tests/bounds``) measures, at clk_dsp periods from 0.889 to 20 ns, the waits that the interface bounds in ``clk_fab`` and ``clk_dsp`` periods: a write right behind an accepted and a refused command, the ENGINE_RESET window after ``rst_dsp_n`` rises, and the first CLEAR after an engine reset against the longest plain CLEAR. It also captures a 2,560-word sector of back-to-back words at ``clk_fe`` 250 MHz with ``clk_dsp`` from 3.0 to 20 ns, and expects the capture to complete at a ratio of 1 or more and to end with CAPTURE_ABORTED below it. Each run checks its figures against the documented bound and fails above it; with the bounds halved and a least ratio of 0.95 claimed, 8 of the 15 runs fail. It runs on release 1.5's RTL, and its wait runs on release 1.0's as well. CI runs it.
+

@@ -76,3 +76,19 @@ blesbok_itr-r14,setup_slack_ns,0.021021
 blesbok_itr-r14,synth_cells,48022
 blesbok_itr-r14,timed_endpoints,39934
 blesbok_itr-r14,wire_length_um,630621
+blesbok_itr-r15,bench_acq_sweep_failures,0
+blesbok_itr-r15,bench_replay_cycles,41025
+blesbok_itr-r15,cell_area_um2,7533.63
+blesbok_itr-r15,core_area_um2,24039
+blesbok_itr-r15,die_area_um2,55549.4
+blesbok_itr-r15,excepted_endpoints,2590
+blesbok_itr-r15,exceptions,20
+blesbok_itr-r15,hold_slack_ns,0.010819
+blesbok_itr-r15,logic_power_mw,15.5205
+blesbok_itr-r15,max_delays_ns,18.221
+blesbok_itr-r15,period_ns,0.888
+blesbok_itr-r15,power_mw,97.3755
+blesbok_itr-r15,setup_slack_ns,0.024022
+blesbok_itr-r15,synth_cells,48312
+blesbok_itr-r15,timed_endpoints,39945
+blesbok_itr-r15,wire_length_um,627042
