@@ -257,7 +257,7 @@ The four-state reset run can now also run on a routed netlist (``RESET_NETLIST``
 Release 1.5
 -----------
 
-Release 1.5 adds its tests through ``r15/tb.patch``, applied after release 1.3's patch, and ``r15/design.json`` names the patched sources in ``build/r15/src`` (``make r15-src``) for ``signoff/blesbok_itr_r15.toml``. Four tests join three of release 1.3's runs, which stay at twelve, and each failed on release 1.4's RTL and passes on release 1.5's:
+Release 1.5 adds its tests through ``r15/tb.patch``, applied after release 1.3's patch, and ``r15/design.json`` names the patched sources in ``build/r15/src`` (``make r15-src``) for ``signoff/blesbok_itr_r15.toml``. Five tests join four of release 1.3's runs, which stay at twelve. Each fails on release 1.4's RTL and passes on release 1.5's; the fifth also holds release 1.5's held status word to what the engine sent:
 
 .. list-table::
    :header-rows: 1
@@ -273,10 +273,12 @@ Release 1.5 adds its tests through ``r15/tb.patch``, applied after release 1.3's
      - Pulses ``rst_dsp_n`` for 0.07 to 3 ns during captures with restarts and during replays to a decoder that takes words at random, then writes CLEAR, which must end within its bound (20 failed checks)
    * - ``abort_race``
      - Sweeps ABORT across the cycle in which a replay completes and the cycle in which a capture's estimate becomes final, and expects exactly one of the two orders, with every word of a completed replay still leaving (3 failed checks)
+   * - ``engine_reset_word``
+     - Pulses ``rst_dsp_n`` for 3 ns at 40 points spread over 31 ns of the report cycle during captures whose dropout map has overflowed, while the capture's reports flow, and reads DROPOUT_MAP back to back around each pulse: every read must give the full map or, after the reset, 0. It fails on release 1.4's RTL, where the ARM after a pulse hangs the bus as fault 5 does (1,166 failed checks), and it fails when the held word's overflow bit follows the live map during the reset, the mutant of ``status_handshake_dsp`` that survived the draw of sign-off run 23
 
 The power-up faults need a random start state, which the sign-off's bench does not give, so the power-up bench of the same patch runs through ``make r15-powerup`` (:doc:`verification_checks`, Power-up run). The four-state reset run on the routed netlist passes with the bus multiplexor model.
 
-``make r15-before`` runs the four tests and the power-up run on release 1.4's RTL with release 1.5's bench, and passes only when each test fails there and the power-up run fails: the four tests fail with the counts above, and the power-up run fails in 33 of its 96 runs, in every case but the idle bus (:doc:`verification_checks`, Power-up run). CI runs it.
+``make r15-before`` runs the five tests and the power-up run on release 1.4's RTL with release 1.5's bench, and passes only when each test fails there and the power-up run fails: the tests fail with the counts above, and the power-up run fails in 33 of its 96 runs, in every case but the idle bus (:doc:`verification_checks`, Power-up run). CI runs it.
 
 ``make r15-bounds`` (``tests/bounds``) measures, at clk_dsp periods from 0.889 to 20 ns, the waits that the interface bounds in ``clk_fab`` and ``clk_dsp`` periods: a write right behind an accepted and a refused command, the ENGINE_RESET window after ``rst_dsp_n`` rises, and the first CLEAR after an engine reset against the longest plain CLEAR. It also captures a 2,560-word sector of back-to-back words at ``clk_fe`` 250 MHz with ``clk_dsp`` from 3.0 to 20 ns, and expects the capture to complete at a ratio of 1 or more and to end with CAPTURE_ABORTED below it. Each run checks its figures against the documented bound and fails above it; with the bounds halved and a least ratio of 0.95 claimed, 8 of the 15 runs fail. It runs on release 1.5's RTL, and its wait runs on release 1.0's as well. CI runs it.
 

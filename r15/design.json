@@ -90,7 +90,7 @@
     "plusargs": [
       "+test=workload",
       "+test=offset45,lock3",
-      "+test=dropout,dropout_overflow",
+      "+test=dropout,dropout_overflow,engine_reset_word",
       "+test=known_bits",
       "+test=reset_fe",
       "+test=reset_dsp,engine_reset_accept,engine_reset_short",

@@ -153,7 +153,7 @@ r15-bounds: r15-src
 	exit $$status
 
 # Run release 1.5's new tests on release 1.4's RTL (release 1.3's patched sources), where each
-# must fail: the four bench tests, and the power-up run, which must fail in some of its cases
+# must fail: the five bench tests, and the power-up run, which must fail in some of its cases
 .PHONY: r15-before
 r15-before: r15-src r13-src
 	status=0; \

@@ -7,7 +7,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/checks/before}
 design=${DESIGN_JSON:-$root/r13/design.json}
 bench_dir=${BENCH_DIR:-$root/build/r15/src/tb}
-tests=${TESTS:-fab_reset_data_phase engine_reset_accept engine_reset_short abort_race}
+tests=${TESTS:-fab_reset_data_phase engine_reset_accept engine_reset_short abort_race engine_reset_word}
 jobs=${JOBS:-4}
 mkdir -p "$build"
 
