@@ -101,7 +101,7 @@ Surviving mutants of run 23
 
 The mutant draw of run 23 caught 27 of 30 (one set aside) and 17 of 20 in the control logic. Two survivors lie in code that release 1.5 changed:
 
-- ``status_handshake_dsp``, the held word's DROPOUT_MAP overflow bit loading the live value whenever its clock runs (control draw): during an engine reset the report's gate is open, so the bit follows the live map, and the fab side can take a word that the engine never sent. No test read the map while a pulse met a report. ``engine_reset_word`` now does (Verification, Release 1.5); with the mutant written into the RTL it read 0x010 against 0x110, and on release 1.5 it passes. The sign-off run of the release build repeats the draw with it.
+- ``status_handshake_dsp``, the held word's DROPOUT_MAP overflow bit loading the live value whenever its clock runs (control draw): during an engine reset the report's gate is open, so the bit follows the live map, and the fab side can take a word that the engine never sent. No test read the map while a pulse met a report. ``engine_reset_word`` now does (Verification, Release 1.5); with the mutant written into the RTL it read 0x010 against 0x110, and on release 1.5 it passes. Sign-off run 24, from a clean checkout with the test in the bench, drew the same mutants and caught this one: 27 of 30 and 18 of 20.
 - ``status_handshake_dsp``, the fab side's acknowledge ignored as the engine leaves REPORT_RESET (all draw): the state then moves to idle while the acknowledge is still seen, but the idle state's send condition also waits for the acknowledge to be low, so the report starts one cycle earlier at most, and only when the acknowledge synchronizer resolves later than the echo synchronizer of a signal that fell two ``clk_fab`` edges later. A zero-delay simulation never orders them so, and no test was added; the survivor is listed as a weakness.
 
 The other four survivors lie in code that release 1.5 did not change: the estimator's multiplier selection (``preamble_estimator``), the coefficient SRAM's read data with ``scan_mode`` forced low, which the functional bench holds low anyway, the register file's coefficient write data loading the bus in every cycle, and the command handshake's report hold outside the idle state. No test was added for them in this release; they are listed as weaknesses.

@@ -299,7 +299,7 @@ Each row is one run of the layout flow on Blesbok-ITR. Slacks are the flow's own
      - 57,435
    * - R15-A (:doc:`21-release-1-5-layout`)
      - d28f994, d28f994
-     - GDS, whole sign-off (run 23)
+     - GDS, whole sign-off (runs 23 and 24)
      - +20.7 ps
      - 0
      - +16.6 ps
