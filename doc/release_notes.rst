@@ -4,7 +4,7 @@ Release notes
 Release 1.5
 -----------
 
-Release 1.5 of Blesbok-ITR mends seven faults at resets and at command races that releases 1.0 to 1.4 have, in the RTL, and is a new layout of the mended RTL with release 1.4's flow, cell list and spare groups on the same floorplan. It is delivered as a sixth set of views (:doc:`integration`, Views). The sign-off status is in the README.
+Release 1.5 of Blesbok-ITR mends seven faults at resets and at command races that releases 1.0 to 1.4 have, in the RTL, and is a new layout of the mended RTL with release 1.4's flow, cell list and spare groups on the same floorplan. It is delivered as a sixth set of views (:doc:`integration`, Views). It is the commit tagged ``release-1.5`` (09c2798), whose clean checkout built the layout of layout run R15-A and passed sign-off in sign-off run 24 (SIGNOFF PASS) and the release run of the same build, sign-off run 25 (``--release``, SIGNOFF PASS). The sign-off status of every release is in the README.
 
 Faults mended
 ~~~~~~~~~~~~~

@@ -8,7 +8,7 @@ There are six releases. Release 1.0 (tag `release-1.0`) is the block as first si
 
 The floorplan of release 1.5 (layout run R15-A, the RTL of d28f994 with release 1.4's flow): the standard cells coloured by the regional clock gate that clocks them, the SRAMs labelled by bank, and the west-edge pins in the spine's order. The spare groups show as small grey clusters on a regular grid. Power straps are not drawn. `flow/layout_image.py` draws it from the final DEF (`make r15-image`); `doc/layout.png` is release 1.0's, and `doc/layout_release_1_1.png` to `doc/layout_release_1_4.png` those of releases 1.1 to 1.4.
 
-**Status: release 1.5 SIGNOFF PASS; releases 1.0 to 1.4 SIGNOFF PASS at their tags.** `make -j 2 signoff` from a clean checkout of commit 09c2798 rebuilt release 1.5 and release 1.4, whose final layout release 1.5's frozen table compares against, both final DEFs byte for byte equal to the working build of sign-off run 23, and ended SIGNOFF PASS for release 1.5 (31 checks), with every project check passing on its layout, the four-state reset run on the routed netlist included (sign-off run 24, 55 minutes). Release 1.5 met the power goals of release 1.2 there: 97.4 mW on the workload against at most 105 mW and 15.5 mW outside the macros against at most 19.14 mW, with the fifteen SRAM clock pins at 0.544 mW against the project's 1 mW; its placed cells take 7,533.6 um2 and its scan netlist with its spares starts at 52.6% of the core. Releases 1.0 to 1.4 are tagged `release-1.0` to `release-1.4` and unchanged; their last whole sign-off is run 21, at `release-1.4`. The project's own open items (the model sweep's two misses, the acquisition range without a preload, and the starting utilization of 54.03% of release 1.2's scan netlist, from which release 1.3 starts) stand in `signoff/pending`; none is a sign-off item. The faults that release 1.5 mends stay in releases 1.0 to 1.4 and are listed in their release notes, and so does the four-state reset run on the routed netlists of releases 1.3 and 1.4, which fails for one of them.
+**Status: release 1.5 SIGNOFF PASS; releases 1.0 to 1.4 SIGNOFF PASS at their tags.** `make -j 2 signoff` from a clean checkout of commit 09c2798 rebuilt release 1.5 and release 1.4, whose final layout release 1.5's frozen table compares against, both final DEFs byte for byte equal to the working build of sign-off run 23, and ended SIGNOFF PASS for release 1.5 (31 checks), with every project check passing on its layout, the four-state reset run on the routed netlist included (sign-off run 24, 55 minutes). Release 1.5 met the power goals of release 1.2 there: 97.4 mW on the workload against at most 105 mW and 15.5 mW outside the macros against at most 19.14 mW, with the fifteen SRAM clock pins at 0.544 mW against the project's 1 mW; its placed cells take 7,533.6 um2 and its scan netlist with its spares starts at 52.6% of the core. `signoff run signoff/blesbok_itr_r15.toml --release` then passed on that build (sign-off run 25, 31 checks), and commit 09c2798 is tagged `release-1.5`; the commits after it change records and documents only. Releases 1.0 to 1.4 are tagged `release-1.0` to `release-1.4` and unchanged; their last whole sign-off is run 21, at `release-1.4`. The project's own open items (the model sweep's two misses, the acquisition range without a preload, and the starting utilization of 54.03% of release 1.2's scan netlist, from which release 1.3 starts) stand in `signoff/pending`; none is a sign-off item. The faults that release 1.5 mends stay in releases 1.0 to 1.4 and are listed in their release notes, and so does the four-state reset run on the routed netlists of releases 1.3 and 1.4, which fails for one of them.
 
 The RTL of release 1.0 was frozen at commit 4d8efb7, with two changes from reports (0ea060e and 17c3566). Release 1.1 changes the RTL and the bench only through `eco/rtl.patch` and `eco/tb.patch`, release 1.2 the RTL only through `lp/rtl.patch`, and release 1.3 the RTL and the bench only through `r13/rtl.patch` and `r13/tb.patch`, which make applies to a copy after them. Release 1.4 keeps release 1.3's RTL and bench. Release 1.5 changes them only through `r15/rtl.patch` and `r15/tb.patch`, applied after release 1.3's. The outline is the SoC's reserved rectangle, 199.746 by 278.100 um, the same in all six releases.
 
