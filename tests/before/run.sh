@@ -17,17 +17,14 @@ fail() {
 }
 
 [ -n "${SIM_CMD:-}" ] || fail "SIM_CMD is not set (run through make)"
-[ -f "$design" ] || fail "no design file $design"
-[ -f "$bench_dir/blesbok_itr_tb.sv" ] || fail "no bench in $bench_dir"
 
 # the older RTL, the cell and macro models, and release 1.5's bench
-python3 -c "import json; print('\n'.join(f for f in json.load(open('$design'))['files'] if '/tb/' not in f and not f.startswith('tb/')))" > "$build/files.f" || fail "design file"
-sed -i "s|^\([^/]\)|$root/\1|" "$build/files.f"
-ls "$root"/tb/models/*.sv >> "$build/files.f"
+. "$root/tests/design_files.sh"
+reason=$(design_files "$root" "$design" "$build/files.f") || fail "$reason"
 for file in ahb_lite_master.sv sample_bus_driver.sv llr_stream_sink.sv blesbok_itr_tb.sv; do
+  [ -f "$bench_dir/$file" ] || fail "no bench source $bench_dir/$file"
   echo "$bench_dir/$file" >> "$build/files.f"
 done
-while read -r file; do [ -f "$file" ] || fail "no source $file"; done < "$build/files.f"
 
 one_run() {
   test=$1

@@ -18,13 +18,10 @@ fail() {
 }
 
 [ -n "${SIM_CMD:-}" ] || fail "SIM_CMD is not set (run through make)"
-[ -f "$design" ] || fail "no design file $design"
 
-# the RTL and the cell and macro models, without any testbench
-python3 -c "import json; print('\n'.join(f for f in json.load(open('$design'))['files'] if '/tb/' not in f and not f.startswith('tb/')))" > "$build/files.f" || fail "design file"
-sed -i "s|^\([^/]\)|$root/\1|" "$build/files.f"
-while read -r file; do [ -f "$file" ] || fail "no source $file"; done < "$build/files.f"
-ls "$root"/tb/models/*.sv >> "$build/files.f"
+# the RTL and the cell and macro models
+. "$root/tests/design_files.sh"
+reason=$(design_files "$root" "$design" "$build/files.f") || fail "$reason"
 
 : > "$build/jobs.txt"
 for period in $wait_periods; do echo "wait_bounds $period -" >> "$build/jobs.txt"; done

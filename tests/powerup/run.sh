@@ -18,15 +18,12 @@ fail() {
 [ -n "${SIM_CMD:-}" ] || fail "SIM_CMD is not set (run through make)"
 [ -n "${SIM_RANDOM_START:-}" ] || fail "SIM_RANDOM_START is not set (run through make)"
 case $SIM_RANDOM_START in *SEED*) ;; *) fail "SIM_RANDOM_START has no SEED in it" ;; esac
-[ -f "$design" ] || fail "no design file $design"
 
 # List the RTL, the cell and macro models and the bench
-python3 -c "import json; print('\n'.join(json.load(open('$design'))['files']))" > "$build/files.f" || fail "design file"
-sed -i "s|^\([^/]\)|$root/\1|" "$build/files.f"
-while read -r file; do [ -f "$file" ] || fail "no source $file"; done < "$build/files.f"
+. "$root/tests/design_files.sh"
+reason=$(design_files "$root" "$design" "$build/files.f") || fail "$reason"
 bench=${POWERUP_BENCH:-$(dirname "$(grep '/rtl/blesbok_itr.sv$' "$build/files.f")")/../tb/blesbok_itr_powerup_tb.sv}
 [ -f "$bench" ] || fail "no power-up bench beside the RTL ($bench)"
-ls "$root"/tb/models/*.sv >> "$build/files.f"
 echo "$bench" >> "$build/files.f"
 
 # Run every test and case from each seed's start state
